@@ -1,0 +1,391 @@
+Specification
+=============
+
+The demosaic engine of the endoscope video processor turns 12-bit Bayer raw
+from the sensor receiver into 36-bit RGB for the color-correction block, at
+one pixel per cycle of the 137 MHz pixel clock. It is a flat block in IHP
+SG13G2 with two power domains. A Laplacian-pyramid demosaic runs on the
+switched supply VDD_PYR, and a bilinear demosaic on the always-on supply VDD
+keeps video flowing while VDD_PYR is removed. The ports, the register ring,
+the framing rules, the resets and the power sequence are given in
+:doc:`interface`. This document gives the image processing exactly, then the
+units, the floorplan, the power grid and the clocks.
+
+The reference model in ``model/demosaic_model.py`` computes every output pixel
+of this document bit for bit, with line buffers of the hardware's capacity.
+
+Notation
+--------
+
+``M0(y, x)`` is input pixel ``x`` of input row ``y``. ``W`` and ``H`` are the
+configured width and height. All divisions are written as shifts. ``>>`` on a
+signed value is an arithmetic shift, so ``(a + 2) >> 2`` rounds half up.
+``clip12(v)`` limits a value to 0 to 4095 and ``sat12(v)`` to -2048 to 2047.
+
+The color of a site follows from ``bayer`` and the parities of its row and
+column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bayer``
+     - (even row, even col)
+     - (even, odd)
+     - (odd, even)
+     - (odd, odd)
+   * - 0 RGGB
+     - R
+     - G
+     - G
+     - B
+   * - 1 GRBG
+     - G
+     - R
+     - B
+     - G
+   * - 2 GBRG
+     - G
+     - B
+     - R
+     - G
+   * - 3 BGGR
+     - B
+     - G
+     - G
+     - R
+
+Every level of the pyramid keeps the same pattern, so the same table gives
+the color at level 1 and level 2 from the row and column numbers of that
+level. A site is green when the parities of its row and column differ from
+each other exactly when ``bayer`` is 0 or 3. A column holds either red or blue
+as its non-green color, the column's *field*: R when the column parity equals
+bit 0 of ``bayer``, else B.
+
+Level-0 window
+--------------
+
+The window of output row ``c`` (produced while input row ``y = c + 2`` arrives)
+holds rows ``c - 2`` to ``c + 2`` and, at column ``x``, columns ``x - 2`` to
+``x + 2``. Rows and columns outside the frame are mirrored about the first and
+last row and column: row ``-1`` is row 1, row ``-2`` is row 2, row ``H`` is
+row ``H - 2`` and row ``H + 1`` is row ``H - 3``, and columns alike. Output
+rows ``H - 2`` and ``H - 1`` are produced during vertical blanking from the
+stored rows alone.
+
+Bilinear fallback
+-----------------
+
+For site ``(c, x)`` with value ``v`` and neighbors ``N``, ``S``, ``E``, ``W``
+(one row or column away) and the four diagonal neighbors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - R
+     - G
+     - B
+   * - R
+     - ``v``
+     - ``(N + S + E + W + 2) >> 2``
+     - ``(sum of diagonals + 2) >> 2``
+   * - B
+     - ``(sum of diagonals + 2) >> 2``
+     - ``(N + S + E + W + 2) >> 2``
+     - ``v``
+   * - G in an R row
+     - ``(E + W + 1) >> 1``
+     - ``v``
+     - ``(N + S + 1) >> 1``
+   * - G in a B row
+     - ``(N + S + 1) >> 1``
+     - ``v``
+     - ``(E + W + 1) >> 1``
+
+Pyramid levels
+--------------
+
+Level 1 (``M1``, ``W/2`` by ``H/2``) and level 2 (``M2``, ``W/4`` by ``H/4``)
+are Bayer mosaics of the same pattern, made by same-color downsampling. With
+``p = r mod 2`` and ``q = k mod 2``:
+
+``M1(r, k) = (M0(2r-p, 2k-q) + M0(2r-p, 2k-q+2) + M0(2r-p+2, 2k-q) + M0(2r-p+2, 2k-q+2) + 2) >> 2``
+
+and ``M2`` is made from ``M1`` the same way. Each sample therefore averages
+four samples of its own color one level finer, and never needs a mirrored row
+or column.
+
+Input row ``y`` is written into level-0 slot ``y mod 4`` after row ``y - 4``
+has been read from that slot at the same column. The coarse rows are formed on
+a fixed schedule from rows already received:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``y mod 8``
+     - L1 row formed
+     - L2 row formed
+     - L2 base rows (stored)
+   * - 2, 6
+     - ``(y - 2) / 2`` from L0 rows ``y - 2`` and ``y``
+     - at 6: ``(y - 6) / 4`` from L1 rows ``(y - 6) / 2`` and ``(y - 2) / 2``
+     - ``2k - 2`` and ``2k - 1``
+   * - 3, 7
+     - ``(y - 1) / 2`` from L0 rows ``y - 2`` and ``y``
+     - at 7: ``(y - 3) / 4`` from L1 rows ``(y - 5) / 2`` and ``(y - 1) / 2``
+     - 3: ``2k - 2`` and ``2k - 1``. 7: ``2k - 1`` and ``2k``
+   * - 0, 1, 4, 5
+     - none
+     - none
+     - none
+
+Here ``k = floor(y / 8)``. L1 row ``r`` is written into L1 slot ``r mod 2``
+over row ``r - 2``, and L2 row ``s`` into L2 slot ``s mod 2`` over row
+``s - 2``. The L2 base is always the two newest stored L2 rows, read ahead of
+the in-place write, so at ``y mod 8 = 7`` it is rows ``2k - 1`` and ``2k``
+while row ``2k + 1`` is written over row ``2k - 1``. Two consecutive rows
+always hold one row of each phase, so the base is formed in either row order.
+
+Column-pair differences
+-----------------------
+
+In two consecutive rows of one level, every column holds one green sample and
+one sample of the column's field. Their difference ``X - G`` (13 bits signed)
+is the *column-pair difference* of that column and row pair. It is the raw
+measure of color from which every color difference below is built.
+
+Color differences are stored halved, as ``cdr = (R - G) / 2`` and
+``cdb = (B - G) / 2``, rounded and saturated to 12 bits signed, because a full
+range difference needs 13 bits and the color-difference line must fit its two
+memories.
+
+Level-2 chroma
+--------------
+
+For each L2 column ``k`` of the two stored L2 rows, ``d(k)`` is the
+column-pair difference, with columns ``-1`` and ``W/4`` mirrored to ``1`` and
+``W/4 - 2``. The chroma of column ``k`` is
+
+* own field: ``sat12((2 d(k) + 2) >> 2)``,
+* other field: ``sat12((d(k-1) + d(k+1) + 2) >> 2)``,
+
+assigned to ``cdr`` and ``cdb`` by the column's field. The L2 base is present
+once both stored L2 rows were written in the current frame.
+
+Edge-directed correction
+------------------------
+
+Both corrections use one kernel on a window of three rows of their level,
+``T - 2``, ``T - 1`` and ``T`` (``T`` is the target row), and five columns
+``j = -2 .. 2`` around the target column. ``A(i, j)`` is the sample in row
+``T + i``. Columns outside the level's width are mirrored.
+
+For each column ``j`` the lower pair (rows ``T - 1``, ``T``) gives
+column-pair difference ``dl(j)`` and the upper pair (rows ``T - 2``, ``T - 1``)
+gives ``du(j)``. The *same* field is the field of the target column, found at
+``j = -2, 0, 2``, and the *cross* field is the other, at ``j = -1, 1``.
+
+Each direction ``n`` has a gradient and two candidates, each the sum of four
+column-pair differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``n``
+     - Direction
+     - Gradient
+     - Same-field sum
+     - Cross-field sum
+   * - 0
+     - horizontal
+     - ``|A(0,-2) - A(0,2)| + |A(-1,-1) - A(-1,1)|``
+     - ``4 dl(0)``
+     - ``2 dl(-1) + 2 dl(1)``
+   * - 1
+     - vertical
+     - ``|A(0,-1) - A(-2,-1)| + |A(0,1) - A(-2,1)|``
+     - ``2 dl(0) + 2 du(0)``
+     - ``dl(-1) + du(-1) + dl(1) + du(1)``
+   * - 2
+     - rising diagonal
+     - ``|A(0,-2) - A(-2,0)| + |A(0,0) - A(-2,2)|``
+     - ``3 dl(0) + du(2)``
+     - ``2 dl(-1) + 2 du(1)``
+   * - 3
+     - falling diagonal
+     - ``|A(0,2) - A(-2,0)| + |A(0,0) - A(-2,-2)|``
+     - ``3 dl(0) + du(-2)``
+     - ``2 dl(1) + 2 du(-1)``
+   * - 4
+     - west
+     - ``|A(0,0) - A(0,-2)| + |A(-1,0) - A(-1,-2)|``
+     - ``3 dl(0) + dl(-2)``
+     - ``4 dl(-1)``
+   * - 5
+     - east
+     - ``|A(0,0) - A(0,2)| + |A(-1,0) - A(-1,2)|``
+     - ``3 dl(0) + dl(2)``
+     - ``4 dl(1)``
+   * - 6
+     - north-west
+     - ``|A(0,-1) - A(-2,-1)| + |A(-1,-2) - A(-1,0)|``
+     - ``2 dl(0) + 2 du(0)``
+     - ``2 dl(-1) + 2 du(-1)``
+   * - 7
+     - north-east
+     - ``|A(0,1) - A(-2,1)| + |A(-1,2) - A(-1,0)|``
+     - ``2 dl(0) + 2 du(0)``
+     - ``2 dl(1) + 2 du(1)``
+
+The correction uses directions ``0`` to ``EDGE_DIRECTIONS - 1``. The direction
+with the least gradient wins, and the lowest ``n`` wins a tie. The local color
+differences are ``sat12((sum + 4) >> 3)`` of the winner's two sums, assigned
+to ``cdr`` and ``cdb`` by the target column's field.
+
+With a base ``b`` from the coarser level and a gain ``g`` in eighths (0 to 8)
+the corrected difference of each color is
+
+``sat12(b + (((local - b) * g + 4) >> 3))``
+
+and with no base it is the local difference alone.
+
+Level-1 correction
+~~~~~~~~~~~~~~~~~~
+
+It runs while L1 row ``r`` is formed, with ``T = r``. Rows ``r - 1`` and
+``r - 2`` come from the L1 store. At the top of a frame row ``-1`` is replaced
+by row 1 and row ``-2`` by row 0, the same-phase rows of the current frame,
+which are the row being formed. L1 row 0 has no row of the other phase and
+gives no color difference: its line is marked invalid. The base of L1 column
+``k`` is the L2 chroma of L2 column ``k >> 1``, and the gain is ``gain_l1``.
+The result is written into the color-difference line in place, after the
+stored line has been read at the same column.
+
+Level-0 correction
+~~~~~~~~~~~~~~~~~~
+
+It runs for output row ``c`` with ``T = c``, on rows ``c - 2``, ``c - 1``,
+``c`` of the level-0 window (mirrored at the top). The base of column ``x`` is
+taken at L1 column ``x >> 1`` from the color-difference lines, by input row
+``y = c + 2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``y mod 4``
+     - Base
+   * - 2, 3
+     - ``(stored + computed + 1) >> 1``, each color, where ``stored`` is the
+       line read before the in-place write and ``computed`` the line of the
+       L1 row formed in this input row
+   * - 0, 1
+     - the stored line alone
+
+A line that is invalid or was not written in the current frame does not
+count. With one valid line the base is that line, and with none there is no
+base. The gain is ``gain_l0``.
+
+Fusion
+~~~~~~
+
+With the site value ``v`` and the corrected ``cdr`` and ``cdb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - G (unclipped)
+     - R
+     - B
+   * - G
+     - ``v``
+     - ``clip12(G + 2 cdr)``
+     - ``clip12(G + 2 cdb)``
+   * - R
+     - ``v - 2 cdr``
+     - ``v``
+     - ``clip12(G + 2 cdb)``
+   * - B
+     - ``v - 2 cdb``
+     - ``clip12(G + 2 cdr)``
+     - ``v``
+
+The output green is ``clip12(G)``.
+
+Stale and unknown lines
+-----------------------
+
+Every line store keeps a written-this-frame flag for each line, cleared at
+the accepted ``raw_sof``. Data read from a line without its flag is masked to
+zero before use, so stale or unknown memory words never reach the datapath.
+The rules above never read such a line, and the model fails if they would.
+
+Units
+-----
+
+One module per file. The domain decides the placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``raw_input``
+     - AON
+     - input register, framing against the configured size, fill, error flags
+   * - ``line_scheduler``
+     - AON
+     - row and column counters, the ``y mod 8`` schedule, line timer, output
+       framing, frame-in-progress state
+   * - ``line_store_l0``
+     - AON
+     - eight 256x48 memories, four pixels a word, one line slot per pair, the
+       mirrored column stream and a second, later read for the fallback
+   * - ``fallback``
+     - AON
+     - bilinear demosaic over a 3x3 window
+   * - ``output_select``
+     - AON
+     - source select at output frame start, output register
+   * - ``iso_clamp``
+     - AON
+     - AND clamps (to 0) and OR clamps (to 1), one kit cell each
+   * - ``power_sequencer``
+     - AON
+     - isolation, power request, domain reset and clock enable
+   * - ``register_ring``
+     - AON
+     - ring shift register on ``ring_clk``, configuration and status
+   * - ``config_sync``
+     - AON
+     - ``pclk`` side of the configuration handshake, application at frame
+       start
+   * - ``pyramid``
+     - PYR
+     - the switched domain, instance ``u_pyramid``
+   * - ``pyramid_builder``
+     - PYR
+     - L0 to L1 and L1 to L2 downsampling
+   * - ``line_store_l1``
+     - PYR
+     - four 256x48: two L1 lines (four pixels a word, one line per memory)
+       and one color-difference line (two pixels a word over two memories)
+   * - ``line_store_l2``
+     - PYR
+     - two 256x32, one L2 line per memory, two pixels a word
+   * - ``chroma_l2``
+     - PYR
+     - level-2 chroma
+   * - ``correct_l1``, ``correct_l0``
+     - PYR
+     - edge-directed correction over ``EDGE_DIRECTIONS`` directions
+   * - ``fusion``
+     - PYR
+     - RGB from the level-0 sample and the corrected differences
+
+Memories, clock gates and synchronizers are used through the wrappers
+``sram_256x48``, ``sram_256x32``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``. Each memory has ``A_DLY`` tied high and its BIST inputs tied
+off. No logic sits between a memory's read data and the first register,
+because the read takes about 5.3 ns at the slow corner.
