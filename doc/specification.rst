@@ -70,7 +70,8 @@ holds rows ``c - 2`` to ``c + 2`` and, at column ``x``, columns ``x - 2`` to
 last row and column: row ``-1`` is row 1, row ``-2`` is row 2, row ``H`` is
 row ``H - 2`` and row ``H + 1`` is row ``H - 3``, and columns alike. Output
 rows ``H - 2`` and ``H - 1`` are produced during vertical blanking from the
-stored rows alone.
+stored rows alone. Input rows 0 and 1 give no output row, and their window
+rows with a negative index are don't-care.
 
 Bilinear fallback
 -----------------
@@ -93,11 +94,11 @@ For site ``(c, x)`` with value ``v`` and neighbors ``N``, ``S``, ``E``, ``W``
      - ``(sum of diagonals + 2) >> 2``
      - ``(N + S + E + W + 2) >> 2``
      - ``v``
-   * - G in an R row
+   * - G with red horizontal neighbors
      - ``(E + W + 1) >> 1``
      - ``v``
      - ``(N + S + 1) >> 1``
-   * - G in a B row
+   * - G with blue horizontal neighbors
      - ``(N + S + 1) >> 1``
      - ``v``
      - ``(E + W + 1) >> 1``
@@ -157,7 +158,11 @@ measure of color from which every color difference below is built.
 Color differences are stored halved, as ``cdr = (R - G) / 2`` and
 ``cdb = (B - G) / 2``, rounded and saturated to 12 bits signed, because a full
 range difference needs 13 bits and the color-difference line must fit its two
-memories.
+memories. Note that the halving loses the lowest bit. On a flat
+field with an odd difference, the colors rebuilt at a site are one code off
+(B - G = 95 gives G = 3999 at a blue site of value 4094), and a difference of
+4095 saturates to 2047 and rebuilds as 4094. The model and the testbench
+expect exactly these values.
 
 Level-2 chroma
 --------------
@@ -253,10 +258,10 @@ Level-1 correction
 ~~~~~~~~~~~~~~~~~~
 
 It runs while L1 row ``r`` is formed, with ``T = r``. Rows ``r - 1`` and
-``r - 2`` come from the L1 store. At the top of a frame row ``-1`` is replaced
-by row 1 and row ``-2`` by row 0, the same-phase rows of the current frame,
-which are the row being formed. L1 row 0 has no row of the other phase and
-gives no color difference: its line is marked invalid. The base of L1 column
+``r - 2`` come from the L1 store. For L1 row 1, row ``-1`` is replaced by
+row 1 itself, the same-phase row being formed, so its window holds rows 1, 0
+and 1. L1 row 0 has no row of the other phase and gives no color difference.
+Its color-difference line is written as zero and marked invalid. The base of L1 column
 ``k`` is the L2 chroma of L2 column ``k >> 1``, and the gain is ``gain_l1``.
 The result is written into the color-difference line in place, after the
 stored line has been read at the same column.

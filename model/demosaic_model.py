@@ -1,0 +1,566 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+import zlib
+
+import numpy as np
+
+EDGE_DIRECTIONS = 4
+L0_CAPACITY = 2048
+L1_CAPACITY = 1024
+CD_CAPACITY = 1024
+L2_CAPACITY = 512
+
+
+# arithmetic
+
+def clip12(value):
+    return min(max(value, 0), 4095)
+
+
+def sat12(value):
+    return min(max(value, -2048), 2047)
+
+
+# bayer pattern
+
+def site_color(row_parity, col_parity, bayer):
+    row_parity &= 1
+    col_parity &= 1
+    if (row_parity != col_parity) == (bayer in (0, 3)):
+        return "G"
+    if col_parity == (bayer & 1):
+        return "R"
+    return "B"
+
+
+def is_green(row_parity, col_parity, bayer):
+    return ((row_parity & 1) != (col_parity & 1)) == (bayer in (0, 3))
+
+
+def field_is_red(col_parity, bayer):
+    return (col_parity & 1) == (bayer & 1)
+
+
+def pair_difference(upper, lower, upper_parity, col_parity, bayer):
+    # x - g of one column over two consecutive rows
+    if is_green(upper_parity, col_parity, bayer):
+        return lower - upper
+    return upper - lower
+
+
+def mirror(index, size):
+    if index < 0:
+        return -index
+    if index >= size:
+        return 2 * (size - 1) - index
+    return index
+
+
+# edge-directed kernel
+
+# win3x5[i][j] is row T-2+i, column j-2 of the level, columns already mirrored
+def edge_kernel(win3x5, row_parity, col_parity, bayer, base_cdr, base_cdb,
+                base_valid, gain, directions=EDGE_DIRECTIONS):
+    if not 2 <= directions <= 8:
+        raise ValueError("directions must be 2 to 8")
+
+    def a(i, j):
+        return win3x5[i + 2][j + 2]
+
+    # column-pair differences
+    dl = {}
+    du = {}
+    for j in range(-2, 3):
+        if is_green(row_parity, col_parity + j, bayer):
+            dl[j] = a(-1, j) - a(0, j)
+            du[j] = a(-1, j) - a(-2, j)
+        else:
+            dl[j] = a(0, j) - a(-1, j)
+            du[j] = a(-2, j) - a(-1, j)
+
+    # gradient, same-field sum, cross-field sum
+
+    table = [
+        (abs(a(0, -2) - a(0, 2)) + abs(a(-1, -1) - a(-1, 1)),
+         4 * dl[0],
+         2 * dl[-1] + 2 * dl[1]),
+        (abs(a(0, -1) - a(-2, -1)) + abs(a(0, 1) - a(-2, 1)),
+         2 * dl[0] + 2 * du[0],
+         dl[-1] + du[-1] + dl[1] + du[1]),
+        (abs(a(0, -2) - a(-2, 0)) + abs(a(0, 0) - a(-2, 2)),
+         3 * dl[0] + du[2],
+         2 * dl[-1] + 2 * du[1]),
+        (abs(a(0, 2) - a(-2, 0)) + abs(a(0, 0) - a(-2, -2)),
+         3 * dl[0] + du[-2],
+         2 * dl[1] + 2 * du[-1]),
+        (abs(a(0, 0) - a(0, -2)) + abs(a(-1, 0) - a(-1, -2)),
+         3 * dl[0] + dl[-2],
+         4 * dl[-1]),
+        (abs(a(0, 0) - a(0, 2)) + abs(a(-1, 0) - a(-1, 2)),
+         3 * dl[0] + dl[2],
+         4 * dl[1]),
+        (abs(a(0, -1) - a(-2, -1)) + abs(a(-1, -2) - a(-1, 0)),
+         2 * dl[0] + 2 * du[0],
+         2 * dl[-1] + 2 * du[-1]),
+        (abs(a(0, 1) - a(-2, 1)) + abs(a(-1, 2) - a(-1, 0)),
+         2 * dl[0] + 2 * du[0],
+         2 * dl[1] + 2 * du[1]),
+    ]
+
+    # least gradient, lowest direction on a tie
+    best = 0
+    for n in range(1, directions):
+        if table[n][0] < table[best][0]:
+            best = n
+    same = sat12((table[best][1] + 4) >> 3)
+    cross = sat12((table[best][2] + 4) >> 3)
+    if field_is_red(col_parity, bayer):
+        cdr, cdb = same, cross
+    else:
+        cdr, cdb = cross, same
+
+    if not base_valid:
+        return cdr, cdb
+    weight = min(gain, 8)
+    cdr = sat12(base_cdr + (((cdr - base_cdr) * weight + 4) >> 3))
+    cdb = sat12(base_cdb + (((cdb - base_cdb) * weight + 4) >> 3))
+    return cdr, cdb
+
+
+# fusion
+
+def fusion(v, row_parity, col_parity, bayer, cdr, cdb):
+    color = site_color(row_parity, col_parity, bayer)
+    if color == "G":
+        green = v
+        red = clip12(green + 2 * cdr)
+        blue = clip12(green + 2 * cdb)
+    elif color == "R":
+        green = v - 2 * cdr
+        red = v
+        blue = clip12(green + 2 * cdb)
+    else:
+        green = v - 2 * cdb
+        red = clip12(green + 2 * cdr)
+        blue = v
+    return red, clip12(green), blue
+
+
+# bilinear fallback
+
+# win3x3[i][j] is row c-1+i, column x-1+j, already mirrored
+def fallback_pixel(win3x3, row_parity, col_parity, bayer):
+    v = win3x3[1][1]
+    north = win3x3[0][1]
+    south = win3x3[2][1]
+    west = win3x3[1][0]
+    east = win3x3[1][2]
+    cross = (north + south + east + west + 2) >> 2
+    diagonal = (win3x3[0][0] + win3x3[0][2] + win3x3[2][0] + win3x3[2][2] + 2) >> 2
+    horizontal = (east + west + 1) >> 1
+    vertical = (north + south + 1) >> 1
+
+    color = site_color(row_parity, col_parity, bayer)
+    if color == "R":
+        return v, cross, diagonal
+    if color == "B":
+        return diagonal, cross, v
+
+    # the row's other color decides which neighbor pair is red
+    if site_color(row_parity, col_parity + 1, bayer) == "R":
+        return horizontal, v, vertical
+    return vertical, v, horizontal
+
+
+# line buffers
+
+class BufferFault(Exception):
+    pass
+
+
+# line n lives in slot n mod slots. every column keeps the frame, line and
+# validity of its last write, so a read after an in-place overwrite fails.
+class LineBuffer:
+
+    def __init__(self, name, slots, capacity):
+        self.name = name
+        self.slots = slots
+        self.capacity = capacity
+        self.data = [[0] * capacity for _ in range(slots)]
+        self.held = [[None] * capacity for _ in range(slots)]
+        self.flag = [False] * slots
+        self.frame = 0
+
+    def new_frame(self):
+        self.frame += 1
+        self.flag = [False] * self.slots
+
+    def slot(self, line):
+        return line % self.slots
+
+    def write(self, line, col, value, valid=True):
+        if not 0 <= col < self.capacity:
+            raise BufferFault(f"{self.name}: write of column {col} outside capacity {self.capacity}")
+        slot = self.slot(line)
+        self.data[slot][col] = value
+        self.held[slot][col] = (self.frame, line, valid)
+        self.flag[slot] = True
+
+    def read(self, line, col):
+        if not 0 <= col < self.capacity:
+            raise BufferFault(f"{self.name}: read of column {col} outside capacity {self.capacity}")
+        slot = self.slot(line)
+        if not self.flag[slot]:
+            raise BufferFault(f"{self.name}: read of line {line} from slot {slot} not written this frame")
+        held = self.held[slot][col]
+        if held is None or held[0] != self.frame or held[1] != line:
+            raise BufferFault(f"{self.name}: line {line} column {col} not held (slot {slot} holds {held})")
+        if not held[2]:
+            raise BufferFault(f"{self.name}: read of invalid line {line}")
+        return self.data[slot][col]
+
+
+def new_l0_store():
+    return LineBuffer("l0", 4, L0_CAPACITY)
+
+
+def new_pyramid_state():
+    return {
+        "l1": LineBuffer("l1", 2, L1_CAPACITY),
+        "cd": LineBuffer("cd", 1, CD_CAPACITY),
+        "l2": LineBuffer("l2", 2, L2_CAPACITY),
+    }
+
+
+# configuration
+
+def config_value(cfg, key, default=None):
+    if isinstance(cfg, dict):
+        return cfg.get(key, default)
+    return getattr(cfg, key, default)
+
+
+def check_size(width, height):
+    if width % 8 or not 64 <= width <= 1920:
+        raise ValueError(f"width {width} not a multiple of 8 in 64 to 1920")
+    if height % 8 or not 16 <= height <= 1080:
+        raise ValueError(f"height {height} not a multiple of 8 in 16 to 1080")
+
+
+def frame_rows(frame, height, width):
+    rows = frame.tolist() if isinstance(frame, np.ndarray) else [list(row) for row in frame]
+    if len(rows) != height or any(len(row) != width for row in rows):
+        raise ValueError(f"frame is not {height} x {width}")
+    return [[int(value) for value in row] for row in rows]
+
+
+# column stream
+
+# yields lines y = 0 .. height+1, each a list of columns [row y-4 .. row y]
+# with rows mirrored. rows below -2 and rows not yet received are 0 and are
+# never read from the store.
+def column_stream(frame, height, width, store=None):
+    check_size(width, height)
+    rows = frame_rows(frame, height, width)
+    if store is None:
+        store = new_l0_store()
+    store.new_frame()
+
+    for y in range(height + 2):
+        columns = []
+        for x in range(width):
+            column = []
+            for i in range(5):
+                row = y - 4 + i
+                if row < -2:
+                    column.append(0)
+                    continue
+                row = mirror(row, height)
+                if row > y:
+                    column.append(0)
+                elif row == y:
+                    column.append(rows[y][x])
+                else:
+                    column.append(store.read(row, x))
+
+            # row y goes over row y-4 after that row was read
+            if y < height:
+                store.write(y, x, rows[y][x])
+            columns.append(column)
+        yield columns
+
+
+# pyramid line schedule
+
+def l1_row_formed(y, height):
+    if y >= height or y % 4 not in (2, 3):
+        return None
+    return 2 * (y // 4) + (y % 4 - 2)
+
+
+def l2_row_formed(y, height):
+    if y >= height or y % 8 not in (6, 7):
+        return None
+    return 2 * (y // 8) + (y % 8 - 6)
+
+
+def l2_base_rows(y):
+    k = y // 8
+    if y % 8 == 7:
+        return 2 * k - 1, 2 * k
+    return 2 * k - 2, 2 * k - 1
+
+
+def l2_base_present(y):
+    return y >= 8
+
+
+def cd_row_counts(row):
+    # l1 row 0 has no row of the other phase, so its line is invalid
+    return row >= 1
+
+
+def l1_stored_cd_row(y):
+    # newest cd row in the store when input row y starts
+    if y % 4 in (2, 3):
+        return 2 * (y // 4) + (y % 4 - 2) - 1
+    return 2 * (y // 4) - 1
+
+
+# returns the rgb of output row y-2, or None for y < 2
+def pyramid_line(state, y, columns, cfg, directions):
+    width = config_value(cfg, "width")
+    height = config_value(cfg, "height")
+    bayer = config_value(cfg, "bayer", 0)
+    gain_l1 = config_value(cfg, "gain_l1", 4)
+    gain_l0 = config_value(cfg, "gain_l0", 4)
+    l1 = state["l1"]
+    cd = state["cd"]
+    l2 = state["l2"]
+    width1 = width // 2
+    width2 = width // 4
+
+    r = l1_row_formed(y, height)
+    s = l2_row_formed(y, height)
+    stored_row = l1_stored_cd_row(y)
+    stored_counts = cd_row_counts(stored_row)
+    stored_cd = [None] * width1
+    computed_cd = [None] * width1
+
+    if r is not None:
+        parity = r % 2
+        base_present = l2_base_present(y)
+        base_rows = l2_base_rows(y)
+        base_values = {base_rows[0]: [0] * width2, base_rows[1]: [0] * width2}
+        chroma = {}
+        row = [0] * width1
+        above1 = [0] * width1
+        above2 = [0] * width1
+
+        for step in range(width1 + 2):
+            if step < width1:
+                k = step
+
+                # l1 sample from l0 rows y-2 and y
+                left = 2 * k - (k % 2)
+                row[k] = (columns[left][2] + columns[left + 2][2]
+                          + columns[left][4] + columns[left + 2][4] + 2) >> 2
+
+                # stored rows are read before the in-place write
+                if r >= 1:
+                    above1[k] = l1.read(r - 1, k)
+                if r >= 2:
+                    above2[k] = l1.read(r - 2, k)
+                if base_present and k % 2 == 0:
+                    for base_row in base_rows:
+                        base_values[base_row][k >> 1] = l2.read(base_row, k >> 1)
+
+                # l2 sample once its last l1 column exists
+                if s is not None and k % 4 in (2, 3):
+                    m = (k - 2) // 2 if k % 4 == 2 else (k - 1) // 2
+                    left2 = 2 * m - (m % 2)
+                    value = (above2[left2] + above2[left2 + 2] + row[left2] + row[left2 + 2] + 2) >> 2
+                    l2.write(s, m, value)
+
+                l1.write(r, k, row[k])
+
+            # l1 correction lags formation by two columns
+            target = step - 2
+            if target < 0:
+                continue
+            if r == 0:
+                cd.write(0, target, (0, 0), valid=False)
+                continue
+            window = []
+            for source in ((row if r == 1 else above2), above1, row):
+                window.append([source[mirror(target + j, width1)] for j in range(-2, 3)])
+            if base_present:
+                m = target >> 1
+                if m not in chroma:
+                    chroma[m] = l2_chroma_column(base_rows, base_values, m, width2, bayer)
+                base_cdr, base_cdb = chroma[m]
+            else:
+                base_cdr, base_cdb = 0, 0
+            result = edge_kernel(window, parity, target % 2, bayer, base_cdr, base_cdb,
+                                 base_present, gain_l1, directions)
+            if stored_counts:
+                stored_cd[target] = cd.read(stored_row, target)
+            cd.write(r, target, result)
+            computed_cd[target] = result
+
+    if y < 2:
+        return None
+
+    # level-0 correction and fusion for output row c
+    c = y - 2
+    output = []
+    for x in range(width):
+        k = x >> 1
+        if r is None:
+            stored = cd.read(stored_row, k) if stored_counts else None
+            computed = None
+        else:
+            stored = stored_cd[k]
+            computed = computed_cd[k]
+        if stored is not None and computed is not None:
+            base = ((stored[0] + computed[0] + 1) >> 1, (stored[1] + computed[1] + 1) >> 1)
+        else:
+            base = stored if stored is not None else computed
+        window = [[columns[mirror(x + j, width)][i] for j in range(-2, 3)] for i in range(3)]
+        base_valid = base is not None
+        base_cdr, base_cdb = base if base_valid else (0, 0)
+        cdr, cdb = edge_kernel(window, c % 2, x % 2, bayer, base_cdr, base_cdb, base_valid, gain_l0, directions)
+        output.append(fusion(columns[x][2], c % 2, x % 2, bayer, cdr, cdb))
+    return output
+
+
+def l2_chroma_column(base_rows, base_values, m, width2, bayer):
+    even_row = base_rows[0] if base_rows[0] % 2 == 0 else base_rows[1]
+    odd_row = base_rows[1] if even_row == base_rows[0] else base_rows[0]
+
+    def difference(column):
+        column = mirror(column, width2)
+        return pair_difference(base_values[even_row][column], base_values[odd_row][column], 0, column, bayer)
+
+    own = sat12((2 * difference(m) + 2) >> 2)
+    other = sat12((difference(m - 1) + difference(m + 1) + 2) >> 2)
+    return (own, other) if field_is_red(m, bayer) else (other, own)
+
+
+# whole frames
+
+def frame_size(cfg):
+    width = config_value(cfg, "width")
+    height = config_value(cfg, "height")
+    check_size(width, height)
+    return width, height
+
+
+def pyramid_frame(frame, cfg, directions=EDGE_DIRECTIONS, state=None, store=None):
+    width, height = frame_size(cfg)
+    if state is None:
+        state = new_pyramid_state()
+    for buffer in state.values():
+        buffer.new_frame()
+    image = np.zeros((height, width, 3), dtype=np.uint16)
+    for y, columns in enumerate(column_stream(frame, height, width, store)):
+        line = pyramid_line(state, y, columns, cfg, directions)
+        if line is not None:
+            image[y - 2] = line
+    return image
+
+
+def fallback_line(y, columns, cfg):
+    width = config_value(cfg, "width")
+    bayer = config_value(cfg, "bayer", 0)
+    c = y - 2
+    output = []
+    for x in range(width):
+        window = [[columns[mirror(x + j, width)][i] for j in (-1, 0, 1)] for i in (1, 2, 3)]
+        output.append(fallback_pixel(window, c % 2, x % 2, bayer))
+    return output
+
+
+def fallback_frame(frame, cfg, store=None):
+    width, height = frame_size(cfg)
+    image = np.zeros((height, width, 3), dtype=np.uint16)
+    for y, columns in enumerate(column_stream(frame, height, width, store)):
+        if y >= 2:
+            image[y - 2] = fallback_line(y, columns, cfg)
+    return image
+
+
+# input framing
+
+# entries are the cycles of one line up to raw_eol, None where raw_valid was
+# low inside the line. a line whose fill would overlap the next line's first
+# pixels is outside this form.
+def received_line(entries, width):
+    if not entries or entries[0] is None or entries[-1] is None:
+        raise ValueError("a line starts and ends with a valid pixel")
+    errors = set()
+    count = sum(value is not None for value in entries)
+    if count < width:
+        errors.add("short_line")
+    if count > width:
+        errors.add("long_line")
+
+    accepted = []
+    for value in entries:
+        if len(accepted) == width:
+            break
+        if value is None:
+            errors.add("gap")
+            break
+        accepted.append(int(value))
+    accepted.extend([accepted[-1]] * (width - len(accepted)))
+    return accepted, errors
+
+
+# lines received from raw_sof on. errors, when given, collects the flag names.
+def frame_from_lines(lines, width, height, errors=None):
+    check_size(width, height)
+    frame = np.zeros((height, width), dtype=np.uint16)
+    found = set()
+    for y, entries in enumerate(lines):
+        if y == height:
+            found.add("long_frame")
+            break
+        frame[y], line_errors = received_line(entries, width)
+        found |= line_errors
+    if len(lines) < height:
+        found.add("early_sof")
+    if errors is not None:
+        errors |= found
+    return frame
+
+
+# command line
+
+def selftest():
+    width, height = 128, 32
+    rng = np.random.default_rng(7)
+    frame = rng.integers(0, 4096, size=(height, width))
+    cfg = {"width": width, "height": height, "bayer": 0, "gain_l1": 4, "gain_l0": 4}
+    pyramid = pyramid_frame(frame, cfg)
+    fallback = fallback_frame(frame, cfg)
+    pyramid_sum = zlib.crc32(pyramid.astype("<u2").tobytes())
+    fallback_sum = zlib.crc32(fallback.astype("<u2").tobytes())
+    print(f"pyramid  {width}x{height} crc32 {pyramid_sum:08x}")
+    print(f"fallback {width}x{height} crc32 {fallback_sum:08x}")
+    return 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Demosaic reference model")
+    parser.add_argument("--selftest", action="store_true", help="run a 128x32 frame through both paths")
+    args = parser.parse_args(argv)
+    if args.selftest:
+        return selftest()
+    parser.print_help()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
