@@ -103,7 +103,7 @@ module edge_kernel
   logic [11:0] term [12];
   logic signed [12:0] lower [5];
   logic signed [12:0] upper [5];
-  control_t control [0:LEVELS];
+  control_t [LEVELS:0] control;
 
   always_ff @(posedge clk) begin
     term[0] <= distance(sample[2][0], sample[2][4]);
@@ -275,7 +275,7 @@ module edge_kernel
 
   // gain blend and output delay
   blend_t blended;
-  output_t delay [BLEND_STAGE+1:KERNEL_LATENCY];
+  output_t [KERNEL_LATENCY:BLEND_STAGE+1] delay;
 
   always_ff @(posedge clk) begin
     blended.valid <= control[LEVELS].valid;

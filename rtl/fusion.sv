@@ -52,7 +52,7 @@ module fusion
   assign blue_sum = value + (site_blue ? 15'sd0 : blue_term) - (site_red ? red_term : 15'sd0);
 
   // stage 0 computes the pixel, the rest is delay
-  pixel_t stage [0:FUSION_LATENCY];
+  pixel_t [FUSION_LATENCY:0] stage;
 
   always_ff @(posedge clk) begin
     stage[0].valid <= in_valid;
