@@ -119,14 +119,7 @@ module config_sync
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settings <= '{
-        gain_l0: GAIN_RESET,
-        gain_l1: GAIN_RESET,
-        pyramid_enable: 1'b0,
-        bayer: 2'd0,
-        height: HEIGHT_RESET,
-        width: WIDTH_RESET
-      };
+      settings <= {GAIN_RESET, GAIN_RESET, 1'b0, 2'd0, HEIGHT_RESET, WIDTH_RESET};
       settings_valid <= 1'b0;
       bad_size <= 1'b0;
     end else begin

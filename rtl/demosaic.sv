@@ -102,6 +102,7 @@ module demosaic
   logic [4:0] pyramid_scan_out;
   logic [35:0] clamped_rgb;
   logic clamped_idle;
+  logic busy_status;
   logic [4:0] clamped_scan_out;
 
   // resets
@@ -126,6 +127,15 @@ module demosaic
     .rst_n_out(pwr_good_rst_n)
   );
 
+  // idle flag is registered so that one flop feeds its synchronizer
+  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      busy_status <= 1'b0;
+    end else begin
+      busy_status <= ~clamped_idle;
+    end
+  end
+
   // register ring and configuration transfer
   register_ring u_register_ring (
     .clk(ring_clk),
@@ -134,7 +144,7 @@ module demosaic
     .ring_shift(ring_shift),
     .ring_update(ring_update),
     .ring_out(ring_out),
-    .status({~clamped_idle, pwr_req, pyramid_active, pwr_fail, bad_size, frame_flags}),
+    .status({busy_status, pwr_req, pyramid_active, pwr_fail, bad_size, frame_flags}),
     .ack(config_ack),
     .reload(config_reload),
     .request(ring_request),

@@ -73,7 +73,7 @@ module line_scheduler
   assign lines_complete = timer_mode;
 
   // line timer
-  assign timer_start = timer_mode & (line_timer >= period) & (~line_valid | line_last);
+  assign timer_start = (timer_mode | frame_abort) & (line_timer >= period) & (~line_valid | line_last);
   assign start = line_start | timer_start;
   assign y_next = frame_start ? 11'd0 : line_y + 11'd1;
 

@@ -106,7 +106,7 @@ module power_sequencer
       end
     endcase
     if (fail) begin
-      state_next = pyramid_enable ? WAIT_GOOD : OFF;
+      state_next = state_t'(pyramid_enable ? WAIT_GOOD : OFF);
     end
   end
 

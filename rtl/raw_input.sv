@@ -90,7 +90,7 @@ module raw_input (
     raise_extra = 1'b0;
 
     if (frame_done) begin
-      frame_next = frame_state == ACTIVE ? DONE : IDLE;
+      frame_next = frame_state_t'(frame_state == ACTIVE ? DONE : IDLE);
     end
 
     if (frame_accept) begin
@@ -98,12 +98,12 @@ module raw_input (
       deliver = 1'b1;
       start = 1'b1;
       count_next = 11'd1;
-      line_next = in_eol ? WAIT : LINE;
+      line_next = line_state_t'(in_eol ? WAIT : LINE);
       raise_short = in_eol;
     end else if (in_sof) begin
       // early sof discards the new frame; a late one is dropped silently
       raise_early = open && frame_state == ACTIVE;
-      frame_next = open ? ABORTED : IDLE;
+      frame_next = frame_state_t'(open ? ABORTED : IDLE);
       line_next = WAIT;
     end else if (frame_state == IDLE || frame_state == ABORTED) begin
       line_next = WAIT;
@@ -115,12 +115,12 @@ module raw_input (
               deliver = 1'b1;
               start = 1'b1;
               count_next = 11'd1;
-              line_next = in_eol ? WAIT : LINE;
+              line_next = line_state_t'(in_eol ? WAIT : LINE);
               raise_short = in_eol;
             end else begin
               // a line that starts while the last one is still filled is dropped
               raise_extra = !open || lines_complete;
-              line_next = in_eol ? WAIT : DROP;
+              line_next = line_state_t'(in_eol ? WAIT : DROP);
             end
           end
         end
@@ -133,7 +133,7 @@ module raw_input (
             count_next = count + 11'd1;
             if (at_last) begin
               raise_long = ~in_eol;
-              line_next = in_eol ? WAIT : DROP;
+              line_next = line_state_t'(in_eol ? WAIT : DROP);
             end else if (in_eol) begin
               raise_short = 1'b1;
               line_next = WAIT;

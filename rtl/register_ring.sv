@@ -58,7 +58,7 @@ module register_ring
   // ring register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift_reg <= '0;
+      shift_reg <= {3'b000, 1'b0, 1'b1, 9'd0, 1'b0, GAIN_RESET, GAIN_RESET, 1'b0, 2'd0, HEIGHT_RESET, WIDTH_RESET};
     end else if (ring_shift) begin
       shift_reg <= {ring_in, shift_reg[RING_BITS-1:1]};
     end else if (update) begin
@@ -72,14 +72,7 @@ module register_ring
   // configuration and handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settings <= '{
-        gain_l0: GAIN_RESET,
-        gain_l1: GAIN_RESET,
-        pyramid_enable: 1'b0,
-        bayer: 2'd0,
-        height: HEIGHT_RESET,
-        width: WIDTH_RESET
-      };
+      settings <= {GAIN_RESET, GAIN_RESET, 1'b0, 2'd0, HEIGHT_RESET, WIDTH_RESET};
       clear_pending <= 1'b0;
       changed <= 1'b0;
       request <= 1'b0;
