@@ -1,7 +1,7 @@
 module pyramid
   import demosaic_pkg::*;
 #(
-  parameter int EDGE_DIRECTIONS = 4
+  parameter int EDGE_DIRECTIONS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -13,6 +13,9 @@ import demosaic_model as model  # noqa: E402
 COMMAND = "python3 tests/gen_cases.py"
 CASES = ROOT / "tests" / "cases"
 NONE = 0xFFFFFFFF
+
+# the edge-direction count that the top level is built with
+EDGE_DIRECTIONS = 8
 RECORD_WORDS = 16
 
 # error kinds, as the bench numbers them
@@ -326,7 +329,7 @@ def build_case(name, frames, command):
         record = [len(raw_words), NONE, NONE]
         raw_words.extend(frame.raw.flatten())
         if frame.source in ("pyr", "both"):
-            image = model.pyramid_frame(internal, cfg, state=pyramid_state)
+            image = model.pyramid_frame(internal, cfg, directions=EDGE_DIRECTIONS, state=pyramid_state)
             record[1] = len(pyr_words)
             pyr_words.extend(pack_rgb(image, pyramid_mask(replaced)).flatten())
         if frame.source in ("fb", "both"):
