@@ -50,6 +50,7 @@
       "+test=fallback",
       "+test=power",
       "+test=power_fail",
+      "+test=power_kept",
       "+test=reset",
       "+test=reset_sweep",
       "+test=ring",

@@ -385,15 +385,17 @@ module demosaic_tb;
   end
 
   // power regulator: pwr_good follows pwr_req after POWER_DELAY cycles,
-  // gated by the scenario's hold and forced fall
+  // gated by the scenario's hold and forced fall. With good_kept set the
+  // regulator keeps VDD_PYR up after the request drops.
   logic [POWER_DELAY-1:0] request_history = '0;
   logic good_allowed = 1'b1;
   logic good_forced_low = 1'b0;
+  logic good_kept = 1'b0;
 
   always @(posedge pclk)
     request_history <= {request_history[POWER_DELAY-2:0], pwr_req === 1'b1};
 
-  assign pwr_good = request_history[POWER_DELAY-1] & good_allowed & ~good_forced_low;
+  assign pwr_good = (request_history[POWER_DELAY-1] | good_kept) & good_allowed & ~good_forced_low;
 
   // waiting
 
@@ -825,9 +827,9 @@ module demosaic_tb;
     wait_pwr_req(1'b0, 40, "power-down with the input stopped");
   endtask
 
-  task automatic check_pwr_fail(bit value, string what);
+  task automatic check_pwr_fail(bit value, string what, int frame = 0);
     logic [47:0] readback;
-    ring_access(config_word(0, 1'b1), readback);
+    ring_access(config_word(frame, 1'b1), readback);
     check_status_bit(readback, ST_PWR_FAIL, value, what);
     check_status_bit(readback, ST_PWR_REQ, 1'b1, what);
   endtask
@@ -1134,6 +1136,95 @@ module demosaic_tb;
     end
   endtask
 
+  task automatic check_power_off(int frame, string what);
+    logic [47:0] readback;
+    ring_access(config_word(frame, 1'b0), readback);
+    check_status_bit(readback, ST_PWR_REQ, 1'b0, what);
+    check_status_bit(readback, ST_PYR_ACTIVE, 1'b0, what);
+    check_status_bit(readback, ST_PYR_IDLE, 1'b1, what);
+    check_status_bit(readback, ST_PWR_FAIL, 1'b0, what);
+  endtask
+
+  task automatic test_power_kept();
+    localparam int LINE = 160;
+    longint rise_at;
+    watchdog_cycles = 50000;
+
+    configure(0, 1'b1);
+    power_up_settle();
+    good_kept = 1'b1;
+
+    // power-down at the end of a pyramid frame while the regulator keeps VDD_PYR good
+    send(0, SRC_PYR, LINE);
+    wait_until(frame_sof + 100);
+    ring_write(config_word(1, 1'b0));
+    check_pwr_req_change(frame_out_end, frame_out_end + 8, 1'b0, "power-down with VDD_PYR kept");
+    check_power_off(1, "OFF with VDD_PYR kept");
+
+    // power-up with pwr_good already high; the next frame is the first on the pyramid
+    ring_write(config_word(1, 1'b1));
+    wait_pwr_req(1'b1, 40, "power-up with VDD_PYR kept");
+    wait_cycles(60);
+    send(1, SRC_PYR, LINE);
+    wait_until(frame_sof + 100);
+    ring_write(config_word(2, 1'b0));
+    check_pwr_req_change(frame_out_end, frame_out_end + 8, 1'b0, "second power-down");
+
+    // the regulator now removes VDD_PYR and holds pwr_good low after the next request
+    good_kept = 1'b0;
+    wait_cycles(POWER_DELAY + 20);
+    good_allowed = 1'b0;
+    ring_write(config_word(2, 1'b1));
+    wait_pwr_req(1'b1, 40, "request with pwr_good held low");
+
+    // pwr_good rises inside a line, then falls for 200 cycles in WARM
+    send(2, SRC_FB, LINE);
+    rise_at = frame_sof + 3 * LINE + 70;
+    wait_until(rise_at);
+    #(period_ns * 0.47);
+    good_allowed = 1'b1;
+    wait_until(frame_sof + 9 * LINE + 40);
+    #(period_ns * 0.29);
+    good_forced_low = 1'b1;
+    wait_cycles(200);
+    #(period_ns * 0.52);
+    good_forced_low = 1'b0;
+    ring_write(config_word(3, 1'b1));
+
+    send(3, SRC_PYR, LINE);
+    wait_until(frame_sof + 300);
+    check_pwr_fail(1'b1, "after the fall in WARM", 4);
+    ring_write(config_word(4, 1'b1, 1'b1));
+    wait_until(frame_out_end + 60);
+    check_pwr_fail(1'b0, "status_clear after the fall in WARM", 4);
+
+    // a 20 ns fall during the domain reset, which starts inside a line. The
+    // fall comes 11 cycles after the rise, so that it lands in RESET for any
+    // synchronization of 2 to 10 edges.
+    ring_write(config_word(4, 1'b0));
+    wait_pwr_req(1'b0, 40, "power-down before the domain reset case");
+    wait_cycles(POWER_DELAY + 20);
+    good_allowed = 1'b0;
+    ring_write(config_word(4, 1'b1));
+    wait_pwr_req(1'b1, 40, "request before the domain reset case");
+    send(4, SRC_FB, LINE);
+    rise_at = frame_sof + 5 * LINE + 90;
+    wait_until(rise_at);
+    #(period_ns * 0.47);
+    good_allowed = 1'b1;
+    wait_until(rise_at + 11);
+    #(period_ns * 0.31);
+    good_forced_low = 1'b1;
+    #(20.0);
+    good_forced_low = 1'b0;
+    ring_write(config_word(5, 1'b1));
+
+    send(5, SRC_PYR, LINE);
+    wait_until(frame_sof + 300);
+    check_pwr_fail(1'b1, "after the fall in RESET", 5);
+    wait_output_end(40);
+  endtask
+
   // main
 
   initial begin
@@ -1153,6 +1244,7 @@ module demosaic_tb;
       "fallback": test_fallback();
       "power": test_power();
       "power_fail": test_power_fail();
+      "power_kept": test_power_kept();
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
       "ring": test_ring();

@@ -237,6 +237,12 @@ def case_power_fail():
             for index, source in enumerate(sources)]
 
 
+def case_power_kept():
+    sources = ["pyr", "pyr", "fb", "pyr", "fb", "pyr"]
+    return [Frame(natural_chart(128, 16, 90 + index), bayer=index % 4, source=source)
+            for index, source in enumerate(sources)]
+
+
 def case_reset():
     bayers = [0, 0, 1, 1, 1, 2, 2, 0]
     frames = [Frame(natural_chart(128, 16, 50 + index), bayer=bayer) for index, bayer in enumerate(bayers)]
@@ -287,6 +293,7 @@ CASE_BUILDERS = {
     "fallback": case_fallback,
     "power": case_power,
     "power_fail": case_power_fail,
+    "power_kept": case_power_kept,
     "reset": case_reset,
     "reset_sweep": case_reset_sweep,
     "ring": case_ring,
