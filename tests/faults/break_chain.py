@@ -2,7 +2,8 @@ import sys
 
 from openroad import Design, Tech
 
-design = Design(Tech())
+tech = Tech()
+design = Design(tech)
 design.readDb(sys.argv[1])
 block = design.getBlock()
 

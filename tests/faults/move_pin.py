@@ -3,7 +3,8 @@ import sys
 import odb
 from openroad import Design, Tech
 
-design = Design(Tech())
+tech = Tech()
+design = Design(tech)
 design.readDb(sys.argv[1])
 block = design.getBlock()
 

@@ -1,0 +1,192 @@
+DESIGN := demosaic
+BUILD := build/$(DESIGN)
+THREADS ?= 8
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+TIME := /usr/bin/time -f "%e s %M kB"
+
+export DESIGN THREADS
+
+# kit
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_KIT)/lef/$(macro).lef)
+export LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(SRAM_KIT)/lib/$(macro)_slow_1p08V_125C.lib)
+export MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(SRAM_KIT)/lib/$(macro)_fast_1p32V_m55C.lib)
+export SITE := CoreSite
+export PLATFORM_DIR := $(PLATFORM)
+KIT_FILES = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+
+# sources and constraints
+RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC ?= constraints/$(DESIGN).sdc
+export RTL_FILES SDC
+
+# domains
+export SWITCHED_MODULE := pyramid
+export SWITCHED_INSTANCE := u_pyramid
+export L0_PREFIX := u_line_store_l0
+export FENCE_NAME := PD_PYR
+
+# synthesis
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dl*
+export ABC_PERIOD_PS := 7299
+export ABC_DRIVER := sg13g2_buf_4
+export ABC_LOAD_FF := 6
+
+# floorplan
+export CORE_UTILIZATION := 0.53
+export CORE_MARGIN := 10
+export CHANNEL_MIN := 60
+export KEEPOUT_SIZE := 150
+export KEEPOUT_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4
+export FENCE_WEST_FRACTION := 0.405
+export FENCE_EAST_STRIP := 80
+export FENCE_SOUTH_CORRIDOR := 100
+export MACRO_HALO_X := 2
+export MACRO_HALO_Y := 1
+export FENCE_RAIL_OVERLAP := 0.7
+export FENCE_ROW_GAP := 1.44
+export ROW_MIN_WIDTH := 10
+export PIN_LAYER_HORIZONTAL := Metal3
+export PIN_LAYER_VERTICAL := Metal2
+
+# power grid
+export PDN_STRAP_WIDTH := 5
+export PDN_STRAP_PITCH := 60
+export PDN_STRAP_OFFSET := 5
+export PDN_METAL5_WIDTH := 2
+export PDN_METAL5_PITCH := 20
+
+# scan
+export SCAN_CHAINS := 8
+export SCAN_TWINS := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+
+# placement
+export PLACE_DENSITY := 0.62
+export ROUTING_LAYERS := Metal2-Metal5
+
+STAGE_SETTINGS_synth := $(DONT_USE_CELLS) $(ABC_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(RTL_FILES)
+STAGE_SETTINGS_floorplan := $(CORE_UTILIZATION) $(CORE_MARGIN) $(CHANNEL_MIN) $(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) \
+  $(FENCE_WEST_FRACTION) $(FENCE_EAST_STRIP) $(FENCE_SOUTH_CORRIDOR) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(FENCE_RAIL_OVERLAP) $(FENCE_ROW_GAP) $(ROW_MIN_WIDTH) \
+  $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL) $(L0_PREFIX) $(SWITCHED_INSTANCE) $(SCAN_TWINS)
+STAGE_SETTINGS_pdn := $(PDN_STRAP_WIDTH) $(PDN_STRAP_PITCH) $(PDN_STRAP_OFFSET) $(PDN_METAL5_WIDTH) $(PDN_METAL5_PITCH)
+STAGE_SETTINGS_scan := $(SCAN_CHAINS) $(SCAN_TWINS)
+STAGE_SETTINGS_place := $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SCAN_CHAINS)
+
+# A stage reruns when the content of its inputs or settings changes. Its stamp
+# holds their hashes and is rewritten only when they differ, so make compares
+# the stage's outputs against the stamp's date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run
+	@echo "$(1)"
+	@mkdir -p $(dir $@)
+	@$(TIME) -o $(or $(3),$(basename $@)).time $(2) > $(or $(3),$(basename $@)).log 2>&1 || { tail -20 $(or $(3),$(basename $@)).log; exit 1; }
+	@echo "$(1): `cat $(or $(3),$(basename $@)).time`"
+endef
+
+.PHONY: all synth floorplan pdn scan global place groute picture ci check faults clean FORCE
+all: place
+
+synth: $(BUILD)/1_synth/$(DESIGN).v
+floorplan: $(BUILD)/2_floorplan/$(DESIGN).odb
+pdn: $(BUILD)/3_pdn/$(DESIGN).odb
+scan: $(BUILD)/4_scan/$(DESIGN).odb
+global: $(BUILD)/5_place/global.odb
+place: $(BUILD)/5_place/$(DESIGN).odb
+groute: $(BUILD)/5_place/congestion.rpt
+
+# synthesis
+$(BUILD)/1_synth/inputs.hash: FORCE
+	$(call stamp,flow/synth.tcl flow/cell_count.py $(RTL_FILES) $(LIB_SLOW) $(MACRO_LIBS_SLOW),$(STAGE_SETTINGS_synth))
+
+$(BUILD)/1_synth/$(DESIGN).v: $(BUILD)/1_synth/inputs.hash
+	$(call run,synth,env STAGE_DIR=$(BUILD)/1_synth $(YOSYS) -c flow/synth.tcl)
+	@$(PYTHON_EXE) flow/cell_count.py $(BUILD)/1_synth/stat.json > $(BUILD)/1_synth/cells.txt
+	@cat $(BUILD)/1_synth/cells.txt
+
+# floorplan
+$(BUILD)/2_floorplan/inputs.hash: $(BUILD)/1_synth/$(DESIGN).v FORCE
+	$(call stamp,flow/floorplan.py $(BUILD)/1_synth/$(DESIGN).v $(KIT_FILES),$(STAGE_SETTINGS_floorplan))
+
+$(BUILD)/2_floorplan/$(DESIGN).odb: $(BUILD)/2_floorplan/inputs.hash
+	$(call run,floorplan,env NETLIST=$(BUILD)/1_synth/$(DESIGN).v OUTPUT=$@ REPORT=$(BUILD)/2_floorplan/floorplan.rpt \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python flow/floorplan.py)
+	@cat $(BUILD)/2_floorplan/floorplan.rpt
+
+# power grid
+$(BUILD)/3_pdn/inputs.hash: $(BUILD)/2_floorplan/$(DESIGN).odb FORCE
+	$(call stamp,flow/pdn.tcl flow/common.tcl $(BUILD)/2_floorplan/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_pdn))
+
+$(BUILD)/3_pdn/$(DESIGN).odb: $(BUILD)/3_pdn/inputs.hash
+	$(call run,pdn,env INPUT=$(BUILD)/2_floorplan/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/3_pdn \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/pdn.tcl)
+
+# scan flops
+$(BUILD)/4_scan/inputs.hash: $(BUILD)/3_pdn/$(DESIGN).odb FORCE
+	$(call stamp,flow/scan.py $(BUILD)/3_pdn/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_scan))
+
+$(BUILD)/4_scan/$(DESIGN).odb: $(BUILD)/4_scan/inputs.hash
+	$(call run,scan,env INPUT=$(BUILD)/3_pdn/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/4_scan \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python flow/scan.py swap)
+
+# global placement and chains
+$(BUILD)/5_place/global.hash: $(BUILD)/4_scan/$(DESIGN).odb FORCE
+	$(call stamp,flow/global_place.tcl flow/common.tcl flow/scan.py $(SDC) $(BUILD)/4_scan/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_place))
+
+$(BUILD)/5_place/global.odb: $(BUILD)/5_place/global.hash
+	$(call run,global placement,env INPUT=$(BUILD)/4_scan/$(DESIGN).odb OUTPUT=$(BUILD)/5_place/unstitched.odb STAGE_DIR=$(BUILD)/5_place \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/global_place.tcl,$(BUILD)/5_place/unstitched)
+	$(call run,scan chains,env INPUT=$(BUILD)/5_place/unstitched.odb OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python flow/scan.py stitch,$(BUILD)/5_place/chains)
+
+# repair and detailed placement
+$(BUILD)/5_place/detail.hash: $(BUILD)/5_place/global.odb FORCE
+	$(call stamp,flow/detail_place.tcl flow/common.tcl $(SDC) $(BUILD)/5_place/global.odb $(KIT_FILES),$(STAGE_SETTINGS_place))
+
+$(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/detail.hash
+	$(call run,detailed placement,env INPUT=$(BUILD)/5_place/global.odb OUTPUT=$@ STAGE_DIR=$(BUILD)/5_place \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/detail_place.tcl)
+
+# global route, for congestion only
+$(BUILD)/5_place/congestion.rpt: $(BUILD)/5_place/$(DESIGN).odb flow/global_route.tcl
+	$(call run,global route,env INPUT=$< STAGE_DIR=$(BUILD)/5_place \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/global_route.tcl)
+
+# placement picture
+picture: $(BUILD)/5_place/place.png
+$(BUILD)/5_place/place.png: $(BUILD)/5_place/$(DESIGN).odb flow/picture.py
+	@echo 'read_db $<' > $(BUILD)/5_place/write_def.tcl
+	@echo 'write_def $(BUILD)/5_place/$(DESIGN).def' >> $(BUILD)/5_place/write_def.tcl
+	$(call run,placement DEF,$(OPENROAD) -exit -no_init $(BUILD)/5_place/write_def.tcl,$(BUILD)/5_place/write_def)
+	$(call run,picture,klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/5_place/$(DESIGN).def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd output=$@,$(BUILD)/5_place/picture)
+
+# checks
+check: $(BUILD)/5_place/$(DESIGN).odb
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -python scripts/check_floorplan.py $<
+
+ci: $(BUILD)/5_place/$(DESIGN).odb
+	env INPUT=$< STAGE_DIR=$(BUILD)/5_place $(OPENROAD) -exit -no_init -threads $(THREADS) flow/ci_checks.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -python scripts/check_floorplan.py $<
+
+faults: $(BUILD)/5_place/$(DESIGN).odb
+	@scripts/run_faults.sh $< $(BUILD)/faults
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
