@@ -98,7 +98,7 @@ define run
 	@echo "$(1): `cat $(or $(3),$(basename $@)).time`"
 endef
 
-.PHONY: all synth floorplan pdn scan global place groute picture ci check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global place groute picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -185,6 +185,17 @@ ci: $(BUILD)/5_place/$(DESIGN).odb
 
 faults: $(BUILD)/5_place/$(DESIGN).odb
 	@scripts/run_faults.sh $< $(BUILD)/faults
+
+# the checks that CI runs, in order of their cost
+ci-check:
+	python3 -m pytest -q tests/model
+	tests/unit/run_datapath.sh
+	tests/unit/run_pyramid.sh
+	tests/fourstate/run.sh reset offon fault
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function -j $(THREADS)
+	$(MAKE) ci
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place/$(DESIGN).odb --out $(BUILD)/signoff_early -j $(THREADS)
+	$(MAKE) faults
 
 clean:
 	rm -rf $(BUILD)

@@ -12,6 +12,10 @@ foreach inst [$block getInsts] {
 }
 
 repair_design
+
+# the buffer trees that repair_design builds for the wide configuration and
+# column-select nets are chains of small buffers, so sizing follows at once
+repair_timing -setup -setup_margin 0.0
 join_fence $before
 connect_supplies
 
