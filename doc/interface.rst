@@ -159,13 +159,18 @@ The input must respect these minimums:
    * - line time, from the first pixel of a line to the first pixel of the next
      - ``width`` + 32 cycles
 
-The line time of the last line of a frame is measured by the block and is used
-for the two output lines that are produced during vertical blanking.
+The block measures the line time as the interval between the first pixels of
+the two most recent lines, saturating at 4,095 cycles. The measured value is
+kept across frames and is 4,095 after ``rst_n``. It is used for the two output
+lines that are produced during vertical blanking and for the lines that an
+early ``raw_sof`` leaves missing.
 
 After ``rst_n`` the block ignores the input until a configuration has been
 received from the ring and applied (see `Configuration transfer`_). It then
-starts at the first pixel with ``raw_sof``. Any pixel seen while no frame is
-in progress and without ``raw_sof`` is ignored and raises no flag.
+starts at the first pixel with ``raw_sof``. A ``raw_sof`` is accepted only
+while a configuration has been applied and no input frame and no output frame
+is in progress. A frame whose ``raw_sof`` is not accepted is ignored whole and
+raises no flag, and so is any pixel seen while no frame is in progress.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -205,7 +210,11 @@ sticky flag in the ring's status field.
      - a line starts after ``height`` lines and before the next ``raw_sof``
      - the extra lines are ignored
 
-A ``gap`` and a ``short_line`` in the same line set both flags. Output pixels
+A ``gap`` and a ``short_line`` in the same line set both flags, because both
+line flags count the valid pixels up to ``raw_eol``. A ``raw_sof`` inside a
+line ends that line as a short line without a ``gap`` flag. A line that starts
+while the previous line is still being filled is ignored up to its
+``raw_eol`` and raises no flag of its own. Output pixels
 that come from replaced input pixels are not checked against any image
 content, but their framing is exact.
 
@@ -368,7 +377,10 @@ from the third.
 Status bits are synchronized from ``pclk`` to ``ring_clk`` and are captured at
 ``ring_update``, so they lag the ``pclk`` domain by up to three ring clock
 cycles. A ``status_clear`` reaches the ``pclk`` side with the configuration
-transfer. A flag that is raised again in the same cycle in which the clear is
+transfer and acts when that transfer completes, not at a frame start.
+``bad_size`` is raised at the same moment, so a clear in the same transfer
+leaves it set. ``config_busy`` reads back the value it had before the
+update that captured it. A flag that is raised again in the same cycle in which the clear is
 applied stays set.
 
 Configuration transfer
@@ -513,9 +525,10 @@ sequencer. Every clock gate inside the pyramid is held open while the domain
 reset is asserted, so every register behind a gate sees clock edges.
 
 A fall of ``pwr_good`` in ``RESET``, ``WARM``, ``READY`` or ``ON``, however
-short, closes the clamps and moves the select to the fallback at once, through
-a ``reset_sync`` whose output is asserted asynchronously, and sets
-``pwr_fail``. The output register can take one corrupted pixel when the fall
+short, closes the clamps, asserts the domain reset and moves the select to the
+fallback at once, through a ``reset_sync`` whose output is asserted
+asynchronously, and sets ``pwr_fail``. The state machine itself sees the fall
+two to three cycles later. The output register can take one corrupted pixel when the fall
 lands close to a clock edge, and the framing is kept. The sequencer then goes
 to ``WAIT_GOOD`` if ``pyramid_enable`` is still 1, else to ``OFF``. A fall of
 ``pwr_good`` in ``OFF`` or ``WAIT_GOOD`` has no effect.
@@ -540,8 +553,8 @@ Requests that meet during a transition:
      - ``OFF``, with ``pyramid_enable`` back on the value of the next reload
 
 In ``test_mode`` the sequencer's outputs are overridden: ``pwr_req`` is held
-high, the clamps are held open, the domain clock gate is forced on and the
-reset synchronizers are bypassed. Scan shift through the sequencer's own
+high, the clamps are held open, the domain clock gate and every inner clock
+gate are forced on and the reset synchronizers are bypassed. Scan shift through the sequencer's own
 registers therefore never drops VDD_PYR.
 
 Shared resources

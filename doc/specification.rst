@@ -394,3 +394,87 @@ Memories, clock gates and synchronizers are used through the wrappers
 ``reset_sync``. Each memory has ``A_DLY`` tied high and its BIST inputs tied
 off. No logic sits between a memory's read data and the first register,
 because the read takes about 5.3 ns at the slow corner.
+
+Internal timing
+---------------
+
+A raw pixel is registered at the ports, enters the internal line one edge
+later and reaches the level-0 column stream at the third edge. The column
+stream carries, for each internal line ``y = 0 .. H + 1``, ``W`` consecutive
+columns of the five mirrored rows ``y - 4`` to ``y``, followed by at least 32
+idle cycles. The pyramid gives pixel ``(y - 2, x)`` exactly 48 edges after
+column ``x`` and the fallback reads its rows a second time from the level-0
+memories so that its pixel arrives on the same edge. The clamps and the
+output select follow, and the output register is loaded 53 edges after the
+input pixel was sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edges
+   * - input register to column stream
+     - 3
+   * - pyramid, column to RGB
+     - 48
+   * - edge-directed kernel inside each correction
+     - 10
+   * - fusion
+     - 3
+   * - fallback window to RGB
+     - 4
+   * - output select and output register
+     - 2
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with its long edges north and south. The core is
+sized so that standard cells and SRAMs fill 53% of it less the keep-out.
+Every flip-flop is placed as its scan twin, so the cell area is counted with
+scan flip-flops. At ``EDGE_DIRECTIONS`` = 8 this gives 558,211 um2 of cells and
+949,176 um2 of SRAM, a die of 2,426.76 x 1,213.38 um and a core of
+(10.08, 11.34) to (2,416.32, 1,202.04) um.
+
+The eight level-0 SRAMs stand in a column along the west edge as four pairs,
+each pair facing a channel, the lower SRAM mirrored (pins north) and the
+upper one in R0 (pins south). The channel height is the core height less
+eight SRAM heights of 118.78 um, divided by four, which is 60.1 um against a
+minimum of 60 um. A smaller cell area would narrow the channels below the
+minimum, and the floorplan script then stops and asks for a new floorplan.
+
+The switched domain is an exclusive region from x = 982.56 um to 80 um short
+of the east edge and from 100 um above the south edge to the north edge of
+the core. Its four level-1 SRAMs stand as two facing pairs along the north
+edge and its two level-2 SRAMs side by side along the region's south edge with
+pins north. The south corridor below the region and the 80 um east strip are
+always-on. The keep-out of 150 x 150 um, centred a third of the die width
+from the west edge on the mid-height line, is a placement blockage and a
+routing obstruction on Metal1 to Metal4 and their vias.
+
+Raw input pins enter on the west edge at the mouth of the third channel, RGB
+pins leave on the east edge, ring, power and clock pins are on the south edge
+and test pins on the north edge.
+
+Power grid
+----------
+
+Metal1 rails follow the rows and take the supply of their region. TopMetal1
+straps 5 um wide run north to south over the whole die in VDD, VDD_PYR and
+VSS triplets at a 60 um pitch, and drop via stacks only into their own
+region. Metal5 straps cross the SRAMs' Metal4 supply pins in a grid for each
+SRAM. Metal5 straps over standard-cell rows would run parallel to the Metal1
+rails and could not feed them, so every row, the level-0 channels included,
+is fed from TopMetal1 through via stacks every 60 um, and the routing
+capacity of a channel is counted net of those stacks. Signals use Metal1 to
+Metal5. TopMetal2 belongs to the chip.
+
+Clocks
+------
+
+``pclk`` enters on the south edge near the middle and ``ring_clk`` beside it.
+The switched domain's clock passes the domain clock gate ``u_pyr_clock_gate``
+in the always-on area. Inside the pyramid the level-1 and level-2 datapath
+runs behind two further clock gates, enabled only on the input rows where
+that work happens, and the fallback's datapath has its own gate. The clock
+tree is not built yet.
