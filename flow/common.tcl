@@ -46,8 +46,23 @@ proc connect_supplies {} {
   set vdd_pyr [$block findNet VDD_PYR]
   set vss [$block findNet VSS]
   set fenced [fence_insts]
+  set box [fence_box]
   foreach inst [$block getInsts] {
-    set power [expr {[dict exists $fenced [$inst getName]] ? $vdd_pyr : $vdd}]
+    set inside [dict exists $fenced [$inst getName]]
+    # fill cells belong to no group and take the rail of the rows they stand in
+    set physical 1
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] == "SIGNAL"} {
+        set physical 0
+      }
+    }
+    if {!$inside && $physical && [$inst getGroup] == "NULL" && ![[$inst getMaster] isBlock]} {
+      set bbox [$inst getBBox]
+      set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+      set inside [expr {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]}]
+    }
+    set power [expr {$inside ? $vdd_pyr : $vdd}]
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {$type == "POWER"} {
@@ -124,4 +139,79 @@ proc join_fence {before} {
     }
   }
   puts "fence: [llength $added] new cells, $inside joined $::env(FENCE_NAME)"
+}
+
+# setup at the slow corner, hold at both
+proc load_design_corners {} {
+  read_db $::env(INPUT)
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc fence_box {} {
+  return [lindex [[[fence_group] getRegion] getBoundaries] 0]
+}
+
+# Always-on cells that a stage dropped inside the fence are moved just outside
+# its nearest edge, or legalisation stops; the placer then spreads them.
+proc leave_fence {} {
+  set box [fence_box]
+  set fenced [fence_insts]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $fenced [$inst getName]] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width <= [$box xMin] || $x >= [$box xMax] || $y >= [$box yMax] || $y < [$box yMin]} {
+      continue
+    }
+    set to_west [expr {$x + $width - [$box xMin]}]
+    set to_east [expr {[$box xMax] - $x}]
+    set to_south [expr {$y - [$box yMin]}]
+    if {$to_south <= $to_west && $to_south <= $to_east} {
+      $inst setLocation $x [expr {[$box yMin] - 2 * [[$inst getMaster] getHeight]}]
+    } elseif {$to_west <= $to_east} {
+      $inst setLocation [expr {[$box xMin] - $width - 2000}] $y
+    } else {
+      $inst setLocation [expr {[$box xMax] + 2000}] $y
+    }
+    incr moved
+  }
+  puts "fence: $moved always-on cells moved out"
+}
+
+proc added_since {before} {
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  return $added
+}
+
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc slack_report {file} {
+  set report [open $file w]
+  foreach corner {slow fast} {
+    puts $report "setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
+    puts $report "hold_wns_${corner}_ns [format %.3f [sta::worst_slack -min -corner $corner]]"
+  }
+  puts $report "setup_tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+  puts $report "hold_tns_ns [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+  close $report
 }

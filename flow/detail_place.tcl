@@ -11,6 +11,84 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
+# L0 channels
+set dbu [$block getDbUnitsPerMicron]
+set level0 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match "$::env(L0_PREFIX)*" [$inst getName]]} {
+    lappend level0 [list [[$inst getBBox] yMin] $inst]
+  }
+}
+set level0 [lsort -integer -index 0 $level0]
+set channel_of [dict create]
+set mouth_x 0
+set mouth_y {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set lower [lindex $level0 [expr {2 * $pair}] 1]
+  set upper [lindex $level0 [expr {2 * $pair + 1}] 1]
+  dict set channel_of [string map {\\ {}} [$lower getName]] $pair
+  dict set channel_of [string map {\\ {}} [$upper getName]] $pair
+  lappend mouth_y [expr {([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2.0 / $dbu}]
+  set mouth_x [expr {max($mouth_x, [[$lower getBBox] xMax])}]
+}
+set mouth_x [expr {$mouth_x / double($dbu) + 12.0}]
+
+# A net into the L0 SRAMs can only reach a channel through its mouth at the
+# column's east end. Left alone, the global router would rather overflow the
+# SRAMs than detour, and repair buffers on a straight Steiner branch end up in
+# the wrong channel. So each channel's SRAM input pins of a net get their own
+# buffer at the mouth. Clock pins are left to the tree.
+set split 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set by_channel [dict create]
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set full [get_full_name $pin]
+    set inst [file dirname $full]
+    if {[dict exists $channel_of $inst] && [get_property $pin direction] == "input" && ![string match "*/A_CLK" $full]} {
+      dict lappend by_channel [dict get $channel_of $inst] $pin
+    }
+  }
+  if {[dict size $by_channel] < 1} {
+    continue
+  }
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {
+      set tie [[$iterm getInst] getMaster]
+    }
+  }
+  dict for {pair pins} $by_channel {
+    set location [list $mouth_x [lindex $mouth_y $pair]]
+    if {$tie == ""} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+        -location $location -buffer_name channel${pair}_split -net_name channel${pair}_split
+    } else {
+      # a constant gets its own tie cell in the channel instead
+      set name "channel${pair}_[$tie getName]_$split"
+      set cell [odb::dbInst_create $block $tie $name]
+      $cell setLocation [expr {round($mouth_x * $dbu)}] [expr {round([lindex $mouth_y $pair] * $dbu)}]
+      $cell setPlacementStatus PLACED
+      set constant [odb::dbNet_create $block $name]
+      foreach mterm [[$cell getMaster] getMTerms] {
+        if {[$mterm getSigType] == "SIGNAL"} {
+          [$cell findITerm [$mterm getName]] connect $constant
+        }
+      }
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $constant
+      }
+    }
+    incr split
+  }
+}
+puts "channels: $split nets split at the L0 channel mouths"
+estimate_parasitics -placement
+
 repair_design
 
 # the buffer trees that repair_design builds for the wide configuration and

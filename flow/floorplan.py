@@ -128,6 +128,13 @@ for pair in range(4):
     channels.append((y + sram_height, y + sram_height + channel))
 column_ux = core_lx + level0[0].getMaster().getWidth()
 
+# The write bus and the slot logic would otherwise be placed across the
+# channels, and every net between two channels must then detour round the
+# column. Soft blockages keep global placement out; legalisation may still
+# use the rows for buffers and ties.
+for low, high in channels:
+    odb.dbBlockage.create(block, core_lx, low, column_ux, high).setSoft()
+
 # fence of the switched domain
 fence_lx = snap(int(die_width * float(env["FENCE_WEST_FRACTION"])), site_width)
 fence_ux = snap(core_ux - um(float(env["FENCE_EAST_STRIP"])), site_width)

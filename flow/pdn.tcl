@@ -108,6 +108,47 @@ foreach name {VDD VDD_PYR VSS} {
   }
 }
 
+# The switched straps continue through the south corridor to the die edge,
+# where the chip's south VDD_PYR taps land. They drop no vias there.
+set vdd_pyr [$block findNet VDD_PYR]
+set lowest [dict create]
+foreach swire [$vdd_pyr getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] != $top_layer} {
+      continue
+    }
+    set span "[$box xMin] [$box xMax]"
+    if {![dict exists $lowest $span] || [$box yMin] < [dict get $lowest $span]} {
+      dict set lowest $span [$box yMin]
+    }
+  }
+}
+set others {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] == $top_layer} {
+        lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set corridor [odb::dbSWire_create $vdd_pyr ROUTED]
+dict for {span bottom} $lowest {
+  lassign $span x_min x_max
+  set spacing [expr {2 * $dbu}]
+  set clear 1
+  foreach other $others {
+    lassign $other o_xmin o_ymin o_xmax o_ymax
+    if {$o_xmin < $x_max + $spacing && $o_xmax > $x_min - $spacing && $o_ymin < $bottom} {
+      set clear 0
+    }
+  }
+  if {$clear && $bottom > 0} {
+    odb::dbSBox_create $corridor $top_layer $x_min 0 $x_max $bottom STRIPE
+  }
+}
+
 foreach net {VDD VDD_PYR VSS} {
   check_power_grid -net $net
 }

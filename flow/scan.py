@@ -193,6 +193,9 @@ def stitch():
                     sys.exit(f"scan: scan_out[{chain}] is not tied in the netlist")
                 tie_nets.add(out_net)
                 block.findBTerm(f"scan_out[{chain}]").connect(previous)
+                # the tie may keep other loads, and a net named like the port
+                # would be written as the port in the netlist
+                out_net.rename(f"scan_tie_{chain}")
             print(f"scan: chain {chain} {key[0]} {key[1]} {len(walk)} flops, ends on {walk[-1].getName()}")
 
     # ties left without loads go

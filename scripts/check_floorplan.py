@@ -161,7 +161,9 @@ for inst in insts:
     touches = any(overlaps(box, (area.xMin(), area.yMin(), area.xMax(), area.yMax())) for area in boxes)
     if inst.getName() in members and not within and inst.isPlaced():
         outside.append(inst.getName())
-    if inst.getName() not in members and touches and inst.isPlaced():
+    # fill cells carry no signal and take the rail of the row they fill
+    physical = not any(mterm.getSigType() == "SIGNAL" for mterm in inst.getMaster().getMTerms())
+    if inst.getName() not in members and touches and inst.isPlaced() and not physical:
         intruders.append(inst.getName())
 report("fence members", group is not None and not missing and not outside,
        f"{len(members)} in {env['FENCE_NAME']}, {len(missing)} u_pyramid cells not in it, {len(outside)} outside its box")

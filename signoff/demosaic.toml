@@ -14,6 +14,12 @@ gds = "build/demosaic/final/demosaic.gds"
 
 [power]
 workload = "test=workload"
+# the chip's five TopMetal2 taps for each rail, on the TopMetal1 strap of that
+# rail nearest each planned position (fractions of the die width on the long
+# edges, and the die centre)
+sources.VDD = [["TopMetal1", 375.08, 1210.88], ["TopMetal1", 2355.08, 1210.88], ["TopMetal1", 375.08, 2.50], ["TopMetal1", 1815.08, 2.50], ["TopMetal1", 975.08, 606.69]]
+sources.VDD_PYR = [["TopMetal1", 1355.08, 1210.88], ["TopMetal1", 1955.08, 1210.88], ["TopMetal1", 1355.08, 2.50], ["TopMetal1", 1955.08, 2.50], ["TopMetal1", 1235.08, 606.69]]
+sources.VSS = [["TopMetal1", 595.08, 1210.88], ["TopMetal1", 1795.08, 1210.88], ["TopMetal1", 595.08, 2.50], ["TopMetal1", 1795.08, 2.50], ["TopMetal1", 1195.08, 606.69]]
 
 # modes, the first is the main one
 [[mode]]
