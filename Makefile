@@ -74,6 +74,23 @@ export SCAN_TWINS := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp
 export PLACE_DENSITY := 0.62
 export ROUTING_LAYERS := Metal2-Metal5
 
+# clock tree and repair
+export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 60
+export CTS_BUF_DISTANCE := 100
+export CLOCK_GATE_CELL := sg13g2_slgcp_1
+export SRAM_CLOCK_LEAD := 0.4
+export SETUP_MARGIN := 0.05
+export HOLD_MARGIN := 0.03
+
+# routing
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
+export ANTENNA_MARGIN := 30
+export DROUTE_END_ITER := 64
+export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
+
 STAGE_SETTINGS_synth := $(DONT_USE_CELLS) $(ABC_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(RTL_FILES)
 STAGE_SETTINGS_floorplan := $(CORE_UTILIZATION) $(CORE_MARGIN) $(CHANNEL_MIN) $(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) \
   $(FENCE_WEST_FRACTION) $(FENCE_EAST_STRIP) $(FENCE_SOUTH_CORRIDOR) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(FENCE_RAIL_OVERLAP) $(FENCE_ROW_GAP) $(ROW_MIN_WIDTH) \
@@ -81,6 +98,9 @@ STAGE_SETTINGS_floorplan := $(CORE_UTILIZATION) $(CORE_MARGIN) $(CHANNEL_MIN) $(
 STAGE_SETTINGS_pdn := $(PDN_STRAP_WIDTH) $(PDN_STRAP_PITCH) $(PDN_STRAP_OFFSET) $(PDN_METAL5_WIDTH) $(PDN_METAL5_PITCH)
 STAGE_SETTINGS_scan := $(SCAN_CHAINS) $(SCAN_TWINS)
 STAGE_SETTINGS_place := $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SCAN_CHAINS)
+STAGE_SETTINGS_cts := $(SRAM_CLOCK_LEAD) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) \
+  $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)
+STAGE_SETTINGS_route := $(FILL_CELLS) $(ANTENNA_MARGIN) $(DROUTE_END_ITER) $(ROUTING_LAYERS)
 
 # A stage reruns when the content of its inputs or settings changes. Its stamp
 # holds their hashes and is rewritten only when they differ, so make compares
@@ -98,7 +118,7 @@ define run
 	@echo "$(1): `cat $(or $(3),$(basename $@)).time`"
 endef
 
-.PHONY: all synth floorplan pdn scan global place groute picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report groute picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -161,10 +181,141 @@ $(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/detail.hash
 	$(call run,detailed placement,env INPUT=$(BUILD)/5_place/global.odb OUTPUT=$@ STAGE_DIR=$(BUILD)/5_place \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/detail_place.tcl)
 
+# clock tree
+cts: $(BUILD)/6_cts/$(DESIGN).odb
+$(BUILD)/6_cts/inputs.hash: $(BUILD)/5_place/$(DESIGN).odb FORCE
+	$(call stamp,flow/cts.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/5_place/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_cts))
+
+$(BUILD)/6_cts/$(DESIGN).odb: $(BUILD)/6_cts/inputs.hash
+	$(call run,clock tree,env INPUT=$(BUILD)/5_place/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/6_cts \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts.tcl)
+	@cat $(BUILD)/6_cts/cts.rpt
+
+# global and detailed routing
+route: $(BUILD)/7_route/$(DESIGN).odb
+$(BUILD)/7_route/inputs.hash: $(BUILD)/6_cts/$(DESIGN).odb FORCE
+	$(call stamp,flow/route.tcl flow/common.tcl $(SDC) $(BUILD)/6_cts/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route))
+
+$(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
+	$(call run,routing,env INPUT=$(BUILD)/6_cts/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/7_route \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)
+	@cat $(BUILD)/7_route/groute.rpt
+
+# timing repair on the routed design
+eco: $(BUILD)/8_eco/$(DESIGN).odb
+$(BUILD)/8_eco/inputs.hash: $(BUILD)/7_route/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route))
+
+$(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.hash
+	$(call run,eco,env INPUT=$(BUILD)/7_route/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/8_eco RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+	@cat $(BUILD)/8_eco/eco.rpt
+
+# final database, netlists and GDS
+final: $(BUILD)/final/$(DESIGN).gds
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/8_eco/$(DESIGN).odb flow/final.tcl flow/stream.py
+	$(call run,final views,env INPUT=$< STAGE_DIR=$(BUILD)/final $(OPENROAD) -exit -no_init flow/final.tcl,$(BUILD)/final/final)
+	$(call run,gds,klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/final/$(DESIGN).def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd layer_map=$(PLATFORM)/sg13g2.map -rd top=$(DESIGN) \
+	  -rd gds_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_KIT)/gds/$(macro).gds)" \
+	  -rd output=$@,$(BUILD)/final/stream)
+
 # global route, for congestion only
 $(BUILD)/5_place/congestion.rpt: $(BUILD)/5_place/$(DESIGN).odb flow/global_route.tcl
 	$(call run,global route,env INPUT=$< STAGE_DIR=$(BUILD)/5_place \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/global_route.tcl)
+
+# hand-off views
+VIEWS := $(BUILD)/views
+VIEWS_INPUT ?= $(BUILD)/final/$(DESIGN).odb
+VIEWS_PARASITICS ?= extracted
+STA ?= sta
+
+VIEW_MODES := func pyroff shift
+VIEW_LIBS := $(foreach state,on off,$(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(state)_$(corner).lib))
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt $(VIEW_LIBS) \
+  $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN).spef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_CHECKS := $(VIEWS)/$(DESIGN).lef.checked $(VIEWS)/$(DESIGN).v.checked $(VIEW_LIBS:.lib=_check.txt) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc.checked)
+VIEW_SESSION = env INPUT=$(VIEWS_INPUT) PARASITICS=$(VIEWS_PARASITICS) SPEF=$(VIEWS)/$(DESIGN).spef
+VIEW_COMMON := flow/views_common.tcl flow/common.tcl
+
+views: $(VIEW_FILES) $(VIEW_CHECKS)
+
+# the final stage writes its database along with the GDS
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/$(DESIGN).gds
+
+$(VIEWS)/$(DESIGN)_pins.txt: $(VIEWS_INPUT) flow/views_pins.tcl
+	$(call run,pin order,env INPUT=$< OUTPUT=$@ $(OPENROAD) -exit -no_init flow/views_pins.tcl)
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS_INPUT) flow/views_lef.tcl
+	$(call run,abstract,env INPUT=$< OUTPUT=$@ $(OPENROAD) -exit -no_init flow/views_lef.tcl,$(VIEWS)/lef)
+
+$(VIEWS)/$(DESIGN).lef.checked: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt flow/views_lef_check.tcl flow/views_pin_order.tcl
+	$(call run,abstract check,env LEF=$< PINS=$(VIEWS)/$(DESIGN)_pins.txt $(OPENROAD) -exit -no_init flow/views_lef_check.tcl,$(VIEWS)/lef_check)
+	@touch $@
+
+$(VIEWS)/$(DESIGN).v: $(VIEWS_INPUT) flow/views_netlist.tcl
+	$(call run,netlist,env INPUT=$< STAGE_DIR=$(VIEWS) $(OPENROAD) -exit -no_init flow/views_netlist.tcl,$(VIEWS)/netlist)
+$(VIEWS)/$(DESIGN)_pg.v: $(VIEWS)/$(DESIGN).v
+
+$(VIEWS)/$(DESIGN).v.checked: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pins.txt flow/views_netlist_check.tcl flow/views_pin_order.tcl
+	$(call run,netlist check,env NETLIST=$< PINS=$(VIEWS)/$(DESIGN)_pins.txt $(OPENROAD) -exit -no_init flow/views_netlist_check.tcl,$(VIEWS)/netlist_check)
+	@touch $@
+
+$(VIEWS)/$(DESIGN).spef: $(VIEWS_INPUT) flow/views_spef.tcl $(VIEW_COMMON) $(KIT_FILES)
+	$(call run,parasitics,$(VIEW_SESSION) OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views_spef.tcl,$(VIEWS)/spef)
+
+# timing models, pyramid on (func) and off (pyroff), one corner per session
+$(VIEWS)/$(DESIGN)_on_%.lib: $(VIEWS)/$(DESIGN).spef $(SDC) flow/views_liberty.tcl $(VIEW_COMMON)
+	$(call run,timing model on $*,$(VIEW_SESSION) MODE=func CORNER=$* OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views_liberty.tcl)
+$(VIEWS)/$(DESIGN)_off_%.lib: $(VIEWS)/$(DESIGN).spef $(SDC) flow/views_liberty.tcl $(VIEW_COMMON)
+	$(call run,timing model off $*,$(VIEW_SESSION) MODE=pyroff CORNER=$* OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views_liberty.tcl)
+
+VIEW_LIBERTY_CHECK := $(VIEWS)/$(DESIGN)_pins.txt flow/views_liberty_check.tcl flow/views_pin_order.tcl
+$(VIEWS)/$(DESIGN)_%_slow_check.txt: $(VIEWS)/$(DESIGN)_%_slow.lib $(VIEW_LIBERTY_CHECK)
+	$(call run,timing model check $*_slow,env LIBERTY=$< PINS=$(VIEWS)/$(DESIGN)_pins.txt \
+	  $(STA) -no_init -exit flow/views_liberty_check.tcl)
+$(VIEWS)/$(DESIGN)_%_fast_check.txt: $(VIEWS)/$(DESIGN)_%_fast.lib $(VIEWS)/$(DESIGN)_%_slow_check.txt $(VIEW_LIBERTY_CHECK)
+	$(call run,timing model check $*_fast,env LIBERTY=$< SLOW_CHECK=$(VIEWS)/$(DESIGN)_$*_slow_check.txt PINS=$(VIEWS)/$(DESIGN)_pins.txt \
+	  $(STA) -no_init -exit flow/views_liberty_check.tcl)
+
+# constraints per mode, read back against the source
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(SDC) flow/views_sdc.tcl $(VIEW_COMMON)
+	$(call run,constraints $*,$(VIEW_SESSION) MODE=$* OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views_sdc.tcl)
+
+$(VIEWS)/$(DESIGN)_%.sdc.checked: $(VIEWS)/$(DESIGN)_%.sdc flow/views_sdc_check.tcl
+	$(call run,constraints check $*,$(VIEW_SESSION) MODE=$* CONSTRAINTS=$< \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views_sdc_check.tcl,$(VIEWS)/$(DESIGN)_$*_sdc_check)
+	@touch $@
+
+views-faults: views
+	$(VIEW_SESSION) flow/views_faults.sh $(VIEWS_INPUT) $(VIEWS) $(VIEWS)/faults
+
+# whole sign-off: the command's checks at every corner and mode, then the
+# project's own scripts on the final netlist and database. Every step runs,
+# and the target fails if any of them failed.
+signoff: final views
+	@rm -f $(BUILD)/signoff_status.txt
+	-signoff run signoff/$(DESIGN).toml -j $(THREADS); echo "signoff $$?" >> $(BUILD)/signoff_status.txt
+	-tests/scan/run.sh --fault $(BUILD)/final/$(DESIGN).v; echo "scan_shift $$?" >> $(BUILD)/signoff_status.txt
+	-tests/fourstate/run.sh gate $(BUILD)/final/$(DESIGN).v; echo "fourstate_gate $$?" >> $(BUILD)/signoff_status.txt
+	-$(MAKE) check-final; echo "floorplan_check $$?" >> $(BUILD)/signoff_status.txt
+	-$(MAKE) clock-report; echo "clock_report $$?" >> $(BUILD)/signoff_status.txt
+	@cat $(BUILD)/signoff_status.txt
+	@! grep -v ' 0$$' $(BUILD)/signoff_status.txt > /dev/null
+
+check-final: $(BUILD)/final/$(DESIGN).gds
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -python scripts/check_floorplan.py $(BUILD)/final/$(DESIGN).odb
+
+clock-report: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/$(DESIGN).spef
+	for corner in slow fast; do \
+	  env INPUT=$(BUILD)/final/$(DESIGN).odb CORNER=$$corner SPEF=$(BUILD)/views/$(DESIGN).spef REPORT=$(BUILD)/final/clocks_$$corner.rpt \
+	    $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(BUILD)/final/clocks_$$corner.log 2>&1 || exit 1; \
+	  cat $(BUILD)/final/clocks_$$corner.rpt; \
+	done
 
 # placement picture
 picture: $(BUILD)/5_place/place.png
@@ -201,3 +352,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+.DELETE_ON_ERROR:

@@ -1,0 +1,114 @@
+source flow/common.tcl
+source flow/fence.tcl
+load_design_corners
+read_constraints
+set_routing
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+set before [instance_names]
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaves take at most
+# eight sinks and the root is buffered every CTS_BUF_DISTANCE.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -repair_clock_nets \
+  -obstruction_aware -dont_use_dummy_load
+join_fence $before
+
+# Each tree's first buffer stands at the centre of its sinks, so the port or
+# a clock gate, which has only a weak size, would drive the long wire to it.
+# These buffers are moved next to their driver, inside the fence if they
+# belong to it, and the long wire is then driven by a strong buffer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set box [fence_box]
+set fenced [fence_insts]
+set margin [expr {5 * $dbu}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match "clkbuf_*" [$inst getName]] && ![string match "delaybuf_*" [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  set driver_xy {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] == $::env(CLOCK_GATE_CELL)} {
+      set driver_xy [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set pin [$bterm getBBox]
+    set driver_xy [list [$pin xMin] [$pin yMin]]
+  }
+  if {$driver_xy == {}} {
+    continue
+  }
+  lassign $driver_xy x y
+  if {[dict exists $fenced [$inst getName]]} {
+    set x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin)}]
+    set y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - $margin)}]
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+puts "clock tree: $moved first buffers moved next to their port or gate"
+
+leave_fence
+connect_supplies
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+write_db $::env(STAGE_DIR)/tree.odb
+
+# port budgets now count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+lead_sram_clocks
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# functional repair: setup at the slow corner, hold at both
+set before [instance_names]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Shift mode times the chains, which the functional modes hold off by case
+# analysis on scan_en, so their hold is repaired in shift mode. Its reset
+# case analysis is taken off again before the functional check.
+set ::mode shift
+with_output_to_variable shift_log {
+  source $::env(SDC)
+}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_case_analysis [get_ports {rst_n ring_rst_n pwr_good}]
+read_constraints
+join_fence $before
+enter_fence
+leave_fence
+connect_supplies
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    puts "clock tree: [$inst getName] was [$inst getPlacementStatus], fixed again"
+    $inst setPlacementStatus FIRM
+  }
+}
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+estimate_parasitics -placement
+slack_report $::env(STAGE_DIR)/cts.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -format full_clock_expanded -digits 3
+write_db $::env(OUTPUT)

@@ -1,0 +1,97 @@
+# Cells that a repair step added to the fence group but placed outside the
+# fence are moved just inside its nearest edge, or legalisation stops.
+proc enter_fence {} {
+  set box [fence_box]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {2 * $dbu}]
+  set moved 0
+  foreach inst [[fence_group] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set new_x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $width - $margin)}]
+    set new_y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - $height - $margin)}]
+    if {$new_x != $x || $new_y != $y} {
+      $inst setLocation $new_x $new_y
+      incr moved
+    }
+  }
+  puts "fence: $moved switched-domain cells moved in"
+}
+
+# The SRAM clock pins should lead their registers by SRAM_CLOCK_LEAD. The
+# tree builder balances them to the registers with a chain of delay
+# buffers, so part of each chain is taken out again.
+proc lead_sram_clocks {} {
+  set lead $::env(SRAM_CLOCK_LEAD)
+  set sums [dict create aon 0.0 pyr 0.0]
+  set counts [dict create aon 0 pyr 0]
+  foreach pin [all_registers -clock [get_clocks pclk] -clock_pins] {
+    set domain [expr {[string match "u_pyramid/*" [get_full_name $pin]] ? "pyr" : "aon"}]
+    dict set sums $domain [expr {[dict get $sums $domain] + [get_property $pin arrival_max_rise]}]
+    dict incr counts $domain
+  }
+  # chain of each SRAM, from the SRAM towards the root
+  set chains [dict create]
+  foreach pin [get_pins -hierarchical */A_CLK] {
+    set domain [expr {[string match "u_pyramid/*" [get_full_name $pin]] ? "pyr" : "aon"}]
+    set target [expr {[dict get $sums $domain] / [dict get $counts $domain] - $lead}]
+    set excess [expr {[get_property $pin arrival_max_rise] - $target}]
+    set net [get_nets -of_objects $pin]
+    set chain {}
+    for {set depth 0} {$depth < 100} {incr depth} {
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {$driver == ""} {
+        break
+      }
+      set inst [get_cells -of_objects $driver]
+      set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+      if {[string match "delaybuf_*" [get_full_name $inst]]} {
+        set delay [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
+        lappend chain [list [get_full_name $inst] $delay]
+      }
+      set net [get_nets -of_objects $input]
+    }
+    if {$chain == {}} {
+      continue
+    }
+    set key [lindex $chain 0 0]
+    if {![dict exists $chains $key] || [lindex [dict get $chains $key] 0] > $excess} {
+      dict set chains $key [list $excess $chain]
+    }
+  }
+  # chains share their upper buffers, and a shared one counts for each
+  set removed [dict create]
+  dict for {key entry} $chains {
+    lassign $entry excess chain
+    set taken 0.0
+    foreach link $chain {
+      lassign $link name delay
+      if {$taken + $delay > $excess} {
+        break
+      }
+      dict set removed $name 1
+      set taken [expr {$taken + $delay}]
+    }
+    puts [format "clock tree: chain ending at %s, SRAMs %.3f ns late, delay buffers taken out for %.3f ns" \
+      $key $excess $taken]
+  }
+  # remove_buffers stops on these, so each is taken out in the database
+  set block [ord::get_db_block]
+  foreach name [dict keys $removed] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] != $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}

@@ -1,0 +1,37 @@
+source flow/common.tcl
+load_design_corners
+set ::clock_tree_built 1
+read_constraints
+set_routing
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Metal2 and Metal3 carry most pin access, so they keep more slack
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+set before [instance_names]
+repair_antennas -ratio_margin $::env(ANTENNA_MARGIN) -iterations 5
+set diodes [llength [added_since $before]]
+puts "antennas: $diodes diodes"
+if {$diodes > 0} {
+  join_fence $before
+  connect_supplies
+}
+check_antennas
+
+# fill before detailed routing, so the router sees the final rows
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+
+estimate_parasitics -global_routing
+slack_report $::env(STAGE_DIR)/groute.rpt
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(STAGE_DIR)/groute.odb
+
+detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -output_maze $::env(STAGE_DIR)/maze.log \
+  -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+check_antennas
+write_db $::env(OUTPUT)

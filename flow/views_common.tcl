@@ -1,0 +1,76 @@
+source flow/common.tcl
+
+proc load_corner {corner} {
+  if {$corner ni {slow fast}} {
+    error "views: unknown corner '$corner', expected slow or fast"
+  }
+  read_db $::env(INPUT)
+  set key [string toupper $corner]
+  foreach lib [concat $::env(LIB_$key) $::env(MACRO_LIBS_$key)] {
+    read_liberty $lib
+  }
+}
+
+# A routed database has its clock tree, so clocks are propagated exactly when
+# the parasitics come from extraction.
+proc routed {} {
+  switch -- $::env(PARASITICS) {
+    extracted { return 1 }
+    placement { return 0 }
+    default { error "views: PARASITICS is '$::env(PARASITICS)', expected extracted or placement" }
+  }
+}
+
+proc read_mode_constraints {mode} {
+  set ::mode $mode
+  set ::clock_tree_built [routed]
+  with_output_to_variable sdc_log {
+    source $::env(SDC)
+  }
+  puts $sdc_log
+  set missing [regexp -all -line -inline {^.*(not found|matches no|no match).*$} $sdc_log]
+  if {[llength $missing] > 0} {
+    error "constraints: [llength $missing] names match nothing in $::env(SDC) (mode $mode)"
+  }
+}
+
+# The port budgets in the SDC are taken from the mean clock arrival, so the
+# parasitics are loaded before the constraints are read.
+proc load_parasitics {} {
+  if {[routed]} {
+    read_spef $::env(SPEF)
+  } else {
+    set_routing
+    estimate_parasitics -placement
+  }
+  report_parasitic_annotation -report_unannotated
+}
+
+# write_timing_model lists the supplies as signal inputs, which clashes with
+# their POWER and GROUND use in the LEF, so they are rewritten as pg_pins at
+# the corner's voltage.
+proc supplies_as_pg_pins {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text all voltage]} {
+    error "liberty: no nom_voltage in $path"
+  }
+  set supplies {VDD primary_power VDD_PYR primary_power VSS primary_ground}
+  set voltage_map ""
+  dict for {supply type} $supplies {
+    set level [expr {$type eq "primary_ground" ? 0.0 : $voltage}]
+    append voltage_map "  voltage_map ($supply, $level);\n"
+    set pattern [format {pin\("%s"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}} $supply]
+    set replacement "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }"
+    if {[regsub $pattern $text $replacement text] != 1} {
+      error "liberty: supply pin $supply not found as written by write_timing_model"
+    }
+  }
+  if {[regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$voltage_map" text] != 1} {
+    error "liberty: no place for the voltage map in $path"
+  }
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
