@@ -126,7 +126,9 @@ Ports
      - out
      - 8
      -
-     - scan chain outputs, held low in the RTL until the chains are stitched
+     - scan chain outputs, held low in the RTL until the chains are stitched. In the
+       stitched netlist each shows the last register of its chain, which is defined only
+       in test mode. Chains 0 to 4 are clamped low while the pyramid is off.
 
 In functional operation ``scan_en`` and ``test_mode`` are held low. All ``pclk``
 and ``ring_clk`` inputs are sampled on the rising edge and all outputs change

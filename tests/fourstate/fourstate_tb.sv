@@ -12,12 +12,23 @@ module fourstate_tb;
   localparam int IDLE_CHECK_CYCLES = 300;
   localparam int REGULATOR_RISE = 24;
   localparam int REGULATOR_FALL = 4;
-  localparam int MAX_REPORTS = 12;
+  localparam int DROPOUT_CYCLES = 400;
+  localparam int RESTORE_ROW = 24;
+  localparam int MAX_REPORTS = 5;
   localparam real TIME_LIMIT_NS = 3.0e6;
 
+  localparam int ST_PWR_FAIL = 40;
   localparam int ST_PYRAMID_ACTIVE = 41;
   localparam int ST_PWR_REQ = 42;
   localparam int ST_PYRAMID_IDLE = 43;
+
+  // output frame sources
+  localparam int SRC_PYRAMID = 0;
+  localparam int SRC_FALLBACK = 1;
+  localparam int SRC_SWITCH = 2;
+
+  localparam int MODEL_FRAMES = 8;
+  localparam int MODEL_WORDS = MODEL_FRAMES * 128 * 32;
 
   // every input is unknown until POWER_ON
   logic        pclk = 1'b0;
@@ -28,20 +39,20 @@ module fourstate_tb;
   logic        raw_valid;
   logic        raw_sof;
   logic        raw_eol;
-  logic [35:0] rgb_data;
-  logic        rgb_valid;
-  logic        rgb_sof;
-  logic        rgb_eol;
+  wire  [35:0] rgb_data;
+  wire         rgb_valid;
+  wire         rgb_sof;
+  wire         rgb_eol;
   logic        ring_in;
   logic        ring_shift;
   logic        ring_update;
-  logic        ring_out;
-  logic        pwr_req;
+  wire         ring_out;
+  wire         pwr_req;
   logic        pwr_good;
   logic        scan_en;
   logic        test_mode;
   logic [7:0]  scan_in;
-  logic [7:0]  scan_out;
+  wire  [7:0]  scan_out;
 
   demosaic dut (
     .pclk(pclk),
@@ -72,8 +83,13 @@ module fourstate_tb;
   int width;
   int height;
   int line_time;
+  int bayer = 0;
+  int gain_l1 = 4;
+  int gain_l0 = 4;
   int errors = 0;
   string first_error = "";
+  bit stop_at_error = 1'b0;
+  string sought_error = "";
 
   // clocks
   initial begin
@@ -92,21 +108,55 @@ module fourstate_tb;
     end
   end
 
-  function automatic void fail(string message);
-    if (errors < MAX_REPORTS)
+  longint pclk_edges = 0;
+
+  always @(posedge pclk)
+    pclk_edges++;
+
+  // each kind of error is reported up to MAX_REPORTS times and counted
+  string error_kinds [$];
+  int error_counts [$];
+
+  function automatic void fail(string message, string kind = "");
+    int index;
+    if (kind == "")
+      kind = message;
+    index = 0;
+    while (index < error_kinds.size() && error_kinds[index] != kind)
+      index++;
+    if (index == error_kinds.size()) begin
+      error_kinds.push_back(kind);
+      error_counts.push_back(0);
+    end
+    if (error_counts[index] < MAX_REPORTS)
       $display("ERROR %0.3f ns: %s", $realtime, message);
+    error_counts[index]++;
     if (errors == 0)
       first_error = message;
     errors++;
+    if (stop_at_error && (sought_error == "" || contains(message, sought_error))) begin
+      $display("FOURSTATE FAIL: stopped at the error sought: %s", message);
+      $finish;
+    end
   endfunction
 
-  // regulator: pwr_good follows pwr_req, changing between pclk edges
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // regulator: pwr_good follows pwr_req, changing between pclk edges. It
+  // rises only while good_allowed is set and no dropout is in progress.
   int request_cycles = 0;
   int release_cycles = 0;
+  bit good_allowed = 1'b1;
+  bit dropout = 1'b0;
 
   always @(posedge pclk) begin
     if (pwr_good !== 1'bx) begin
-      request_cycles = pwr_req === 1'b1 ? request_cycles + 1 : 0;
+      request_cycles = pwr_req === 1'b1 && good_allowed && !dropout ? request_cycles + 1 : 0;
       release_cycles = pwr_req === 1'b1 ? 0 : release_cycles + 1;
       if (request_cycles == REGULATOR_RISE)
         #(PCLK_PERIOD * 0.37) pwr_good = 1'b1;
@@ -115,7 +165,55 @@ module fourstate_tb;
     end
   end
 
+  // model frames
+  logic [15:0] frame_config [6];
+  logic [11:0] raw_memory [MODEL_WORDS];
+  logic [35:0] pyramid_memory [MODEL_WORDS];
+  logic [35:0] fallback_memory [MODEL_WORDS];
+  bit model_frames = 1'b0;
+  int model_frame_count = 0;
+
+  task automatic load_frames();
+    string directory;
+    int last;
+    if (!$value$plusargs("frames=%s", directory)) begin
+      fail("no +frames= directory for the model frames");
+      return;
+    end
+    frame_config[5] = 'x;
+    $readmemh({directory, "/frames.cfg.hex"}, frame_config);
+    if ((^frame_config[5]) === 1'bx) begin
+      fail($sformatf("no frame configuration in %s", directory));
+      return;
+    end
+    width = int'(frame_config[0]);
+    height = int'(frame_config[1]);
+    bayer = int'(frame_config[2]);
+    gain_l1 = int'(frame_config[3]);
+    gain_l0 = int'(frame_config[4]);
+    model_frame_count = int'(frame_config[5]);
+    if (model_frame_count * width * height > MODEL_WORDS) begin
+      fail($sformatf("%0d model frames of %0d x %0d do not fit the bench", model_frame_count, width, height));
+      return;
+    end
+    last = model_frame_count * width * height - 1;
+    $readmemh({directory, "/frames.raw.hex"}, raw_memory, 0, last);
+    $readmemh({directory, "/frames.pyr.hex"}, pyramid_memory, 0, last);
+    $readmemh({directory, "/frames.fb.hex"}, fallback_memory, 0, last);
+    if ((^{raw_memory[last], pyramid_memory[last], fallback_memory[last]}) === 1'bx) begin
+      fail($sformatf("model images in %s are incomplete", directory));
+      return;
+    end
+    model_frames = 1'b1;
+  endtask
+
+  // expected source of each output frame, and the pclk edge after a pwr_good fall
+  int frame_source [$];
+  longint fall_edge = 64'h7fff_ffff_ffff_ffff;
+
   // output checks
+  bit forced = 1'b0;
+  int force_count = 0;
   bit check_pclk = 1'b0;
   bit check_ring = 1'b0;
   int pixel_count = 0;
@@ -124,10 +222,23 @@ module fourstate_tb;
   int frames_out = 0;
   int pyramid_frames = 0;
   int fallback_frames = 0;
-  bit frame_from_pyramid;
+  int switched_frames = 0;
+  int frame_mismatches = 0;
+  int frame_pyramid_pixels = 0;
+  int frame_fallback_pixels = 0;
   longint pclk_checks = 0;
   longint ring_checks = 0;
+  longint clamp_checks = 0;
   longint pixels_checked = 0;
+  longint pixels_compared = 0;
+  int scan_unknown [8];
+  realtime scan_unknown_last [8];
+
+  // the one pixel that the output register may take while a pwr_good fall closes the clamps
+  function automatic bit free_pixel();
+    return frame_open && frames_out - 1 < frame_source.size() && frame_source[frames_out - 1] == SRC_SWITCH
+           && pclk_edges == fall_edge;
+  endfunction
 
   // an unknown bit makes the reduction x. $isunknown is not used because Icarus 13 returned 1
   // for known values in this bench
@@ -135,20 +246,33 @@ module fourstate_tb;
     if (check_pclk) begin
       pclk_checks++;
       if ((^{rgb_valid, rgb_sof, rgb_eol}) === 1'bx)
-        fail($sformatf("framing outputs unknown: valid %b sof %b eol %b", rgb_valid, rgb_sof, rgb_eol));
+        fail($sformatf("framing outputs unknown: valid %b sof %b eol %b", rgb_valid, rgb_sof, rgb_eol),
+             "framing outputs unknown");
       if ((^pwr_req) === 1'bx)
-        fail($sformatf("pwr_req unknown: %b", pwr_req));
-      if ((^scan_out) === 1'bx)
-        fail($sformatf("scan_out unknown: %b", scan_out));
+        fail($sformatf("pwr_req unknown: %b", pwr_req), "pwr_req unknown");
+      // scan_out shows the last register of its chain and is defined only in test mode, so it is
+      // counted here and judged by the scan shift simulation
+      if ((^scan_out) === 1'bx) begin
+        for (int i = 0; i < 8; i++)
+          if ((^scan_out[i]) === 1'bx) begin
+            scan_unknown[i]++;
+            scan_unknown_last[i] = $realtime;
+          end
+      end
       if (rgb_valid === 1'b0 && rgb_data !== 36'd0)
-        fail($sformatf("rgb_data is %h while rgb_valid is low", rgb_data));
+        fail($sformatf("rgb_data is %h while rgb_valid is low", rgb_data), "rgb_data while rgb_valid is low");
       if (rgb_valid === 1'b1) begin
         pixels_checked++;
-        if ((^rgb_data) === 1'bx)
-          fail($sformatf("pixel %0d of line %0d has unknown bits: %h", pixel_count, line_count, rgb_data));
+        if ((^rgb_data) === 1'bx && !free_pixel())
+          fail($sformatf("pixel %0d of line %0d has unknown bits: %h", pixel_count, line_count, rgb_data),
+               "pixel with unknown bits");
       end
       if ((^{rgb_valid, rgb_sof, rgb_eol}) !== 1'bx)
         check_framing();
+      if (forced) begin
+        clamp_checks++;
+        check_clamps();
+      end
     end
   end
 
@@ -156,9 +280,57 @@ module fourstate_tb;
     if (check_ring) begin
       ring_checks++;
       if ((^ring_out) === 1'bx)
-        fail($sformatf("ring_out unknown: %b", ring_out));
+        fail($sformatf("ring_out unknown: %b", ring_out), "ring_out unknown");
     end
   end
+
+  function automatic string show_rgb(logic [35:0] value);
+    return $sformatf("(%0d,%0d,%0d)", value[35:24], value[23:12], value[11:0]);
+  endfunction
+
+  function automatic void check_pixel();
+    int frame;
+    int offset;
+    int source;
+    string source_name;
+    logic [35:0] expected;
+    frame = frames_out - 1;
+    if (frame >= frame_source.size() || frame >= model_frame_count) begin
+      if (pixel_count == 0 && line_count == 0)
+        fail($sformatf("output frame %0d was not expected", frames_out));
+      return;
+    end
+    offset = (frame * height + line_count) * width + pixel_count;
+    source = frame_source[frame];
+
+    // a pwr_good fall: pyramid up to the last edge before it, one edge free, fallback after
+    if (source == SRC_SWITCH) begin
+      if (pclk_edges == fall_edge) begin
+        $display("output frame %0d pixel (%0d,%0d) at the pwr_good fall, not judged: %s, pyramid model %s, fallback model %s",
+                 frames_out, line_count, pixel_count, show_rgb(rgb_data), show_rgb(pyramid_memory[offset]),
+                 show_rgb(fallback_memory[offset]));
+        return;
+      end
+      source = pclk_edges < fall_edge ? SRC_PYRAMID : SRC_FALLBACK;
+    end
+
+    pixels_compared++;
+    if (source == SRC_PYRAMID) begin
+      expected = pyramid_memory[offset];
+      source_name = "pyramid";
+      frame_pyramid_pixels++;
+    end else begin
+      expected = fallback_memory[offset];
+      source_name = "fallback";
+      frame_fallback_pixels++;
+    end
+    if (rgb_data !== expected) begin
+      frame_mismatches++;
+      fail($sformatf("output frame %0d pixel (%0d,%0d): %s, %s model %s", frames_out, line_count, pixel_count,
+                     show_rgb(rgb_data), source_name, show_rgb(expected)),
+           "pixel differs from the model");
+    end
+  endfunction
 
   function automatic void check_framing();
     if (!rgb_valid) begin
@@ -176,13 +348,15 @@ module fourstate_tb;
       frame_open = 1'b1;
       line_count = 0;
       frames_out++;
+      frame_mismatches = 0;
+      frame_pyramid_pixels = 0;
+      frame_fallback_pixels = 0;
     end else if (!frame_open) begin
       fail("pixel outside an output frame");
     end
 
-    // the select changes only at a frame start, so the second pixel shows the source
-    if (line_count == 0 && pixel_count == 1)
-      frame_from_pyramid = dut.pyramid_active;
+    if (model_frames && frame_open)
+      check_pixel();
 
     pixel_count++;
     if (rgb_eol) begin
@@ -192,30 +366,44 @@ module fourstate_tb;
       line_count++;
       if (line_count == height) begin
         frame_open = 1'b0;
-        if (frame_from_pyramid) begin
-          pyramid_frames++;
-          $display("output frame %0d: %0d x %0d from the pyramid at %0.1f us", frames_out, width, height,
-                   $realtime / 1000.0);
-        end else begin
-          fallback_frames++;
-          $display("output frame %0d: %0d x %0d from the fallback at %0.1f us", frames_out, width, height,
-                   $realtime / 1000.0);
-        end
+        report_frame();
       end
     end else if (pixel_count >= width) begin
       fail($sformatf("line %0d has no rgb_eol at pixel %0d", line_count, pixel_count - 1));
     end
   endfunction
 
+  function automatic void report_frame();
+    string source;
+    if (!model_frames) begin
+      $display("output frame %0d: %0d x %0d at %0.1f us", frames_out, width, height, $realtime / 1000.0);
+      return;
+    end
+    if (frame_pyramid_pixels != 0 && frame_fallback_pixels != 0) begin
+      source = $sformatf("%0d pixels from the pyramid and %0d from the fallback", frame_pyramid_pixels,
+                         frame_fallback_pixels);
+      switched_frames++;
+    end else if (frame_pyramid_pixels != 0) begin
+      source = "from the pyramid";
+      pyramid_frames++;
+    end else begin
+      source = "from the fallback";
+      fallback_frames++;
+    end
+    $display("output frame %0d: %0d x %0d %s at %0.1f us, %0d pixels differ from the model", frames_out, width,
+             height, source, $realtime / 1000.0, frame_mismatches);
+  endfunction
+
   // register ring
-  function automatic logic [47:0] config_word(int frame_width, int frame_height, bit pyramid_enable);
+  function automatic logic [47:0] config_word(bit pyramid_enable);
     logic [47:0] word;
     word = '0;
-    word[10:0] = 11'(frame_width);
-    word[21:11] = 11'(frame_height);
+    word[10:0] = 11'(width);
+    word[21:11] = 11'(height);
+    word[23:22] = 2'(bayer);
     word[24] = pyramid_enable;
-    word[28:25] = 4'd4;
-    word[32:29] = 4'd4;
+    word[28:25] = 4'(gain_l1);
+    word[32:29] = 4'(gain_l0);
     return word;
   endfunction
 
@@ -262,7 +450,7 @@ module fourstate_tb;
   task automatic configure(bit pyramid_enable);
     logic [47:0] word;
     logic [47:0] readback;
-    word = config_word(width, height, pyramid_enable);
+    word = config_word(pyramid_enable);
     ring_write(word);
     repeat (40) @(posedge ring_clk);
     ring_read(word, readback);
@@ -271,10 +459,8 @@ module fourstate_tb;
   endtask
 
   task automatic expect_status(int bit_index, bit value, string what);
-    logic [47:0] word;
     logic [47:0] readback;
-    word = config_word(width, height, enable_written);
-    ring_read(word, readback);
+    ring_read(config_word(enable_written), readback);
     if (readback[bit_index] !== value)
       fail($sformatf("%s: status bit %0d is %b", what, bit_index, readback[bit_index]));
     $display("ring: status %b at %0.1f us (%s)", readback[47:33], $realtime / 1000.0, what);
@@ -283,14 +469,21 @@ module fourstate_tb;
   // video input
   int frames_in = 0;
 
-  task automatic send_frame();
+  function automatic logic [11:0] raw_pixel(int y, int x);
+    if (model_frames)
+      return raw_memory[(frames_in % model_frame_count * height + y) * width + x];
+    return 12'((x * 37 + y * 101 + frames_in * 211) & 12'hfff);
+  endfunction
+
+  task automatic send_frame(int source = SRC_FALLBACK);
+    frame_source.push_back(source);
     for (int y = 0; y < height; y++) begin
       for (int t = 0; t < line_time; t++) begin
         @(posedge pclk);
         #(INPUT_SKEW);
         if (t < width) begin
           raw_valid = 1'b1;
-          raw_data = 12'((t * 37 + y * 101 + frames_in * 211) & 12'hfff);
+          raw_data = raw_pixel(y, t);
           raw_sof = (y == 0 && t == 0);
           raw_eol = (t == width - 1);
         end else begin
@@ -329,7 +522,11 @@ module fourstate_tb;
     ring_update = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
+`ifdef GATE_LEVEL
+    scan_in = '0;
+`else
     scan_in = 'x;
+`endif
 
     // both resets are asserted asynchronously, so every output register is defined from here
     @(negedge pclk);
@@ -357,11 +554,18 @@ module fourstate_tb;
   endtask
 
   // power-off period
+`ifdef GATE_LEVEL
+  // domain_force, domain_release, domain_scramble, domain_check_forced and check_clamps, generated from the netlist
+  `include "domain.vh"
+
+  string forced_list = $sformatf("%0d output pins of the %0d cells under u_pyramid/", DOMAIN_PINS, DOMAIN_CELLS);
+  string scrambled_list = $sformatf("%0d flip-flops and latches and %0d SRAMs under u_pyramid/", DOMAIN_STATE,
+                                    DOMAIN_MEMORIES);
+  string kept_list = "";
+`else
   // u_pyramid's outputs are forced at the clamp cell inputs, their only loads, because Icarus
   // cannot force a variable that drives an output port
   bit domain_off = 1'b0;
-  bit forced = 1'b0;
-  int force_count = 0;
 
   for (genvar i = 0; i < 36; i++) begin : force_rgb
     always @(domain_off)
@@ -385,27 +589,92 @@ module fourstate_tb;
     else
       release dut.u_iso_clamp.clamp_idle.A;
 
-  task automatic force_domain();
+  task automatic domain_force();
     domain_off = 1'b1;
+  endtask
+
+  task automatic domain_release();
+    domain_off = 1'b0;
+  endtask
+
+  task automatic domain_scramble();
+    for (int i = 0; i < 256; i++) begin
+      dut.u_pyramid.u_store_l1.g_level1[0].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = 'x;
+      dut.u_pyramid.u_store_l1.g_level1[1].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = 'x;
+      dut.u_pyramid.u_store_l1.g_difference[0].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = 'x;
+      dut.u_pyramid.u_store_l1.g_difference[1].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = 'x;
+      dut.u_pyramid.u_store_l2.g_slot[0].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = 'x;
+      dut.u_pyramid.u_store_l2.g_slot[1].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = 'x;
+    end
+    dut.u_pyramid.u_store_l1.g_level1[0].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = 'x;
+    dut.u_pyramid.u_store_l1.g_level1[1].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = 'x;
+    dut.u_pyramid.u_store_l1.g_difference[0].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = 'x;
+    dut.u_pyramid.u_store_l1.g_difference[1].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = 'x;
+    dut.u_pyramid.u_store_l2.g_slot[0].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = 'x;
+    dut.u_pyramid.u_store_l2.g_slot[1].u_line.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = 'x;
+  endtask
+
+  // the forced pins as the clamp cells see them
+  wire [41:0] clamp_inputs;
+
+  for (genvar i = 0; i < 36; i++) begin : read_rgb
+    assign clamp_inputs[i] = dut.u_iso_clamp.clamp_rgb[i].u_cell.A;
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : read_scan
+    assign clamp_inputs[36 + i] = dut.u_iso_clamp.clamp_scan[i].u_cell.A;
+  end
+
+  assign clamp_inputs[41] = dut.u_iso_clamp.clamp_idle.A;
+
+  task automatic domain_check_forced();
+    int kept = 0;
+    for (int i = 0; i < 42; i++)
+      if (clamp_inputs[i] !== 1'bx)
+        kept++;
+    if (kept != 0)
+      fail($sformatf("%0d of the 42 forced clamp inputs are not unknown", kept));
+  endtask
+
+  task automatic check_clamps();
+    if (dut.u_iso_clamp.rgb !== '0 || dut.u_iso_clamp.scan_out !== '0 || dut.u_iso_clamp.idle !== 1'b1)
+      fail($sformatf("clamp outputs while VDD_PYR is off: rgb %h scan %b idle %b", dut.u_iso_clamp.rgb,
+                     dut.u_iso_clamp.scan_out, dut.u_iso_clamp.idle),
+           "clamp outputs not at their clamp values");
+  endtask
+
+  string forced_list = "u_pyramid outputs rgb, idle and scan_out";
+  string scrambled_list = "the words and read registers of the six SRAMs under u_pyramid";
+  string kept_list = "registers inside u_pyramid, which keep their values over an off period";
+`endif
+
+  task automatic force_domain();
+    domain_force();
     forced = 1'b1;
     force_count++;
-    $display("u_pyramid outputs forced to x at %0.1f us", $realtime / 1000.0);
+    $display("VDD_PYR off: domain forced to x at %0.3f us", $realtime / 1000.0);
+
+    // after the forced reset and clock nets have reached the cells, so that no reset masks the change
+    #(0.001);
+    domain_scramble();
+    domain_check_forced();
   endtask
 
   task automatic release_domain();
-    domain_off = 1'b0;
+    domain_release();
     forced = 1'b0;
-    $display("u_pyramid outputs released at %0.1f us", $realtime / 1000.0);
+    $display("VDD_PYR on: domain released at %0.3f us", $realtime / 1000.0);
   endtask
 
-  // the domain is unpowered until the first pwr_good
+  // the domain is unpowered until the first pwr_good and from every fall of
+  // pwr_req or pwr_good, whichever comes first
   initial begin
     #(POWER_ON / 2.0);
     force_domain();
     forever begin
       @(posedge pwr_good);
       release_domain();
-      @(negedge pwr_req);
+      @(negedge pwr_req or negedge pwr_good);
       force_domain();
     end
   end
@@ -423,64 +692,90 @@ module fourstate_tb;
       fail($sformatf("%0d output frames, 2 expected", frames_out));
   endtask
 
+  // pwr_good falls in mid-line of output row 8 while the pyramid is on, and returns DROPOUT_CYCLES later
+  task automatic regulator_dropout();
+    repeat (10 * line_time + 53 + 50) @(posedge pclk);
+    #(PCLK_PERIOD * 0.41);
+    fall_edge = pclk_edges + 1;
+    dropout = 1'b1;
+    pwr_good = 1'b0;
+    $display("regulator: pwr_good falls at %0.3f us with the pyramid on", $realtime / 1000.0);
+    repeat (DROPOUT_CYCLES) @(posedge pclk);
+    dropout = 1'b0;
+  endtask
+
   task automatic run_offon();
-    width = 128;
-    height = 32;
-    line_time = 160;
+    load_frames();
+    if (!model_frames)
+      return;
+    line_time = width + 32;
     power_on_reset();
     configure(1'b1);
     wait (pwr_good === 1'b1);
     repeat (40) @(posedge pclk);
 
-    // powered
-    repeat (2) send_frame();
-    wait_output(2);
-    expect_status(ST_PYRAMID_ACTIVE, 1'b1, "pyramid on");
-    if (pyramid_frames == 0)
-      fail("no pyramid frame before the power-off");
+    // pwr_good falls while the pyramid is on, with VDD_PYR unknown from the same instant
+    fork
+      regulator_dropout();
+      send_frame(SRC_SWITCH);
+    join
+    if (forced)
+      fail("pwr_good did not return after the dropout");
+    expect_status(ST_PWR_FAIL, 1'b1, "after the pwr_good fall");
 
-    // off: the clear is applied at the next raw_sof
+    // on again: the clear written in the frame is applied once its output has ended
     fork
       begin
         repeat (line_time) @(posedge pclk);
-        ring_write(config_word(width, height, 1'b0));
+        ring_write(config_word(1'b0));
       end
-      send_frame();
+      send_frame(SRC_PYRAMID);
     join
-    send_frame();
     if (!forced)
       fail("pwr_req did not fall after pyramid_enable was cleared");
     expect_status(ST_PWR_REQ, 1'b0, "domain off");
     expect_status(ST_PYRAMID_IDLE, 1'b1, "domain off");
     expect_status(ST_PYRAMID_ACTIVE, 1'b0, "domain off");
+
+    // off for a whole frame: the regulator holds pwr_good low until late in the next one
+    good_allowed = 1'b0;
     fork
       begin
         repeat (line_time) @(posedge pclk);
-        ring_write(config_word(width, height, 1'b1));
+        ring_write(config_word(1'b1));
       end
-      send_frame();
+      send_frame(SRC_FALLBACK);
     join
-    begin
-      int fallback_before_restore;
-      fallback_before_restore = fallback_frames;
+    if (!forced)
+      fail("the domain was powered while the regulator held pwr_good low");
 
-      // restore: pwr_good returns, the domain is reset and the clamps open before the next raw_sof
-      send_frame();
-      send_frame();
-      wait_output(frames_in);
-      if (forced)
-        fail("pwr_good did not return after pyramid_enable was set");
-      if (fallback_before_restore == 0)
-        fail("no fallback frame while the domain was off");
-    end
+    // restore in mid-frame: that frame stays on the fallback, the next one is the pyramid's
+    fork
+      begin
+        repeat (RESTORE_ROW * line_time + 77) @(posedge pclk);
+        good_allowed = 1'b1;
+      end
+      send_frame(SRC_FALLBACK);
+    join
+    if (forced)
+      fail("pwr_good did not return after pyramid_enable was set");
+    send_frame(SRC_PYRAMID);
+    wait_output(frames_in);
     expect_status(ST_PYRAMID_ACTIVE, 1'b1, "after restore");
-    if (pyramid_frames < 2)
-      fail("no pyramid frame after the restore");
+
     if (frames_out != frames_in)
       fail($sformatf("%0d output frames for %0d input frames", frames_out, frames_in));
+    if (pyramid_frames != 2 || fallback_frames != 2 || switched_frames != 1)
+      fail($sformatf("%0d pyramid, %0d fallback and %0d switched frames, expected 2, 2 and 1",
+                     pyramid_frames, fallback_frames, switched_frames));
   endtask
 
   initial begin
+    // a fault run ends at its first error, or at the first that contains the text given
+    stop_at_error = $test$plusargs("stop_at_error");
+    void'($value$plusargs("stop_at_error=%s", sought_error));
+    for (int i = 0; i < 8; i++)
+      scan_unknown[i] = 0;
     if (!$value$plusargs("mode=%s", mode))
       mode = "reset";
     if (mode == "reset")
@@ -490,10 +785,20 @@ module fourstate_tb;
     else
       fail($sformatf("unknown mode %s", mode));
 
-    $display("checked %0d pclk cycles, %0d ring_clk cycles and %0d pixels, %0d frames in, %0d out (%0d pyramid, %0d fallback)",
-             pclk_checks, ring_checks, pixels_checked, frames_in, frames_out, pyramid_frames, fallback_frames);
-    $display("forced to x while VDD_PYR was off: u_pyramid outputs rgb, idle and scan_out (%0d off periods)", force_count);
-    $display("not forced: registers and SRAM words inside u_pyramid, which keep their values over an off period");
+    $display("checked %0d pclk cycles, %0d ring_clk cycles, %0d clamp cycles and %0d pixels (%0d against the model)",
+             pclk_checks, ring_checks, clamp_checks, pixels_checked, pixels_compared);
+    $display("frames: %0d in, %0d out (%0d pyramid, %0d fallback, %0d switched at a pwr_good fall)",
+             frames_in, frames_out, pyramid_frames, fallback_frames, switched_frames);
+    $display("forced to x while VDD_PYR was off (%0d off periods): %s", force_count, forced_list);
+    $display("set to x at each power-off: %s", scrambled_list);
+    if (kept_list != "")
+      $display("not forced: %s", kept_list);
+    for (int i = 0; i < 8; i++)
+      if (scan_unknown[i] != 0)
+        $display("scan_out[%0d] unknown at %0d pclk checks, the last at %0.3f us", i, scan_unknown[i],
+                 scan_unknown_last[i] / 1000.0);
+    for (int i = 0; i < error_kinds.size(); i++)
+      $display("errors: %0d x %s", error_counts[i], error_kinds[i]);
     if (errors == 0)
       $display("FOURSTATE PASS");
     else

@@ -1,10 +1,32 @@
 #!/usr/bin/env bash
-# usage: tests/fourstate/run.sh [reset] [offon] [fault]
+# usage: tests/fourstate/run.sh [--netlist NETLIST] [reset] [offon] [fault]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/fourstate
-sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+sram=$pdk/sg13g2_sram/verilog
+cells=$pdk/sg13g2_stdcell/verilog
+macros=("$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v")
+
+netlist=
+if [ "${1:-}" = "--netlist" ]; then
+  if [ -z "${2:-}" ]; then
+    echo "FOURSTATE FAIL: --netlist needs a file"
+    exit 1
+  fi
+  netlist=$(cd "$(dirname "$2")" 2>/dev/null && pwd)/$(basename "$2")
+  shift 2
+  if [ ! -f "$netlist" ]; then
+    echo "FOURSTATE FAIL: netlist $netlist not found"
+    exit 1
+  fi
+fi
+
+if [ -n "$netlist" ]; then
+  build=$root/build/fourstate_gate
+else
+  build=$root/build/fourstate
+fi
 mkdir -p "$build"
 cd "$root"
 
@@ -17,8 +39,23 @@ fi
 modes=("${@:-reset offon fault}")
 modes=(${modes[*]})
 
+# input frames and their pyramid and fallback images from the model
+frames=$build/frames
+if ! python3 tests/fourstate/frames.py "$frames" > "$build/frames.log" 2>&1; then
+  cat "$build/frames.log"
+  echo "FOURSTATE FAIL: model frames"
+  exit 1
+fi
+
+report_compile() {
+  local out=$1
+  local what=$2
+  grep -v "sorry: constant selects\|sorry: ifnone with an edge-sensitive path" "$out/compile.log" | tail -n 20
+  echo "FOURSTATE FAIL: compile of $what"
+}
+
 # compile the design under $1 into $2
-compile() {
+compile_rtl() {
   local source=$1
   local out=$2
   local files
@@ -26,17 +63,45 @@ compile() {
   mkdir -p "$out"
   (cd "$source" && iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o "$out/fourstate.vvp" \
     $files \
-    "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+    "${macros[@]}" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$root/tests/fourstate/cells.v" \
     "$root/tests/fourstate/fourstate_tb.sv") > "$out/compile.log" 2>&1
   local status=$?
-  if [ $status -ne 0 ]; then
-    grep -v "sorry: constant selects" "$out/compile.log" | tail -n 20
-    echo "FOURSTATE FAIL: compile of $source"
-  fi
+  [ $status -eq 0 ] || report_compile "$out" "$source"
   return $status
+}
+
+# compile the netlist $1 into $2, with the kit's cell and SRAM models
+compile_gate() {
+  local design=$1
+  local out=$2
+  local models=$build/models
+  mkdir -p "$out" "$models"
+  if [ ! -f "$models/sg13g2_stdcell.v" ]; then
+    python3 tests/fourstate/gate_setup.py models "$cells/sg13g2_stdcell.v" "$models/sg13g2_stdcell.v" || {
+      echo "FOURSTATE FAIL: cell models"; return 1; }
+  fi
+  python3 tests/fourstate/gate_setup.py domain "$design" "$out/domain.vh" \
+    "$models/sg13g2_stdcell.v" "${macros[@]}" || { echo "FOURSTATE FAIL: force list of $design"; return 1; }
+  iverilog -g2012 -DFUNCTIONAL -DGATE_LEVEL -I "$out" -s fourstate_tb -o "$out/fourstate.vvp" \
+    "$design" \
+    "$models/sg13g2_stdcell.v" \
+    "$cells/sg13g2_udp.v" \
+    "${macros[@]}" \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    tests/fourstate/fourstate_tb.sv > "$out/compile.log" 2>&1
+  local status=$?
+  [ $status -eq 0 ] || report_compile "$out" "$design"
+  return $status
+}
+
+compile() {
+  if [ -n "$netlist" ]; then
+    compile_gate "$@"
+  else
+    compile_rtl "$@"
+  fi
 }
 
 # run one check, print its result lines and return 0 only on FOURSTATE PASS
@@ -44,52 +109,94 @@ check() {
   local out=$1
   local mode=$2
   local log=$out/$mode.log
-  timeout 300 vvp -n "$out/fourstate.vvp" +mode="$mode" > "$log" 2>&1
+  local start=$SECONDS
+  timeout 600 vvp -n "$out/fourstate.vvp" +mode="$mode" +frames="$frames" "${@:3}" > "$log" 2>&1
   grep -v '\$finish called' "$log"
   local verdict
   verdict=$(grep "^FOURSTATE " "$log" | tail -n 1)
   [ -n "$verdict" ] || echo "FOURSTATE FAIL: no result line in $log"
+  echo "$mode: $((SECONDS - start)) s"
   [ "$verdict" = "FOURSTATE PASS" ]
 }
+
+# the fault name gives the check that must fail: fourstate_[gate_]CHECK_WHAT
+fault_target() {
+  local name=${1#fourstate_}
+  name=${name#gate_}
+  echo "${name%%_*}"
+}
+
+# A fault counts as detected only when the bench stops at the error that the
+# fault's "detected by" line names, or at any error when it names none.
+fault_detected() {
+  local design=$1
+  local copy=$2
+  local name=$3
+  local sought=$4
+  local target
+  target=$(fault_target "$name")
+  echo "== fault $name ($target check, must fail${sought:+ at $sought})"
+  compile "$design" "$copy" || return 1
+  check "$copy" "$target" "+stop_at_error${sought:+=$sought}" | sed 's/^/  /'
+  if grep -q "^FOURSTATE FAIL: stopped at the error sought" "$copy/$target.log"; then
+    echo "fault $name: detected"
+  else
+    echo "fault $name: not detected"
+    return 1
+  fi
+}
+
+if [ -n "$netlist" ]; then
+  design=$netlist
+  out=$build/netlist
+else
+  design=$root
+  out=$build/rtl
+fi
 
 status=0
 for mode in "${modes[@]}"; do
   case $mode in
     reset|offon)
-      echo "== $mode"
+      echo "== $mode${netlist:+ on $netlist}"
       if [ -z "${compiled:-}" ]; then
-        compile "$root" "$build/rtl" || { status=1; continue; }
+        compile "$design" "$out" || { status=1; continue; }
         compiled=1
       fi
-      check "$build/rtl" "$mode" || status=1
+      check "$out" "$mode" || status=1
       ;;
     fault)
-      patches=(tests/faults/fourstate_*.patch)
-      if [ ! -f "${patches[0]}" ]; then
-        echo "FOURSTATE FAIL: no patch in tests/faults"
+      if [ -n "$netlist" ]; then
+        faults=(tests/faults/fourstate_gate_*.sh)
+      else
+        faults=(tests/faults/fourstate_*.patch)
+      fi
+      if [ ! -f "${faults[0]}" ]; then
+        echo "FOURSTATE FAIL: no fault in tests/faults"
         status=1
         continue
       fi
-      for patch in "${patches[@]}"; do
-        name=$(basename "$patch" .patch)
-        target=${name#fourstate_}
-        target=${target%%_*}
-        echo "== fault $name ($target check, must fail)"
+      for fault in "${faults[@]}"; do
+        name=$(basename "${fault%.*}")
         copy=$build/$name
         rm -rf "$copy"
         mkdir -p "$copy"
-        cp -r design.json rtl "$copy/"
-        if ! patch -s -p1 -d "$copy" < "$patch"; then
-          echo "FOURSTATE FAIL: $patch does not apply"
-          status=1
-          continue
-        fi
-        compile "$copy" "$copy" || { status=1; continue; }
-        if check "$copy" "$target" | sed 's/^/  /'; then
-          echo "fault $name: not detected"
-          status=1
+        if [ -n "$netlist" ]; then
+          if ! bash "$fault" "$netlist" "$copy/demosaic.v"; then
+            echo "FOURSTATE FAIL: $fault does not apply to $netlist"
+            status=1
+            continue
+          fi
+          sought=$(sed -n 's/^# detected by: //p' "$fault")
+          fault_detected "$copy/demosaic.v" "$copy" "$name" "$sought" || status=1
         else
-          echo "fault $name: detected"
+          cp -r design.json rtl "$copy/"
+          if ! patch -s -p1 -d "$copy" < "$fault"; then
+            echo "FOURSTATE FAIL: $fault does not apply"
+            status=1
+            continue
+          fi
+          fault_detected "$copy" "$copy" "$name" "" || status=1
         fi
       done
       ;;
