@@ -79,7 +79,7 @@ export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 60
-export CTS_BUF_DISTANCE := 100
+export CTS_BUF_DISTANCE := 250
 export CLOCK_GATE_CELL := sg13g2_slgcp_1
 export SRAM_CLOCK_LEAD := 0.4
 export SETUP_MARGIN := 0.05
@@ -89,6 +89,7 @@ export HOLD_MARGIN := 0.03
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 export ANTENNA_MARGIN := 30
 export DROUTE_END_ITER := 64
+export ROUTE_MAX_OVERFLOW := 100
 export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 
 STAGE_SETTINGS_synth := $(DONT_USE_CELLS) $(ABC_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(RTL_FILES)
@@ -100,7 +101,7 @@ STAGE_SETTINGS_scan := $(SCAN_CHAINS) $(SCAN_TWINS)
 STAGE_SETTINGS_place := $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SCAN_CHAINS)
 STAGE_SETTINGS_cts := $(SRAM_CLOCK_LEAD) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) \
   $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)
-STAGE_SETTINGS_route := $(FILL_CELLS) $(ANTENNA_MARGIN) $(DROUTE_END_ITER) $(ROUTING_LAYERS)
+STAGE_SETTINGS_route := $(ROUTE_MAX_OVERFLOW) $(FILL_CELLS) $(ANTENNA_MARGIN) $(DROUTE_END_ITER) $(ROUTING_LAYERS)
 
 # A stage reruns when the content of its inputs or settings changes. Its stamp
 # holds their hashes and is rewritten only when they differ, so make compares

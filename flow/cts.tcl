@@ -99,7 +99,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
-detailed_placement
+set ::channel_new_cells {}
+foreach inst [added_since $before] {
+  lappend ::channel_new_cells [$inst getName]
+}
+place_outside_channels
 check_placement -verbose
 optimize_mirroring
 

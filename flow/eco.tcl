@@ -57,7 +57,11 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0} {
   enter_fence
   leave_fence
   connect_supplies
-  detailed_placement
+  set ::channel_new_cells {}
+  foreach inst [added_since $before] {
+    lappend ::channel_new_cells [$inst getName]
+  }
+  place_outside_channels
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1

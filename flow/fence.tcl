@@ -95,3 +95,64 @@ proc lead_sram_clocks {} {
     odb::dbNet_destroy $output
   }
 }
+
+# Repair cells that legalisation would put into an L0 channel crowd its
+# routing, so during legalisation the channels are hard blockages and the
+# cells already in them are held in place.
+proc place_outside_channels {} {
+  set block [ord::get_db_block]
+  set level0 {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "$::env(L0_PREFIX)*" [$inst getName]]} {
+      lappend level0 [list [[$inst getBBox] yMin] $inst]
+    }
+  }
+  set level0 [lsort -integer -index 0 $level0]
+  set channels {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set lower [[lindex $level0 [expr {2 * $pair}] 1] getBBox]
+    set upper [[lindex $level0 [expr {2 * $pair + 1}] 1] getBBox]
+    lappend channels [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] != "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach channel $channels {
+      lassign $channel x_min y_min x_max y_max
+      if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+        lappend held $inst
+        break
+      }
+    }
+  }
+  set new_cells [dict create]
+  foreach name $::channel_new_cells {
+    dict set new_cells $name 1
+  }
+  set blockages {}
+  set kept {}
+  foreach inst $held {
+    if {[dict exists $new_cells [$inst getName]]} {
+      # the channel opens only to the east, beyond the legaliser's reach from its middle
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {[lindex $channels 0 2] + 2 * [$block getDbUnitsPerMicron]}] $y
+      continue
+    }
+    $inst setPlacementStatus FIRM
+    lappend kept $inst
+  }
+  foreach channel $channels {
+    lappend blockages [odb::dbBlockage_create $block {*}$channel]
+  }
+  puts "channels: [llength $kept] cells held, [expr {[llength $held] - [llength $kept]}] new cells moved out"
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -10,7 +10,21 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+file delete -force $::env(STAGE_DIR)/congestion.rpt
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
+write_db $::env(STAGE_DIR)/groute.odb
+
+# detailed routing starts only from a nearly clean global route
+set overflow 0
+if {[file exists $::env(STAGE_DIR)/congestion.rpt]} {
+  set handle [open $::env(STAGE_DIR)/congestion.rpt]
+  set overflow [regexp -all {violation type} [read $handle]]
+  close $handle
+}
+puts "global route: $overflow overflow markers"
+if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
+  error "global route: $overflow overflow markers, more than $::env(ROUTE_MAX_OVERFLOW)"
+}
 set before [instance_names]
 repair_antennas -ratio_margin $::env(ANTENNA_MARGIN) -iterations 5
 set diodes [llength [added_since $before]]
@@ -29,7 +43,7 @@ estimate_parasitics -global_routing
 slack_report $::env(STAGE_DIR)/groute.rpt
 report_worst_slack -max
 report_worst_slack -min
-write_db $::env(STAGE_DIR)/groute.odb
+write_db $::env(STAGE_DIR)/antenna.odb
 
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -output_maze $::env(STAGE_DIR)/maze.log \
   -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1

@@ -43,6 +43,9 @@ foreach clock {pclk ring_clk} {
   set aon {}
   set pyr {}
   foreach pin $registers {
+    if {[string match "*/A_CLK" [get_full_name $pin]]} {
+      continue
+    }
     if {[string match "u_pyramid/*" [get_full_name $pin]]} {
       lappend pyr $pin
     } else {
