@@ -119,7 +119,7 @@ define run
 	@echo "$(1): `cat $(or $(3),$(basename $@)).time`"
 endef
 
-.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report groute picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report placed-netlist groute picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -338,6 +338,13 @@ ci: $(BUILD)/5_place/$(DESIGN).odb
 faults: $(BUILD)/5_place/$(DESIGN).odb
 	@scripts/run_faults.sh $< $(BUILD)/faults
 
+# placed netlist for the gate-level checks
+placed-netlist: $(BUILD)/5_place/$(DESIGN).v
+$(BUILD)/5_place/$(DESIGN).v: $(BUILD)/5_place/$(DESIGN).odb
+	@echo 'read_db $<' > $(BUILD)/5_place/write_netlist.tcl
+	@echo 'write_verilog $@' >> $(BUILD)/5_place/write_netlist.tcl
+	$(call run,placed netlist,$(OPENROAD) -exit -no_init $(BUILD)/5_place/write_netlist.tcl,$(BUILD)/5_place/write_netlist)
+
 # the checks that CI runs, in order of their cost
 ci-check:
 	python3 -m pytest -q tests/model
@@ -348,6 +355,9 @@ ci-check:
 	$(MAKE) ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place/$(DESIGN).odb --out $(BUILD)/signoff_early -j $(THREADS)
 	$(MAKE) faults
+	$(MAKE) placed-netlist
+	tests/scan/run.sh --fault $(BUILD)/5_place/$(DESIGN).v
+	tests/fourstate/run.sh --netlist $(BUILD)/5_place/$(DESIGN).v reset offon fault
 
 clean:
 	rm -rf $(BUILD)

@@ -64,14 +64,14 @@ foreach net [$block getNets] {
     set location [list $mouth_x [lindex $mouth_y $pair]]
     if {$tie == ""} {
       insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
-        -location $location -buffer_name channel${pair}_split -net_name channel${pair}_split
+        -location $location -buffer_name channel${pair}_split -net_name channel${pair}_wire
     } else {
       # a constant gets its own tie cell in the channel instead
       set name "channel${pair}_[$tie getName]_$split"
       set cell [odb::dbInst_create $block $tie $name]
       $cell setLocation [expr {round($mouth_x * $dbu)}] [expr {round([lindex $mouth_y $pair] * $dbu)}]
       $cell setPlacementStatus PLACED
-      set constant [odb::dbNet_create $block $name]
+      set constant [odb::dbNet_create $block ${name}_wire]
       foreach mterm [[$cell getMaster] getMTerms] {
         if {[$mterm getSigType] == "SIGNAL"} {
           [$cell findITerm [$mterm getName]] connect $constant
