@@ -300,7 +300,7 @@ views-faults: views
 # and the target fails if any of them failed.
 signoff: final views
 	@rm -f $(BUILD)/signoff_status.txt
-	-signoff run signoff/$(DESIGN).toml -j $(THREADS); echo "signoff $$?" >> $(BUILD)/signoff_status.txt
+	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS); echo "signoff $$?" >> $(BUILD)/signoff_status.txt
 	-tests/scan/run.sh --fault $(BUILD)/final/$(DESIGN).v; echo "scan_shift $$?" >> $(BUILD)/signoff_status.txt
 	-tests/fourstate/run.sh gate $(BUILD)/final/$(DESIGN).v; echo "fourstate_gate $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) check-final; echo "floorplan_check $$?" >> $(BUILD)/signoff_status.txt

@@ -79,6 +79,36 @@ clocks.
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty for VDD_PYR on and off, the netlist,
-SPEF and SDC) are built by the Makefile from the routed database. The UPF is
-``upf/demosaic.upf``. The state of each view is given in the README.
+``make views`` writes the hand-off views under ``build/demosaic/views/`` from
+the final database, and ``make final`` writes the GDS under
+``build/demosaic/final/``. Each view is read back in a fresh session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``demosaic.gds``
+     - layout with the kit's cell and SRAM layouts merged
+   * - ``demosaic.lef``
+     - abstract of die size, signal pins on Metal2 and Metal3, VDD,
+       VDD_PYR and VSS pins on TopMetal1, Metal1 to TopMetal1 obstructed
+       outside the pins
+   * - ``demosaic_on_slow.lib``, ``demosaic_on_fast.lib``
+     - timing models with VDD_PYR on (mode ``func``), one corner each
+   * - ``demosaic_off_slow.lib``, ``demosaic_off_fast.lib``
+     - timing models with VDD_PYR off (mode ``pyroff``). The clamped
+       ``scan_out[0]`` to ``scan_out[4]`` have no clock-to-output arcs
+   * - ``demosaic.v``, ``demosaic_pg.v``
+     - netlist without and with fill cells and supply pins
+   * - ``demosaic.spef``
+     - parasitics extracted with the kit flow's rules (one process model)
+   * - ``demosaic_func.sdc``, ``demosaic_pyroff.sdc``, ``demosaic_shift.sdc``
+     - constraints by mode as read by the timer
+   * - ``demosaic_pins.txt``
+     - pin order by die edge, with layer and centre coordinate
+
+The timing models carry clock-tree arcs, so the chip must time them with
+propagated clocks. The off-state model is the ``pyroff`` constraints applied
+to the same netlist. It is not checked against a simulation. The UPF is
+``upf/demosaic.upf``.

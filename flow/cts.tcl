@@ -16,6 +16,29 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -repair_clock_nets \
   -obstruction_aware -dont_use_dummy_load
+
+# clock nets over the fanout limit
+set block [ord::get_db_block]
+set levels 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads <= 8 || $driver == "" || ![regexp {^(clkbuf|delaybuf)_} [$driver getName]]} {
+    continue
+  }
+  incr levels [split_fanout $net [$driver getMaster] clkbuf_split 0]
+}
+puts "clock tree: $levels buffers added for the fanout limit"
 join_fence $before
 
 # Each tree's first buffer stands at the centre of its sinks, so the port or

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/fence.tcl
 load_design
 read_constraints
 set_routing
@@ -87,9 +88,29 @@ foreach net [$block getNets] {
   }
 }
 puts "channels: $split nets split at the L0 channel mouths"
+
+# constants
+set ties 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [$master getName]]} {
+      incr ties [split_fanout $net $master tie 8]
+    }
+  }
+}
+puts "fanout: $ties ties added"
 estimate_parasitics -placement
 
+# Case analysis makes the test controls constants, which repair_design leaves
+# alone, so their buffer trees are built with it lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 repair_design
+read_constraints
 
 # the buffer trees that repair_design builds for the wide configuration and
 # column-select nets are chains of small buffers, so sizing follows at once

@@ -156,3 +156,66 @@ proc place_outside_channels {} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Loads of a net in bands of rows, snaking, so that each run of eight lies
+# together.
+proc loads_in_order {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set band [expr {$y / (20 * $dbu)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $iterm]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set loads {}
+  foreach entry $keyed {
+    lappend loads [lindex $entry 2]
+  }
+  return $loads
+}
+
+# The kit's fanout limit of 8 holds on every net, and repair reaches neither
+# constants nor the clock tree. A tie keeps its first eight loads (keep 8) and
+# each further eight get a tie of their own. A clock net gets one more level
+# (keep 0): each eight loads get a buffer driven from the net.
+proc split_fanout {net master prefix keep} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set loads [loads_in_order $net]
+  set copies 0
+  for {set first $keep} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set name "${prefix}_[incr ::fanout_copies]"
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation {*}[[[lindex $group 0] getInst] getLocation]
+    $cell setPlacementStatus PLACED
+    set wire [odb::dbNet_create $block ${name}_wire]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $wire
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] != "SIGNAL"} {
+        continue
+      }
+      if {[$mterm getIoType] == "OUTPUT"} {
+        [$cell findITerm [$mterm getName]] connect $wire
+      } else {
+        [$cell findITerm [$mterm getName]] connect $net
+      }
+    }
+    incr copies
+  }
+  return $copies
+}
+set ::fanout_copies 0

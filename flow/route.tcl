@@ -12,7 +12,6 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 file delete -force $::env(STAGE_DIR)/congestion.rpt
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
-write_db $::env(STAGE_DIR)/groute.odb
 
 # detailed routing starts only from a nearly clean global route
 set overflow 0
@@ -25,27 +24,35 @@ puts "global route: $overflow overflow markers"
 if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
   error "global route: $overflow overflow markers, more than $::env(ROUTE_MAX_OVERFLOW)"
 }
+estimate_parasitics -global_routing
+slack_report $::env(STAGE_DIR)/groute.rpt
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(STAGE_DIR)/groute.odb
+
+detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -output_maze $::env(STAGE_DIR)/maze.log \
+  -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+write_db $::env(STAGE_DIR)/droute.odb
+
+# Antenna repair before detailed routing reran the congested global route
+# for every round, so the router's leftovers get diodes afterwards and only
+# their nets are routed again.
 set before [instance_names]
-repair_antennas -ratio_margin $::env(ANTENNA_MARGIN) -iterations 5
+set violations [check_antennas]
+puts "antennas: $violations nets over the ratio after detailed routing"
+if {$violations > 0} {
+  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN) -iterations 1
+}
 set diodes [llength [added_since $before]]
 puts "antennas: $diodes diodes"
 if {$diodes > 0} {
   join_fence $before
   connect_supplies
+  detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 }
 check_antennas
 
-# fill before detailed routing, so the router sees the final rows
+# fill after routing: the cells carry only the rails
 filler_placement $::env(FILL_CELLS)
 connect_supplies
-
-estimate_parasitics -global_routing
-slack_report $::env(STAGE_DIR)/groute.rpt
-report_worst_slack -max
-report_worst_slack -min
-write_db $::env(STAGE_DIR)/antenna.odb
-
-detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -output_maze $::env(STAGE_DIR)/maze.log \
-  -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-check_antennas
 write_db $::env(OUTPUT)

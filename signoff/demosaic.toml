@@ -7,10 +7,14 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the flow's build folder; -D build=... judges a kept run
+[vars]
+build = "build/demosaic"
+
 [files]
-synth = "build/demosaic/1_synth/demosaic.v"
-odb = "build/demosaic/final/demosaic.odb"
-gds = "build/demosaic/final/demosaic.gds"
+synth = "$build/1_synth/demosaic.v"
+odb = "$build/final/demosaic.odb"
+gds = "$build/final/demosaic.gds"
 
 [power]
 workload = "test=workload"
