@@ -90,6 +90,7 @@ export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 export ANTENNA_MARGIN := 30
 export DROUTE_END_ITER := 64
 export ROUTE_MAX_OVERFLOW := 100
+ECO_MAX_DISPLACEMENT := 2000 300
 export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 
 STAGE_SETTINGS_synth := $(DONT_USE_CELLS) $(ABC_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(RTL_FILES)
@@ -119,7 +120,7 @@ define run
 	@echo "$(1): `cat $(or $(3),$(basename $@)).time`"
 endef
 
-.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report placed-netlist groute picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report placed-netlist layout-picture groute picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -205,12 +206,23 @@ $(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
 # timing repair on the routed design
 eco: $(BUILD)/8_eco/$(DESIGN).odb
 $(BUILD)/8_eco/inputs.hash: $(BUILD)/7_route/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route))
+	$(call stamp,flow/eco.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT))
 
+# A repair that cannot be legalised leaves the routed design as it was, and
+# says so in the stage's report, so that sign-off still judges the layout.
 $(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.hash
-	$(call run,eco,env INPUT=$(BUILD)/7_route/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/8_eco RCX_RULES=$(RCX_RULES) \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
-	@cat $(BUILD)/8_eco/eco.rpt
+	@rm -f $(BUILD)/8_eco/eco.rpt
+	@echo "eco"
+	@mkdir -p $(BUILD)/8_eco
+	@if env INPUT=$(BUILD)/7_route/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/8_eco RCX_RULES=$(RCX_RULES) DPL_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
+	  $(TIME) -o $(BUILD)/8_eco/demosaic.time $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(BUILD)/8_eco/demosaic.log 2>&1; then \
+	  cat $(BUILD)/8_eco/eco.rpt; \
+	else \
+	  tail -5 $(BUILD)/8_eco/demosaic.log; \
+	  echo "repair FAILED: $$(grep -m1 ERROR $(BUILD)/8_eco/demosaic.log); the routed design is kept unrepaired" | tee $(BUILD)/8_eco/eco.rpt; \
+	  cat $(BUILD)/8_eco/routed.rpt >> $(BUILD)/8_eco/eco.rpt; \
+	  cp $(BUILD)/7_route/$(DESIGN).odb $@; \
+	fi
 
 # final database, netlists and GDS
 final: $(BUILD)/final/$(DESIGN).gds
@@ -220,6 +232,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/8_eco/$(DESIGN).odb flow/final.tcl flow/s
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd layer_map=$(PLATFORM)/sg13g2.map -rd top=$(DESIGN) \
 	  -rd gds_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_KIT)/gds/$(macro).gds)" \
 	  -rd output=$@,$(BUILD)/final/stream)
+	@grep -q "^stream: .* cells$$" $(BUILD)/final/stream.log || { tail -5 $(BUILD)/final/stream.log; rm -f $@; exit 1; }
 
 # global route, for congestion only
 $(BUILD)/5_place/congestion.rpt: $(BUILD)/5_place/$(DESIGN).odb flow/global_route.tcl
@@ -300,7 +313,7 @@ views-faults: views
 # and the target fails if any of them failed.
 signoff: final views
 	@rm -f $(BUILD)/signoff_status.txt
-	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS); echo "signoff $$?" >> $(BUILD)/signoff_status.txt
+	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(BUILD)/signoff_status.txt
 	-tests/scan/run.sh --fault $(BUILD)/final/$(DESIGN).v; echo "scan_shift $$?" >> $(BUILD)/signoff_status.txt
 	-tests/fourstate/run.sh gate $(BUILD)/final/$(DESIGN).v; echo "fourstate_gate $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) check-final; echo "floorplan_check $$?" >> $(BUILD)/signoff_status.txt
@@ -317,6 +330,12 @@ clock-report: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/$(DESIGN).spef
 	    $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(BUILD)/final/clocks_$$corner.log 2>&1 || exit 1; \
 	  cat $(BUILD)/final/clocks_$$corner.rpt; \
 	done
+
+# layout picture of the final GDS
+layout-picture: $(BUILD)/final/layout.png
+$(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN).gds flow/layout_picture.py
+	$(call run,layout picture,klayout -zz -r flow/layout_picture.py -rd gds=$< -rd layers=$(PLATFORM)/sg13g2.lyp \
+	  -rd output=$@,$(BUILD)/final/layout_picture)
 
 # placement picture
 picture: $(BUILD)/5_place/place.png

@@ -34,10 +34,16 @@ unset_case_analysis [get_ports {rst_n ring_rst_n pwr_good}]
 read_constraints
 puts "eco: setup $setup ns, hold $hold ns, shift hold $shift_hold ns"
 
-if {$setup < 0 || $hold < 0 || $shift_hold < 0} {
+# slew and capacitance from the extracted wires
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $slew_misses slew and $cap_misses capacitance misses"
+
+if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
   set before [instance_names]
   remove_fillers
   global_route -start_incremental
+  repair_design
   if {$setup < 0} {
     repair_timing -setup -setup_margin 0.02
   }
@@ -57,11 +63,35 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0} {
   enter_fence
   leave_fence
   connect_supplies
-  set ::channel_new_cells {}
-  foreach inst [added_since $before] {
-    lappend ::channel_new_cells [$inst getName]
+  # holding the channel cells fixed left overlaps with the repair buffers here
+  set placed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  place_outside_channels
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+
+  # The router keeps old wires on nets whose pins moved, so the wires of every
+  # net on a new, moved or resized cell are taken off and routed again.
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] == $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: wires of [dict size $touched] nets taken off"
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
@@ -75,4 +105,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0} {
 } else {
   file copy -force $::env(STAGE_DIR)/routed.rpt $::env(STAGE_DIR)/eco.rpt
 }
+# Antenna diodes are not placed here yet: the tool's own repair could not
+# legalise them next to the fence, so the violations are only reported.
+check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 write_db $::env(OUTPUT)

@@ -148,7 +148,13 @@ proc place_outside_channels {} {
     lappend blockages [odb::dbBlockage_create $block {*}$channel]
   }
   puts "channels: [llength $kept] cells held, [expr {[llength $held] - [llength $kept]}] new cells moved out"
-  detailed_placement
+  # the routed-design repair strings wire buffers along long routes, which may
+  # need to travel further than the default
+  if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  } else {
+    detailed_placement
+  }
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
   }

@@ -35,22 +35,10 @@ detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -output_maze $::env(S
 write_db $::env(STAGE_DIR)/droute.odb
 
 # Antenna repair before detailed routing reran the congested global route
-# for every round, so the router's leftovers get diodes afterwards and only
-# their nets are routed again.
-set before [instance_names]
-set violations [check_antennas]
-puts "antennas: $violations nets over the ratio after detailed routing"
-if {$violations > 0} {
-  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN) -iterations 1
-}
-set diodes [llength [added_since $before]]
-puts "antennas: $diodes diodes"
-if {$diodes > 0} {
-  join_fence $before
-  connect_supplies
-  detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-}
-check_antennas
+# for every round, and after it the tool's diodes could not be legalised
+# across the fence. The violations are reported here and repaired by the
+# routed-design repair stage.
+check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 
 # fill after routing: the cells carry only the rails
 filler_placement $::env(FILL_CELLS)

@@ -1,3 +1,4 @@
+import re
 import sys
 
 import pya
@@ -24,9 +25,12 @@ merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(top).copy_tree(layout.cell(top))
 
+# the SRAMs' bit-cell kit has cells that are empty by design
+allowed_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
+
 errors = 0
 for cell in merged.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and not allowed_empty.match(cell.name):
         print(f"stream: cell {cell.name} has no layout")
         errors += 1
     elif cell.name != top and cell.parent_cells() == 0:
