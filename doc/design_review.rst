@@ -28,7 +28,8 @@ Plan review
        computed color-difference row alone until a stored one exists. The
        model fails on any read of an unwritten line
      - bench ``test=pyramid`` (a frame after a frame of other content),
-       model test of stale frames; four-state off-on run (open)
+       model test of stale frames; four-state off-on run on the netlist
+       (``tests/fourstate/run.sh --netlist``)
    * - R2
      - Two L2 lines cannot hold a complete quad row at ``y mod 8 = 7``
      - serious
@@ -57,7 +58,8 @@ Plan review
      - ``pwr_good`` acts as an asynchronous reset of the sequencer, clamps and
        selects the fallback at once and sets ``pwr_fail``
      - bench ``test=power_fail`` (long fall and 5 ns pulse in mid-line);
-       four-state run at a fall (open)
+       four-state off-on run on the netlist with VDD_PYR forced unknown at
+       a ``pwr_good`` fall
    * - R6
      - An update toggle lets a one-sided reset start or lose a configuration
        transfer
@@ -73,18 +75,21 @@ Plan review
      - channel height is (core height - 8 x 118.78 um) / 4 and at least
        60 um, else the floorplan is redesigned
      - floorplan check script, global-route congestion of the first
-       placement
+       placement, routed congestion and DRC of the channels
+       (``runs/placement.rst``, ``runs/routing.rst``)
    * - R8
      - Scan shift through the sequencer drops ``pwr_req``
      - serious
      - ``pwr_req`` held high in ``test_mode``
-     - scan shift simulation (open)
+     - scan shift simulation on the netlist (``tests/scan/run.sh``), which
+       checks ``pwr_req`` high through the whole shift
    * - R9
      - Inner clock gates block the synchronous domain reset
      - serious
      - every pyramid clock gate is held open during the domain reset
        (``cg_force``)
-     - four-state off-on run (open)
+     - four-state off-on run on the netlist: every pyramid cell output
+       forced unknown while off, frames match after the domain reset
    * - R10
      - A gap in ``raw_valid`` inside a line breaks the fixed output delay
      - minor
@@ -95,12 +100,13 @@ Plan review
      - Case analysis on the output select leaves the switch untimed
      - minor
      - no case analysis on the select, ``pyroff`` holds only the clamp enable
-     - constraints, sign-off timing of the select paths in ``func`` (open)
+     - constraints, sign-off timing of ``func`` (``runs/signoff.rst``)
    * - R12
      - Via stacks in the L0 channels take Metal2 to Metal5 tracks
      - minor
      - channel capacity counted net of the stacks
-     - global-route congestion of the L0 channels
+     - global-route congestion of the L0 channels, routed DRC
+       (``runs/placement.rst``, ``runs/routing.rst``)
 
 Second reading
 --------------

@@ -443,6 +443,13 @@ eight SRAM heights of 118.78 um, divided by four, which is 60.1 um against a
 minimum of 60 um. A smaller cell area would narrow the channels below the
 minimum, and the floorplan script then stops and asks for a new floorplan.
 
+The channels carry only what the SRAMs need. Soft blockages keep global
+placement out of them, and every net into the level-0 SRAMs gets one buffer
+for each channel at the channel's mouth (a constant gets its own tie cell),
+so that no net has to pass between two channels, which the SRAMs block from
+Metal1 to Metal4. Cells added by repair after the clock tree are kept out of
+the channels during legalisation.
+
 The switched domain is an exclusive region from x = 982.56 um to 80 um short
 of the east edge and from 100 um above the south edge to the north edge of
 the core. Its four level-1 SRAMs stand as two facing pairs along the north
@@ -476,5 +483,14 @@ Clocks
 The switched domain's clock passes the domain clock gate ``u_pyr_clock_gate``
 in the always-on area. Inside the pyramid the level-1 and level-2 datapath
 runs behind two further clock gates, enabled only on the input rows where
-that work happens, and the fallback's datapath has its own gate. The clock
-tree is not built yet.
+that work happens, and the fallback's datapath has its own gate.
+
+The tree builder gives each gated branch its own tree, with at most eight
+sinks on a net and a buffer every 250 um on long branches. The first buffer
+of every tree stands next to its port or clock gate, inside the region for
+the switched domain, because a gate of the kit's single size cannot drive
+the wire to the centre of its sinks. The builder balances the SRAM clock
+pins to the registers with chains of delay buffers, and the flow takes out
+enough of each chain that the SRAMs lead the mean arrival of their domain's
+registers by 0.4 ns. The insertion delay at the slow corner is about 3.0 ns
+(``runs/clock_tree.rst``).

@@ -69,9 +69,57 @@ the clock paths with it.
      - +0.018
      - -0.034
      - 68
+   * - C, as B with the fanout limit met
+     - 2,276
+     - 1,603,650
+     - +0.046
+     - +0.004
+     - see ``routing.rst``
+
+Run B's routed design showed 17 nets over the fanout limit of 8: the scan
+enable (5,871 loads, left unbuffered because case analysis makes it a
+constant), the tie cells (up to 4,397 loads) and five clock nets of the tree
+(up to 32 loads). On that design ``check_antennas`` had not ended after
+15 minutes, and ``repair_antennas`` ran for 45 minutes before its diodes
+failed legalisation. Run C splits every tie to eight loads, builds the test
+controls' buffer trees with their case analysis lifted, and gives each
+clock net over eight loads one more level of buffers. No net is over the
+limit after its clock tree stage.
 
 Run B leaves 0.053 ns of hold TNS that ``repair_timing`` did not close;
 the routed-design repair stage takes it up again. Its 68 remaining overflow
 markers are at the channel mouths, 37 of them at channel 0.
 
-CLOCKS_PLACEHOLDER
+Clock arrival by sink group on the routed design of run C, with the
+extracted parasitics of the hand-off views, from ``make clock-report``
+(``scripts/clock_report.tcl``, one corner a session; SRAM clock pins are
+counted apart from the registers):
+
+.. code-block:: text
+
+   corner slow: clock arrival at the sinks in ns (source latency 0)
+   group                           sinks      min     mean      max   spread
+   pclk registers PD_AON            1523    3.072    3.203    3.361    0.289
+   pclk registers PD_PYR            4196    2.826    3.050    3.647    0.822
+   ring_clk registers PD_AON         146    0.638    0.666    0.687    0.049
+   ring_clk registers PD_PYR           0
+   pclk SRAMs PD_AON                   8    2.992    3.182    3.321    0.329
+   pclk SRAMs PD_PYR                   6    2.641    2.717    2.805    0.164
+   pclk raw_* input registers         15    3.221    3.235    3.268    0.047
+   pclk rgb_* output registers        39    3.194    3.225    3.246    0.052
+
+   corner fast: clock arrival at the sinks in ns (source latency 0)
+   group                           sinks      min     mean      max   spread
+   pclk registers PD_AON            1523    1.377    1.447    1.544    0.167
+   pclk registers PD_PYR            4196    1.264    1.370    1.823    0.559
+   ring_clk registers PD_AON         146    0.338    0.362    0.378    0.040
+   ring_clk registers PD_PYR           0
+   pclk SRAMs PD_AON                   8    1.436    1.641    1.777    0.341
+   pclk SRAMs PD_PYR                   6    1.195    1.254    1.312    0.117
+   pclk raw_* input registers         15    1.443    1.454    1.471    0.028
+   pclk rgb_* output registers        39    1.434    1.446    1.457    0.023
+
+On the routed design the pyramid's SRAMs lead their registers' mean by
+0.33 ns at the slow corner, but the L0 SRAMs lead theirs by only 0.02 ns:
+the lead set at the tree stage is lost in routing on the L0 branch. The
+pyramid's registers spread over 0.82 ns. Both are open.

@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each row is one run that decided something. Slack is at the slow corner
-with 5% OCV and 0.22 ns setup uncertainty, in ns.
+Each row is one run that decided something. Setup slack is at the slow
+corner and hold slack at the fast corner, in ``func``, with 5% derates and the
+specification's uncertainties, in ns. Stage figures use the stage's own
+parasitics (placement estimate before routing, extraction after it).
 
 .. list-table::
    :header-rows: 1
@@ -10,12 +12,12 @@ with 5% OCV and 0.22 ns setup uncertainty, in ns.
    * - Run
      - Commit
      - Stage reached
-     - WNS
-     - TNS
-     - Hold
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
      - Overflow
      - DRC
-     - Area (um2)
+     - Cell area (um2)
      - Record
    * - synthesis at 2, 4, 8 directions
      - d0d4aeb
@@ -25,5 +27,68 @@ with 5% OCV and 0.22 ns setup uncertainty, in ns.
      - n/a
      - n/a
      - n/a
-     - 1,438,947 (8 directions)
+     - 1,438,947 with SRAMs (8 directions)
      - :doc:`synthesis_directions`
+   * - placement 1, ``repair_design`` only
+     - b583693
+     - placement
+     - -3.892
+     - -443.37
+     - not judged
+     - 2,856
+     - n/a
+     - 1,527,762
+     - :doc:`placement`
+   * - placement 2, with ``repair_timing``
+     - 540fdb7
+     - global route
+     - -0.138
+     - -1.629
+     - not judged
+     - 2,909
+     - n/a
+     - 1,528,356
+     - :doc:`placement`
+   * - placement 3, L0 channels kept free
+     - 5b0e56f
+     - global route
+     - -0.217
+     - -1.894
+     - not judged
+     - 4 markers
+     - n/a
+     - 1,534,692
+     - :doc:`placement`
+   * - clock tree A, 100 um buffer distance
+     - 666fe18 (as 100 um)
+     - global route
+     - +0.024
+     - 0
+     - +0.005
+     - 808 markers
+     - n/a
+     - 1,603,285
+     - :doc:`clock_tree`
+   * - clock tree B, 250 um, channels held
+     - 666fe18
+     - global route
+     - +0.018
+     - 0
+     - -0.034
+     - 68 markers
+     - n/a
+     - 1,586,843
+     - :doc:`clock_tree`
+   * - clock tree C, fanout limit met, routed
+     - a9cf33c, 8f3b0c5
+     - detailed route, sign-off
+     - -3.980 (extracted)
+     - -130.749
+     - -0.421
+     - 87 markers
+     - 0 router markers
+     - 1,603,650 at the tree stage
+     - :doc:`clock_tree`, :doc:`routing`, :doc:`signoff`
+
+Run C was built with twelve threads, the earlier runs with eight. Its
+placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns.

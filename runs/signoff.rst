@@ -1,0 +1,113 @@
+First whole sign-off run
+========================
+
+``make signoff`` was run on the routed design of run C (flow at commit
+8f3b0c5, twelve threads), with ``signoff run signoff/demosaic.toml
+--record`` over every check, the three modes ``func``, ``pyroff`` and
+``shift``, and the slow, typical and fast corners, followed by the project's
+own scripts on the final netlist and database. The routed-design repair had
+not landed (``runs/routing.rst``), so the run judged the design as routed.
+
+Verdict
+-------
+
+``SIGNOFF FAIL``. The checks that failed are slack, electrical, clocks,
+antenna and drc. Every other check passed or had nothing to judge
+(rebuilt, frozen, levels and faults list nothing for this block). The
+extra DRC rules, which run on one core, had not ended when this record was
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first miss
+   * - lock, design, size, structure
+     - pass
+     - 26,733 logic cells at synthesis, of 62,000
+   * - bench, gatesim, coverage, mutants
+     - pass
+     - 10 RTL runs, 20 gate-level items, 98.6% lines, 96.5% branches,
+       90% and 90% of mutants
+   * - equiv, rtl, crossings
+     - pass
+     - the rtl comparison rests on random cycles for 3 of 20,536 points
+   * - placement, macros, grid, routing
+     - pass
+     - 34,882 placed cells, 55.97% utilization, 0 router markers
+   * - power, ir
+     - pass
+     - 75.3 mW on the workload, 1.15% static drop (13.8 mV)
+   * - corners, parasitics, constrained, exceptions, sdc
+     - pass
+     -
+   * - lvs
+     - pass
+     - the SRAMs are the kit's black boxes
+   * - drc
+     - fail
+     - 2,904 markers of rule M2.b, all at y = 309.0, 606.7 and 904.4 um
+       across x = 10 to 606 um: the three seams where two L0 SRAMs stand
+       back to back, with their Metal2 0.05 um apart. The front-end and
+       back-end rules found nothing else
+   * - slack
+     - fail
+     - setup -5.013 ns at the slow corner in ``func`` and ``pyroff`` (369 of
+       12,513 endpoints, in the level-1 correction); hold -0.421 ns at
+       the L0 SRAM write data (302 endpoints at the fast corner), in all
+       three modes; ``shift`` setup +6.047 ns
+   * - electrical
+     - fail
+     - 1,017 pins over slew at the slow corner (worst 5.27 ns behind a
+       ``sg13g2_nand3_1``), 101 over capacitance (L0 SRAM outputs up to
+       230 fF against 64 fF)
+   * - clocks
+     - fail
+     - one register clock pin at 218 ps slew at the typical corner (limit
+       150 ps); clock skew 0.83 ns
+   * - antenna
+     - fail
+     - 110 nets over the ratio (worst 610.8 against 200)
+   * - record
+     - written by this run (``runs/signoff.csv``)
+     -
+
+Own scripts
+-----------
+
+Run on the final netlist as ``make views`` writes it (fill left out)
+and database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``tests/scan/run.sh``
+     - pass: chains 0 to 7 of 839, 839, 839, 839, 840, 761, 762 and 146
+       flops shift with no mismatch, ``pwr_req`` high throughout (45 s)
+   * - ``tests/fourstate/run.sh --netlist``, reset
+     - pass: no control output unknown after reset
+   * - ``tests/fourstate/run.sh --netlist``, off-on
+     - pass: five 128 x 32 frames match the model (two pyramid, two
+       fallback, one switched at a ``pwr_good`` fall), 21,250 pyramid cells
+       forced unknown while off, 42 clamps held (242 s)
+   * - ``make clock-report``
+     - the arrival table in ``runs/clock_tree.rst``
+
+What failed and why
+-------------------
+
+The DRC markers come from the floorplan: the L0 pairs were placed back to
+back with no gap, and the SRAM layout keeps Metal2 within 0.05 um of its
+top edge. A gap of about 0.2 um at each seam needs 0.6 um more core height
+than the 60 um channels leave, so the fix is a floorplan one row taller.
+
+The setup, slew and capacitance misses have one cause. Repair ran on
+placement parasitics, and the global route made some nets much longer than
+their Steiner estimate, so cells sized for short wires drive long ones.
+The hold misses are at the L0 SRAMs' write data, whose clock lost its lead
+in routing. The antenna misses remain because the tool's diode repair could
+not legalise its diodes next to the exclusive fence. Each miss stands in
+``signoff/pending`` with its figure.

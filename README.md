@@ -7,71 +7,127 @@ flat block with 14 SRAMs. The pyramid (downsampling, level-2 chroma, two
 edge-directed corrections and fusion) sits on the switched supply VDD_PYR,
 and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
-![Placement](runs/place.png)
+![Layout](runs/layout.png)
 
-**The block is not signed off.** It has reached placement with the full
-design. Clock tree, routing, GDS and the whole sign-off run are open, and
-placed timing misses its target.
+**The block is not signed off.** The first full pass has reached GDS and a whole
+sign-off run in all three modes: function, logic, grid, IR drop, power,
+routing and placement pass, LVS and routing are clean, while setup, hold, slew and
+capacitance, the clock slew limit, antennas and DRC miss (see below and
+`signoff/pending`).
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless a row says otherwise.
+Layout and sign-off figures come from the flow at commit `8f3b0c5` (run C in
+`runs/runs.rst`, sign-off run in `runs/signoff.rst`); function figures from
+the bench at the same commit.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1.000 | bench `test=workload` (`signoff run --only lock,design,bench`) |
+| throughput | 1 pixel per cycle | 1.000 | bench `test=workload` |
 | latency | at most 4 line times + 64 cycles (8,064) | 4,053 cycles (2 line times + 53) | bench `test=workload` |
-| function | bench against the reference model | 10 of 10 runs pass | `signoff run --only lock,design,bench` |
-| coverage | 90% of lines and branches | pass | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | pass, 5 survivors (see below) | `signoff run --only mutants` |
-| size | about 31,000 instances, ceiling 62,000 | 26,737 cells at synthesis, buffers aside (6,490 AON, 20,247 PYR) | `runs/synthesis_directions.rst` |
-| utilization | 53% at the floorplan | PLACE_UTIL | `make place` |
-| L0 channel height | at least 60 um | CHANNEL um | `make floorplan` |
-| placed setup, slow corner, func | WNS no worse than -0.365 ns | PLACE_WNS ns (missed) | `make place` |
-| setup and hold, all modes and corners | met at sign-off | not run | open |
-| static IR drop | 1.6% at the workload power | not run | open |
-| four-state off-on on the final netlist | outputs clamped, frames match | run on the RTL only | `tests/fourstate/run.sh` |
+| function | bench against the reference model | 10 of 10 runs pass on the RTL, 20 of 20 gate-level items pass | sign-off `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | sign-off `coverage` |
+| mutants | 85% and 70% caught | 90% and 90%, 5 survivors (see below) | sign-off `mutants` |
+| size | about 31,000 instances, ceiling 62,000 | 26,733 logic cells at synthesis, 34,882 placed cells without fill | sign-off `size`, `placement` |
+| utilization | 53% at the floorplan | 53.03% at the floorplan, 55.97% routed | `make floorplan`, sign-off `placement` |
+| L0 channel height | at least 60 um | 60.12 um | `make floorplan` |
+| placed setup, slow corner, `func` | WNS no worse than -0.365 ns | -0.242 ns | run C placement |
+| setup, all modes, slow corner | not negative | -5.013 ns in `func` and `pyroff` (369 endpoints), +6.047 ns in `shift` | sign-off `slack` (missed) |
+| hold, all modes and corners | not negative | -0.421 ns (302 endpoints at the fast corner) | sign-off `slack` (missed) |
+| slew and capacitance | Liberty's and 1 ns | 1,017 pins over slew, 101 over capacitance at the slow corner | sign-off `electrical` (missed) |
+| clock slew at typical | at most 150 ps | 218 ps on one pin | sign-off `clocks` (missed) |
+| SRAM clock lead | about 0.4 ns before the registers | 0.33 ns (pyramid), 0.02 ns (L0) | `make clock-report` |
+| routing | no router marker, no open or short | 0 markers, 2,618,060 um, 269,436 vias | sign-off `routing` |
+| antennas | none over the ratio | 110 nets over | sign-off `antenna` (missed) |
+| static IR drop | 1.6% at the workload power | 1.15% (13.8 mV) at 75.3 mW | sign-off `ir`, `power` |
+| DRC and LVS | no marker, every pin on its net | LVS passes. DRC: 2,904 M2.b markers at the three back-to-back seams of the L0 column, where two SRAMs' Metal2 comes within 0.05 um (main and back-end rules; the extra rules had not ended at this commit) | sign-off `drc`, `lvs` |
+| scan shift, every chain | each chain shifts, `pwr_req` high | passes on the final netlist: 8 chains, 5,865 flops, no mismatch | `tests/scan/run.sh` |
+| four-state off-on on the netlist | clamps hold, frames match | passes on the final netlist: 5 frames match the model, 21,250 pyramid cells forced unknown while off | `tests/fourstate/run.sh --netlist` |
+
+## RTL freeze
+
+The RTL is frozen at commit `fa06943` (the files under `rtl/` have not
+changed since). The first full pass called for no RTL change: its misses are
+in the layout and the flow. The die is 2,426.76 x 1,213.38 um and the core
+runs from (10.08, 11.34) to (2,416.32, 1,202.04) um, sized for 53%
+utilization at the first synthesis. Synthesis gives 26,737 cells with buffers
+aside (6,490 always-on, 20,247 in the pyramid, 5,865 flip-flops) and 14
+SRAMs. Later RTL changes need a reason from a report, a review finding or a
+failing test.
 
 ## Closed and open
 
 Closed:
 - specification, interface, integration notes and review table (`doc/`)
 - bit-exact reference model with exact-capacity line buffers (`model/`)
-- full RTL of every unit, `EDGE_DIRECTIONS` = 8
-- top-level testbench of ten runs, all passing, with coverage and mutants
+- full RTL of every unit, `EDGE_DIRECTIONS` = 8, frozen (above)
+- top-level testbench of ten runs, coverage and mutants; the bench also
+  passes on the synthesized and final netlists
 - constraints for `func`, `pyroff` and `shift`, and the UPF
-- own flow through synthesis, floorplan, power grid, scan insertion and
-  placement, with a floorplan check script
+- own flow from synthesis to GDS: floorplan by query, two-domain grid, scan
+  swap and eight chains, placement with the L0 channels kept free, clock
+  tree with the SRAM clocks led, routing, a routed-design repair stage, GDS,
+  and the hand-off views (LEF, Liberty for both power states, netlists,
+  SPEF, SDC by mode, pin order), each read back
+- own checks: floorplan check, scan shift simulation, four-state checks on
+  the RTL and on a netlist, clock arrival report, each with faults
 
 Open:
-- placed timing: the worst paths are high-fanout nets buffered as long chains
-  of small buffers, and the repair is not in the flow yet
-- global-route overflow, most of it on Metal2, some in L0 channels 1 and 2
-- clock tree, routing, ECO stage, GDS, hand-off views (LEF, Liberty for both
-  power states, SPEF), and the whole sign-off run
-- scan shift simulation and the four-state off-on run on the final netlist
+- timing on the routed design: the worst paths run through cells sized for
+  short wires that the global route made long (a `sg13g2_nand3_1` driving
+  0.34 pF), and the L0 SRAM inputs miss hold by 0.42 ns. The routed-design
+  repair did not land (three tries, `runs/routing.rst`); repair on
+  global-route parasitics before detailed routing is the next step
+- slew and capacitance misses from the same long nets, and SRAM outputs in
+  the L0 channels driving up to 0.23 pF
+- antenna diodes: the tool's repair cannot legalise its diodes next to the
+  fence, 110 nets stay over the ratio
+- DRC: the L0 SRAM pairs stand back to back with no gap, and the SRAMs'
+  Metal2 at their top edges breaks M2.b across each of the three seams. A
+  seam gap of about 0.2 um costs 0.6 um of core height, more than the
+  0.46 um that the 60 um channels leave, so the floorplan must grow by a
+  row
+- clock tree: the L0 SRAMs lose their 0.4 ns lead in routing, the pyramid's
+  registers spread over 0.82 ns, and one clock pin has a 218 ps slew at the
+  typical corner
+- hold buffers: 2,276 at the tree stage, most from the clock-path derate
+  over a 3 ns insertion delay
+- the grid has no Metal5 straps over the cell rows, so rows are fed from
+  TopMetal1 by via stacks alone; the drop is within its limit
 - five surviving mutants, each shown unobservable at the ports: the clamp of
   one RGB bit (a clamped value is never selected), a lost reset of
   `start_wait` in `correct_l0` (it is cleared by the first edge of the domain
   reset), the written-line mask of the level-1 middle row (the masked row is
   always invalid), an extra level-0 fallback read (unused), and the domain-up
   flag during the 16-cycle domain reset (shorter than the status delay)
+- weaknesses found along the way: the UPF is not read by a full power-aware
+  tool; the scan port budgets (40% of the period) are the project's own
+  choice; the `pwr_good` to clamp path is asynchronous and untimed; a
+  stalled input frame only ends at `rst_n`; the off-state Liberty is not
+  checked against a simulation; the scan shift simulation covers shift, not
+  capture
 
 ## Build and test
 
-Tools: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, Python 3
-with NumPy, the IHP SG13G2 PDK in `$PDK_ROOT` and the flow platform files in
-`$FLOW_HOME`, and the installed sign-off command `signoff`, which the project
-needs for its checks.
+Tools: Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog
+13, Python 3 with NumPy, the IHP SG13G2 PDK in `$PDK_ROOT` and the flow
+platform files in `$FLOW_HOME`, and the installed sign-off command `signoff`,
+which the project needs for its checks. Only `SIGNOFF PASS` from `signoff`
+counts as signed off.
 
 The test command, which CI runs, is:
 
     make ci-check
 
-It runs `signoff run signoff/demosaic.toml --only lock,design,bench,coverage,mutants`,
-the model's tests, the four-state checks, the flow through global placement
-(which fails on an unconstrained endpoint, a constraint that matches nothing,
-an illegal macro or an unconnected supply), `signoff run --early` on the
-placed database and the floorplan check script.
+It runs the model's tests, the unit benches, the four-state checks on the
+RTL, `signoff run signoff/demosaic.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement (which fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply),
+`signoff run --early` on the placed database, the floorplan check script and
+its faults, and the scan shift simulation and gate-level four-state checks on
+the placed netlist, each with its faults.
 
-`make place` builds the placed database under `build/demosaic/`.
+`make final` builds the routed database and GDS under `build/demosaic/`,
+`make views` the hand-off views (see `doc/integration.rst`), and
+`make signoff` rebuilds everything and runs the whole sign-off with the
+project's own scripts. Run records are in `runs/`.
