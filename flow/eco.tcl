@@ -85,6 +85,25 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
       }
     }
   }
+  # Wires into SRAM pins and ports can hold off-grid diagonal steps that the
+  # router cannot read back (DRT-1010), so those nets are routed again too.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire != "NULL"} {
