@@ -9,11 +9,12 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
 ![Layout](runs/layout.png)
 
-**The block is not signed off.** The first full pass has reached GDS and a whole
-sign-off run in all three modes: function, logic, grid, IR drop, power,
-routing and placement pass, LVS and routing are clean, while setup, hold, slew and
-capacitance, the clock slew limit, antennas and DRC miss (see below and
-`signoff/pending`).
+**The block is not signed off.** The first full pass has reached GDS and a
+whole sign-off run in all three modes. Function, logic, placement, routing,
+LVS, grid, IR drop and power pass, while setup, hold, slew and capacitance,
+the clock slew limit, antennas and DRC miss (see below and
+`signoff/pending`). The run was made in a working build folder, and a
+`make signoff` from a clean checkout has not been run yet.
 
 ## Targets and results
 
