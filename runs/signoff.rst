@@ -11,11 +11,10 @@ not landed (``runs/routing.rst``), so the run judged the design as routed.
 Verdict
 -------
 
-``SIGNOFF FAIL``. The checks that failed are slack, electrical, clocks,
-antenna and drc. Every other check passed or had nothing to judge
-(rebuilt, frozen, levels and faults list nothing for this block). The
-extra DRC rules, which run on one core, had not ended when this record was
-written.
+``SIGNOFF FAIL demosaic (not signed off): 24 passed; failed: antenna, drc,
+slack, clocks, electrical``. Frozen, rebuilt, levels and faults list nothing
+for this block, and record was written by this run (``runs/signoff.csv``).
+DRC with the extra rules took 57 minutes of the run.
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +46,12 @@ written.
      - the SRAMs are the kit's black boxes
    * - drc
      - fail
-     - 2,904 markers of rule M2.b, all at y = 309.0, 606.7 and 904.4 um
-       across x = 10 to 606 um: the three seams where two L0 SRAMs stand
-       back to back, with their Metal2 0.05 um apart. The front-end and
-       back-end rules found nothing else
+     - 4 markers of NW.b1 (p-well between n-wells of different nets under
+       1.8 um) at y = 1,082.25 um, below the upper SRAMs of the top pairs
+       (x = 308.6, 1,334.1, 1,983.8 um and one more), where the rows stop at
+       the 1 um macro halo. The deck's raw back-end report also holds 2,904
+       M2.b markers at the three back-to-back seams of the L0 column (the
+       SRAMs' Metal2 0.05 um apart), which the check does not count
    * - slack
      - fail
      - setup -5.013 ns at the slow corner in ``func`` and ``pyroff`` (369 of
@@ -99,10 +100,11 @@ and database:
 What failed and why
 -------------------
 
-The DRC markers come from the floorplan: the L0 pairs were placed back to
-back with no gap, and the SRAM layout keeps Metal2 within 0.05 um of its
-top edge. A gap of about 0.2 um at each seam needs 0.6 um more core height
-than the 60 um channels leave, so the fix is a floorplan one row taller.
+The DRC markers come from the floorplan: the macro halo of 1 um in y is
+narrower than the 1.8 um of p-well that the rule wants between the rows'
+n-well and an SRAM's (reasoned from the markers' places). A halo of 2 um should clear it, which was not tried. The M2.b markers at the L0
+seams, which the check does not count, would need a seam gap, and with it a
+core one row taller, because the 60 um channels leave only 0.46 um.
 
 The setup, slew and capacitance misses have one cause. Repair ran on
 placement parasitics, and the global route made some nets much longer than

@@ -41,7 +41,7 @@ the bench at the same commit.
 | routing | no router marker, no open or short | 0 markers, 2,618,060 um, 269,436 vias | sign-off `routing` |
 | antennas | none over the ratio | 110 nets over | sign-off `antenna` (missed) |
 | static IR drop | 1.6% at the workload power | 1.15% (13.8 mV) at 75.3 mW | sign-off `ir`, `power` |
-| DRC and LVS | no marker, every pin on its net | LVS passes. DRC: 2,904 M2.b markers at the three back-to-back seams of the L0 column, where two SRAMs' Metal2 comes within 0.05 um (main and back-end rules; the extra rules had not ended at this commit) | sign-off `drc`, `lvs` |
+| DRC and LVS | no marker, every pin on its net | LVS passes. DRC: 4 markers of NW.b1 (p-well between n-wells of different nets narrower than 1.8 um) 1 um below the upper SRAMs of the top pairs, where the rows stop at the 1 um macro halo | sign-off `drc`, `lvs` (missed) |
 | scan shift, every chain | each chain shifts, `pwr_req` high | passes on the final netlist: 8 chains, 5,865 flops, no mismatch | `tests/scan/run.sh` |
 | four-state off-on on the netlist | clamps hold, frames match | passes on the final netlist: 5 frames match the model, 21,250 pyramid cells forced unknown while off | `tests/fourstate/run.sh --netlist` |
 
@@ -83,11 +83,13 @@ Open:
   the L0 channels driving up to 0.23 pF
 - antenna diodes: the tool's repair cannot legalise its diodes next to the
   fence, 110 nets stay over the ratio
-- DRC: the L0 SRAM pairs stand back to back with no gap, and the SRAMs'
-  Metal2 at their top edges breaks M2.b across each of the three seams. A
-  seam gap of about 0.2 um costs 0.6 um of core height, more than the
-  0.46 um that the 60 um channels leave, so the floorplan must grow by a
-  row
+- DRC: the rows stop 1 um below an SRAM (the macro halo), which leaves
+  p-well narrower than 1.8 um between the rows' n-well and the SRAM's at
+  four places (reasoned from the markers' places); a larger halo, not tried yet. The kit deck's
+  own back-end report also holds 2,904 M2.b markers at the three seams where
+  two L0 SRAMs stand back to back with their Metal2 0.05 um apart; the
+  sign-off check does not count them (both sides are the kit's black-box
+  SRAMs), and they were not examined further
 - clock tree: the L0 SRAMs lose their 0.4 ns lead in routing, the pyramid's
   registers spread over 0.82 ns, and one clock pin has a 218 ps slew at the
   typical corner
