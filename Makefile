@@ -314,8 +314,8 @@ views-faults: views
 signoff: final views
 	@rm -f $(BUILD)/signoff_status.txt
 	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(BUILD)/signoff_status.txt
-	-tests/scan/run.sh --fault $(BUILD)/final/$(DESIGN).v; echo "scan_shift $$?" >> $(BUILD)/signoff_status.txt
-	-tests/fourstate/run.sh gate $(BUILD)/final/$(DESIGN).v; echo "fourstate_gate $$?" >> $(BUILD)/signoff_status.txt
+	-tests/scan/run.sh --fault --chains $(BUILD)/5_place/chains.log $(BUILD)/views/$(DESIGN).v; echo "scan_shift $$?" >> $(BUILD)/signoff_status.txt
+	-tests/fourstate/run.sh --netlist $(BUILD)/views/$(DESIGN).v reset offon; echo "fourstate_gate $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) check-final; echo "floorplan_check $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) clock-report; echo "clock_report $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt

@@ -19,6 +19,29 @@ def um(value):
     return value / dbu
 
 
+
+def wire_points(wire):
+    # (layer name, x, y) of every point and via of a routed wire
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            layer = decoder.getTechVia().getTopLayer()
+            yield decoder.getTechVia().getBottomLayer().getName(), None, None
+        elif opcode == odb.dbWireDecoder.VIA:
+            layer = decoder.getVia().getTopLayer()
+            yield decoder.getVia().getBottomLayer().getName(), None, None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT) and layer is not None:
+            point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()
+            yield layer.getName(), point[0], point[1]
+
 def report(name, ok, detail):
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
     if not ok:
@@ -75,26 +98,25 @@ for net in block.getNets():
                 shapes += 1
     wire = net.getWire()
     if wire is not None:
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
-                break
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getName() in low_layers:
-                box = odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-                if overlaps(box, keepout):
-                    shapes += 1
+        for layer, x, y in wire_points(wire):
+            if layer in low_layers and x is not None and overlaps(odb.Rect(x, y, x, y), keepout):
+                shapes += 1
 rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), keepout)]
 report("keepout shapes", shapes == 0 and not rows, f"{shapes} shapes below Metal5 and {len(rows)} rows in the keep-out")
 
 # utilization at the floorplan: cells of the netlist and SRAMs over the core less the keep-out
-added = re.compile(r"^(split|max_cap|max_length|wire|input|output|rebuffer|hold|load_slew|place|gain|clkbuf|fanout)\d+")
-cell_area = sum(
-    inst.getMaster().getArea() for inst in insts if not inst.getMaster().isBlock() and not added.match(inst.getName())
-)
-placed_area = sum(inst.getMaster().getArea() for inst in insts if not inst.getMaster().isBlock())
+added = re.compile(r"^((split|max_cap|max_length|wire|input|output|rebuffer|hold|load_slew|place|gain|clkbuf|fanout)\d+"
+                   r"|tie_\d+|channel\d+_|clkbuf_|delaybuf_)")
+
+
+def logic(inst):
+    # fill cells carry no signal and count as free area
+    master = inst.getMaster()
+    return not master.isBlock() and any(mterm.getSigType() == "SIGNAL" for mterm in master.getMTerms())
+
+
+cell_area = sum(inst.getMaster().getArea() for inst in insts if logic(inst) and not added.match(inst.getName()))
+placed_area = sum(inst.getMaster().getArea() for inst in insts if logic(inst))
 macro_area = sum(inst.getMaster().getArea() for inst in macros)
 free = core.area() - size * size
 utilization = 100 * (cell_area + macro_area) / free
@@ -228,14 +250,8 @@ for net in block.getNets():
     wire = net.getWire()
     if net.getSigType() in ("POWER", "GROUND") or wire is None:
         continue
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
-    while True:
-        shape = odb.dbShape()
-        if not decoder.next(shape):
-            break
-        layer = shape.getTechLayer()
-        if layer is not None and layer.getName() in order and order.index(layer.getName()) > top_signal:
+    for layer, x, y in wire_points(wire):
+        if layer in order and order.index(layer) > top_signal:
             high.append(net.getName())
             break
 report("routing layers", setting and not high, f"signals on {env['ROUTING_LAYERS']}, {len(high)} pins or nets above Metal5")
