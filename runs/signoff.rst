@@ -94,8 +94,19 @@ and database:
      - pass: five 128 x 32 frames match the model (two pyramid, two
        fallback, one switched at a ``pwr_good`` fall), 21,250 pyramid cells
        forced unknown while off, 42 clamps held (242 s)
+   * - ``make check-final`` (floorplan check on the final database)
+     - pass: keep-out, utilization (53.47% at the floorplan, 56.41% placed,
+       fill left out), macros, channels, fence, pin sides, routing layers
+       and chains
    * - ``make clock-report``
      - the arrival table in ``runs/clock_tree.rst``
+
+Within ``make signoff`` the four-state step was called with an option that
+the script no longer takes, and the floorplan check stopped on the routed
+wires (the Python API has no ``dbWireShapeItr``) and then counted fill as
+placed area. All three were fixed at commit 40999ef and the scripts were
+run again by hand on the same netlist and database, with the scan
+simulation's three faults detected.
 
 What failed and why
 -------------------
