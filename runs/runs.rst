@@ -79,6 +79,27 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - 1,586,843
      - :doc:`clock_tree`
+   * - routing of B (failed)
+     - 666fe18
+     - global route, antenna repair
+     - -4.2 (global route)
+     - n/a
+     - n/a
+     - 63 markers
+     - n/a
+     - n/a
+     - :doc:`clock_tree` (17 nets over the fanout limit; antenna repair and
+       check did not end, stopped)
+   * - routed-design repair of C, three tries (failed)
+     - 8f3b0c5, 920a6b6
+     - repair on the routed database
+     - -3.980 (extracted, before repair)
+     - -130.749
+     - -0.421
+     - n/a
+     - 44,543 router violations at the third try, stopped
+     - n/a
+     - :doc:`routing`
    * - clock tree C, fanout limit met, routed
      - a9cf33c, 8f3b0c5
      - detailed route, sign-off
