@@ -51,7 +51,7 @@ export FENCE_WEST_FRACTION := 0.405
 export FENCE_EAST_STRIP := 80
 export FENCE_SOUTH_CORRIDOR := 100
 export MACRO_HALO_X := 2
-export MACRO_HALO_Y := 1
+export MACRO_HALO_Y := 2
 export FENCE_RAIL_OVERLAP := 0.7
 export FENCE_ROW_GAP := 1.44
 export ROW_MIN_WIDTH := 10
@@ -73,6 +73,7 @@ export SCAN_TWINS := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp
 # placement
 export PLACE_DENSITY := 0.62
 export ROUTING_LAYERS := Metal2-Metal5
+export PORT_BUFFER := sg13g2_buf_4
 
 # clock tree and repair
 export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
@@ -90,6 +91,7 @@ export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 export ANTENNA_MARGIN := 30
 export DROUTE_END_ITER := 64
 export ROUTE_MAX_OVERFLOW := 100
+export INCREMENTAL_ITERATIONS := 5
 ECO_MAX_DISPLACEMENT := 2000 300
 export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 
@@ -99,10 +101,11 @@ STAGE_SETTINGS_floorplan := $(CORE_UTILIZATION) $(CORE_MARGIN) $(CHANNEL_MIN) $(
   $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL) $(L0_PREFIX) $(SWITCHED_INSTANCE) $(SCAN_TWINS)
 STAGE_SETTINGS_pdn := $(PDN_STRAP_WIDTH) $(PDN_STRAP_PITCH) $(PDN_STRAP_OFFSET) $(PDN_METAL5_WIDTH) $(PDN_METAL5_PITCH)
 STAGE_SETTINGS_scan := $(SCAN_CHAINS) $(SCAN_TWINS)
-STAGE_SETTINGS_place := $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SCAN_CHAINS)
+STAGE_SETTINGS_place := $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SCAN_CHAINS) $(PORT_BUFFER)
 STAGE_SETTINGS_cts := $(SRAM_CLOCK_LEAD) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) \
   $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)
-STAGE_SETTINGS_route := $(ROUTE_MAX_OVERFLOW) $(FILL_CELLS) $(ANTENNA_MARGIN) $(DROUTE_END_ITER) $(ROUTING_LAYERS)
+STAGE_SETTINGS_groute := $(ROUTE_MAX_OVERFLOW) $(INCREMENTAL_ITERATIONS) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)
+STAGE_SETTINGS_route := $(FILL_CELLS) $(ANTENNA_MARGIN) $(DROUTE_END_ITER) $(ROUTING_LAYERS)
 
 # A stage reruns when the content of its inputs or settings changes. Its stamp
 # holds their hashes and is rewritten only when they differ, so make compares
@@ -120,7 +123,7 @@ define run
 	@echo "$(1): `cat $(or $(3),$(basename $@)).time`"
 endef
 
-.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report placed-netlist layout-picture groute picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -129,7 +132,7 @@ pdn: $(BUILD)/3_pdn/$(DESIGN).odb
 scan: $(BUILD)/4_scan/$(DESIGN).odb
 global: $(BUILD)/5_place/global.odb
 place: $(BUILD)/5_place/$(DESIGN).odb
-groute: $(BUILD)/5_place/congestion.rpt
+congestion: $(BUILD)/5_place/congestion.rpt
 
 # synthesis
 $(BUILD)/1_synth/inputs.hash: FORCE
@@ -177,7 +180,7 @@ $(BUILD)/5_place/global.odb: $(BUILD)/5_place/global.hash
 
 # repair and detailed placement
 $(BUILD)/5_place/detail.hash: $(BUILD)/5_place/global.odb FORCE
-	$(call stamp,flow/detail_place.tcl flow/common.tcl $(SDC) $(BUILD)/5_place/global.odb $(KIT_FILES),$(STAGE_SETTINGS_place))
+	$(call stamp,flow/detail_place.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/5_place/global.odb $(KIT_FILES),$(STAGE_SETTINGS_place))
 
 $(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/detail.hash
 	$(call run,detailed placement,env INPUT=$(BUILD)/5_place/global.odb OUTPUT=$@ STAGE_DIR=$(BUILD)/5_place \
@@ -193,15 +196,24 @@ $(BUILD)/6_cts/$(DESIGN).odb: $(BUILD)/6_cts/inputs.hash
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts.tcl)
 	@cat $(BUILD)/6_cts/cts.rpt
 
-# global and detailed routing
+# global route and repair on its parasitics
+groute: $(BUILD)/7_route/groute.odb
+$(BUILD)/7_route/groute.hash: $(BUILD)/6_cts/$(DESIGN).odb FORCE
+	$(call stamp,flow/groute.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/6_cts/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_groute))
+
+$(BUILD)/7_route/groute.odb: $(BUILD)/7_route/groute.hash
+	$(call run,global route,env INPUT=$(BUILD)/6_cts/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/7_route \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/groute.tcl,$(BUILD)/7_route/groute)
+	@cat $(BUILD)/7_route/groute_before.rpt $(BUILD)/7_route/groute.rpt
+
+# detailed routing and fill
 route: $(BUILD)/7_route/$(DESIGN).odb
-$(BUILD)/7_route/inputs.hash: $(BUILD)/6_cts/$(DESIGN).odb FORCE
-	$(call stamp,flow/route.tcl flow/common.tcl $(SDC) $(BUILD)/6_cts/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route))
+$(BUILD)/7_route/inputs.hash: $(BUILD)/7_route/groute.odb FORCE
+	$(call stamp,flow/route.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/groute.odb $(KIT_FILES),$(STAGE_SETTINGS_route))
 
 $(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
-	$(call run,routing,env INPUT=$(BUILD)/6_cts/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/7_route \
+	$(call run,routing,env INPUT=$(BUILD)/7_route/groute.odb OUTPUT=$@ STAGE_DIR=$(BUILD)/7_route \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)
-	@cat $(BUILD)/7_route/groute.rpt
 
 # timing repair on the routed design
 eco: $(BUILD)/8_eco/$(DESIGN).odb

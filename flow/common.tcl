@@ -215,3 +215,4 @@ proc slack_report {file} {
   puts $report "hold_tns_ns [sta::format_time [sta::total_negative_slack_cmd min] 3]"
   close $report
 }
+

@@ -39,6 +39,84 @@ foreach net [$block getNets] {
   incr levels [split_fanout $net [$driver getMaster] clkbuf_split 0]
 }
 puts "clock tree: $levels buffers added for the fanout limit"
+
+# The builder clusters SRAM clock pins by distance, and two SRAMs that stand
+# back to back face different channels, so one leaf wire ran out of one
+# channel and into the next (1 ns of wire delay at the fast corner). Each
+# channel's clock pins get their own buffer at the mouth nearer their driver,
+# and a buffer that then drives only mouth buffers stands among them.
+set dbu [$block getDbUnitsPerMicron]
+set mouth_buffers {}
+foreach channel [sram_channels] {
+  lassign $channel box pair
+  lassign $box x_min y_min x_max y_max
+  set by_net [dict create]
+  foreach inst $pair {
+    set iterm [$inst findITerm A_CLK]
+    dict lappend by_net [[$iterm getNet] getName] [get_pins [$inst getName]/A_CLK]
+  }
+  dict for {net_name pins} $by_net {
+    set driver [list $x_max $y_min]
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getLocation]
+      }
+    }
+    # a channel at the core's edge opens on one side only
+    set west [expr {$x_min - 12 * $dbu}]
+    set east [expr {$x_max + 12 * $dbu}]
+    set core [$block getCoreArea]
+    if {$west < [$core xMin]} {
+      set x $east
+    } elseif {$east > [$core xMax]} {
+      set x $west
+    } else {
+      set x [expr {abs([lindex $driver 0] - $x_min) < abs([lindex $driver 0] - $x_max) ? $west : $east}]
+    }
+    set y [expr {($y_min + $y_max) / 2}]
+    set existing [instance_names]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets $net_name] -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clkbuf_channel -net_name clknet_channel
+    lappend mouth_buffers {*}[added_since $existing]
+  }
+}
+set mouth_names [dict create]
+foreach inst $mouth_buffers {
+  dict set mouth_names [$inst getName] 1
+}
+set moved 0
+foreach inst $mouth_buffers {
+  set driver ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver == "" || ![string match "clkbuf_*" [$driver getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  set only_mouths 1
+  foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![dict exists $mouth_names [[$iterm getInst] getName]]} {
+      set only_mouths 0
+    }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+    incr loads
+  }
+  if {$only_mouths} {
+    $driver setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    incr moved
+  }
+}
+puts "clock tree: [llength $mouth_buffers] channel clock buffers, $moved drivers moved to them"
 join_fence $before
 
 # Each tree's first buffer stands at the centre of its sinks, so the port or

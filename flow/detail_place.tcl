@@ -67,10 +67,10 @@ foreach net [$block getNets] {
       insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
         -location $location -buffer_name channel${pair}_split -net_name channel${pair}_wire
     } else {
-      # a constant gets its own tie cell in the channel instead
+      # a constant gets its own tie cell among its pins, so that it takes no
+      # track through the mouth
       set name "channel${pair}_[$tie getName]_$split"
       set cell [odb::dbInst_create $block $tie $name]
-      $cell setLocation [expr {round($mouth_x * $dbu)}] [expr {round([lindex $mouth_y $pair] * $dbu)}]
       $cell setPlacementStatus PLACED
       set constant [odb::dbNet_create $block ${name}_wire]
       foreach mterm [[$cell getMaster] getMTerms] {
@@ -83,6 +83,8 @@ foreach net [$block getNets] {
         $iterm disconnect
         $iterm connect $constant
       }
+      lassign [pin_location [lindex [loads_in_order $constant] 0]] x y
+      $cell setLocation $x [expr {round([lindex $mouth_y $pair] * $dbu)}]
     }
     incr split
   }
@@ -104,6 +106,11 @@ foreach net [$block getNets] {
 }
 puts "fanout: $ties ties added"
 estimate_parasitics -placement
+
+# input ports
+# A port has no diffusion behind it, so a long wire from the pin to its first
+# gate breaks the antenna ratio. Each data input gets a buffer at its pin.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
 
 # Case analysis makes the test controls constants, which repair_design leaves
 # alone, so their buffer trees are built with it lifted.

@@ -41,6 +41,10 @@ puts "eco: $slew_misses slew and $cap_misses capacitance misses"
 
 if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
   set before [instance_names]
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   remove_fillers
   global_route -start_incremental
   repair_design
@@ -68,7 +72,20 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   foreach inst [[ord::get_db_block] getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
+  # Cells that the repair neither added nor resized are locked, so that only
+  # the repaired ones move and few wires must be routed again.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # The router keeps old wires on nets whose pins moved, so the wires of every
   # net on a new, moved or resized cell are taken off and routed again.
@@ -114,6 +131,12 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  set handle [open $::env(STAGE_DIR)/route_drc.rpt]
+  set markers [regexp -all {violation type} [read $handle]]
+  close $handle
+  if {$markers > 0} {
+    error "eco: $markers router violations after the repair"
+  }
   filler_placement $::env(FILL_CELLS)
   connect_supplies
   check_antennas

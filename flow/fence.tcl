@@ -163,6 +163,16 @@ proc place_outside_channels {} {
   }
 }
 
+# An SRAM's pins lie along one edge, far from its origin, so a load is
+# placed by its pin.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 # Loads of a net in bands of rows, snaking, so that each run of eight lies
 # together.
 proc loads_in_order {net} {
@@ -172,7 +182,7 @@ proc loads_in_order {net} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [pin_location $iterm] x y
     set band [expr {$y / (20 * $dbu)}]
     lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $iterm]
   }
@@ -203,7 +213,7 @@ proc split_fanout {net master prefix keep} {
     set group [lrange $loads $first [expr {$first + 7}]]
     set name "${prefix}_[incr ::fanout_copies]"
     set cell [odb::dbInst_create $block $master $name]
-    $cell setLocation {*}[[[lindex $group 0] getInst] getLocation]
+    $cell setLocation {*}[pin_location [lindex $group 0]]
     $cell setPlacementStatus PLACED
     set wire [odb::dbNet_create $block ${name}_wire]
     foreach iterm $group {
@@ -225,3 +235,27 @@ proc split_fanout {net master prefix keep} {
   return $copies
 }
 set ::fanout_copies 0
+
+# Channels between facing SRAM pairs, as boxes in database units, with the
+# SRAMs that face each
+proc sram_channels {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set limit [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set channels {}
+  foreach lower $macros {
+    foreach upper $macros {
+      set low [$lower getBBox]
+      set high [$upper getBBox]
+      set gap [expr {[$high yMin] - [$low yMax]}]
+      if {[$low xMin] == [$high xMin] && $gap > 0 && $gap < $limit} {
+        lappend channels [list [list [$low xMin] [$low yMax] [$low xMax] [$high yMin]] [list $lower $upper]]
+      }
+    }
+  }
+  return $channels
+}

@@ -154,6 +154,9 @@ for pair in range(2):
     x = fence_lx + l1_gap + pair * (l1_width + l1_gap)
     place_macro(level1[2 * pair], x, core_uy - 2 * sram_height - channel, "MX")
     place_macro(level1[2 * pair + 1], x, core_uy - sram_height, "R0")
+    # the correction logic would otherwise spread into the channel, and its
+    # nets to the rows below must then detour round the pair
+    odb.dbBlockage.create(block, x, core_uy - sram_height - channel, x + l1_width, core_uy - sram_height).setSoft()
 
 # L2 side by side along the fence's south edge, pins north
 level2 = find_macros(r"RM_IHPSG13_1P_256x32", switched_prefix)

@@ -5,31 +5,7 @@ read_constraints
 set_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Metal2 and Metal3 carry most pin access, so they keep more slack
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
-file delete -force $::env(STAGE_DIR)/congestion.rpt
-global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
-
-# detailed routing starts only from a nearly clean global route
-set overflow 0
-if {[file exists $::env(STAGE_DIR)/congestion.rpt]} {
-  set handle [open $::env(STAGE_DIR)/congestion.rpt]
-  set overflow [regexp -all {violation type} [read $handle]]
-  close $handle
-}
-puts "global route: $overflow overflow markers"
-if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
-  error "global route: $overflow overflow markers, more than $::env(ROUTE_MAX_OVERFLOW)"
-}
-estimate_parasitics -global_routing
-slack_report $::env(STAGE_DIR)/groute.rpt
-report_worst_slack -max
-report_worst_slack -min
-write_db $::env(STAGE_DIR)/groute.odb
-
+# the guides are those of the global route stage, kept in the database
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -output_maze $::env(STAGE_DIR)/maze.log \
   -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 write_db $::env(STAGE_DIR)/droute.odb

@@ -1,0 +1,99 @@
+source flow/common.tcl
+source flow/fence.tcl
+load_design_corners
+set ::clock_tree_built 1
+read_constraints
+set_routing
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Metal2 carries most pin access, so it keeps more slack. Every net of an
+# L0 pair leaves its channel on Metal3 or Metal5, so Metal3 keeps less.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+proc overflow_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all {violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+file delete -force $::env(STAGE_DIR)/congestion.rpt
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
+puts "global route: [overflow_markers $::env(STAGE_DIR)/congestion.rpt] overflow markers before repair"
+estimate_parasitics -global_routing
+slack_report $::env(STAGE_DIR)/groute_before.rpt
+report_worst_slack -max
+report_worst_slack -min
+puts "global route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses before repair"
+
+# repair on the routed estimate
+# The placement estimate takes a straight line across an SRAM, where the
+# route must go round it, so the long nets are buffered and sized here.
+set before [instance_names]
+
+# The routed clock wires to the SRAMs are slower than the tree builder's
+# estimate, so the lead is set again on them. The buffers are taken out in
+# the database, which the incremental router and repair do not follow, so
+# the design is routed again from the start.
+lead_sram_clocks
+estimate_parasitics -placement
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
+# Each repaired net is routed again at once. Without these flags the
+# incremental router is strict about the few overflowing cells at the L0
+# channel mouths and spends minutes on every net.
+global_route -start_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ITERATIONS)
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# shift-mode hold, as in the clock tree stage
+set ::mode shift
+with_output_to_variable shift_log {
+  source $::env(SDC)
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_case_analysis [get_ports {rst_n ring_rst_n pwr_good}]
+read_constraints
+
+join_fence $before
+enter_fence
+leave_fence
+connect_supplies
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+set ::channel_new_cells {}
+foreach inst [added_since $before] {
+  lappend ::channel_new_cells [$inst getName]
+}
+place_outside_channels
+check_placement -verbose
+file delete -force $::env(STAGE_DIR)/congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion
+
+# detailed routing starts only from a nearly clean global route
+set overflow [overflow_markers $::env(STAGE_DIR)/congestion.rpt]
+puts "global route: $overflow overflow markers after repair"
+if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
+  error "global route: $overflow overflow markers, more than $::env(ROUTE_MAX_OVERFLOW)"
+}
+estimate_parasitics -global_routing
+slack_report $::env(STAGE_DIR)/groute.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+puts "global route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after repair"
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+write_db $::env(OUTPUT)
