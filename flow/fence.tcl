@@ -101,6 +101,7 @@ proc lead_sram_clocks {} {
 # cells already in them are held in place.
 proc place_outside_channels {} {
   set block [ord::get_db_block]
+  move_off_macros
   set level0 {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match "$::env(L0_PREFIX)*" [$inst getName]]} {
@@ -258,4 +259,67 @@ proc sram_channels {} {
     }
   }
   return $channels
+}
+
+# Repair places wire buffers along a straight line, which may cross an SRAM.
+# Such a cell is put just beside the SRAM's nearest side within the core,
+# since the legaliser looks for rows only nearby.
+proc move_off_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set fence [fence_box]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach name $::channel_new_cells {
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    for {set step 0} {$step < 4} {incr step} {
+      lassign [$inst getLocation] x y
+      set hit ""
+      foreach box $macros {
+        if {$x + $width > [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
+          set hit $box
+          break
+        }
+      }
+      if {$hit == ""} {
+        break
+      }
+      set best {}
+      foreach candidate [list \
+          [list [expr {[$hit xMin] - $width - $margin}] $y] [list [expr {[$hit xMax] + $margin}] $y] \
+          [list $x [expr {[$hit yMin] - $height - $margin}]] [list $x [expr {[$hit yMax] + $margin}]]] {
+        lassign $candidate new_x new_y
+        if {$new_x < [$core xMin] || $new_x + $width > [$core xMax] || $new_y < [$core yMin] || $new_y + $height > [$core yMax]} {
+          continue
+        }
+        set in_fence [expr {$new_x >= [$fence xMin] && $new_x + $width <= [$fence xMax] && $new_y >= [$fence yMin] && $new_y + $height <= [$fence yMax]}]
+        if {$in_fence != ([$inst getGroup] != "NULL")} {
+          continue
+        }
+        set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+        if {$best == {} || $distance < [lindex $best 0]} {
+          set best [list $distance $new_x $new_y]
+        }
+      }
+      if {$best == {}} {
+        break
+      }
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      if {$step == 0} {
+        incr moved
+      }
+    }
+  }
+  puts "macros: $moved new cells moved off the SRAMs"
 }
