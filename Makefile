@@ -104,7 +104,7 @@ STAGE_SETTINGS_scan := $(SCAN_CHAINS) $(SCAN_TWINS)
 STAGE_SETTINGS_place := $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SCAN_CHAINS) $(PORT_BUFFER)
 STAGE_SETTINGS_cts := $(SRAM_CLOCK_LEAD) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) \
   $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)
-STAGE_SETTINGS_groute := $(ROUTE_MAX_OVERFLOW) $(INCREMENTAL_ITERATIONS) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)
+STAGE_SETTINGS_groute := $(ROUTE_MAX_OVERFLOW) $(INCREMENTAL_ITERATIONS) $(ECO_MAX_DISPLACEMENT) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)
 STAGE_SETTINGS_route := $(FILL_CELLS) $(ANTENNA_MARGIN) $(DROUTE_END_ITER) $(ROUTING_LAYERS)
 
 # A stage reruns when the content of its inputs or settings changes. Its stamp
@@ -202,7 +202,7 @@ $(BUILD)/7_route/groute.hash: $(BUILD)/6_cts/$(DESIGN).odb FORCE
 	$(call stamp,flow/groute.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/6_cts/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_groute))
 
 $(BUILD)/7_route/groute.odb: $(BUILD)/7_route/groute.hash
-	$(call run,global route,env INPUT=$(BUILD)/6_cts/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/7_route \
+	$(call run,global route,env INPUT=$(BUILD)/6_cts/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/7_route DPL_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/groute.tcl,$(BUILD)/7_route/groute)
 	@cat $(BUILD)/7_route/groute_before.rpt $(BUILD)/7_route/groute.rpt
 

@@ -448,7 +448,11 @@ placement out of them, and every net into the level-0 SRAMs gets one buffer
 for each channel at the channel's mouth (a constant gets its own tie cell),
 so that no net has to pass between two channels, which the SRAMs block from
 Metal1 to Metal4. Cells added by repair after the clock tree are kept out of
-the channels during legalisation.
+the channels during legalisation, and repair cells that land on an SRAM are
+moved beside it. The channel of each level-1 pair also has a soft blockage,
+so that the correction logic stays below the pairs and its nets do not have
+to go round an SRAM. Rows stop 2 um above and below every SRAM and 2 um
+beside it.
 
 The switched domain is an exclusive region from x = 982.56 um to 80 um short
 of the east edge and from 100 um above the south edge to the north edge of
@@ -461,7 +465,9 @@ routing obstruction on Metal1 to Metal4 and their vias.
 
 Raw input pins enter on the west edge at the mouth of the third channel, RGB
 pins leave on the east edge, ring, power and clock pins are on the south edge
-and test pins on the north edge.
+and test pins on the north edge. Every data input has a buffer at its pin,
+because a port has no diffusion behind it and a long wire from the pin to the
+first gate would break the antenna ratio.
 
 Power grid
 ----------
@@ -492,5 +498,9 @@ the switched domain, because a gate of the kit's single size cannot drive
 the wire to the centre of its sinks. The builder balances the SRAM clock
 pins to the registers with chains of delay buffers, and the flow takes out
 enough of each chain that the SRAMs lead the mean arrival of their domain's
-registers by 0.4 ns. The insertion delay at the slow corner is about 3.0 ns
+registers by 0.4 ns. The two SRAMs of a channel share one clock buffer at
+the channel's mouth, since the builder would otherwise cluster SRAMs that
+stand back to back but face different channels. The lead is set again on
+global-route parasitics, where the wires to the SRAMs are longer than the
+placement estimate. The insertion delay at the slow corner is about 3.0 ns
 (``runs/clock_tree.rst``).

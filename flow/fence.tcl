@@ -151,11 +151,34 @@ proc place_outside_channels {} {
   puts "channels: [llength $kept] cells held, [expr {[llength $held] - [llength $kept]}] new cells moved out"
   # the routed-design repair strings wire buffers along long routes, which may
   # need to travel further than the default
+  set before_legal [dict create]
+  foreach name $::channel_new_cells {
+    set inst [$block findInst $name]
+    if {$inst != "NULL"} {
+      dict set before_legal $name [$inst getLocation]
+    }
+  }
   if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
     detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
   } else {
     detailed_placement
   }
+  set far 0
+  set worst 0
+  set worst_name ""
+  dict for {name location} $before_legal {
+    lassign $location x y
+    lassign [[$block findInst $name] getLocation] new_x new_y
+    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > 50} {
+      incr far
+    }
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_name "$name from ([expr {$x / double([$block getDbUnitsPerMicron])}], [expr {$y / double([$block getDbUnitsPerMicron])}])"
+    }
+  }
+  puts [format "legalisation: %d new cells moved over 50 um, the furthest %.1f um (%s)" $far $worst $worst_name]
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
   }

@@ -1,0 +1,101 @@
+Repair at global route
+======================
+
+The routed design of run C missed setup by 4 to 5 ns. Its wires were read
+from the routed database of run C and from the sign-off parasitics, and
+three causes were found.
+
+- Nets across the level-1 SRAMs. The correction logic had spread into the
+  channel between each level-1 pair (799 and 520 cells), and its nets to the
+  rows below the pair must go round an SRAM, since no vertical layer crosses
+  one. The placement estimate takes the straight line. ``u_pyramid/_12101_``
+  has 241 um of half-perimeter and 2,041 um of route, and its
+  ``sg13g2_nand3_1`` drove 0.39 pF with a 5.2 ns slew.
+- Overflow at the L0 channel mouths. 146 to 180 nets leave each channel,
+  against about 166 tracks that the global router counts there with the
+  Metal3 adjustment of 0.5. Nets that did not fit were sent round the
+  column: ``net2204`` (385 um half-perimeter) took 3,750 um, along the die's
+  west edge into the top channel and back.
+- SRAM clock leaves across channels. The tree builder clustered the L0 clock
+  pins by distance, and the two SRAMs of adjacent pairs stand back to back
+  but face different channels. ``clkbuf_leaf_1_pclk`` in channel 3 also drove
+  the SRAM of channel 2, 0.88 ns of wire delay at the fast corner, so the
+  SRAMs lost their clock lead and their inputs missed hold by 0.42 ns.
+
+Port nets (raw input, ring and scan inputs) also broke the antenna ratio,
+since a port has no diffusion behind it and the raw inputs run the length of
+channel 2 to their first gate.
+
+Changes
+-------
+
+- The channel of each level-1 pair gets a soft placement blockage, as the
+  L0 channels have.
+- Metal3 keeps 0.4 of its tracks for pin access instead of 0.5. A region
+  adjustment over the channels alone was tried first: the router then
+  counted 5,733,721 Metal3 resources in place of 368,024 and ended with
+  1,009 overflow markers, so it is not used.
+- Each data input port gets a buffer at its pin (``PORT_BUFFER``).
+- Ties for SRAM pins are placed at the pins they drive.
+- After the tree is built, each SRAM channel's clock pins get one
+  ``sg13g2_buf_16`` at the mouth nearer their driver, and a tree buffer that
+  then drives only such buffers is moved among them.
+- A new stage, ``make groute`` (``flow/groute.tcl``), routes globally, sets
+  the SRAM clock lead again on the routed parasitics, runs ``repair_design``
+  and setup and hold repair on them, and routes the changed nets again.
+  Incremental routing takes ``-allow_congestion`` and five congestion
+  iterations, or every repaired net took minutes at the mouths.
+- Repair cells that land on an SRAM are moved beside it before legalisation.
+- The macro halo in y grows from 1 to 2 um, for the NW.b1 markers below the
+  upper SRAMs.
+
+Runs
+----
+
+Runs D1 to D3 were made from the working tree between commits 4f6961d and
+4c62694, eight threads each, from a fresh floorplan. D2 differs from D1 only
+in leaving the level-1 channels open and the ports unbuffered. D3 is D1 with
+the channel clock buffers. Figures are at the slow corner (setup) and fast
+corner (hold), ``func``, on global-route parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow markers
+     - Setup WNS before repair
+     - Hold WNS before repair
+     - Slew and capacitance misses
+     - After repair
+   * - C (previous flow)
+     - 87
+     - -4.237
+     - -0.614
+     - not counted
+     - no repair at global route
+   * - D1
+     - 21
+     - -2.79
+     - -0.94
+     - 459 and 133
+     - repair took minutes a net (stopped), see below
+   * - D2
+     - 11
+     - -7.79
+     - -0.78
+     - 705 and 25
+     - repair stopped on GRT-0232, stopped
+   * - D3
+     - 21
+     - -2.19
+     - -0.19
+     - 456 and 135
+     - setup -0.660 ns at one endpoint, hold +0.030 ns; legalisation failed
+       on 18 wire buffers over SRAMs (DPL-0036)
+
+A global route alone on the tree database of D1 gave 56 overflow markers
+with the Metal3 adjustment of 0.5 and 15 with 0.4. In D1 the incremental
+router, called without ``-allow_congestion``, ran its maze passes for every
+repaired net (14 minutes without finishing ``repair_design``). In D3,
+``repair_design`` inserted 393 buffers in 270 nets, setup repair 139
+buffers, and hold repair 51 buffers.
