@@ -1,6 +1,7 @@
 DESIGN := demosaic
 BUILD := build/$(DESIGN)
 THREADS ?= 8
+SIGNOFF_JOBS ?= $(THREADS)
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -325,7 +326,7 @@ views-faults: views
 # and the target fails if any of them failed.
 signoff: final views
 	@rm -f $(BUILD)/signoff_status.txt
-	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(BUILD)/signoff_status.txt
+	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(BUILD)/signoff_status.txt
 	-tests/scan/run.sh --fault --chains $(BUILD)/5_place/chains.log $(BUILD)/views/$(DESIGN).v; echo "scan_shift $$?" >> $(BUILD)/signoff_status.txt
 	-tests/fourstate/run.sh --netlist $(BUILD)/views/$(DESIGN).v reset offon; echo "fourstate_gate $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) check-final; echo "floorplan_check $$?" >> $(BUILD)/signoff_status.txt

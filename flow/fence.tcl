@@ -133,6 +133,27 @@ proc place_outside_channels {} {
   foreach name $::channel_new_cells {
     dict set new_cells $name 1
   }
+  # A held cell that repair has sized up can overlap its neighbour, so such
+  # pairs are left to the legaliser, which moves them out of the channel.
+  set site [[lindex [$block getRows] 0] getSpacing]
+  set by_row [dict create]
+  foreach inst $held {
+    dict lappend by_row [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] $inst]
+  }
+  set crowded [dict create]
+  dict for {row cells} $by_row {
+    set previous {}
+    foreach cell [lsort -integer -index 0 $cells] {
+      if {$previous != {} && [lindex $cell 0] < [lindex $previous 1] + 2 * $site} {
+        dict set crowded [[lindex $cell 2] getName] 1
+        dict set crowded [[lindex $previous 2] getName] 1
+      }
+      set previous $cell
+    }
+  }
+  foreach name [dict keys $crowded] {
+    dict set new_cells $name 1
+  }
   set blockages {}
   set kept {}
   foreach inst $held {
