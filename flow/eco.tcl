@@ -43,7 +43,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   set before [instance_names]
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   remove_fillers
   global_route -start_incremental
@@ -72,12 +72,12 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   foreach inst [[ord::get_db_block] getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  # Cells that the repair neither added nor resized are locked, so that only
-  # the repaired ones move and few wires must be routed again.
+  # Cells that the repair neither added, resized nor moved into the fence are
+  # locked, so that only those move and few wires must be routed again.
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] && [dict get $masters $name] == [list [$inst getLocation] [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

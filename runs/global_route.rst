@@ -99,3 +99,80 @@ router, called without ``-allow_congestion``, ran its maze passes for every
 repaired net (14 minutes without finishing ``repair_design``). In D3,
 ``repair_design`` inserted 393 buffers in 270 nets, setup repair 139
 buffers, and hold repair 51 buffers.
+
+Run E, from a clean checkout
+----------------------------
+
+Run E is ``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record``
+in a fresh clone with an empty build folder. It was started at commit
+4c62694 and stopped twice on legalisation in the global-route stage, each
+time fixed in the flow and continued in the same checkout after a pull, so
+that make rebuilt only the stages whose inputs had changed:
+
+- at 4c62694, 18 wire buffers over SRAMs could not be legalised
+  (DPL-0036), fixed by moving repair cells off the SRAMs (c4862a9);
+- at b6d8de1, two wire buffers were still out of reach of the default
+  window, and after the wide window two held channel cells overlapped once
+  repair had sized one of them up (DPL-0033), fixed at 0e1891b.
+
+Every stage from detailed placement on was built at 0e1891b; synthesis to
+global placement are content-equal at all three commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow or markers
+     - Cell area (um2)
+   * - placement
+     - -0.277
+     - -2.309
+     - not judged
+     - n/a
+     - n/a
+   * - clock tree
+     - +0.058
+     - 0
+     - -0.007
+     - n/a
+     - 1,605,308 with SRAMs
+   * - global route, before repair
+     - -5.044
+     - -105.740
+     - -0.134
+     - 24 markers
+     - 1,605,308
+   * - global route, after repair and incremental route
+     - -2.132
+     - -11.321
+     - -0.431
+     - 27 markers
+     - 1,617,009
+   * - detailed route, extracted
+     - -1.919
+     - -8.631
+     - -0.162
+     - 0 router markers
+     - 1,617,009
+
+Repair itself ended at -0.210 ns setup (6 endpoints) and +0.030 ns hold
+with 397 buffers from ``repair_design``, 170 from setup repair and 9 hold
+buffers. Legalisation then moved 18 new cells by more than 50 um, the
+furthest 605 um: wire buffers that repair had put along routes which ran
+round the L0 column on its west edge, where there are no rows. That, and
+the channel cells pushed out of channel 0, took setup back to -2.1 ns before
+detailed routing.
+
+Detailed routing took 7.4 minutes (violations 10,051, 1,835, 1,481, 30, 0),
+with 2,655,570 um of wire, 273,910 vias and 330,198 fill cells.
+``check_antennas`` counted 154 nets (170 pins) over the ratio.
+
+The routed-design repair stopped on its own placement check (DPL-0033, 329
+cells off the site grid): the fence step moves every fence cell within 2 um
+of the fence edge, and those cells were then locked where they stood. The
+stage therefore kept the routed design, as its fallback provides. The lock
+now excludes moved cells (commit after 0e1891b), and that repair was tried
+once on the routed database of run E outside the make flow (below).

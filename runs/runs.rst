@@ -110,6 +110,27 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers
      - 1,603,650 at the tree stage
      - :doc:`clock_tree`, :doc:`routing`, :doc:`signoff`
+   * - D1 to D3, repair at global route (D3: channel clock buffers)
+     - working tree before 4c62694
+     - global route and repair
+     - -2.19 (D3, global route, before repair)
+     - not recorded
+     - -0.19 (D3, before repair)
+     - 21 markers (D3)
+     - n/a
+     - n/a
+     - :doc:`global_route`
+   * - E, clean checkout, ``make signoff``
+     - 0e1891b
+     - detailed route, sign-off
+     - -1.919 (extracted), -2.642 (sign-off)
+     - -8.631
+     - -0.162 (extracted), -0.126 (sign-off)
+     - 24 markers before repair, 27 after
+     - 0 router markers
+     - 1,617,009
+     - :doc:`global_route`, :doc:`signoff`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
-placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns.
+placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
+-0.277 ns and -2.309 ns at placement.
