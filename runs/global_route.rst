@@ -176,3 +176,16 @@ of the fence edge, and those cells were then locked where they stood. The
 stage therefore kept the routed design, as its fallback provides. The lock
 now excludes moved cells (commit after 0e1891b), and that repair was tried
 once on the routed database of run E outside the make flow (below).
+
+The repeat ran ``flow/eco.tcl`` (commit 784d0d0) with four threads on the
+routed database of run E. Its repair added 52 buffers for slew and
+capacitance, resized 22 cells for setup and added 15 hold buffers, and
+legalisation passed. It then took the wires of 1,626 nets off (every net
+of a new or moved cell, every SRAM net and every port net), and the router
+reported 312,041 violations after its first iteration and 307,431 after the
+second, so the run was stopped. Repair on the routed database is therefore
+still open. Fewer nets to reroute (the SRAM and port nets were added only
+for DRT-1010 in run C) is the next thing to try.
+
+Stage times of run E with eight threads: placement 110 s, clock tree
+138 s, global route and repair 1,426 s, detailed route and fill 444 s.

@@ -1,15 +1,110 @@
-First whole sign-off run
-========================
+Sign-off runs
+=============
 
-``make signoff`` was run on the routed design of run C (flow at commit
-8f3b0c5, twelve threads), with ``signoff run signoff/demosaic.toml
---record`` over every check, the three modes ``func``, ``pyroff`` and
-``shift``, and the slow, typical and fast corners, followed by the project's
-own scripts on the final netlist and database. The routed-design repair had
-not landed (``runs/routing.rst``), so the run judged the design as routed.
+Run E
+-----
 
-Verdict
--------
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` was run in
+a fresh clone with an empty build folder (flow at commit 0e1891b, see
+``runs/global_route.rst`` for the two restarts). The design was built to
+GDS and the hand-off views, then ``signoff run signoff/demosaic.toml
+--record`` checked it over every check, the three modes and the slow,
+typical and fast corners, and the project's own scripts ran on the final
+netlist and database. The routed-design repair stopped on its placement
+check and the stage kept the routed design, so the run judged that design.
+The lock check found no locked limits beside the clone, as in CI.
+
+Verdict: ``SIGNOFF FAIL demosaic (not signed off): 23 passed; failed:
+clocks; open: antenna, drc, slack, electrical``. The clocks check itself
+passed on every item. It failed only because ``signoff/pending`` still held
+the clock slew row of run C, which has since been removed. The run wrote
+``runs/signoff.csv``. DRC took 81 minutes of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first miss
+   * - design, size, structure, bench, gatesim, coverage, mutants
+     - pass
+     - 26,733 logic cells at synthesis, 20 gate-level items, 98.6% lines,
+       96.5% branches, 90% and 90% of mutants (5 survivors, as in run C)
+   * - equiv, rtl, crossings
+     - pass
+     - the rtl comparison rests on random cycles for 2 of 20,536 points
+   * - placement, macros, grid, routing
+     - pass
+     - 36,272 placed cells, 56.44% utilization, 0 router markers
+   * - power, ir
+     - pass
+     - 75.3 mW on the workload, 1.19% static drop (14.3 mV on VSS; VDD
+       0.60%, VDD_PYR 0.48%)
+   * - corners, parasitics, constrained, exceptions, sdc, lvs, goals
+     - pass
+     -
+   * - clocks
+     - fail (stale pending row only)
+     - every clock item passes, the typical-corner clock slew included
+   * - slack
+     - open
+     - setup -2.642 ns at the slow corner in ``func`` and ``pyroff`` (97 of
+       12,513 endpoints, worst from ``u_line_scheduler.line_valid`` into an
+       L0 SRAM address in channel 0); hold -0.126 ns at the L0 SRAM write
+       data (3 endpoints at the fast corner, all modes)
+   * - electrical
+     - open
+     - 257 pins over slew (worst 3.93 ns at an L0 SRAM input of channel 0),
+       88 over capacitance (L0 SRAM outputs of channel 0 up to 547 fF)
+   * - antenna
+     - open
+     - 154 nets over the ratio (worst 271.0 against 200)
+   * - drc
+     - open
+     - 3 NW.b1 markers at y = 1,082.25 um below the upper SRAM of each top
+       pair, 1 M2.b marker at (1,689.72, 1,023.12) um
+
+Against run C, setup improved from -5.013 to -2.642 ns (369 to 97
+endpoints), hold from -0.421 to -0.126 ns (302 to 3 endpoints), slew misses
+from 1,017 to 257 pins and the worst antenna ratio from 610.8 to 271.0,
+while the antenna count rose from 110 to 154 nets. The remaining timing and
+slew misses lie at L0 channel 0, whose nets run round the column
+(``runs/global_route.rst``).
+
+Own scripts of run E, in the same ``make signoff`` on the final netlist as
+``make views`` writes it and on the final database, all passing
+(``build/demosaic/signoff_status.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``tests/scan/run.sh --fault``
+     - pass: chains of 839, 839, 839, 839, 840, 761, 762 and 146 flops
+       shift with no mismatch, ``pwr_req`` high throughout, and the
+       script's faults are detected
+   * - ``tests/fourstate/run.sh --netlist``, reset and off-on
+     - pass: no control output unknown after reset; five 128 x 32 frames
+       match the model (two pyramid, two fallback, one switched at a
+       ``pwr_good`` fall), 21,920 pyramid cells forced unknown while off
+   * - ``make check-final``
+     - pass: 53.60% at the floorplan, 56.88% placed (fill left out), every
+       item of the floorplan check
+   * - ``make clock-report``
+     - slow corner: registers at 3.214 ns (always-on) and 3.124 ns (pyramid)
+       on average, with spreads of 0.194 and 0.330 ns; L0 SRAMs at 2.831 ns
+       (spread 0.654 ns, one SRAM 0.03 ns after its registers' mean),
+       pyramid SRAMs at 2.759 ns
+
+Run C
+-----
+
+The first whole sign-off run judged the routed design of run C (flow at
+commit 8f3b0c5, twelve threads) from a working build folder.
+
+Verdict of run C
+~~~~~~~~~~~~~~~~
 
 ``SIGNOFF FAIL demosaic (not signed off): 24 passed; failed: antenna, drc,
 slack, clocks, electrical``. Frozen, rebuilt, levels and faults list nothing
@@ -74,8 +169,8 @@ DRC with the extra rules took 57 minutes of the run.
      - written by this run (``runs/signoff.csv``)
      -
 
-Own scripts
------------
+Own scripts, run C
+~~~~~~~~~~~~~~~~~~
 
 Run on the final netlist as ``make views`` writes it (fill left out)
 and database:
@@ -108,8 +203,8 @@ placed area. All three were fixed at commit 40999ef and the scripts were
 run again by hand on the same netlist and database, with the scan
 simulation's three faults detected.
 
-What failed and why
--------------------
+What failed in run C and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The DRC markers come from the floorplan: the macro halo of 1 um in y is
 narrower than the 1.8 um of p-well that the rule wants between the rows'

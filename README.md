@@ -9,18 +9,19 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
 ![Layout](runs/layout.png)
 
-**The block is not signed off.** The first full pass has reached GDS and a
-whole sign-off run in all three modes. Function, logic, placement, routing,
-LVS, grid, IR drop and power pass, while setup, hold, slew and capacitance,
-the clock slew limit, antennas and DRC miss (see below and
-`signoff/pending`). The run was made in a working build folder, and a
-`make signoff` from a clean checkout has not been run yet.
+**The block is not signed off.** `make signoff` has been run from a clean
+checkout (run E): it builds the design to GDS and the hand-off views and runs
+the whole sign-off in all three modes with the project's own scripts.
+Function, logic, placement, routing, clocks, LVS, grid, IR drop and power
+pass, while setup, hold, slew and capacitance and antennas miss (see below
+and `signoff/pending`).
 
 ## Targets and results
 
-Layout and sign-off figures come from the flow at commit `8f3b0c5` (run C in
-`runs/runs.rst`, sign-off run in `runs/signoff.rst`); function figures from
-the bench at the same commit.
+Layout and sign-off figures come from run E, a `make signoff` in a clean
+checkout with the flow at commit `0e1891b` (`runs/runs.rst`,
+`runs/global_route.rst`, `runs/signoff.rst`); function figures from the
+bench in the same run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -29,21 +30,21 @@ the bench at the same commit.
 | function | bench against the reference model | 10 of 10 runs pass on the RTL, 20 of 20 gate-level items pass | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | sign-off `coverage` |
 | mutants | 85% and 70% caught | 90% and 90%, 5 survivors (see below) | sign-off `mutants` |
-| size | about 31,000 instances, ceiling 62,000 | 26,733 logic cells at synthesis, 34,882 placed cells without fill | sign-off `size`, `placement` |
-| utilization | 53% at the floorplan | 53.03% at the floorplan, 55.97% routed | `make floorplan`, sign-off `placement` |
+| size | about 31,000 instances, ceiling 62,000 | 26,737 logic cells at synthesis, 36,272 placed cells without fill | sign-off `size`, `placement` |
+| utilization | 53% at the floorplan | 53.03% at the floorplan, 56.44% routed | `make floorplan`, sign-off `placement` |
 | L0 channel height | at least 60 um | 60.12 um | `make floorplan` |
-| placed setup, slow corner, `func` | WNS no worse than -0.365 ns | -0.242 ns | run C placement |
-| setup, all modes, slow corner | not negative | -5.013 ns in `func` and `pyroff` (369 endpoints), +6.047 ns in `shift` | sign-off `slack` (missed) |
-| hold, all modes and corners | not negative | -0.421 ns (302 endpoints at the fast corner) | sign-off `slack` (missed) |
-| slew and capacitance | Liberty's and 1 ns | 1,017 pins over slew, 101 over capacitance at the slow corner | sign-off `electrical` (missed) |
-| clock slew at typical | at most 150 ps | 218 ps on one pin | sign-off `clocks` (missed) |
-| SRAM clock lead | about 0.4 ns before the registers | 0.33 ns (pyramid), 0.02 ns (L0) | `make clock-report` |
-| routing | no router marker, no open or short | 0 markers, 2,618,060 um, 269,436 vias | sign-off `routing` |
-| antennas | none over the ratio | 110 nets over | sign-off `antenna` (missed) |
-| static IR drop | 1.6% at the workload power | 1.15% (13.8 mV) at 75.3 mW | sign-off `ir`, `power` |
-| DRC and LVS | no marker, every pin on its net | LVS passes. DRC: 4 markers of NW.b1 (p-well between n-wells of different nets narrower than 1.8 um) 1 um below the upper SRAMs of the top pairs, where the rows stop at the 1 um macro halo | sign-off `drc`, `lvs` (missed) |
+| placed setup, slow corner, `func` | WNS no worse than -0.365 ns | -0.277 ns | run E placement |
+| setup, all modes, slow corner | not negative | -2.642 ns in `func` and `pyroff` (97 endpoints), met in `shift` | sign-off `slack` (missed) |
+| hold, all modes and corners | not negative | -0.126 ns (3 endpoints at the fast corner, L0 SRAM write data) | sign-off `slack` (missed) |
+| slew and capacitance | Liberty's and 1 ns | 257 pins over slew, 88 over capacitance at the slow corner, all round L0 channel 0 | sign-off `electrical` (missed) |
+| clock slew at typical | at most 150 ps | met | sign-off `clocks` |
+| SRAM clock lead | about 0.4 ns before the registers | 0.38 ns (L0, mean; one L0 SRAM 0.03 ns late), 0.37 ns (pyramid) at the slow corner | `make clock-report` |
+| routing | no router marker, no open or short | 0 markers, 2,655,570 um, 273,910 vias | sign-off `routing` |
+| antennas | none over the ratio | 154 nets over (worst ratio 271 against 200) | sign-off `antenna` (missed) |
+| static IR drop | 1.6% at the workload power | 1.19% (14.3 mV, VSS) at 75.3 mW | sign-off `ir`, `power` |
+| DRC and LVS | no marker, every pin on its net | LVS passes. DRC: 3 NW.b1 markers (p-well between n-wells of different nets narrower than 1.8 um) below the upper SRAM of each top pair, and 1 M2.b marker at (1,689.72, 1,023.12) um beside an L1 SRAM (missed) | sign-off `drc`, `lvs` |
 | scan shift, every chain | each chain shifts, `pwr_req` high | passes on the final netlist: 8 chains, 5,865 flops, no mismatch | `tests/scan/run.sh` |
-| four-state off-on on the netlist | clamps hold, frames match | passes on the final netlist: 5 frames match the model, 21,250 pyramid cells forced unknown while off | `tests/fourstate/run.sh --netlist` |
+| four-state off-on on the netlist | clamps hold, frames match | passes on the final netlist: 5 frames match the model, 21,920 pyramid cells forced unknown while off | `tests/fourstate/run.sh --netlist` |
 
 ## RTL freeze
 
@@ -66,34 +67,42 @@ Closed:
   passes on the synthesized and final netlists
 - constraints for `func`, `pyroff` and `shift`, and the UPF
 - own flow from synthesis to GDS: floorplan by query, two-domain grid, scan
-  swap and eight chains, placement with the L0 channels kept free, clock
-  tree with the SRAM clocks led, routing, a routed-design repair stage, GDS,
+  swap and eight chains, placement with the L0 and L1 channels kept free and
+  the input ports buffered, clock tree with the SRAM clocks led and one
+  clock buffer at each SRAM channel's mouth, repair on global-route
+  parasitics, detailed routing, a routed-design repair stage, GDS,
   and the hand-off views (LEF, Liberty for both power states, netlists,
   SPEF, SDC by mode, pin order), each read back
 - own checks: floorplan check, scan shift simulation, four-state checks on
   the RTL and on a netlist, clock arrival report, each with faults
+- `make signoff` from a clean checkout (run E)
 
 Open:
-- timing on the routed design: the worst paths run through cells sized for
-  short wires that the global route made long (a `sg13g2_nand3_1` driving
-  0.34 pF), and the L0 SRAM inputs miss hold by 0.42 ns. The routed-design
-  repair did not land (three tries, `runs/routing.rst`); repair on
-  global-route parasitics before detailed routing is the next step
-- slew and capacitance misses from the same long nets, and SRAM outputs in
-  the L0 channels driving up to 0.23 pF
-- antenna diodes: the tool's repair cannot legalise its diodes next to the
-  fence, 110 nets stay over the ratio
-- DRC: the rows stop 1 um below an SRAM (the macro halo), which leaves
-  p-well narrower than 1.8 um between the rows' n-well and the SRAM's at
-  four places (reasoned from the markers' places); a larger halo, not tried yet. The kit deck's
-  own back-end report also holds 2,904 M2.b markers at the three seams where
-  two L0 SRAMs stand back to back with their Metal2 0.05 um apart; the
-  sign-off check does not count them (both sides are the kit's black-box
-  SRAMs), and they were not examined further
-- clock tree: the L0 SRAMs lose their 0.4 ns lead in routing, the pyramid's
-  registers spread over 0.82 ns, and one clock pin has a 218 ps slew at the
-  typical corner
-- hold buffers: 2,276 at the tree stage, most from the clock-path derate
+- timing on the routed design: setup misses by 2.64 ns (97 endpoints) and
+  hold by 0.13 ns (3 endpoints), nearly all at L0 channel 0. Repair on
+  global-route parasitics reached -0.21 ns and +0.03 ns, but about 174 nets
+  leave channel 0 through a mouth that the global router counts at about
+  166 tracks, so some run round the column on its west edge, where
+  legalisation then moved their wire buffers up to 605 um. Spreading the
+  mouth buffers of channel 0, or giving its nets Metal5, is the next step
+  (`runs/global_route.rst`)
+- the routed-design repair stage: its placement check failed in run E (329
+  cells off the site grid after the fence step), and a repeat with the lock
+  fixed, run by hand on the routed database of run E, was stopped when the
+  router reported 307,431 violations after its first iteration
+- slew and capacitance misses from the same nets (L0 SRAM outputs of
+  channel 0 up to 547 fF)
+- antenna diodes are not placed: 154 nets stay over the ratio (worst 271)
+- DRC: 3 NW.b1 markers at y = 1,081.47 um below the upper SRAM of each top
+  pair. The SRAM's n-well reaches 0.225 um below its outline, so the 2 um
+  halo still leaves 1.565 um of p-well; a halo of 2.5 um removes the top row
+  there (not run). One M2.b marker (Metal2 space) stands at (1,689.72,
+  1,023.12) um at the edge of an L1 SRAM in the east channel and was not
+  examined further. The kit deck's own back-end report also holds 2,905 M2.b
+  markers at the three seams where two L0 SRAMs stand back to back with
+  their Metal2 0.05 um apart; the sign-off check does not count them (both
+  sides are the kit's black-box SRAMs)
+- hold buffers: 2,700 at the tree stage, most from the clock-path derate
   over a 3 ns insertion delay
 - the grid has no Metal5 straps over the cell rows, so rows are fed from
   TopMetal1 by via stacks alone; the drop is within its limit
