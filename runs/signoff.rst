@@ -200,7 +200,7 @@ Within ``make signoff`` the four-state step was called with an option that
 the script no longer takes, and the floorplan check stopped on the routed
 wires (the Python API has no ``dbWireShapeItr``) and then counted fill as
 placed area. All three were fixed at commit 40999ef and the scripts were
-run again by hand on the same netlist and database, with the scan
+run again outside make on the same netlist and database, with the scan
 simulation's three faults detected.
 
 What failed in run C and why

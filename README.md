@@ -88,7 +88,7 @@ Open:
   (`runs/global_route.rst`)
 - the routed-design repair stage: its placement check failed in run E (329
   cells off the site grid after the fence step), and a repeat with the lock
-  fixed, run by hand on the routed database of run E, was stopped when the
+  fixed, run outside the make flow on the routed database of run E, was stopped when the
   router reported 307,431 violations after its first iteration
 - slew and capacitance misses from the same nets (L0 SRAM outputs of
   channel 0 up to 547 fF)
