@@ -12,16 +12,20 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 **The block is not signed off.** `make signoff` has been run from a clean
 checkout (run E): it builds the design to GDS and the hand-off views and runs
 the whole sign-off in all three modes with the project's own scripts.
-Function, logic, placement, routing, clocks, LVS, grid, IR drop and power
-pass, while setup, hold, slew and capacitance and antennas miss (see below
-and `signoff/pending`).
+Function, logic, placement, routing, LVS, grid, IR drop and power pass, and
+every clock item passes. Setup, hold, slew and capacitance, antennas and DRC
+miss (see below and `signoff/pending`), and the clock check failed only on a
+pending row that the run showed to be stale, since removed.
 
 ## Targets and results
 
 Layout and sign-off figures come from run E, a `make signoff` in a clean
 checkout with the flow at commit `0e1891b` (`runs/runs.rst`,
 `runs/global_route.rst`, `runs/signoff.rst`); function figures from the
-bench in the same run.
+bench in the same run. The run stopped twice in the global-route stage and
+was continued in the same checkout after each fix. Later commits change the
+routed-design repair stage, which kept the routed design in run E, and the
+documents.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
