@@ -105,15 +105,19 @@ Run E, from a clean checkout
 
 Run E is ``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record``
 in a fresh clone with an empty build folder. It was started at commit
-4c62694 and stopped twice on legalisation in the global-route stage, each
-time fixed in the flow and continued in the same checkout after a pull, so
-that make rebuilt only the stages whose inputs had changed:
+4c62694 and stopped in its global-route stage once D3 had shown that
+commit's legalisation failure (18 wire buffers over SRAMs, DPL-0036, fixed
+by moving repair cells off the SRAMs at c4862a9). It then stopped twice more
+on legalisation in that stage, each time fixed in the flow and continued in
+the same checkout after a pull, so that make rebuilt only the stages whose
+inputs had changed:
 
-- at 4c62694, 18 wire buffers over SRAMs could not be legalised
-  (DPL-0036), fixed by moving repair cells off the SRAMs (c4862a9);
-- at b6d8de1, two wire buffers were still out of reach of the default
-  window, and after the wide window two held channel cells overlapped once
-  repair had sized one of them up (DPL-0033), fixed at 0e1891b.
+- at c4862a9 (setup -3.29 ns, hold -0.11 ns before repair), two wire
+  buffers were out of reach of the default window (DPL-0036), fixed by
+  the wide window at b6d8de1;
+- at b6d8de1 (setup -5.04 ns, hold -0.13 ns before repair), two held
+  channel cells overlapped once repair had sized one of them up
+  (DPL-0033), fixed at 0e1891b.
 
 Every stage from detailed placement on was built at 0e1891b; synthesis to
 global placement are content-equal at all three commits.

@@ -110,16 +110,56 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers
      - 1,603,650 at the tree stage
      - :doc:`clock_tree`, :doc:`routing`, :doc:`signoff`
-   * - D1 to D3, repair at global route (D3: channel clock buffers)
+   * - D1, L1 channels free, repair at global route (failed)
+     - working tree before 4c62694
+     - global route, repair stopped
+     - -2.79 (global route, before repair)
+     - not recorded
+     - -0.94
+     - 21 markers
+     - n/a
+     - n/a
+     - :doc:`global_route` (incremental router minutes a net, stopped)
+   * - D1, channel-only Metal3 adjustment (failed)
+     - working tree before 4c62694
+     - global route
+     - not judged
+     - n/a
+     - n/a
+     - 1,009 markers (Metal3 counted 5,733,721)
+     - n/a
+     - n/a
+     - :doc:`global_route` (not used)
+   * - D2, L1 channels open (failed)
+     - working tree before 4c62694
+     - global route, repair stopped
+     - -7.79 (before repair)
+     - not recorded
+     - -0.78
+     - 11 markers
+     - n/a
+     - n/a
+     - :doc:`global_route` (GRT-0232 in repair)
+   * - D3, channel clock buffers (failed)
      - working tree before 4c62694
      - global route and repair
-     - -2.19 (D3, global route, before repair)
+     - -2.19 before repair, -0.660 after
      - not recorded
-     - -0.19 (D3, before repair)
-     - 21 markers (D3)
+     - -0.19 before, +0.030 after
+     - 21 markers
      - n/a
      - n/a
-     - :doc:`global_route`
+     - :doc:`global_route` (DPL-0036 on 18 wire buffers)
+   * - E, two stops in the global-route stage (failed)
+     - c4862a9, b6d8de1
+     - global route and repair
+     - -3.29 and -5.04 before repair
+     - not recorded
+     - -0.11 and -0.13
+     - 24 markers
+     - n/a
+     - n/a
+     - :doc:`global_route` (DPL-0036, then DPL-0033)
    * - E, clean checkout, ``make signoff``
      - 0e1891b
      - detailed route, sign-off
@@ -130,6 +170,16 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers
      - 1,617,009
      - :doc:`global_route`, :doc:`signoff`
+   * - repair on E's routed database, outside make (failed)
+     - 784d0d0
+     - repair on the routed database
+     - -1.919 (extracted, before repair)
+     - -8.631
+     - -0.162
+     - n/a
+     - 307,431 router violations after the second iteration, stopped
+     - n/a
+     - :doc:`global_route`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
