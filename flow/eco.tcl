@@ -20,8 +20,9 @@ slack_report $::env(STAGE_DIR)/routed.rpt
 report_worst_slack -max
 report_worst_slack -min
 
-# Only a routed design that misses timing is changed. The repaired cells are
-# legalised among the others, and only their nets are routed again.
+# Only a routed design that misses timing or the antenna ratio is changed.
+# The repaired cells are legalised among the others, and the design is
+# routed again.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set shift_hold 0.0
@@ -39,14 +40,18 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco: $slew_misses slew and $cap_misses capacitance misses"
 
-if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
+# antennas that the detailed routes break
+set antenna_nets [check_antennas -report_file $::env(STAGE_DIR)/antenna_routed.rpt]
+puts "eco: $antenna_nets nets over the antenna ratio"
+
+if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misses > 0 || $antenna_nets > 0} {
   set before [instance_names]
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   remove_fillers
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ITERATIONS)
   repair_design
   if {$setup < 0} {
     repair_timing -setup -setup_margin 0.02
@@ -67,11 +72,6 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   enter_fence
   leave_fence
   connect_supplies
-  # holding the channel cells fixed left overlaps with the repair buffers here
-  set placed [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
   # Cells that the repair neither added, resized nor moved into the fence are
   # locked, so that only those move and few wires must be routed again.
   set locked {}
@@ -86,50 +86,31 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # a diode at each pin that the detailed routes put over the ratio
+  if {$antenna_nets > 0} {
+    puts "eco: [insert_antenna_diodes $::env(STAGE_DIR)/antenna_routed.rpt antenna_eco_routed] diodes for the routed antenna ratio"
+  }
 
-  # The router keeps old wires on nets whose pins moved, so the wires of every
-  # net on a new, moved or resized cell are taken off and routed again.
+  # The router, started on a design that keeps the wires of untouched nets,
+  # laid new tracks over them (307,431 violations after two iterations on
+  # run E). So every wire is taken off and the whole design is routed again
+  # from the guides, which the incremental global route has renewed for the
+  # changed nets.
   set touched [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] == $now} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  # Wires into SRAM pins and ports can hold off-grid diagonal steps that the
-  # router cannot read back (DRT-1010), so those nets are routed again too.
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-  foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
+      dict set touched [$net getName] 1
     }
   }
   puts "eco: wires of [dict size $touched] nets taken off"
   check_placement -verbose
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
+  repair_global_antennas $::env(STAGE_DIR)/antenna_eco.rpt antenna_eco
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
   set handle [open $::env(STAGE_DIR)/route_drc.rpt]
   set markers [regexp -all {violation type} [read $handle]]
@@ -147,7 +128,6 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
 } else {
   file copy -force $::env(STAGE_DIR)/routed.rpt $::env(STAGE_DIR)/eco.rpt
 }
-# Antenna diodes are not placed here yet: the tool's own repair could not
-# legalise them next to the fence, so the violations are only reported.
+# the antenna ratio on the final wires
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 write_db $::env(OUTPUT)

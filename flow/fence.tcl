@@ -12,6 +12,10 @@ proc enter_fence {} {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
+    # a cell already inside stays where it is
+    if {$x >= [$box xMin] && $x + $width <= [$box xMax] && $y >= [$box yMin] && $y + $height <= [$box yMax]} {
+      continue
+    }
     set new_x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $width - $margin)}]
     set new_y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - $height - $margin)}]
     if {$new_x != $x || $new_y != $y} {
@@ -366,4 +370,121 @@ proc move_off_macros {} {
     }
   }
   puts "macros: $moved new cells moved off the SRAMs"
+}
+
+# Antenna diodes. The tool's own diode repair legalises its diodes among all
+# cells and stopped on diodes at SRAM pins (DPL-0036), so the pins that the
+# antenna check reports are given a diode each here: at the pin, moved off
+# an SRAM, in the fence when the pin's cell is, and legalised with every
+# other cell locked.
+proc antenna_pins {report} {
+  set handle [open $report]
+  set pins [dict create]
+  set net ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      set net $name
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match "*VIOLATED*" $line] && $net != "" && $pin != ""} {
+      dict set pins "$net $pin" [list $net $pin]
+    }
+  }
+  close $handle
+  return [dict values $pins]
+}
+
+proc insert_antenna_diodes {report prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+  set diodes {}
+  foreach entry [antenna_pins $report] {
+    lassign $entry net_name pin_name
+    set net [$block findNet $net_name]
+    if {$net == "NULL"} {
+      error "antenna: net $net_name of the report not found"
+    }
+    set sink ""
+    foreach iterm [$net getITerms] {
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" == $pin_name} {
+        set sink $iterm
+      }
+    }
+    if {$sink == ""} {
+      error "antenna: pin $pin_name of the report not found on $net_name"
+    }
+    set name "${prefix}_[incr ::antenna_diodes]"
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setLocation {*}[pin_location $sink]
+    $diode setPlacementStatus PLACED
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] == "SIGNAL"} {
+        [$diode findITerm [$mterm getName]] connect $net
+      }
+    }
+    set owner [$sink getInst]
+    if {[$owner getGroup] != "NULL" || [string match "$::env(SWITCHED_INSTANCE)/*" [$owner getName]]} {
+      [fence_group] addInst $diode
+    }
+    lappend diodes $diode
+  }
+  if {[llength $diodes] == 0} {
+    return 0
+  }
+  set ::channel_new_cells {}
+  foreach diode $diodes {
+    lappend ::channel_new_cells [$diode getName]
+  }
+  move_off_macros
+  set new_cells [dict create]
+  foreach name $::channel_new_cells {
+    dict set new_cells $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error "antenna: diodes not legalised: $message"
+  }
+  connect_supplies
+  return [llength $diodes]
+}
+set ::antenna_diodes 0
+
+# Antennas on the global routes: the router's jumpers first (a hop to the
+# layer above near the gate), then a diode at each pin still over the ratio.
+# Called with the global routes in memory, after an incremental route.
+proc repair_global_antennas {report prefix} {
+  repair_antennas -jumper_only -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+  set violations [check_antennas -report_file $report]
+  puts "antenna: $violations nets over the ratio after jumpers"
+  if {$violations == 0} {
+    return
+  }
+  set congestion [file join [file dirname $report] congestion.rpt]
+  global_route -start_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ITERATIONS)
+  set diodes [insert_antenna_diodes $report $prefix]
+  check_placement -verbose
+  file delete -force $congestion
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  puts "antenna: $diodes diodes, [check_antennas] nets over the ratio after them"
+  set overflow 0
+  if {[file exists $congestion]} {
+    set handle [open $congestion]
+    set overflow [regexp -all {violation type} [read $handle]]
+    close $handle
+  }
+  puts "global route: $overflow overflow markers after the diodes"
+  if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
+    error "global route: $overflow overflow markers, more than $::env(ROUTE_MAX_OVERFLOW)"
+  }
 }

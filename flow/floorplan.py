@@ -198,10 +198,14 @@ for name in env["KEEPOUT_LAYERS"].split():
 # rows: cut at macros with a halo, and at the keep-out
 halo_x = um(float(env["MACRO_HALO_X"]))
 halo_y = um(float(env["MACRO_HALO_Y"]))
+# Below an SRAM the row's n-well at its top edge faces the SRAM's n-well,
+# which reaches 0.225 um below its outline, so the rows keep further off
+# there (NW.b1, 1.8 um).
+halo_below = um(float(env["MACRO_HALO_BELOW"]))
 blocked = [keepout_box]
 for inst in macros:
     box = inst.getBBox()
-    blocked.append((box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y))
+    blocked.append((box.xMin() - halo_x, box.yMin() - halo_below, box.xMax() + halo_x, box.yMax() + halo_y))
 # rows end at the fence, with a gap between the two domains' rails
 fence_gap = um(float(env["FENCE_ROW_GAP"]))
 blocked.append((fence_lx - fence_gap, fence_ly, fence_lx, fence_uy))

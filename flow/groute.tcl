@@ -9,10 +9,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Metal2 carries most pin access, so it keeps more slack. Every net of an
-# L0 pair leaves its channel on Metal3 or Metal5, so Metal3 keeps less.
+# L0 pair leaves its channel on Metal3 or Metal5, so those keep less: with
+# 0.4 and 0.15 the router sent 99 nets more than 1 mm round the L0 column
+# and the level-1 pairs, with 0.3 and 0.05 it sent 15 (runs/global_route.rst).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 proc overflow_markers {file} {
   if {![file exists $file]} {
@@ -88,6 +90,8 @@ puts "global route: $overflow overflow markers after repair"
 if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
   error "global route: $overflow overflow markers, more than $::env(ROUTE_MAX_OVERFLOW)"
 }
+repair_global_antennas $::env(STAGE_DIR)/antenna_groute.rpt antenna_groute
+
 estimate_parasitics -global_routing
 slack_report $::env(STAGE_DIR)/groute.rpt
 report_worst_slack -max

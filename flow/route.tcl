@@ -10,10 +10,9 @@ detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -output_maze $::env(S
   -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 write_db $::env(STAGE_DIR)/droute.odb
 
-# Antenna repair before detailed routing reran the congested global route
-# for every round, and after it the tool's diodes could not be legalised
-# across the fence. The violations are reported here and repaired by the
-# routed-design repair stage.
+# Antennas are repaired on the global routes (global route stage); what the
+# detailed routes still break is reported here, and repaired by the
+# routed-design repair stage when that runs.
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 
 # fill after routing: the cells carry only the rails
