@@ -193,3 +193,133 @@ for DRT-1010 in run C) is the next thing to try.
 
 Stage times of run E with eight threads: placement 110 s, clock tree
 138 s, global route and repair 1,426 s, detailed route and fill 444 s.
+
+Layer adjustments and antennas at global route (runs F1 to F9)
+---------------------------------------------------------------
+
+The routed nets of run E were compared with their half-perimeter. Global
+routing alone was run on the clock-tree database of run E with several
+layer adjustments, in a scratch session with four threads each (runs F1 to
+F7, flow of commit 6210826 otherwise). Each row gives the overflow markers,
+setup and hold before any repair (slow and fast corner, ``func``,
+global-route parasitics), the slew and capacitance misses, the nets whose
+global route exceeds their half-perimeter by more than 300 um and by more
+than 1 mm, and the total global-route wire length. F2 and F4 also put
+Metal2 and Metal4 obstructions between the die's west edge and the L0
+SRAMs, where run E's detours ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Metal2 / Metal3 / Metal4-5
+     - Overflow markers
+     - Setup WNS
+     - Hold WNS
+     - Slew / capacitance misses
+     - Nets +300 um / +1 mm
+     - Wire (um)
+   * - F1 (as run E)
+     - 0.65 / 0.4 / 0.15
+     - 24
+     - -5.044
+     - -0.134
+     - 465 / 140
+     - 462 / 99
+     - 3,350,578
+   * - F2
+     - 0.65 / 0.4 / 0.15, west edge closed
+     - 97
+     - -1.141
+     - -0.676
+     - 408 / 140
+     - 473 / 95
+     - 3,339,187
+   * - F3
+     - 0.65 / 0.3 / 0.15
+     - 0
+     - -1.299
+     - -0.254
+     - 415 / 125
+     - 390 / 68
+     - 3,270,607
+   * - F4
+     - 0.65 / 0.3 / 0.15, west edge closed
+     - 28
+     - -1.328
+     - -0.313
+     - 458 / 125
+     - 423 / 86
+     - 3,276,554
+   * - F5
+     - 0.65 / 0.25 / 0.15
+     - 0
+     - -1.628
+     - -0.039
+     - 447 / 115
+     - 360 / 43
+     - 3,233,664
+   * - F6
+     - 0.5 / 0.3 / 0.15
+     - 0
+     - -1.711
+     - -0.194
+     - 343 / 116
+     - 311 / 22
+     - 3,180,024
+   * - F7
+     - 0.65 / 0.3 / 0.05
+     - 0
+     - -0.789
+     - -0.038
+     - 339 / 110
+     - 293 / 15
+     - 3,172,010
+
+With 0.4 on Metal3 the router counted too few tracks at the L0 channel
+mouths and sent their nets round the column (``channel0_wire69``: 319 um of
+half-perimeter, 4,284 um routed in F1). Closing the west edge (F2) moved the
+overflow into the mouths (97 markers) and sent a clock leaf round instead
+(``clknet_1_0__leaf_pclk``, 3,362 um), hence its hold. F7 is the flow's
+setting from commit 35082a6. Its longest remaining detours are level-1 SRAM
+outputs that leave the soft-blocked level-1 channel at its ends (about
+1.2 mm over the half-perimeter).
+
+The tool's antenna repair with diodes had stopped on diodes at SRAM pins
+that it could not legalise (DPL-0036, on the routed database of run C, and
+again at global route on the database of run E in F8: 185 nets over the
+ratio, 124 jumpers, 3 diodes not placed). The flow now uses the router's
+jumpers only, then puts one ``sg13g2_antennanp`` at each pin that
+``check_antennas`` still reports, at the pin, off the SRAM, in the fence
+when the pin's cell is, and legalises these with every other cell locked.
+
+F9 ran the new global-route stage and then the routing stage (eight
+threads, commit 35082a6 less its floorplan change, on the clock-tree
+database of run E):
+
+- repair on global-route parasitics: 251 buffers and 44 resized cells for
+  slew and capacitance, setup from -0.786 ns to +0.052 ns (133 buffers,
+  135 resized cells), hold from -0.057 ns to +0.030 ns (31 buffers);
+  legalisation moved no new cell more than 50 um (furthest 33.2 um);
+- after the incremental route: no overflow, setup -0.10 ns (TNS -0.52 ns),
+  hold -0.04 ns, 35 slew and 12 capacitance misses (run E: -2.13 ns,
+  -0.43 ns, 27 markers);
+- antennas on the global routes: 149 nets over the ratio, 63 after 91
+  jumpers, 1 after 74 diodes;
+- stage time 319 s (run E 1,426 s);
+- detailed routing: violations 5,606 after the first iteration, 0 at the
+  end, 2,468,193 um and 264,643 vias (run E 2,655,570 um), 428 s;
+  ``check_antennas`` on the routed wires: 15 nets, 18 pins (run E 154).
+
+F10 ran the routed-design repair stage of commit 35082a6 on the routed
+database of F9 (eight threads). Extracted, the routed design had setup
++0.086 ns, hold -0.026 ns (fast corner), 115 slew and 59 capacitance
+misses and 15 nets over the antenna ratio. The stage added 30 buffers and
+resized 23 cells for slew and capacitance, added 15 hold buffers and 18
+diodes for the routed antenna ratio, took the wires of all 36,373 signal
+nets off, and routed again from the renewed guides: its global-route
+antenna step found 156 nets over the ratio on the new guides and added 179
+diodes, leaving 1. Detailed routing ended with no violation (5,586, 2,049,
+1,671, 24, 0), 2,479,905 um and 264,568 vias. Extracted again: setup
++0.025 ns, hold +0.008 ns, no negative slack, 8 nets over the antenna
+ratio. The stage took 626 s.

@@ -180,7 +180,46 @@ parasitics (placement estimate before routing, extraction after it).
      - 307,431 router violations after the second iteration, stopped
      - n/a
      - :doc:`global_route`
-
+   * - F1 to F7, global route alone at seven layer adjustments
+     - 6210826 (scratch sessions)
+     - global route
+     - -5.044 (F1, as E) to -0.789 (F7), before repair
+     - not recorded
+     - -0.676 to -0.038
+     - 0 to 97 markers (F7: 0)
+     - n/a
+     - n/a
+     - :doc:`global_route` (F7 chosen)
+   * - F8, the tool's antenna repair at global route (failed)
+     - 6210826 (scratch session)
+     - global route, antenna repair
+     - not judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`global_route` (DPL-0036 on 3 diodes)
+   * - F9, new global-route stage and routing on E's tree database
+     - 35082a6 without its floorplan change
+     - detailed route
+     - -0.10 (global route, after repair)
+     - -0.52
+     - -0.04
+     - 0 markers
+     - 0 router markers, 15 antenna nets
+     - n/a
+     - :doc:`global_route`
+   * - F10, routed-design repair on F9
+     - 35082a6 (scratch session)
+     - repair on the routed database, routed again
+     - +0.086 before, +0.025 after (extracted)
+     - 0
+     - -0.026 before, +0.008 after
+     - n/a
+     - 0 router markers, 8 antenna nets
+     - n/a
+     - :doc:`global_route`
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
 -0.277 ns and -2.309 ns at placement.
