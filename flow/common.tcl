@@ -76,9 +76,104 @@ proc connect_supplies {} {
   }
 }
 
+# The specification's corners take the slow corner with maximum and the fast
+# corner with minimum RC: capacitance 1.12 and 0.88 times nominal
+# (RC_SLOW_FACTOR, RC_FAST_FACTOR). The platform's RC script and the
+# extraction rules are nominal, so the estimates take the factors here, and
+# extracted parasitics through scaled_spef.
 proc set_routing {} {
   set_routing_layers -signal $::env(ROUTING_LAYERS)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::rc_corners]} {
+    set corners {slow fast}
+  } else {
+    # a session with one corner, the slow one unless a view names another
+    set corners {{}}
+  }
+  foreach corner $corners {
+    set which [expr {$corner != "" ? $corner : ([info exists ::rc_corner] ? $::rc_corner : "slow")}]
+    set factor [expr {$which == "fast" ? $::env(RC_FAST_FACTOR) : $::env(RC_SLOW_FACTOR)}]
+    foreach command {set_layer_rc set_wire_rc} {
+      rename ::$command ::nominal_$command
+      proc ::$command {args} "[list scaled_rc $command $corner $factor] \$args"
+    }
+    # The platform's script gives each via a tenth of the kit's cut
+    # resistance (2 ohms against the technology LEF's 20 for Via1 to Via4),
+    # while the extraction puts 20 ohms on each cut. The kit's values follow.
+    set failed [catch {
+      source $::env(PLATFORM_DIR)/setRC.tcl
+      foreach {name ohms} [kit_cut_resistances] {
+        if {[[ord::get_db_tech] findLayer $name] != "NULL" && $name != "Cont"} {
+          set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+        }
+      }
+    } message]
+    foreach command {set_layer_rc set_wire_rc} {
+      rename ::$command {}
+      rename ::nominal_$command ::$command
+    }
+    if {$failed} {
+      error "RC for corner '$corner': $message"
+    }
+  }
+}
+
+# cut layers and their resistance per cut in ohms, from the technology LEF
+proc kit_cut_resistances {} {
+  set handle [open $::env(TECH_LEF)]
+  set cuts {}
+  set layer ""
+  set cut 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer != "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer != "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      lappend cuts $layer $ohms
+    } elseif {$layer != "" && [regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
+      set layer ""
+    }
+  }
+  close $handle
+  if {[llength $cuts] == 0} {
+    error "no cut resistance found in $::env(TECH_LEF)"
+  }
+  return $cuts
+}
+
+proc scaled_rc {command corner factor arguments} {
+  set index [lsearch -exact $arguments -capacitance]
+  if {$index >= 0} {
+    incr index
+    lset arguments $index [expr {[lindex $arguments $index] * $factor}]
+  }
+  if {$corner != ""} {
+    lappend arguments -corner $corner
+  }
+  nominal_$command {*}$arguments
+}
+
+# a copy of a nominal SPEF whose capacitance unit carries the corner's factor
+proc scaled_spef {nominal scaled factor} {
+  set in [open $nominal]
+  set out [open $scaled w]
+  set header 1
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {$header && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $factor}] $unit"
+      set found 1
+      set header 0
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$found} {
+    error "no C_UNIT in $nominal"
+  }
 }
 
 # Cells added after the netlist join the fence when their net belongs to the
@@ -145,6 +240,7 @@ proc join_fence {before} {
 proc load_design_corners {} {
   read_db $::env(INPUT)
   define_corners slow fast
+  set ::rc_corners 1
   foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)] {
     read_liberty -corner slow $lib
   }

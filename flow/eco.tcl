@@ -11,8 +11,9 @@ proc extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(STAGE_DIR)/routed.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_DIR)/routed.spef
+  foreach corner {slow fast} factor [list $::env(RC_SLOW_FACTOR) $::env(RC_FAST_FACTOR)] {
+    scaled_spef $::env(STAGE_DIR)/routed.spef $::env(STAGE_DIR)/routed_$corner.spef $factor
+    read_spef -corner $corner $::env(STAGE_DIR)/routed_$corner.spef
   }
 }
 extract
@@ -120,14 +121,19 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   }
   filler_placement $::env(FILL_CELLS)
   connect_supplies
-  check_antennas
+  # extract_parasitics drops the router's patches (9,905 min-area markers at
+  # sign-off in run G), so the database is written before the extraction
+  write_db $::env(OUTPUT)
+  check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
   extract
   slack_report $::env(STAGE_DIR)/eco.rpt
   report_worst_slack -max
   report_worst_slack -min
+  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after the repair"
 } else {
+  # the routed database as it was read, since the extraction above dropped
+  # the router's patches in this session
   file copy -force $::env(STAGE_DIR)/routed.rpt $::env(STAGE_DIR)/eco.rpt
+  file copy -force $::env(STAGE_DIR)/antenna_routed.rpt $::env(STAGE_DIR)/antenna.rpt
+  file copy -force $::env(INPUT) $::env(OUTPUT)
 }
-# the antenna ratio on the final wires
-check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
-write_db $::env(OUTPUT)

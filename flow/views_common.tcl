@@ -5,6 +5,7 @@ proc load_corner {corner} {
     error "views: unknown corner '$corner', expected slow or fast"
   }
   read_db $::env(INPUT)
+  set ::rc_corner $corner
   set key [string toupper $corner]
   foreach lib [concat $::env(LIB_$key) $::env(MACRO_LIBS_$key)] {
     read_liberty $lib
@@ -38,7 +39,13 @@ proc read_mode_constraints {mode} {
 # parasitics are loaded before the constraints are read.
 proc load_parasitics {} {
   if {[routed]} {
-    read_spef $::env(SPEF)
+    # the extraction is nominal; the corner's capacitance factor is applied
+    set factor [expr {$::rc_corner == "fast" ? $::env(RC_FAST_FACTOR) : $::env(RC_SLOW_FACTOR)}]
+    set channel [file tempfile scaled .spef]
+    close $channel
+    scaled_spef $::env(SPEF) $scaled $factor
+    read_spef $scaled
+    file delete $scaled
   } else {
     set_routing
     estimate_parasitics -placement
