@@ -123,6 +123,16 @@ read_constraints
 # column-select nets are chains of small buffers, so sizing follows at once
 repair_timing -setup -setup_margin 0.0
 join_fence $before
+# Wire buffers that repair strung across an SRAM, or across the fence edge,
+# are put beside it first: the legaliser looks for rows only nearby
+# (DPL-0036 on three wire buffers once the slow corner took its maximum RC).
+set ::channel_new_cells {}
+foreach inst [added_since $before] {
+  lappend ::channel_new_cells [$inst getName]
+}
+move_off_macros
+enter_fence
+leave_fence
 connect_supplies
 
 set_placement_padding -global -left 1 -right 1

@@ -158,6 +158,38 @@ proc place_outside_channels {} {
   foreach name [dict keys $crowded] {
     dict set new_cells $name 1
   }
+  # A new cell whose every neighbour lies in its own channel (a hold buffer
+  # between a write register and its SRAM pin) stays in the channel: moved
+  # out, its nets crossed the mouth twice. These are legalised first, with
+  # every other cell locked.
+  set local [channel_local_cells $channels $held $new_cells]
+  if {[llength $local] > 0} {
+    set movable [dict create]
+    foreach inst $local {
+      dict set movable [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $movable [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
+      set failed [catch {detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)} message]
+    } else {
+      set failed [catch {detailed_placement} message]
+    }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+      error "channels: cells local to a channel not legalised: $message"
+    }
+    foreach inst $local {
+      dict unset new_cells [$inst getName]
+    }
+  }
   set blockages {}
   set kept {}
   foreach inst $held {
@@ -173,7 +205,7 @@ proc place_outside_channels {} {
   foreach channel $channels {
     lappend blockages [odb::dbBlockage_create $block {*}$channel]
   }
-  puts "channels: [llength $kept] cells held, [expr {[llength $held] - [llength $kept]}] new cells moved out"
+  puts "channels: [llength $kept] cells held, [llength $local] new cells local to their channel, [expr {[llength $held] - [llength $kept]}] new cells moved out"
   # the routed-design repair strings wire buffers along long routes, which may
   # need to travel further than the default
   set before_legal [dict create]
@@ -487,4 +519,53 @@ proc repair_global_antennas {report prefix} {
   if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
     error "global route: $overflow overflow markers, more than $::env(ROUTE_MAX_OVERFLOW)"
   }
+}
+
+# New cells in a channel whose nets reach only cells in the same channel and
+# the pins of its two SRAMs
+proc channel_local_cells {channels held new_cells} {
+  set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set local {}
+  foreach inst $held {
+    if {![dict exists $new_cells [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set home {}
+    foreach channel $channels {
+      lassign $channel x_min y_min x_max y_max
+      if {$cx > $x_min && $cx < $x_max && $cy > $y_min && $cy < $y_max} {
+        set home $channel
+      }
+    }
+    if {$home == {}} {
+      continue
+    }
+    lassign $home x_min y_min x_max y_max
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        set inside 0
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] == $inst} {
+          continue
+        }
+        lassign [pin_location $other] x y
+        if {$x < $x_min - $margin || $x > $x_max + $margin || $y < $y_min - $margin || $y > $y_max + $margin} {
+          set inside 0
+        }
+      }
+    }
+    if {$inside} {
+      lappend local $inst
+    }
+  }
+  return $local
 }
