@@ -111,6 +111,10 @@ estimate_parasitics -placement
 # A port has no diffusion behind it, so a long wire from the pin to its first
 # gate breaks the antenna ratio. Each data input gets a buffer at its pin.
 buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+# Each output gets a buffer at its pin too, so that no register or gate
+# drives the chip's wire directly (sign-off: 17 output ports without one in
+# run G).
+buffer_ports -outputs -buffer_cell $::env(PORT_BUFFER)
 
 # Case analysis makes the test controls constants, which repair_design leaves
 # alone, so their buffer trees are built with it lifted.
