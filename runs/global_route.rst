@@ -323,3 +323,105 @@ diodes, leaving 1. Detailed routing ended with no violation (5,586, 2,049,
 1,671, 24, 0), 2,479,905 um and 264,568 vias. Extracted again: setup
 +0.025 ns, hold +0.008 ns, no negative slack, 8 nets over the antenna
 ratio. The stage took 626 s.
+
+Run G, from a clean checkout
+----------------------------
+
+Run G is ``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record``
+in a fresh clone at commit 35082a6 with an empty build folder, run through
+without a stop (``runs/signoff.rst`` has its verdict).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow or markers
+     - Cell area (um2)
+   * - clock tree
+     - +0.076
+     - 0
+     - +0.009
+     - n/a
+     - 1,603,051 with SRAMs
+   * - global route, before repair
+     - -0.647
+     - -60.146
+     - -0.043
+     - 0 markers
+     - 1,603,051
+   * - global route, after repair, diodes and incremental route
+     - -0.707
+     - -3.355
+     - -0.010
+     - 0 markers
+     - 1,608,941
+   * - detailed route, extracted
+     - -0.526
+     - -0.602
+     - -0.019
+     - 0 router markers
+     - n/a
+   * - routed-design repair, extracted
+     - -0.140
+     - -0.302
+     - -0.007
+     - 0 router markers
+     - n/a
+
+Repair on global-route parasitics reached +0.046 ns (100 resized cells,
+52 buffers); the worst path after the incremental route and the diodes ran
+from ``u_line_scheduler.line_valid`` into ``A_MEN`` of an L0 SRAM in
+channel 0, whose input setup (0.785 ns) is large and whose clock leads the
+registers. Antennas on the global routes: 59 nets over the ratio after the
+jumpers, 3 after 65 diodes; on the detailed routes 27 nets, 29 pins. The
+routed-design repair added 37 buffers, resized 27 cells, added 41 hold
+buffers and 29 + 176 diodes, and routed the whole design again to no
+violation (2,492,890 um, 262,810 vias); 15 nets stayed over the antenna
+ratio. Stage times: placement 94 s, clock tree 130 s, global route 272 s,
+detailed route 427 s, routed-design repair 584 s.
+
+Sign-off found three things that the flow's own figures did not show:
+
+- Its slow-corner parasitics are the nominal extraction with the
+  capacitance unit at 1.12 pF (0.88 at the fast corner), the
+  specification's maximum and minimum RC. On the final database the flow's
+  nominal extraction gave setup -0.140 ns and sign-off's -0.684 ns. The flow
+  now scales its estimates and its extracted SPEF the same way
+  (``RC_SLOW_FACTOR``, ``RC_FAST_FACTOR``), and takes the technology LEF's
+  20 ohms a cut in its estimates, as the extraction does (the platform's RC
+  script gives 2).
+- ``extract_parasitics`` drops the router's patches, and the repair stage
+  wrote its database after its last extraction: sign-off's router check
+  found 9,905 min-area markers (Metal2 8,157, Metal3 1,317, Metal4 430) and
+  one NS Metal marker. The stage now writes the database first, and copies
+  the routed database unchanged when it has nothing to repair.
+- The slowest slew (1.61 ns at ``A_DIN[41]`` of both channel-0 SRAMs) came
+  from hold buffers between a channel's write registers and its SRAM pins:
+  the channel step had moved them out of the channel, so their nets crossed
+  the mouth twice and detoured (``net3726``: 1,410 um routed for a 194 um
+  span). In run G's clock-tree stage 176 new cells moved more than 50 um in
+  legalisation (``hold3713`` 102 um from the channel-0 mouth). New cells
+  whose every neighbour lies in their own channel now stay in it.
+
+F11 ran the routed-design repair of commit 874104d (scaled extraction,
+database written before extraction) on the routed database of run G (six
+threads, scratch session): extracted at the corners' RC the routed design
+had setup -1.021 ns, hold -0.030 ns, 237 slew and 94 capacitance misses;
+after the repair and a full new route (no router violation) setup -0.27 ns,
+hold -0.02 ns, 91 slew and 65 capacitance misses, in 757 s.
+
+F12 ran the clock-tree stage of commit da78aaa on run G's placement (four
+threads): 51 new cells stayed in their channel, 24 were moved out, and the
+furthest legalisation move was 60 um (run G: 102 um). F13 ran the
+placement stage of da78aaa on the global placement of the first attempt at
+run H (below): 505 repair cells were moved off the SRAMs before
+legalisation, which then passed with setup -0.188 ns at the slow corner
+with its maximum RC.
+
+The first attempt at run H, a clean checkout at commit 874104d, stopped in
+its placement stage: with the slow corner's maximum RC, ``repair_design``
+inserted 3,379 buffers in 978 nets and three wire buffers over SRAMs could
+not be legalised (DPL-0036). Commit da78aaa moves such cells first.

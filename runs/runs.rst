@@ -220,6 +220,46 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers, 8 antenna nets
      - n/a
      - :doc:`global_route`
+   * - G, clean checkout, ``make signoff``
+     - 35082a6
+     - detailed route, repair, sign-off
+     - -0.140 (extracted, nominal RC), -0.684 (sign-off)
+     - -0.302 (extracted)
+     - -0.007 (extracted), -0.018 (sign-off)
+     - 0 markers
+     - 9,905 min-area markers at sign-off (patches dropped)
+     - 1,608,941 at global route
+     - :doc:`global_route`, :doc:`signoff`
+   * - F11, routed-design repair at the corners' RC on G
+     - 874104d (scratch session)
+     - repair on the routed database, routed again
+     - -1.021 before, -0.27 after (extracted, maximum RC)
+     - not recorded
+     - -0.030 before, -0.02 after
+     - n/a
+     - 0 router markers
+     - n/a
+     - :doc:`global_route`
+   * - H, first attempt (failed)
+     - 874104d
+     - placement
+     - -2.905 before repair
+     - -98.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`global_route` (DPL-0036 on 3 wire buffers)
+   * - F12, F13, channel-local cells and placement of da78aaa
+     - da78aaa (scratch sessions)
+     - clock tree, placement
+     - -0.188 (placement, maximum RC)
+     - -3.497
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`global_route`
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
 -0.277 ns and -2.309 ns at placement.

@@ -1,6 +1,76 @@
 Sign-off runs
 =============
 
+Run G
+-----
+
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` in a fresh
+clone at commit 35082a6 with an empty build folder, run through without a
+stop. The lock check found no locked limits beside the clone, as in CI.
+
+Verdict: ``SIGNOFF FAIL demosaic (not signed off): 23 passed; failed:
+routing; open: antenna, drc, slack, electrical``. DRC took 66 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first miss
+   * - design, size, structure, bench, gatesim, coverage, mutants
+     - pass
+     - 26,733 logic cells, 98.6% lines, 96.5% branches, 90% and 90% of
+       mutants
+   * - equiv, rtl, crossings, lvs
+     - pass
+     - the rtl comparison rests on random cycles for 3 of 20,536 points
+   * - placement, macros, grid, clocks, power, ir
+     - pass
+     - 35,695 placed cells, 56.22% utilization; 75.1 mW; 1.20% static drop
+       (14.4 mV)
+   * - routing
+     - fail
+     - 9,905 min-area markers (Metal2 8,157, Metal3 1,317, Metal4 430) and
+       one NS Metal marker at (400.85, 136.75) um: the routed-design repair
+       wrote its database after ``extract_parasitics``, which drops the
+       router's patches (fixed in 874104d)
+   * - slack
+     - open
+     - setup -0.684 ns at the slow corner in ``func`` and ``pyroff`` (24 of
+       12,513 endpoints, 3.707 ns in all), worst from
+       ``u_line_scheduler.row_slot[8]`` into ``A_ADDR[4]`` of an L0 SRAM of
+       channel 1 through a hold buffer driving 128 fF; hold -0.018 ns at an
+       L2 SRAM address (4 endpoints, fast corner, all modes)
+   * - electrical
+     - open
+     - 136 pins over slew at the slow corner (worst 1.61 ns at ``A_DIN[41]``
+       of both channel-0 SRAMs, limit 0.595 ns), 71 over capacitance (L0 and
+       L1 SRAM outputs up to 108 fF against 64); 17 output ports without a
+       buffer between logic and pin
+   * - antenna
+     - open
+     - 15 nets over the ratio (worst 218.4 against 200)
+   * - drc
+     - open
+     - no NW.b1 marker (the rows now keep 2.5 um below SRAMs); 30,431
+       M2.d, 3,435 M3.d and 868 M4.d minimum-area markers (the dropped
+       patches); 2 M2.a at (400.85, 136.75) um; 1 M2.b at (512.52,
+       1,023.12) um at the top edge of an L0 SRAM
+
+Own scripts of run G, all passing (``signoff_status.txt``: signoff 1,
+scan_shift 0, fourstate_gate 0, floorplan_check 0, clock_report 0). Clock
+report at the slow corner: always-on registers 3.202 ns mean (spread 0.356),
+pyramid registers 3.116 ns (0.322), L0 SRAMs 2.743 ns (0.287), pyramid SRAMs
+2.755 ns (0.059), so the SRAM clocks lead by 0.46 and 0.36 ns.
+
+The flow's own extraction of the final database gave setup -0.140 ns where
+sign-off gave -0.684 ns: sign-off's slow-corner parasitics carry the
+capacitance unit 1.12 pF (0.88 at the fast corner). Loading sign-off's slow
+SPEF into the flow's timing session reproduced -0.684 ns (scratch session).
+
+Run E's electrical check also failed its port-buffer item (23 output ports
+without a buffer), which the record of run E below had left out.
+
 Run E
 -----
 
