@@ -495,10 +495,12 @@ set ::antenna_diodes 0
 # Antennas on the global routes: the router's jumpers first (a hop to the
 # layer above near the gate), then a diode at each pin still over the ratio.
 # Called with the global routes in memory, after an incremental route.
-proc repair_global_antennas {report prefix} {
-  repair_antennas -jumper_only -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+proc repair_global_antennas {report prefix {jumpers 1}} {
+  if {$jumpers} {
+    repair_antennas -jumper_only -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+  }
   set violations [check_antennas -report_file $report]
-  puts "antenna: $violations nets over the ratio after jumpers"
+  puts "antenna: $violations nets over the ratio on the global routes"
   if {$violations == 0} {
     return
   }
