@@ -111,9 +111,11 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   puts "eco: wires of [dict size $touched] nets taken off"
   check_placement -verbose
   global_route -end_incremental -allow_congestion
-  # Diodes only: in run H the router could not clear 24 shorts between two
-  # rerouted nets and the Metal5 straps over a level-1 SRAM, where its
-  # 2 um Metal5 bridges stood, after 5 jumpers had been added here.
+  # Diodes only. In run H the router left 24 shorts between two rerouted
+  # nets and the Metal5 straps over a level-1 SRAM after 5 jumpers had been
+  # added here; run I, without jumpers, left 12 such shorts on a net of the
+  # same kind (a buffer below the SRAM to a hold buffer in the level-1
+  # channel), so the jumpers were not their cause. The cause is open.
   repair_global_antennas $::env(STAGE_DIR)/antenna_eco.rpt antenna_eco 0
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
   set handle [open $::env(STAGE_DIR)/route_drc.rpt]

@@ -425,3 +425,69 @@ The first attempt at run H, a clean checkout at commit 874104d, stopped in
 its placement stage: with the slow corner's maximum RC, ``repair_design``
 inserted 3,379 buffers in 978 nets and three wire buffers over SRAMs could
 not be legalised (DPL-0036). Commit da78aaa moves such cells first.
+
+
+Run H, from a clean checkout
+----------------------------
+
+Run H is ``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record``
+in a fresh clone at commit da78aaa, run through without a stop. Its stages
+time the slow corner at maximum and the fast corner at minimum RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow or markers
+     - Cell area (um2)
+   * - placement
+     - -0.188
+     - -3.497
+     - not judged
+     - n/a
+     - n/a
+   * - clock tree
+     - -0.068
+     - -0.068
+     - +0.005
+     - n/a
+     - 1,602,059 with SRAMs
+   * - global route, before repair
+     - -0.888
+     - -106.272
+     - -0.089
+     - 0 markers
+     - 1,602,059
+   * - global route, after repair, diodes and incremental route
+     - -0.349
+     - -6.537
+     - -0.062
+     - 0 markers
+     - 1,610,699
+   * - detailed route, extracted
+     - +0.037
+     - 0
+     - -0.062
+     - 0 router markers
+     - n/a
+
+The clock-tree stage kept 29 new cells in their L0 channel and moved 24
+out; no legalisation move exceeded 43.4 um. Repair at global route reached
+-0.100 ns (5 endpoints) and +0.030 ns; 85 jumpers for 80 nets and 62 diodes
+left 4 nets over the antenna ratio on the global routes. Detailed routing:
+violations 5,492, 2,008, 1,657, 37, 8, 8, 0, with 2,414,391 um and 260,661
+vias; 19 nets over the antenna ratio on the routed wires.
+
+The routed-design repair found setup +0.037 ns, hold -0.062 ns, 112 slew
+and 51 capacitance misses and 19 antenna nets. It repaired, added 20
+diodes for the routed ratio, and routed the design again, but the router
+ended with 24 shorts after 60 iterations, all between two nets
+(``u_pyramid/net4121``, ``u_pyramid/net5634``) and the VDD_PYR and VSS
+Metal5 straps over the level-1 SRAM ``g_difference[0]``. Each of these
+nets runs from a buffer below that SRAM to a hold buffer in the level-1
+channel above it. The stage therefore kept the routed design (1,233 s).
+Stage times: placement 117 s, clock tree 172 s, global route 285 s,
+detailed route 416 s.

@@ -260,6 +260,16 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - :doc:`global_route`
+   * - H, clean checkout, ``make signoff``
+     - da78aaa
+     - detailed route, sign-off (repair stopped, routed design kept)
+     - +0.037 (extracted and sign-off)
+     - 0
+     - -0.062 (sign-off, slow corner), -0.056 (fast corner)
+     - 0 markers
+     - 0 router markers; 1 M2.b DRC marker
+     - 1,610,699 at global route
+     - :doc:`global_route`, :doc:`signoff`
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
 -0.277 ns and -2.309 ns at placement.

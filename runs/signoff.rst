@@ -1,6 +1,79 @@
 Sign-off runs
 =============
 
+Run H
+-----
+
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` in a fresh
+clone at commit da78aaa with an empty build folder, run through without a
+stop. The routed-design repair stopped on 24 router violations and the
+stage kept the routed design, so the run judged that design. The lock check
+found no locked limits beside the clone, as in CI. ``make signoff`` exited
+0: every miss is on the pending list.
+
+Verdict: ``SIGNOFF OPEN demosaic (not signed off): 24 passed; open:
+antenna, drc, slack, electrical``. DRC took 68 minutes. The run wrote
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first miss
+   * - design, size, structure, bench, gatesim, coverage, mutants
+     - pass
+     - 26,733 logic cells at synthesis, 98.6% lines, 96.5% branches, 90%
+       and 90% of mutants
+   * - equiv, rtl, crossings, lvs
+     - pass
+     - the rtl comparison rests on random cycles for 3 of 20,536 points
+   * - placement, macros, grid, routing
+     - pass
+     - 35,246 placed cells, 56.22% utilization, 0 router markers,
+       2,414,391 um, 260,661 vias
+   * - clocks, corners, parasitics, constrained, exceptions, sdc, goals
+     - pass
+     - clock latency 3.057 ns, skew 0.436 ns
+   * - power, ir
+     - pass
+     - 74.8 mW on the workload, 1.18% static drop (14.1 mV)
+   * - slack
+     - open
+     - setup met in every mode and corner (+0.037 ns at the slow corner);
+       hold -0.062 ns at the slow corner (8 endpoints), -0.056 ns at the
+       fast corner (73 endpoints, 1.081 ns in all), -0.042 ns at the
+       typical corner (11), worst ``u_line_store_l0.left[0][4]`` to
+       ``u_line_scheduler.fallback_slot[5]``, in all three modes
+   * - electrical
+     - open
+     - 112 pins over slew at the slow corner (worst 1.515 ns at
+       ``u_pyramid/hold4980/A``), 51 over capacitance (worst 101.2 fF at an
+       L1 SRAM output); 10 ports without a buffer (``rgb_data[8]``,
+       ``rgb_data[13]``, ``scan_out[0]`` to ``[7]``)
+   * - antenna
+     - open
+     - 19 nets over the ratio (worst 313.6 against 200, ``net300`` on
+       Metal4)
+   * - drc
+     - open
+     - 1 M2.b marker at (377.64, 1,023.12) um on the top edge of an L0
+       SRAM; no NW.b1 marker
+
+Own scripts of run H, all passing (``signoff_status.txt``: signoff 0,
+scan_shift 0, fourstate_gate 0, floorplan_check 0, clock_report 0):
+
+- scan shift on the final netlist: chains of 839, 839, 839, 839, 840, 761,
+  762 and 146 flops, no mismatch, ``pwr_req`` high throughout;
+- four-state reset and off-on on the final netlist: five 128 x 32 frames
+  in and out (two pyramid, two fallback, one switched at a ``pwr_good``
+  fall), 22,254 pyramid cells forced unknown in three off periods;
+- floorplan check: 53.73% at the floorplan, 56.66% placed;
+- clock report at the slow corner (nominal extraction): always-on
+  registers 3.259 ns mean (spread 0.400), pyramid registers 3.093 ns
+  (0.322), L0 SRAMs 2.757 ns (0.080), pyramid SRAMs 2.795 ns (0.359), so
+  the SRAM clocks lead their registers by 0.50 and 0.30 ns.
+
 Run G
 -----
 

@@ -10,22 +10,23 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 ![Layout](runs/layout.png)
 
 **The block is not signed off.** `make signoff` has been run from a clean
-checkout (run E): it builds the design to GDS and the hand-off views and runs
-the whole sign-off in all three modes with the project's own scripts.
-Function, logic, placement, routing, LVS, grid, IR drop and power pass, and
-every clock item passes. Setup, hold, slew and capacitance, antennas and DRC
-miss (see below and `signoff/pending`), and the clock check failed only on a
-pending row that the run showed to be stale, since removed.
+checkout at one commit (run H, commit `da78aaa`): it builds the design to
+GDS and the hand-off views and runs the whole sign-off in all three modes
+with the project's own scripts. The verdict is `SIGNOFF OPEN`: 24 checks
+pass (function, logic, placement, routing, LVS, grid, clocks, IR drop,
+power among them) and setup is met in every mode and corner; hold, slew and
+capacitance, antennas and one DRC marker miss and stand in
+`signoff/pending` (see below). A later run (run I, commit `281350f`, output
+ports buffered) is recorded in `runs/` as it stands.
 
 ## Targets and results
 
-Layout and sign-off figures come from run E, a `make signoff` in a clean
-checkout with the flow at commit `0e1891b` (`runs/runs.rst`,
-`runs/global_route.rst`, `runs/signoff.rst`); function figures from the
-bench in the same run. The run stopped twice in the global-route stage and
-was continued in the same checkout after each fix. Later commits change the
-routed-design repair stage, which kept the routed design in run E, and the
-documents.
+Layout and sign-off figures come from run H, a `make signoff` in a fresh
+clone with an empty build folder at commit `da78aaa`, run through without a
+stop (`runs/runs.rst`, `runs/global_route.rst`, `runs/signoff.rst`);
+function figures from the bench in the same run. Commits after `da78aaa`
+buffer the output ports (`21a296e`), change the routed-design repair's
+antenna step (`281350f`) and the documents.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -34,21 +35,21 @@ documents.
 | function | bench against the reference model | 10 of 10 runs pass on the RTL, 20 of 20 gate-level items pass | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | sign-off `coverage` |
 | mutants | 85% and 70% caught | 90% and 90%, 5 survivors (see below) | sign-off `mutants` |
-| size | about 31,000 instances, ceiling 62,000 | 26,737 logic cells at synthesis, 36,272 placed cells without fill | sign-off `size`, `placement` |
-| utilization | 53% at the floorplan | 53.03% at the floorplan, 56.44% routed | `make floorplan`, sign-off `placement` |
+| size | about 31,000 instances, ceiling 62,000 | 26,733 logic cells at synthesis, 35,246 placed cells without fill | sign-off `size`, `placement` |
+| utilization | 53% at the floorplan | 53.03% at the floorplan, 56.22% routed | `make floorplan`, sign-off `placement` |
 | L0 channel height | at least 60 um | 60.12 um | `make floorplan` |
-| placed setup, slow corner, `func` | WNS no worse than -0.365 ns | -0.277 ns | run E placement |
-| setup, all modes, slow corner | not negative | -2.642 ns in `func` and `pyroff` (97 endpoints), met in `shift` | sign-off `slack` (missed) |
-| hold, all modes and corners | not negative | -0.126 ns (3 endpoints at the fast corner, L0 SRAM write data) | sign-off `slack` (missed) |
-| slew and capacitance | Liberty's and 1 ns | 257 pins over slew, 88 over capacitance at the slow corner, all round L0 channel 0 | sign-off `electrical` (missed) |
+| placed setup, slow corner, `func` | WNS no worse than -0.365 ns | -0.188 ns (maximum RC) | run H placement |
+| setup, all modes and corners | not negative | met, +0.037 ns at the slow corner | sign-off `slack` |
+| hold, all modes and corners | not negative | -0.062 ns at the slow corner (8 endpoints), -0.056 ns at the fast corner (73 endpoints) | sign-off `slack` (missed) |
+| slew and capacitance | Liberty's and 1 ns | 112 pins over slew, 51 over capacitance at the slow corner; 10 ports without a buffer | sign-off `electrical` (missed) |
 | clock slew at typical | at most 150 ps | met | sign-off `clocks` |
-| SRAM clock lead | about 0.4 ns before the registers | 0.38 ns (L0, mean; one L0 SRAM 0.03 ns late), 0.37 ns (pyramid) at the slow corner | `make clock-report` |
-| routing | no router marker, no open or short | 0 markers, 2,655,570 um, 273,910 vias | sign-off `routing` |
-| antennas | none over the ratio | 154 nets over (worst ratio 271 against 200) | sign-off `antenna` (missed) |
-| static IR drop | 1.6% at the workload power | 1.19% (14.3 mV, VSS) at 75.3 mW | sign-off `ir`, `power` |
-| DRC and LVS | no marker, every pin on its net | LVS passes. DRC: 3 NW.b1 markers (p-well between n-wells of different nets narrower than 1.8 um) below the upper SRAM of each top pair, and 1 M2.b marker at (1,689.72, 1,023.12) um beside an L1 SRAM (missed) | sign-off `drc`, `lvs` |
+| SRAM clock lead | about 0.4 ns before the registers | 0.50 ns (L0), 0.30 ns (pyramid) at the slow corner, nominal extraction | `make clock-report` |
+| routing | no router marker, no open or short | 0 markers, 2,414,391 um, 260,661 vias | sign-off `routing` |
+| antennas | none over the ratio | 19 nets over (worst ratio 313.6 against 200) | sign-off `antenna` (missed) |
+| static IR drop | 1.6% at the workload power | 1.18% (14.1 mV) at 74.8 mW | sign-off `ir`, `power` |
+| DRC and LVS | no marker, every pin on its net | LVS passes. DRC: 1 M2.b marker (Metal2 space) at (377.64, 1,023.12) um on the top edge of an L0 SRAM (missed) | sign-off `drc`, `lvs` |
 | scan shift, every chain | each chain shifts, `pwr_req` high | passes on the final netlist: 8 chains, 5,865 flops, no mismatch | `tests/scan/run.sh` |
-| four-state off-on on the netlist | clamps hold, frames match | passes on the final netlist: 5 frames match the model, 21,920 pyramid cells forced unknown while off | `tests/fourstate/run.sh --netlist` |
+| four-state off-on on the netlist | clamps hold, frames match | passes on the final netlist: 5 frames match the model, 22,254 pyramid cells forced unknown while off | `tests/fourstate/run.sh --netlist` |
 
 ## RTL freeze
 
@@ -72,44 +73,47 @@ Closed:
 - constraints for `func`, `pyroff` and `shift`, and the UPF
 - own flow from synthesis to GDS: floorplan by query, two-domain grid, scan
   swap and eight chains, placement with the L0 and L1 channels kept free and
-  the input ports buffered, clock tree with the SRAM clocks led and one
-  clock buffer at each SRAM channel's mouth, repair on global-route
-  parasitics, detailed routing, a routed-design repair stage, GDS,
-  and the hand-off views (LEF, Liberty for both power states, netlists,
-  SPEF, SDC by mode, pin order), each read back
+  the ports buffered, clock tree with the SRAM clocks led and one clock
+  buffer at each SRAM channel's mouth, repair on global-route parasitics,
+  antenna jumpers and diodes at global route, detailed routing, a
+  routed-design repair stage, GDS, and the hand-off views (LEF, Liberty for
+  both power states, netlists, SPEF, SDC by mode, pin order), each read back;
+  the slow and fast corners are timed at the specification's maximum and
+  minimum RC throughout
+- setup in every mode and corner, routing, LVS, grid, clocks, IR drop and
+  power at sign-off (run H)
 - own checks: floorplan check, scan shift simulation, four-state checks on
   the RTL and on a netlist, clock arrival report, each with faults
-- `make signoff` from a clean checkout (run E)
+- `make signoff` from a clean checkout at one commit (run H)
 
 Open:
-- timing on the routed design: setup misses by 2.64 ns (97 endpoints) and
-  hold by 0.13 ns (3 endpoints), nearly all at L0 channel 0. Repair on
-  global-route parasitics reached -0.21 ns and +0.03 ns, but about 174 nets
-  leave channel 0 through a mouth that the global router counts at about
-  166 tracks, so some run round the column on its west edge, where
-  legalisation then moved their wire buffers up to 605 um. Spreading the
-  mouth buffers of channel 0, or giving its nets Metal5, is the next step
-  (`runs/global_route.rst`)
-- the routed-design repair stage: its placement check failed in run E (329
-  cells off the site grid after the fence step), and a repeat with the lock
-  fixed, run outside the make flow on the routed database of run E, was stopped when the
-  router reported 307,431 violations after its first iteration
-- slew and capacitance misses from the same nets (L0 SRAM outputs of
-  channel 0 up to 547 fF)
-- antenna diodes are not placed: 154 nets stay over the ratio (worst 271)
-- DRC: 3 NW.b1 markers at y = 1,081.47 um below the upper SRAM of each top
-  pair. The SRAM's n-well reaches 0.225 um below its outline, so the 2 um
-  halo still leaves 1.565 um of p-well; a halo of 2.5 um removes the top row
-  there (not run). One M2.b marker (Metal2 space) stands at (1,689.72,
-  1,023.12) um at the edge of an L1 SRAM in the east channel and was not
-  examined further. The kit deck's own back-end report also holds 2,905 M2.b
-  markers at the three seams where two L0 SRAMs stand back to back with
-  their Metal2 0.05 um apart; the sign-off check does not count them (both
-  sides are the kit's black-box SRAMs)
-- hold buffers: 2,700 at the tree stage, most from the clock-path derate
-  over a 3 ns insertion delay
+- hold: 8 endpoints at the slow corner (worst -0.062 ns) and 73 at the
+  fast corner (worst -0.056 ns), from the always-on L0 store into the
+  scheduler and output select. The routed-design repair, which cleared hold in
+  its trial run F10, stopped in runs H and I on router
+  shorts between the Metal5 straps over the level-1 SRAM `g_difference[0]`
+  and a net from a buffer below that SRAM to a hold buffer in the level-1
+  channel above it (24 in run H, 12 in run I); the stage then keeps the
+  routed design. Run I showed that the repair's jumpers were not the cause;
+  the cause is not found (`runs/global_route.rst`)
+- slew and capacitance: 112 and 51 pins at the slow corner, hold buffers and
+  SRAM pins of the L0 and L1 channels among the worst; 10 ports without a
+  buffer in run H (output ports are buffered from `21a296e`, run I)
+- antennas: 19 nets over the ratio on the routed wires (worst 313.6);
+  the diodes for the routed ratio are placed by the routed-design repair,
+  which did not complete
+- DRC: one M2.b marker (Metal2 space) on the top edge of an L0 SRAM at
+  (377.64, 1,023.12) um; runs E and G each had one at that height on an
+  SRAM mirrored about x, not examined further. The kit deck's own back-end
+  report also holds M2.b markers at the seams where two L0 SRAMs stand back
+  to back; the sign-off check does not count them (both sides are the kit's
+  black-box SRAMs)
+- hold buffers: about 2,700 at the tree stage, most from the clock-path
+  derate over a 3 ns insertion delay
 - the grid has no Metal5 straps over the cell rows, so rows are fed from
   TopMetal1 by via stacks alone; the drop is within its limit
+- the clock report and the hand-off SPEF use the nominal extraction; the
+  hand-off Liberty views scale it by their corner's capacitance factor
 - five surviving mutants, each shown unobservable at the ports: the clamp of
   one RGB bit (a clamped value is never selected), a lost reset of
   `start_wait` in `correct_l0` (it is cleared by the first edge of the domain
@@ -121,7 +125,8 @@ Open:
   choice; the `pwr_good` to clamp path is asynchronous and untimed; a
   stalled input frame only ends at `rst_n`; the off-state Liberty is not
   checked against a simulation; the scan shift simulation covers shift, not
-  capture
+  capture; the flow's placement estimates still use the platform's wire RC,
+  scaled by the corner factor, not a fit to the extraction
 
 ## Build and test
 
