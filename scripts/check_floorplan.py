@@ -330,10 +330,16 @@ for chain in range(int(env["SCAN_CHAINS"])):
     if net is not None and out is not None:
         targets = {branch.getName() for branch in reached(net)}
         out_nets = {out.getNet().getName()}
+        # back from the port through the port buffer and any buffers that
+        # repair put before it
         driver = next((term for term in out.getNet().getITerms() if term.isOutputSignal()), None)
-        if driver is not None and re.match(r"sg13g2_buf_", driver.getInst().getMaster().getName()):
-            out_nets.add(next(term for term in driver.getInst().getITerms() if term.isInputSignal()).getNet().getName())
-            driver = None
+        for _ in range(16):
+            if driver is None or not re.match(r"sg13g2_buf_", driver.getInst().getMaster().getName()):
+                break
+            before = next(term for term in driver.getInst().getITerms() if term.isInputSignal()).getNet()
+            out_nets.add(before.getName())
+            driver = next((term for term in before.getITerms() if term.isOutputSignal()), None)
+        driver = None
         if out_nets & targets:
             ends = True
         for branch in reached(net):
