@@ -491,3 +491,25 @@ nets runs from a buffer below that SRAM to a hold buffer in the level-1
 channel above it. The stage therefore kept the routed design (1,233 s).
 Stage times: placement 117 s, clock tree 172 s, global route 285 s,
 detailed route 416 s.
+
+
+Run I, from a clean checkout
+----------------------------
+
+Run I is the same command in a fresh clone at commit 281350f, run through
+without a stop: placement -0.188 ns (TNS -3.497), clock tree -0.068 ns and
++0.005 ns hold (29 cells kept in their channel), global route -0.897 ns
+before repair and -0.192 ns (TNS -0.487) with +0.030 ns hold after it, no
+overflow, 96 jumpers for 91 nets and 71 diodes (4 nets over the antenna
+ratio left there); detailed routing to no violation (5,388, 1,911, 1,576,
+50, 3, 3, 0), 2,426,486 um and 260,048 vias, 19 nets over the ratio on the
+routed wires; extracted setup -0.250 ns and hold -0.052 ns. Cell area
+1,611,005 um2 after global route. The routed-design repair added 19 diodes
+for the routed ratio, used no jumpers, and routed the design again; the
+router ended with 12 shorts between ``u_pyramid/net5699`` and the Metal5
+straps over ``g_difference[0]`` (a buffer below the SRAM at (1,339.7,
+879.0) um to a hold buffer in the level-1 channel at (1,330.1, 1,034.0)
+um), so the stage kept the routed design (981 s). The jumpers were
+therefore not the cause of run H's shorts; the cause is open. Stage times:
+placement 135 s, clock tree 181 s, global route 326 s, detailed route
+404 s.

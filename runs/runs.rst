@@ -270,6 +270,16 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers; 1 M2.b DRC marker
      - 1,610,699 at global route
      - :doc:`global_route`, :doc:`signoff`
+   * - I, clean checkout, ``make signoff``
+     - 281350f
+     - detailed route, sign-off (repair stopped, routed design kept)
+     - -0.250 (extracted and sign-off)
+     - -0.578 (sign-off)
+     - -0.045 (sign-off, slow corner), -0.043 (fast corner)
+     - 0 markers
+     - 0 router markers, no DRC marker
+     - 1,611,005 at global route
+     - :doc:`global_route`, :doc:`signoff`
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
 -0.277 ns and -2.309 ns at placement.

@@ -1,6 +1,60 @@
 Sign-off runs
 =============
 
+Run I
+-----
+
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` in a fresh
+clone at commit 281350f (ports buffered at their pins, the routed-design
+repair's antenna step with diodes only) with an empty build folder, run
+through without a stop. The routed-design repair stopped on 12 router
+shorts and the stage kept the routed design. It was started after run H had
+reached sign-off; its ``runs/signoff.csv`` was not taken into the
+repository (run H's is).
+
+Verdict: ``SIGNOFF FAIL demosaic (not signed off): 24 passed; failed: drc;
+open: antenna, slack, electrical``. The drc check failed only on the
+pending row of run H's M2.b marker: the kit deck found no marker in run I's
+GDS, and the row has since been removed. DRC took 69 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first miss
+   * - design, size, structure, bench, gatesim, coverage, mutants, equiv,
+       rtl, crossings, lvs, placement, macros, grid, routing, clocks,
+       corners, parasitics, constrained, exceptions, sdc, goals, power, ir
+     - pass
+     - 35,209 placed cells, 56.23% utilization, 0 router markers,
+       2,426,486 um, 260,048 vias; 74.9 mW, 1.18% static drop (14.2 mV)
+   * - drc
+     - no marker (failed on the stale pending row only)
+     - 3 of 4 items passed, the fourth being the pending row
+   * - slack
+     - open
+     - setup -0.250 ns at the slow corner in ``func`` and ``pyroff`` (3
+       endpoints, 0.578 ns in all, from ``u_line_scheduler.line_valid``
+       into ``A_MEN`` of an L0 SRAM in channel 0); hold -0.045 ns at the slow
+       corner (4 endpoints), -0.043 ns at the fast corner (51 endpoints)
+   * - electrical
+     - open
+     - 101 pins over slew at the slow corner (worst 1.575 ns), 51 over
+       capacitance (worst 135.7 fF at an L1 SRAM output); every port item
+       passes
+   * - antenna
+     - open
+     - 19 nets over the ratio (worst 378.1 against 200)
+
+Own scripts of run I: scan shift 0, four-state 0, clock report 0, and the
+floorplan check failed (exit 2) on its scan-chain trace: a repair buffer
+stood before the new port buffer of scan_out[0] to [2], and the check
+stepped back through one buffer only. The check follows every buffer from
+commit 45c3222 on; run on run I's final database outside make, it passes
+(53.70% at the floorplan, 56.67% placed, chains of 839, 839, 839, 839, 840,
+761, 762 and 146 flops).
+
 Run H
 -----
 

@@ -15,9 +15,12 @@ GDS and the hand-off views and runs the whole sign-off in all three modes
 with the project's own scripts. The verdict is `SIGNOFF OPEN`: 24 checks
 pass (function, logic, placement, routing, LVS, grid, clocks, IR drop,
 power among them) and setup is met in every mode and corner; hold, slew and
-capacitance, antennas and one DRC marker miss and stand in
-`signoff/pending` (see below). A later run (run I, commit `281350f`, output
-ports buffered) is recorded in `runs/` as it stands.
+capacitance, antennas and one DRC marker miss (see below). A later run at
+commit `281350f` (run I: output ports buffered) had no DRC marker and every
+port buffered, but missed setup by 0.250 ns at 3 endpoints; `signoff/pending`
+lists the misses of run I, whose flow is the one at the head of the
+repository (later commits change the floorplan check script, a comment and
+the documents). Both runs are in `runs/`.
 
 ## Targets and results
 
@@ -26,7 +29,9 @@ clone with an empty build folder at commit `da78aaa`, run through without a
 stop (`runs/runs.rst`, `runs/global_route.rst`, `runs/signoff.rst`);
 function figures from the bench in the same run. Commits after `da78aaa`
 buffer the output ports (`21a296e`), change the routed-design repair's
-antenna step (`281350f`) and the documents.
+antenna step (`281350f`), let the floorplan check follow buffers before a
+scan-out port (`45c3222`) and change the documents. Run I's figures, where
+they differ, follow in brackets as "I:".
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -39,15 +44,15 @@ antenna step (`281350f`) and the documents.
 | utilization | 53% at the floorplan | 53.03% at the floorplan, 56.22% routed | `make floorplan`, sign-off `placement` |
 | L0 channel height | at least 60 um | 60.12 um | `make floorplan` |
 | placed setup, slow corner, `func` | WNS no worse than -0.365 ns | -0.188 ns (maximum RC) | run H placement |
-| setup, all modes and corners | not negative | met, +0.037 ns at the slow corner | sign-off `slack` |
-| hold, all modes and corners | not negative | -0.062 ns at the slow corner (8 endpoints), -0.056 ns at the fast corner (73 endpoints) | sign-off `slack` (missed) |
-| slew and capacitance | Liberty's and 1 ns | 112 pins over slew, 51 over capacitance at the slow corner; 10 ports without a buffer | sign-off `electrical` (missed) |
+| setup, all modes and corners | not negative | met, +0.037 ns at the slow corner (I: -0.250 ns, 3 endpoints into an L0 SRAM's `A_MEN`) | sign-off `slack` (missed in I) |
+| hold, all modes and corners | not negative | -0.062 ns at the slow corner (8 endpoints), -0.056 ns at the fast corner (73 endpoints) (I: -0.045 ns, 4; -0.043 ns, 51) | sign-off `slack` (missed) |
+| slew and capacitance | Liberty's and 1 ns | 112 pins over slew, 51 over capacitance at the slow corner; 10 ports without a buffer (I: 101, 51, every port buffered) | sign-off `electrical` (missed) |
 | clock slew at typical | at most 150 ps | met | sign-off `clocks` |
 | SRAM clock lead | about 0.4 ns before the registers | 0.50 ns (L0), 0.30 ns (pyramid) at the slow corner, nominal extraction | `make clock-report` |
 | routing | no router marker, no open or short | 0 markers, 2,414,391 um, 260,661 vias | sign-off `routing` |
-| antennas | none over the ratio | 19 nets over (worst ratio 313.6 against 200) | sign-off `antenna` (missed) |
+| antennas | none over the ratio | 19 nets over (worst ratio 313.6 against 200) (I: 19, worst 378.1) | sign-off `antenna` (missed) |
 | static IR drop | 1.6% at the workload power | 1.18% (14.1 mV) at 74.8 mW | sign-off `ir`, `power` |
-| DRC and LVS | no marker, every pin on its net | LVS passes. DRC: 1 M2.b marker (Metal2 space) at (377.64, 1,023.12) um on the top edge of an L0 SRAM (missed) | sign-off `drc`, `lvs` |
+| DRC and LVS | no marker, every pin on its net | LVS passes. DRC: 1 M2.b marker (Metal2 space) at (377.64, 1,023.12) um on the top edge of an L0 SRAM (missed) (I: no marker) | sign-off `drc`, `lvs` |
 | scan shift, every chain | each chain shifts, `pwr_req` high | passes on the final netlist: 8 chains, 5,865 flops, no mismatch | `tests/scan/run.sh` |
 | four-state off-on on the netlist | clamps hold, frames match | passes on the final netlist: 5 frames match the model, 22,254 pyramid cells forced unknown while off | `tests/fourstate/run.sh --netlist` |
 
@@ -81,15 +86,21 @@ Closed:
   the slow and fast corners are timed at the specification's maximum and
   minimum RC throughout
 - setup in every mode and corner, routing, LVS, grid, clocks, IR drop and
-  power at sign-off (run H)
+  power at sign-off (run H); routing, LVS, DRC and every port buffered in
+  run I
 - own checks: floorplan check, scan shift simulation, four-state checks on
   the RTL and on a netlist, clock arrival report, each with faults
-- `make signoff` from a clean checkout at one commit (run H)
+- `make signoff` from a clean checkout at one commit (run H, `SIGNOFF OPEN`,
+  exit 0; run I, `SIGNOFF FAIL` only on the stale DRC row, and its own
+  floorplan check failed on the scan-out buffers, fixed in `45c3222`)
 
 Open:
+- setup in run I: 3 endpoints (worst -0.250 ns) from
+  `u_line_scheduler.line_valid` into `A_MEN` of an L0 SRAM in channel 0,
+  whose input setup is large and whose clock leads; run H met setup
 - hold: 8 endpoints at the slow corner (worst -0.062 ns) and 73 at the
-  fast corner (worst -0.056 ns), from the always-on L0 store into the
-  scheduler and output select. The routed-design repair, which cleared hold in
+  fast corner (worst -0.056 ns) in run H, 4 and 51 in run I, from the
+  always-on L0 store into the scheduler and output select. The routed-design repair, which cleared hold in
   its trial run F10, stopped in runs H and I on router
   shorts between the Metal5 straps over the level-1 SRAM `g_difference[0]`
   and a net from a buffer below that SRAM to a hold buffer in the level-1
@@ -102,9 +113,10 @@ Open:
 - antennas: 19 nets over the ratio on the routed wires (worst 313.6);
   the diodes for the routed ratio are placed by the routed-design repair,
   which did not complete
-- DRC: one M2.b marker (Metal2 space) on the top edge of an L0 SRAM at
-  (377.64, 1,023.12) um; runs E and G each had one at that height on an
-  SRAM mirrored about x, not examined further. The kit deck's own back-end
+- DRC: run I has no marker; run H had one M2.b marker (Metal2 space) on
+  the top edge of an L0 SRAM at (377.64, 1,023.12) um, and runs E and G one
+  each at that height on an SRAM mirrored about x. Its cause was not
+  examined, so it may come back in another run. The kit deck's own back-end
   report also holds M2.b markers at the seams where two L0 SRAMs stand back
   to back; the sign-off check does not count them (both sides are the kit's
   black-box SRAMs)
