@@ -81,6 +81,29 @@ proc connect_supplies {} {
 # (RC_SLOW_FACTOR, RC_FAST_FACTOR). The platform's RC script and the
 # extraction rules are nominal, so the estimates take the factors here, and
 # extracted parasitics through scaled_spef.
+# Global-route capacity kept free on each layer, the same in every stage that
+# routes globally. Metal2 carries most pin access, so it keeps more slack.
+# Every net of an L0 pair leaves its channel on Metal3 or Metal5, so those
+# keep less: with 0.4 and 0.15 the router sent 99 nets more than 1 mm round
+# the L0 column and the level-1 pairs, with 0.3 and 0.05 it sent 15
+# (runs/global_route.rst).
+proc routing_adjustments {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4-Metal5 0.05
+}
+
+# router markers in a congestion report, none when it was not written
+proc overflow_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all {violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
 proc set_routing {} {
   set_routing_layers -signal $::env(ROUTING_LAYERS)
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_constraints
 set_routing
 set_dont_use $::env(DONT_USE_CELLS)
+routing_adjustments
 
 # parasitics of the routed wires
 proc extract {} {
@@ -52,7 +53,6 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
     dict set masters [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   remove_fillers
-  global_route -start_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ITERATIONS)
   repair_design
   if {$setup < 0} {
     repair_timing -setup -setup_margin 0.02
@@ -94,10 +94,15 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
 
   # The router, started on a design that keeps the wires of untouched nets,
   # laid new tracks over them (307,431 violations after two iterations on
-  # run E). So every wire is taken off and the whole design is routed again
-  # from the guides, which the incremental global route has renewed for the
-  # changed nets.
-  set touched [dict create]
+  # run E). So every wire is taken off and the whole design is routed again.
+  # An incremental global route, which kept the guides of untouched nets,
+  # left no room for some new nets: on run I's routed design it sent a net
+  # from a buffer below the level-1 SRAM g_difference[0] to a hold buffer in
+  # its channel along a gcell column that the SRAM covers but for 2 um, with
+  # one overflow, and the detailed router then crossed the SRAM on Metal5
+  # against the straps (12 shorts; 24 in run H). The whole design is
+  # therefore routed globally again, with the adjustments of the global route
+  # stage and its limit on overflow.
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
       continue
@@ -105,18 +110,17 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
     set wire [$net getWire]
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
-      dict set touched [$net getName] 1
     }
   }
-  puts "eco: wires of [dict size $touched] nets taken off"
   check_placement -verbose
-  global_route -end_incremental -allow_congestion
-  # Diodes only. In run H the router left 24 shorts between two rerouted
-  # nets and the Metal5 straps over a level-1 SRAM after 5 jumpers had been
-  # added here; run I, without jumpers, left 12 such shorts on a net of the
-  # same kind (a buffer below the SRAM to a hold buffer in the level-1
-  # channel), so the jumpers were not their cause. The cause is open.
-  repair_global_antennas $::env(STAGE_DIR)/antenna_eco.rpt antenna_eco 0
+  file delete -force $::env(STAGE_DIR)/congestion.rpt
+  global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion
+  set overflow [overflow_markers $::env(STAGE_DIR)/congestion.rpt]
+  puts "eco: $overflow overflow markers on the new global routes"
+  if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
+    error "eco: $overflow overflow markers, more than $::env(ROUTE_MAX_OVERFLOW)"
+  }
+  repair_global_antennas $::env(STAGE_DIR)/antenna_eco.rpt antenna_eco
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
   set handle [open $::env(STAGE_DIR)/route_drc.rpt]
   set markers [regexp -all {violation type} [read $handle]]

@@ -8,23 +8,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Metal2 carries most pin access, so it keeps more slack. Every net of an
-# L0 pair leaves its channel on Metal3 or Metal5, so those keep less: with
-# 0.4 and 0.15 the router sent 99 nets more than 1 mm round the L0 column
-# and the level-1 pairs, with 0.3 and 0.05 it sent 15 (runs/global_route.rst).
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
-
-proc overflow_markers {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set handle [open $file]
-  set count [regexp -all {violation type} [read $handle]]
-  close $handle
-  return $count
-}
+routing_adjustments
 
 file delete -force $::env(STAGE_DIR)/congestion.rpt
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
