@@ -97,6 +97,9 @@ export DROUTE_END_ITER := 64
 export ROUTE_MAX_OVERFLOW := 100
 export INCREMENTAL_ITERATIONS := 5
 ECO_MAX_DISPLACEMENT := 2000 300
+ECO_ROUNDS := 3
+export ECO_SETUP_MARGIN := 0.05
+export ECO_HOLD_MARGIN := 0.05
 export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 # capacitance of the slow and fast corners against the nominal extraction
 export RC_SLOW_FACTOR := 1.12
@@ -225,23 +228,35 @@ $(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
 # timing repair on the routed design
 eco: $(BUILD)/8_eco/$(DESIGN).odb
 $(BUILD)/8_eco/inputs.hash: $(BUILD)/7_route/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT))
+	$(call stamp,flow/eco.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
-# A repair that cannot be legalised leaves the routed design as it was, and
-# says so in the stage's report, so that sign-off still judges the layout.
+# The repair runs in rounds, each a session of its own on the design of the
+# round before, until a round finds nothing to repair or ECO_ROUNDS have run:
+# a repaired design is routed again, and the new routes bring misses of their
+# own. A round that fails (a repair that cannot be legalised, router markers)
+# leaves the design of the round before and ends the stage, and the stage's
+# report says so, so that sign-off still judges the layout.
 $(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.hash
-	@rm -f $(BUILD)/8_eco/eco.rpt
+	@rm -rf $(BUILD)/8_eco/eco.rpt $(BUILD)/8_eco/round*
 	@echo "eco"
 	@mkdir -p $(BUILD)/8_eco
-	@if env INPUT=$(BUILD)/7_route/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/8_eco RCX_RULES=$(RCX_RULES) DPL_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
-	  $(TIME) -o $(BUILD)/8_eco/demosaic.time $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(BUILD)/8_eco/demosaic.log 2>&1; then \
-	  cat $(BUILD)/8_eco/eco.rpt; \
-	else \
-	  tail -5 $(BUILD)/8_eco/demosaic.log; \
-	  echo "repair FAILED: $$(grep -m1 ERROR $(BUILD)/8_eco/demosaic.log); the routed design is kept unrepaired" | tee $(BUILD)/8_eco/eco.rpt; \
-	  cat $(BUILD)/8_eco/routed.rpt >> $(BUILD)/8_eco/eco.rpt; \
-	  cp $(BUILD)/7_route/$(DESIGN).odb $@; \
-	fi
+	@design=$(BUILD)/7_route/$(DESIGN).odb; report=""; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  dir=$(BUILD)/8_eco/round$$round; mkdir -p $$dir; \
+	  if env INPUT=$$design OUTPUT=$$dir/$(DESIGN).odb STAGE_DIR=$$dir RCX_RULES=$(RCX_RULES) DPL_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
+	    $(TIME) -o $$dir/demosaic.time $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $$dir/demosaic.log 2>&1; then \
+	    echo "eco round $$round: $$(cat $$dir/verdict), $$(cat $$dir/demosaic.time)"; \
+	    design=$$dir/$(DESIGN).odb; report="$$report$$(echo; echo "round $$round: $$(cat $$dir/verdict)"; cat $$dir/eco.rpt)"; \
+	    if [ "$$(cat $$dir/verdict)" = "nothing to repair" ]; then break; fi; \
+	  else \
+	    tail -5 $$dir/demosaic.log; \
+	    report="$$report$$(echo; echo "round $$round FAILED: $$(grep -m1 ERROR $$dir/demosaic.log); the design of the round before is kept"; cat $$dir/routed.rpt)"; \
+	    echo "eco round $$round FAILED, the design of the round before is kept"; \
+	    break; \
+	  fi; \
+	done; \
+	echo "repaired design: $$design$$report" | tee $(BUILD)/8_eco/eco.rpt; \
+	cp $$design $@
 
 # final database, netlists and GDS
 final: $(BUILD)/final/$(DESIGN).gds

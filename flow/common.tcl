@@ -76,11 +76,6 @@ proc connect_supplies {} {
   }
 }
 
-# The specification's corners take the slow corner with maximum and the fast
-# corner with minimum RC: capacitance 1.12 and 0.88 times nominal
-# (RC_SLOW_FACTOR, RC_FAST_FACTOR). The platform's RC script and the
-# extraction rules are nominal, so the estimates take the factors here, and
-# extracted parasitics through scaled_spef.
 # Global-route capacity kept free on each layer, the same in every stage that
 # routes globally. Metal2 carries most pin access, so it keeps more slack.
 # Every net of an L0 pair leaves its channel on Metal3 or Metal5, so those
@@ -104,6 +99,11 @@ proc overflow_markers {file} {
   return $count
 }
 
+# The specification's corners take the slow corner with maximum and the fast
+# corner with minimum RC: capacitance 1.12 and 0.88 times nominal
+# (RC_SLOW_FACTOR, RC_FAST_FACTOR). The platform's RC script and the
+# extraction rules are nominal, so the estimates take the factors here, and
+# extracted parasitics through scaled_spef.
 proc set_routing {} {
   set_routing_layers -signal $::env(ROUTING_LAYERS)
   source $::env(PLATFORM_DIR)/setRC.tcl

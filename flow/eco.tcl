@@ -55,17 +55,17 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   remove_fillers
   repair_design
   if {$setup < 0} {
-    repair_timing -setup -setup_margin 0.02
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
   if {$hold < 0} {
-    repair_timing -hold -hold_margin 0.02
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   }
   if {$shift_hold < 0} {
     set ::mode shift
     with_output_to_variable shift_log {
       source $::env(SDC)
     }
-    repair_timing -hold -hold_margin 0.02
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     unset_case_analysis [get_ports {rst_n ring_rst_n pwr_good}]
     read_constraints
   }
@@ -139,10 +139,15 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   report_worst_slack -max
   report_worst_slack -min
   puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after the repair"
+  set verdict repaired
 } else {
   # the routed database as it was read, since the extraction above dropped
   # the router's patches in this session
   file copy -force $::env(STAGE_DIR)/routed.rpt $::env(STAGE_DIR)/eco.rpt
   file copy -force $::env(STAGE_DIR)/antenna_routed.rpt $::env(STAGE_DIR)/antenna.rpt
   file copy -force $::env(INPUT) $::env(OUTPUT)
+  set verdict "nothing to repair"
 }
+set handle [open $::env(STAGE_DIR)/verdict w]
+puts $handle $verdict
+close $handle

@@ -446,7 +446,12 @@ proc insert_antenna_diodes {report prefix} {
     if {$sink == ""} {
       error "antenna: pin $pin_name of the report not found on $net_name"
     }
+    # a name that no cell has, since a later repair round starts its count
+    # again on a design that holds the diodes of the rounds before
     set name "${prefix}_[incr ::antenna_diodes]"
+    while {[$block findInst $name] != "NULL"} {
+      set name "${prefix}_[incr ::antenna_diodes]"
+    }
     set diode [odb::dbInst_create $block $master $name]
     $diode setLocation {*}[pin_location $sink]
     $diode setPlacementStatus PLACED
