@@ -513,3 +513,144 @@ um), so the stage kept the routed design (981 s). The jumpers were
 therefore not the cause of run H's shorts; the cause is open. Stage times:
 placement 135 s, clock tree 181 s, global route 326 s, detailed route
 404 s.
+
+
+Routed-design repair trials on run I's routed design
+----------------------------------------------------
+
+Trials J1 to J6 ran the routed-design repair stage outside make, in scratch
+sessions on run I's routed database (commit 281350f's flow up to detailed
+routing), each round as its own OpenROAD session. A clean checkout of
+commit ea70a4d, started in between, reproduced run I's global-route figures
+to the digit before it was stopped in detailed routing, since J1 showed
+that one round was not enough.
+
+- Cause of the shorts of runs H and I. On run I's database the stage's
+  incremental global route (with the wires of every net taken off) rerouted
+  321 nets and reported only their own demand, with one overflow on
+  Metal2. The net of run I's shorts, ``u_pyramid/net5699``, runs from a
+  wire buffer below the level-1 SRAM ``g_difference[0]`` at (1,335.8,
+  877.0) um to the hold buffer ``hold5065`` in the level-1 channel at
+  (1,329.6, 1,031.9) um; its guide ran on Metal2 up the gcell column from
+  x = 1,627.2 to 1,634.4 um, which the SRAM (east edge at 1,632.32 um)
+  covers but for 2 um. The detailed router could not follow it and crossed
+  the SRAM on Metal5 against the straps. The stage also set none of the
+  global route stage's layer adjustments. From commit ea70a4d the stage
+  routes the whole design globally again with the same adjustments and the
+  same overflow limit as the global route stage.
+- J1 (commit ea70a4d's stage, one round, setup and hold margins 0.02 ns):
+  routed design before repair setup -0.250 ns, hold -0.052 ns, 107 slew
+  and 51 capacitance misses, 19 antenna nets. The repair added 22 buffers
+  and resized 24 cells for slew and capacitance, resized 1 cell for setup,
+  added 136 hold buffers and 19 diodes. The new global route had no
+  overflow; 95 jumpers and 39 diodes left no net over the ratio on the
+  guides. Detailed routing: 9,172, 1,994, 1,577, 53, 8, 8, 0 violations,
+  260,677 vias. Extracted: setup -0.181 ns (an L1 SRAM's read path through
+  a new ``sg13g2_buf_1`` wire buffer), hold -0.027 ns at the fast corner,
+  48 slew and 37 capacitance misses, 10 antenna nets; 720 s.
+- J2, a second round on J1: stopped in the diode step, since the round's
+  diode names repeated those of the first round (``dbInst_create`` returned
+  NULL). Diode names are unique across rounds from commit 25f36ca.
+- J3, a second round on J1 with 0.02 ns margins: setup -0.228 ns (TNS
+  -0.389 ns), hold +0.011 ns, 25 slew and 48 capacitance misses, 12
+  antenna nets; 787 s.
+- J4, a second round on J1 with 0.05 ns margins: 184 hold buffers, 9
+  diodes; detailed routing to no violation (8,955 ... 8, 0); setup
+  +0.020 ns, hold +0.014 ns at the fast corner and +0.138 ns at the slow
+  corner, no negative slack; 37 slew and 52 capacitance misses (all 52 at
+  SRAM ``A_DOUT`` pins, 70 to 100 fF against 64 fF), 6 antenna nets;
+  803 s. Commit 25f36ca runs the stage in rounds with 0.05 ns margins.
+- J5, a third round on J4 with ``repair_design -slew_margin 30
+  -cap_margin 30`` and, as in commit 25f36ca, timing repair only where
+  slack was negative: repair_design found 192 slew and 192 capacitance
+  pins within the margins, added 225 buffers in 298 nets and resized 94
+  cells; extracted, 14 slew and 7 capacitance misses, but setup -0.115 ns
+  and hold -0.027 ns, since the round started with met timing and did not
+  repair it; 7 antenna nets.
+- ``check_antennas -verbose`` on J4's routed wires: 6 pins over the ratio,
+  23 within 10% of it, 51 within 20%, 94 within 30% and 242 within 50%.
+- J6, the stage with ``repair_design -slew_margin 30 -cap_margin 30``, a
+  diode at every routed pin within 30% of the antenna ratio and timing
+  repair in every round (working tree after 25f36ca, not committed), three
+  rounds from run I's routed design: round 1 setup -0.342 ns, hold
+  -0.017 ns, 28 slew and 7 capacitance misses, 5 antenna nets (241
+  buffers, 312 hold buffers, 144 diodes for the routed ratio); round 2
+  setup -0.963 ns, hold +0.004 ns, 14 slew and 5 capacitance misses, 5
+  antenna nets. Round 2's worst path ran from ``u_line_scheduler.line_valid``
+  into ``A_MEN`` of an L0 SRAM through ``fanout6799``, an ``sg13g2_buf_1``
+  driving 144 fF, and the second worst from an L1 SRAM's ``A_DOUT[17]``
+  through ``wire6839``, an ``sg13g2_buf_1`` driving 130 fF. The repair
+  commands size the cells that they add with no parasitics for the new
+  nets (OpenROAD's EST-0027: wire load models), so they choose the
+  smallest buffer for long routed nets. Margins on slew and capacitance
+  therefore traded timing for slew; the committed stage keeps no such
+  margins.
+
+
+Run K, from a clean checkout
+----------------------------
+
+Run K is ``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record``
+in a fresh clone at commit 25f36ca (routed-design repair in rounds, each
+routing the whole design again) with an empty build folder, run through
+without a stop. Up to detailed routing it gave run I's figures to the
+digit: placement -0.188 ns (TNS -3.497), clock tree -0.068 ns and
++0.005 ns hold, global route -0.897 ns before repair and -0.192 ns (TNS
+-0.487) with +0.030 ns hold after it, no overflow, 96 jumpers for 91 nets
+and 71 diodes (4 nets left over the ratio on the guides), 1,611,005 um2;
+detailed routing to no violation, 2,426,486 um and 260,048 vias, 19 nets
+over the antenna ratio. Stage times: placement 135 s, clock tree 181 s,
+global route 326 s, detailed route 449 s.
+
+The routed-design repair ran its three rounds, each ending with no router
+violation and no global-route overflow (slow-corner setup, fast-corner
+hold, at the corners' RC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Slew / capacitance misses
+     - Antenna nets
+     - Time (s)
+   * - before (routed)
+     - n/a
+     - -0.250
+     - -0.578
+     - -0.052
+     - 107 / 51
+     - 19
+     - n/a
+   * - 1
+     - 22 buffers, 26 resized, 307 hold buffers, 19 + 42 diodes
+     - -0.256
+     - -0.667
+     - -0.046
+     - 54 / 52
+     - 7
+     - 780
+   * - 2
+     - 9 buffers, 17 resized, 92 hold buffers, 8 + 22 diodes
+     - -0.214
+     - -0.214
+     - +0.020
+     - 40 / 49
+     - 11
+     - 704
+   * - 3
+     - 3 buffers, 9 resized, 11 + 5 diodes
+     - -0.004
+     - -0.004
+     - +0.028
+     - 40 / 40
+     - 13
+     - 726
+
+Round 3's design has 2,445,350 um of wire and 262,137 vias. Each round
+reroutes every net, and the new routes bring misses of their own: hold
+settled after two rounds, setup came within 4 ps, while slew, capacitance
+(SRAM ``A_DOUT`` pins) and antennas stayed at about the same count.

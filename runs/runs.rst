@@ -280,6 +280,50 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers, no DRC marker
      - 1,611,005 at global route
      - :doc:`global_route`, :doc:`signoff`
+   * - J1, routed-design repair of ea70a4d on run I's routed design
+     - ea70a4d (scratch session)
+     - repair, new global and detailed route, one round
+     - -0.181 (extracted)
+     - -0.358
+     - -0.027
+     - 0 markers
+     - 0 router markers
+     - n/a
+     - :doc:`global_route` (cause of the shorts of runs H and I)
+   * - J3, J4, second rounds on J1 at 0.02 and 0.05 ns margins
+     - 25f36ca's stage (scratch sessions)
+     - repair, second round
+     - -0.228 (J3), +0.020 (J4)
+     - -0.389 (J3), 0 (J4)
+     - +0.011 (J3), +0.014 (J4)
+     - 0 markers
+     - 0 router markers
+     - n/a
+     - :doc:`global_route` (J4: 37 slew, 52 capacitance misses, 6 antenna
+       nets)
+   * - J5, third round on J4 with slew and capacitance margins
+     - working tree after 25f36ca (scratch session)
+     - repair, third round
+     - -0.115 (extracted)
+     - -0.162
+     - -0.027
+     - 0 markers
+     - 0 router markers
+     - n/a
+     - :doc:`global_route` (14 slew, 7 capacitance misses; timing not
+       repaired in that round)
+   * - J6, repair with slew, capacitance and antenna margins, two rounds
+     - working tree after 25f36ca (scratch sessions, not committed)
+     - repair, two rounds on run I's routed design
+     - -0.342 (round 1), -0.963 (round 2)
+     - -0.769, -1.362
+     - -0.017, +0.004
+     - 0 markers
+     - 0 router markers
+     - n/a
+     - :doc:`global_route` (28 and 14 slew, 7 and 5 capacitance misses;
+       new ``sg13g2_buf_1`` buffers on long nets)
+
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
 -0.277 ns and -2.309 ns at placement.
