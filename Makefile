@@ -100,6 +100,14 @@ ECO_MAX_DISPLACEMENT := 2000 300
 ECO_ROUNDS := 3
 export ECO_SETUP_MARGIN := 0.05
 export ECO_HOLD_MARGIN := 0.05
+# percent of the slew, capacitance and antenna limits kept free by the repair:
+# on run I's routed design a round left 17 slew and 8 capacitance misses
+# with 30, and 67 and 47 without (runs/global_route.rst, trials J7 and J8)
+export ECO_SLEW_MARGIN := 30
+export ECO_CAP_MARGIN := 30
+export ECO_ANTENNA_MARGIN := 30
+# buffers that slew, capacitance and setup repair may not add on the routed design
+export ECO_WEAK_BUFFERS := sg13g2_buf_1
 export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 # capacitance of the slow and fast corners against the nominal extraction
 export RC_SLOW_FACTOR := 1.12
@@ -228,7 +236,7 @@ $(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
 # timing repair on the routed design
 eco: $(BUILD)/8_eco/$(DESIGN).odb
 $(BUILD)/8_eco/inputs.hash: $(BUILD)/7_route/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call stamp,flow/eco.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_WEAK_BUFFERS))
 
 # The repair runs in rounds, each a session of its own on the design of the
 # round before, until a round finds nothing to repair or ECO_ROUNDS have run:

@@ -53,22 +53,26 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
     dict set masters [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   remove_fillers
-  repair_design
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  # The repair commands see no parasitics on the nets that they create
+  # (EST-0027), so they took sg13g2_buf_1 for long routed nets: in run K the
+  # last setup miss ran through two of them driving 75 and 57 fF. Slew,
+  # capacitance and setup are repaired without it; hold buffers may use it.
+  set_dont_use $::env(ECO_WEAK_BUFFERS)
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  # Timing is repaired in every round, since the buffers of repair_design
+  # change it: on run I's routed design a third round that repaired slew and
+  # capacitance alone turned setup +0.020 ns and hold +0.014 ns into
+  # -0.115 ns and -0.027 ns.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  unset_dont_use $::env(ECO_WEAK_BUFFERS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set ::mode shift
+  with_output_to_variable shift_log {
+    source $::env(SDC)
   }
-  if {$hold < 0} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  }
-  if {$shift_hold < 0} {
-    set ::mode shift
-    with_output_to_variable shift_log {
-      source $::env(SDC)
-    }
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    unset_case_analysis [get_ports {rst_n ring_rst_n pwr_good}]
-    read_constraints
-  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  unset_case_analysis [get_ports {rst_n ring_rst_n pwr_good}]
+  read_constraints
   join_fence $before
   enter_fence
   leave_fence
@@ -87,10 +91,13 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  # a diode at each pin that the detailed routes put over the ratio
-  if {$antenna_nets > 0} {
-    puts "eco: [insert_antenna_diodes $::env(STAGE_DIR)/antenna_routed.rpt antenna_eco_routed] diodes for the routed antenna ratio"
-  }
+  # A diode at each pin that the detailed routes put over the ratio, or
+  # within ECO_ANTENNA_MARGIN percent of it: the design is routed again
+  # below, and on run I's routed design each round left 6 to 12 nets over
+  # the ratio that the round before had left under it.
+  check_antennas -verbose -report_file $::env(STAGE_DIR)/antenna_routed_all.rpt
+  puts "eco: [insert_antenna_diodes $::env(STAGE_DIR)/antenna_routed_all.rpt antenna_eco_routed $::env(ECO_ANTENNA_MARGIN)] diodes for the routed antenna ratio"
+  file delete $::env(STAGE_DIR)/antenna_routed_all.rpt
 
   # The router, started on a design that keeps the wires of untouched nets,
   # laid new tracks over them (307,431 violations after two iterations on

@@ -409,29 +409,44 @@ proc move_off_macros {} {
 # antenna check reports are given a diode each here: at the pin, moved off
 # an SRAM, in the fence when the pin's cell is, and legalised with every
 # other cell locked.
-proc antenna_pins {report} {
+#
+# Pins of a check_antennas report: those marked VIOLATED, or with a margin
+# in percent (the report then from check_antennas -verbose, which lists
+# every net), each pin whose partial or cumulative area ratio exceeds its
+# required ratio less the margin.
+proc antenna_pins {report {margin 0}} {
   set handle [open $report]
   set pins [dict create]
   set net ""
   set pin ""
+  set ratio 0
   while {[gets $handle line] >= 0} {
     if {[regexp {^Net: (\S+)} $line -> name]} {
       set net $name
+      set pin ""
     } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
       set pin $name
-    } elseif {[string match "*VIOLATED*" $line] && $net != "" && $pin != ""} {
-      dict set pins "$net $pin" [list $net $pin]
+    } elseif {$margin == 0} {
+      if {[string match "*VIOLATED*" $line] && $net != "" && $pin != ""} {
+        dict set pins "$net $pin" [list $net $pin]
+      }
+    } elseif {[regexp {^\s+(?:Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> value]} {
+      set ratio $value
+    } elseif {[regexp {^\s+Required ratio:\s+([0-9.]+) \((?:Gate area|Cumulative area)\)} $line -> required]} {
+      if {$required > 0 && $ratio > $required * (1.0 - $margin / 100.0) && $net != "" && $pin != ""} {
+        dict set pins "$net $pin" [list $net $pin]
+      }
     }
   }
   close $handle
   return [dict values $pins]
 }
 
-proc insert_antenna_diodes {report prefix} {
+proc insert_antenna_diodes {report prefix {margin 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
   set diodes {}
-  foreach entry [antenna_pins $report] {
+  foreach entry [antenna_pins $report $margin] {
     lassign $entry net_name pin_name
     set net [$block findNet $net_name]
     if {$net == "NULL"} {
