@@ -1,6 +1,87 @@
 Sign-off runs
 =============
 
+Run K
+-----
+
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` in a fresh
+clone at commit 25f36ca (routed-design repair in three rounds, each routing
+the whole design again) with an empty build folder, run through without a
+stop. Its ``runs/signoff.csv`` was not taken into the repository (run H's
+is). DRC took 69 minutes.
+
+Verdict: ``SIGNOFF FAIL demosaic (not signed off): 24 passed; failed: drc;
+open: antenna, slack, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first miss
+   * - design, size, structure, bench, gatesim, coverage, mutants, equiv,
+       rtl, crossings
+     - pass
+     - 26,733 logic cells at synthesis, 98.6% lines, 96.5% branches, 90%
+       and 90% of mutants
+   * - lvs, placement, macros, grid, routing
+     - pass
+     - 35,749 placed cells, 56.36% utilization, 0 router markers,
+       2,445,350 um, 262,137 vias
+   * - clocks, corners, parasitics, constrained, exceptions, sdc, goals
+     - pass
+     - clock latency 3.057 ns, skew 0.481 ns, port skew 0.246 ns, clock
+       slew 123.8 ps at the typical corner
+   * - power, ir
+     - pass
+     - 75.0 mW on the workload, 1.18% static drop (14.2 mV on VSS)
+   * - slack
+     - open
+     - hold met in every mode and corner (+0.028 ns); setup -0.004 ns at the
+       slow corner in ``func`` and ``pyroff``, 1 of 12,513 endpoints:
+       ``u_line_scheduler.line_valid`` into ``A_MEN`` of the L0 SRAM
+       ``slot[0].half[0]``, through ``fanout779`` and ``wire6561``, two
+       ``sg13g2_buf_1`` driving 75 and 57 fF; the SRAM's clock arrives
+       0.77 ns before ``line_valid``'s
+   * - electrical
+     - open
+     - slow corner: 40 pins over slew (worst 1.229 ns at ``_09179_/A``
+       against 1 ns), 40 over capacitance (SRAM ``A_DOUT`` pins, worst
+       94.3 fF against 64 fF); typical corner 6 over slew (BIST inputs of
+       the L1 SRAM ``g_level1[0]``, 0.656 ns against 0.476 ns) and 17 over
+       capacitance; fast corner 6 and 7
+   * - antenna
+     - open
+     - 13 nets over the ratio (worst 548.0 against 200,
+       ``u_pyramid/net1612`` on Metal3)
+   * - drc
+     - fail
+     - 1 M2.b marker (Metal2 space 0.21 um) at (1,689.72, 1,023.12) um: a
+       corner-to-corner spacing of 0.2099 um between a routed Metal2 shape
+       whose lower edge lies 0.075 um above the top edge of the L1 SRAM
+       ``g_level1[0]`` (mirrored about x) and a Metal2 corner 0.13 um inside
+       the SRAM's GDS, which its abstract does not show. Runs E, G and H
+       had one such marker at the same height, run I none. The deck's
+       back-end report also holds the 2,904 M2.b markers at the L0 seams,
+       which the check does not count
+
+Own scripts of run K, all passing (``signoff_status.txt``: signoff 1,
+scan_shift 0, fourstate_gate 0, floorplan_check 0, clock_report 0; make
+exited 2 on sign-off's verdict alone):
+
+- scan shift on the final netlist: chains of 839, 839, 839, 839, 840, 761,
+  762 and 146 flops shift with no mismatch and no unknown, ``pwr_req`` high
+  throughout; the script's faults are detected
+- four-state checks on the final netlist: no control output unknown after
+  reset; five 128 x 32 frames match the model (two pyramid, two fallback,
+  one switched at a ``pwr_good`` fall), 22,241 pyramid cells forced unknown
+  in three off periods, 42 clamps held
+- floorplan check on the final database: 53.75% at the floorplan, 56.81%
+  placed (fill left out), L0 channels 60.12 um, every item passes
+- clock report (slow corner, nominal extraction): registers at 3.261 ns
+  (always-on) and 3.092 ns (pyramid) on average, L0 SRAMs at 2.763 ns and
+  pyramid SRAMs at 2.789 ns, a lead of 0.50 and 0.30 ns
+
 Run I
 -----
 
