@@ -587,6 +587,33 @@ that one round was not enough.
   margins.
 
 
+- J7, the stage of commit 30d3636 (J6's margins and timing repair in every
+  round, and no ``sg13g2_buf_1`` in slew, capacitance and setup repair),
+  three rounds from run I's routed design, each ending with no router
+  violation and no overflow:
+
+  - round 1: 243 buffers, 111 resized, 312 hold buffers, 144 + 39 diodes;
+    setup -0.073 ns (TNS -0.122), hold -0.036 ns, 17 slew and 8
+    capacitance misses, 9 antenna nets; 874 s;
+  - round 2: 57 buffers, 36 resized, 66 hold buffers, 89 + 15 diodes;
+    setup -0.229 ns at one endpoint, hold +0.027 ns, 11 and 6 misses, 10
+    antenna nets; 898 s. Its setup repair reached only +0.008 ns on an L1
+    SRAM's read path (``cd_held[0][29]``);
+  - round 3: 24 buffers, 21 resized, 19 hold buffers, 54 + 5 diodes; setup
+    -0.301 ns at one endpoint, hold +0.035 ns, 8 and 6 misses, 6 antenna
+    nets; 931 s; 2,445,987 um and 263,509 vias. The miss is again
+    ``u_line_scheduler.line_valid`` into ``A_MEN`` of an L0 SRAM in channel
+    0, through ``fanout777`` (an ``sg13g2_buf_1`` of the global route
+    stage driving 85 fF) and two new wire buffers into the channel. Before
+    the round's reroute the repair had it at +0.072 ns.
+- J8, as J7 without the slew and capacitance margins, four threads: round
+  1 setup -0.066 ns, hold -0.022 ns, 67 slew and 47 capacitance misses, 8
+  antenna nets; round 2 setup -0.115 ns, hold +0.031 ns, 44 and 44, 11
+  antenna nets; stopped in round 3 to free the cores.
+- Each round routes every net again, and the path into an L0 SRAM's
+  ``A_MEN`` moved between +0.07 and -0.30 ns from round to round (J7) with
+  the routes of its nets into the channel; the rounds do not converge on it.
+
 Run K, from a clean checkout
 ----------------------------
 

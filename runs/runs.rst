@@ -323,6 +323,27 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - :doc:`global_route` (28 and 14 slew, 7 and 5 capacitance misses;
        new ``sg13g2_buf_1`` buffers on long nets)
+   * - J7, repair of 30d3636 on run I's routed design, three rounds
+     - 30d3636 (scratch sessions)
+     - repair, three rounds
+     - -0.073, -0.229, -0.301 (extracted)
+     - -0.122, -0.229, -0.301
+     - -0.036, +0.027, +0.035
+     - 0 markers
+     - 0 router markers
+     - n/a
+     - :doc:`global_route` (17, 11, 8 slew and 8, 6, 6 capacitance misses;
+       9, 10, 6 antenna nets)
+   * - K, clean checkout, ``make signoff``
+     - 25f36ca
+     - sign-off (repair in three rounds)
+     - -0.004 (extracted and sign-off)
+     - -0.004 (sign-off)
+     - +0.028 (sign-off, fast corner), met everywhere
+     - 0 markers
+     - 0 router markers; 1 M2.b DRC marker
+     - 1,611,005 at global route
+     - :doc:`global_route`, :doc:`signoff`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
