@@ -10,51 +10,47 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 ![Layout](runs/layout.png)
 
 **The block is not signed off.** `make signoff` has been run from a clean
-checkout at one commit (run H, commit `da78aaa`): it builds the design to
-GDS and the hand-off views and runs the whole sign-off in all three modes
-with the project's own scripts. The verdict is `SIGNOFF OPEN`: 24 checks
-pass (function, logic, placement, routing, LVS, grid, clocks, IR drop,
-power among them) and setup is met in every mode and corner; hold, slew and
-capacitance, antennas and one DRC marker miss (see below). A later run at
-commit `281350f` (run I: output ports buffered) had no DRC marker and every
-port buffered, but missed setup by 0.250 ns at 3 endpoints; `signoff/pending`
-lists the misses of run I, whose flow is the one at the head of the
-repository (later commits change the floorplan check script, a comment and
-the documents). Both runs are in `runs/`.
+checkout at one commit; the latest such run is run K at commit `25f36ca`,
+whose flow is the one at the head of the repository (later commits change
+only the run records and documents). It builds the design to GDS and the
+hand-off views and runs the whole sign-off in all three modes with the
+project's own scripts. Its verdict is `SIGNOFF FAIL`: 24 checks pass (function, logic, placement, routing, LVS, grid, clocks, IR drop, power among them). Hold is met in every
+mode and corner; setup misses by 0.004 ns at one endpoint (an L0 SRAM's
+`A_MEN`); slew, capacitance and antennas miss (see below). The earlier
+clean runs H (`da78aaa`) and I (`281350f`) are in `runs/` too.
 
 ## Targets and results
 
-Layout and sign-off figures come from run H, a `make signoff` in a fresh
-clone with an empty build folder at commit `da78aaa`, run through without a
+Layout and sign-off figures come from run K, a `make signoff` in a fresh
+clone with an empty build folder at commit `25f36ca`, run through without a
 stop (`runs/runs.rst`, `runs/global_route.rst`, `runs/signoff.rst`);
-function figures from the bench in the same run. Commits after `da78aaa`
-buffer the output ports (`21a296e`), change the routed-design repair's
-antenna step (`281350f`), let the floorplan check follow buffers before a
-scan-out port (`45c3222`) and change the documents. Run I's figures, where
-they differ, follow in brackets as "I:".
+function figures from the bench in the same run. Run K's flow equals run
+I's up to detailed routing (same figures to the digit); its routed-design
+repair then ran three rounds, each routing the whole design again. Run I's
+figures, where they differ, follow in brackets as "I:".
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | throughput | 1 pixel per cycle | 1.000 | bench `test=workload` |
 | latency | at most 4 line times + 64 cycles (8,064) | 4,053 cycles (2 line times + 53) | bench `test=workload` |
-| function | bench against the reference model | 10 of 10 runs pass on the RTL, 20 of 20 gate-level items pass | sign-off `bench`, `gatesim` |
+| function | bench against the reference model | the bench passes on the RTL (14 of 14 items), 20 of 20 gate-level items pass | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | sign-off `coverage` |
 | mutants | 85% and 70% caught | 90% and 90%, 5 survivors (see below) | sign-off `mutants` |
-| size | about 31,000 instances, ceiling 62,000 | 26,733 logic cells at synthesis, 35,246 placed cells without fill | sign-off `size`, `placement` |
-| utilization | 53% at the floorplan | 53.03% at the floorplan, 56.22% routed | `make floorplan`, sign-off `placement` |
+| size | about 31,000 instances, ceiling 62,000 | 26,733 logic cells at synthesis, 35,749 placed cells without fill | sign-off `size`, `placement` |
+| utilization | 53% at the floorplan | 53.03% at the floorplan, 56.36% routed | `make floorplan`, sign-off `placement` |
 | L0 channel height | at least 60 um | 60.12 um | `make floorplan` |
-| placed setup, slow corner, `func` | WNS no worse than -0.365 ns | -0.188 ns (maximum RC) | run H placement |
-| setup, all modes and corners | not negative | met, +0.037 ns at the slow corner (I: -0.250 ns, 3 endpoints into an L0 SRAM's `A_MEN`) | sign-off `slack` (missed in I) |
-| hold, all modes and corners | not negative | -0.062 ns at the slow corner (8 endpoints), -0.056 ns at the fast corner (73 endpoints) (I: -0.045 ns, 4; -0.043 ns, 51) | sign-off `slack` (missed) |
-| slew and capacitance | Liberty's and 1 ns | 112 pins over slew, 51 over capacitance at the slow corner; 10 ports without a buffer (I: 101, 51, every port buffered) | sign-off `electrical` (missed) |
+| placed setup, slow corner, `func` | WNS no worse than -0.365 ns | -0.188 ns (maximum RC) | run K placement |
+| setup, all modes and corners | not negative | -0.004 ns at the slow corner in `func` and `pyroff`, 1 endpoint (`u_line_scheduler.line_valid` into `A_MEN` of an L0 SRAM in channel 0) (I: -0.250 ns, 3 endpoints) | sign-off `slack` (missed) |
+| hold, all modes and corners | not negative | met (I: -0.045 ns at the slow corner, 4 endpoints; -0.043 ns at the fast corner, 51) | sign-off `slack` |
+| slew and capacitance | Liberty's and 1 ns | 40 pins over slew (worst 1.229 ns) and 40 over capacitance (SRAM `A_DOUT` pins, worst 94.3 fF against 64 fF) at the slow corner; at the typical and fast corners 6 slew (an L1 SRAM's BIST inputs) and 17 and 7 capacitance (I: 101 and 51 at the slow corner) | sign-off `electrical` (missed) |
 | clock slew at typical | at most 150 ps | met | sign-off `clocks` |
 | SRAM clock lead | about 0.4 ns before the registers | 0.50 ns (L0), 0.30 ns (pyramid) at the slow corner, nominal extraction | `make clock-report` |
-| routing | no router marker, no open or short | 0 markers, 2,414,391 um, 260,661 vias | sign-off `routing` |
-| antennas | none over the ratio | 19 nets over (worst ratio 313.6 against 200) (I: 19, worst 378.1) | sign-off `antenna` (missed) |
-| static IR drop | 1.6% at the workload power | 1.18% (14.1 mV) at 74.8 mW | sign-off `ir`, `power` |
-| DRC and LVS | no marker, every pin on its net | LVS passes. DRC: 1 M2.b marker (Metal2 space) at (377.64, 1,023.12) um on the top edge of an L0 SRAM (missed) (I: no marker) | sign-off `drc`, `lvs` |
+| routing | no router marker, no open or short | 0 markers, 2,445,350 um, 262,137 vias | sign-off `routing` |
+| antennas | none over the ratio | 13 nets over (worst ratio 548.0 against 200) (I: 19, worst 378.1) | sign-off `antenna` (missed) |
+| static IR drop | 1.6% at the workload power | 1.18% (14.2 mV) at 75.0 mW | sign-off `ir`, `power` |
+| DRC and LVS | no marker, every pin on its net | LVS passes. DRC: 1 M2.b marker (Metal2 space) at (1,689.72, 1,023.12) um on the top edge of an L1 SRAM (missed) (I: no marker) | sign-off `drc`, `lvs` |
 | scan shift, every chain | each chain shifts, `pwr_req` high | passes on the final netlist: 8 chains, 5,865 flops, no mismatch | `tests/scan/run.sh` |
-| four-state off-on on the netlist | clamps hold, frames match | passes on the final netlist: 5 frames match the model, 22,254 pyramid cells forced unknown while off | `tests/fourstate/run.sh --netlist` |
+| four-state off-on on the netlist | clamps hold, frames match | passes on the final netlist: 5 frames match the model, 22,241 pyramid cells forced unknown while off | `tests/fourstate/run.sh --netlist` |
 
 ## RTL freeze
 
@@ -85,41 +81,38 @@ Closed:
   both power states, netlists, SPEF, SDC by mode, pin order), each read back;
   the slow and fast corners are timed at the specification's maximum and
   minimum RC throughout
-- setup in every mode and corner, routing, LVS, grid, clocks, IR drop and
-  power at sign-off (run H); routing, LVS, DRC and every port buffered in
-  run I
+- hold in every mode and corner, routing, grid, clocks, IR drop and power
+  at sign-off (run K); setup in every mode and corner in run H
+- routed-design repair: runs in rounds, each routing the whole design again
+  with the global route stage's adjustments; it ends with no router marker
+  in every round of run K (the incremental route of runs H and I left
+  shorts, `runs/global_route.rst`)
 - own checks: floorplan check, scan shift simulation, four-state checks on
   the RTL and on a netlist, clock arrival report, each with faults
-- `make signoff` from a clean checkout at one commit (run H, `SIGNOFF OPEN`,
-  exit 0; run I, `SIGNOFF FAIL` only on the stale DRC row, and its own
-  floorplan check failed on the scan-out buffers, fixed in `45c3222`)
+- `make signoff` from a clean checkout at one commit (runs H, I and K)
 
 Open:
-- setup in run I: 3 endpoints (worst -0.250 ns) from
-  `u_line_scheduler.line_valid` into `A_MEN` of an L0 SRAM in channel 0,
-  whose input setup is large and whose clock leads; run H met setup
-- hold: 8 endpoints at the slow corner (worst -0.062 ns) and 73 at the
-  fast corner (worst -0.056 ns) in run H, 4 and 51 in run I, from the
-  always-on L0 store into the scheduler and output select. The routed-design repair, which cleared hold in
-  its trial run F10, stopped in runs H and I on router
-  shorts between the Metal5 straps over the level-1 SRAM `g_difference[0]`
-  and a net from a buffer below that SRAM to a hold buffer in the level-1
-  channel above it (24 in run H, 12 in run I); the stage then keeps the
-  routed design. Run I showed that the repair's jumpers were not the cause;
-  the cause is not found (`runs/global_route.rst`)
-- slew and capacitance: 112 and 51 pins at the slow corner, hold buffers and
-  SRAM pins of the L0 and L1 channels among the worst; 10 ports without a
-  buffer in run H (output ports are buffered from `21a296e`, run I)
-- antennas: 19 nets over the ratio on the routed wires (worst 313.6);
-  the diodes for the routed ratio are placed by the routed-design repair,
-  which did not complete
-- DRC: run I has no marker; run H had one M2.b marker (Metal2 space) on
-  the top edge of an L0 SRAM at (377.64, 1,023.12) um, and runs E and G one
-  each at that height on an SRAM mirrored about x. Its cause was not
-  examined, so it may come back in another run. The kit deck's own back-end
+- setup in run K: one endpoint misses by 0.004 ns in `func` and `pyroff`,
+  from `u_line_scheduler.line_valid` into `A_MEN` of an L0 SRAM in channel
+  0, whose input setup is large and whose clock leads; the flow's own
+  extraction gave the same figure after the third repair round
+- slew and capacitance: 40 and 40 pins at the slow corner in run K, the
+  capacitance misses all at SRAM `A_DOUT` pins (up to 94.3 fF against
+  64 fF), whose nets run from the channel to registers outside it; the
+  repair commands size the buffers that they add with no parasitics for the
+  new nets and choose the smallest, so repair margins on slew and
+  capacitance broke setup in trial J6 (`runs/global_route.rst`)
+- antennas: 13 nets over the ratio in run K (worst 548.0); each repair round
+  adds diodes for the routed ratio, and the new routes of the round put
+  other nets over it
+- DRC: one M2.b marker in run K at (1,689.72, 1,023.12) um, a
+  corner-to-corner Metal2 spacing of 0.2099 um against 0.21 between a
+  routed shape just above an SRAM mirrored about x and a Metal2 corner
+  inside the SRAM's GDS that its abstract does not show; runs E, G and H
+  had one at the same height, run I none. The kit deck's own back-end
   report also holds M2.b markers at the seams where two L0 SRAMs stand back
-  to back; the sign-off check does not count them (both sides are the kit's
-  black-box SRAMs)
+  to back; the sign-off check does not count them (both sides are the
+  kit's black-box SRAMs)
 - hold buffers: about 2,700 at the tree stage, most from the clock-path
   derate over a 3 ns insertion delay
 - the grid has no Metal5 straps over the cell rows, so rows are fed from
