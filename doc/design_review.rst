@@ -30,7 +30,7 @@ Plan review
      - bench ``test=pyramid`` (a frame after a frame of other content),
        model test of stale frames; four-state off-on run on the netlist
        (``tests/fourstate/run.sh --netlist``; passes on the final netlist
-       of run K, as of run H)
+       of runs K and L, as of run H)
    * - R2
      - Two L2 lines cannot hold a complete quad row at ``y mod 8 = 7``
      - serious
@@ -60,7 +60,7 @@ Plan review
        selects the fallback at once and sets ``pwr_fail``
      - bench ``test=power_fail`` (long fall and 5 ns pulse in mid-line);
        four-state off-on run on the netlist with VDD_PYR forced unknown at
-       a ``pwr_good`` fall (passes on the final netlist of run K, as of run H)
+       a ``pwr_good`` fall (passes on the final netlists of runs K and L, as of run H)
    * - R6
      - An update toggle lets a one-sided reset start or lose a configuration
        transfer
@@ -87,7 +87,7 @@ Plan review
      - ``pwr_req`` held high in ``test_mode``
      - scan shift simulation on the netlist (``tests/scan/run.sh``), which
        checks ``pwr_req`` high through the whole shift (passes on the final
-       netlist of run K, as of run H)
+       netlists of runs K and L, as of run H)
    * - R9
      - Inner clock gates block the synchronous domain reset
      - serious
@@ -95,7 +95,7 @@ Plan review
        (``cg_force``)
      - four-state off-on run on the netlist: every pyramid cell output
        forced unknown while off, frames match after the domain reset
-       (passes on the final netlist of run K, as of run H)
+       (passes on the final netlists of runs K and L, as of run H)
    * - R10
      - A gap in ``raw_valid`` inside a line breaks the fixed output delay
      - minor

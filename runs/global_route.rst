@@ -681,3 +681,20 @@ Round 3's design has 2,445,350 um of wire and 262,137 vias. Each round
 reroutes every net, and the new routes bring misses of their own: hold
 settled after two rounds, setup came within 4 ps, while slew, capacitance
 (SRAM ``A_DOUT`` pins) and antennas stayed at about the same count.
+
+
+Run L, from a clean checkout
+----------------------------
+
+Run L is ``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record``
+in a fresh clone at commit 30d3636 (repair rounds with 30% slew,
+capacitance and antenna margins, no ``sg13g2_buf_1`` in slew, capacitance
+and setup repair, timing repaired in every round) with an empty build
+folder, run through without a stop. Up to detailed routing it gave runs I
+and K's figures to the digit (2,426,486 um after detailed routing); its
+three repair rounds gave trial J7's figures to the digit: setup -0.073,
+-0.229 and -0.301 ns, hold -0.036, +0.027 and +0.035 ns, 17, 11 and 8 slew
+and 8, 6 and 6 capacitance misses, 9, 10 and 6 antenna nets, each round
+with no router violation and no overflow; 2,445,987 um and 263,509 vias at
+the end. Stage times: placement 117 s, clock tree 169 s, global route
+270 s, detailed route 463 s, repair rounds 728, 725 and 752 s.

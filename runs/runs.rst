@@ -344,6 +344,16 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers; 1 M2.b DRC marker
      - 1,611,005 at global route
      - :doc:`global_route`, :doc:`signoff`
+   * - L, clean checkout, ``make signoff``
+     - 30d3636
+     - sign-off (repair in three rounds, with margins)
+     - -0.301 (extracted and sign-off)
+     - -0.301 (sign-off)
+     - +0.035 (sign-off, fast corner), met everywhere
+     - 0 markers
+     - 0 router markers; 2 M2.b DRC markers
+     - 1,611,005 at global route
+     - :doc:`global_route`, :doc:`signoff`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

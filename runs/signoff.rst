@@ -1,6 +1,85 @@
 Sign-off runs
 =============
 
+Run L
+-----
+
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` in a fresh
+clone at commit 30d3636 (routed-design repair rounds with 30% slew,
+capacitance and antenna margins and no ``sg13g2_buf_1`` in slew,
+capacitance and setup repair) with an empty build folder, run through
+without a stop. Its ``runs/signoff.csv`` was not taken into the repository
+(run H's is). DRC took 66 minutes.
+
+Verdict: ``SIGNOFF FAIL demosaic (not signed off): 24 passed; failed: drc;
+open: antenna, slack, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first miss
+   * - design, size, structure, bench, gatesim, coverage, mutants, equiv,
+       rtl, crossings
+     - pass
+     - 26,733 logic cells at synthesis, 98.6% lines, 96.5% branches, 90%
+       and 90% of mutants
+   * - lvs, placement, macros, grid, routing
+     - pass
+     - 36,276 placed cells, 56.51% utilization, 0 router markers,
+       2,445,987 um, 263,509 vias
+   * - clocks, corners, parasitics, constrained, exceptions, sdc, goals
+     - pass
+     - clock latency 3.057 ns, skew 0.418 ns, port skew 0.237 ns, clock
+       slew 132.6 ps at the typical corner
+   * - power, ir
+     - pass
+     - 75.1 mW on the workload, 1.18% static drop (14.2 mV on VSS)
+   * - slack
+     - open
+     - hold met in every mode and corner (+0.035 ns); setup -0.301 ns at the
+       slow corner in ``func`` and ``pyroff``, 1 of 12,513 endpoints:
+       ``u_line_scheduler.line_valid`` into ``A_MEN`` of the L0 SRAM
+       ``slot[0].half[1]`` through 13 stages (``fanout6915``, an
+       ``sg13g2_buf_2`` driving 151 fF, and ``fanout777``, an
+       ``sg13g2_buf_1`` driving 85 fF, both from the global route stage)
+   * - electrical
+     - open
+     - slow corner: 2 pins over slew (L0 SRAM ``A_DIN[2]``, 0.612 ns
+       against 0.595 ns), 6 over capacitance (L1 SRAM ``A_DOUT`` pins,
+       worst 78.9 fF against 64 fF); typical corner 3 over capacitance;
+       fast corner 6 over slew (BIST inputs of ``g_level1[0]``, 0.395 ns
+       against 0.38 ns)
+   * - antenna
+     - open
+     - 6 nets over the ratio (worst 371.8 against 200, ``net2160`` on
+       Metal4)
+   * - drc
+     - fail
+     - 2 M2.b markers at (377.64, 1,023.12) and (512.52, 1,023.12) um on the
+       top edge of the L0 SRAM ``slot[3].half[0]`` (mirrored about x), each
+       a corner-to-corner spacing of 0.2099 um between a routed Metal2
+       shape 0.075 um above the edge and a Metal2 corner 0.13 um inside
+       the SRAM's GDS (run H had the first of them too)
+
+Own scripts of run L, all passing (``signoff_status.txt``: signoff 1,
+scan_shift 0, fourstate_gate 0, floorplan_check 0, clock_report 0; make
+exited 2 on sign-off's verdict alone):
+
+- scan shift on the final netlist: chains of 839, 839, 839, 839, 840, 761,
+  762 and 146 flops shift with no mismatch and no unknown, ``pwr_req`` high
+  throughout; the script's faults are detected
+- four-state checks on the final netlist: no control output unknown after
+  reset; five 128 x 32 frames match the model (two pyramid, two fallback,
+  one switched at a ``pwr_good`` fall), 22,253 pyramid cells forced unknown
+  in three off periods, 42 clamps checked
+- floorplan check on the final database: 53.81% at the floorplan, 56.96%
+  placed (fill left out), L0 channels 60.12 um, every item passes
+- clock report (slow corner, nominal extraction): registers at 3.257 ns
+  (always-on) and 3.093 ns (pyramid) on average, L0 SRAMs at 2.777 ns and
+  pyramid SRAMs at 2.793 ns, a lead of 0.48 and 0.30 ns
+
 Run K
 -----
 
