@@ -290,6 +290,28 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers
      - n/a
      - :doc:`global_route` (cause of the shorts of runs H and I)
+   * - clean checkout of ea70a4d, ``make signoff`` (stopped)
+     - ea70a4d
+     - detailed route, stopped before the repair
+     - -0.192 (global route, as run I)
+     - -0.487
+     - +0.030
+     - 0 markers
+     - n/a
+     - 1,611,005 at global route
+     - :doc:`global_route` (stopped once J1 showed one round was not
+       enough)
+   * - J2, second round on J1 (failed)
+     - ea70a4d's stage (scratch session)
+     - repair, diode step
+     - -0.181 (extracted, before the round)
+     - -0.358
+     - -0.022
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`global_route` (diode names repeated those of round 1; fixed in
+       25f36ca)
    * - J3, J4, second rounds on J1 at 0.02 and 0.05 ns margins
      - 25f36ca's stage (scratch sessions)
      - repair, second round
@@ -334,6 +356,17 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - :doc:`global_route` (17, 11, 8 slew and 8, 6, 6 capacitance misses;
        9, 10, 6 antenna nets)
+   * - J8, as J7 without slew and capacitance margins (stopped)
+     - 30d3636's stage with margins 0 (scratch sessions)
+     - repair, two rounds, stopped in the third
+     - -0.066, -0.115 (extracted)
+     - -0.083, -0.115
+     - -0.022, +0.031
+     - 0 markers
+     - 0 router markers
+     - n/a
+     - :doc:`global_route` (67 and 44 slew, 47 and 44 capacitance misses;
+       stopped to free the cores)
    * - K, clean checkout, ``make signoff``
      - 25f36ca
      - sign-off (repair in three rounds)
