@@ -87,10 +87,18 @@ export CLOCK_GATE_CELL := sg13g2_slgcp_1
 export SRAM_CLOCK_LEAD := 0.4
 export SETUP_MARGIN := 0.05
 export HOLD_MARGIN := 0.03
+# setup margin of the global route stage's repair: in trial N5 that repair
+# ended at -0.039 ns with 0.25 ns, and legalisation and the diodes after it
+# took the stage to -0.165 ns; the detailed routes then read -0.061 ns,
+# against -0.203 ns with 0.05 ns in run M (runs/global_route.rst)
+export GROUTE_SETUP_MARGIN := 0.25
 # buffers that fanout, slew, capacitance and setup repair may not add (hold
 # repair may): in run L the placement's fanout trees were chains of
 # sg13g2_buf_1 driving up to 130 fF, 0.5 to 0.9 ns a stage on the worst paths
 export WEAK_BUFFERS := sg13g2_buf_1
+# um from a tie's first load beyond which a load gets a tie of its own (run
+# M: one tie drove six BIST inputs of an L1 SRAM across the die)
+export TIE_REACH := 60
 
 # routing
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
@@ -128,10 +136,10 @@ STAGE_SETTINGS_floorplan := $(CORE_UTILIZATION) $(CORE_MARGIN) $(CHANNEL_MIN) $(
   $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL) $(L0_PREFIX) $(SWITCHED_INSTANCE) $(SCAN_TWINS)
 STAGE_SETTINGS_pdn := $(PDN_STRAP_WIDTH) $(PDN_STRAP_PITCH) $(PDN_STRAP_OFFSET) $(PDN_METAL5_WIDTH) $(PDN_METAL5_PITCH)
 STAGE_SETTINGS_scan := $(SCAN_CHAINS) $(SCAN_TWINS)
-STAGE_SETTINGS_place := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SCAN_CHAINS) $(PORT_BUFFER) $(WEAK_BUFFERS)
+STAGE_SETTINGS_place := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SCAN_CHAINS) $(PORT_BUFFER) $(WEAK_BUFFERS) $(TIE_REACH)
 STAGE_SETTINGS_cts := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(SRAM_CLOCK_LEAD) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) \
   $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS)
-STAGE_SETTINGS_groute := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(ROUTE_MAX_OVERFLOW) $(INCREMENTAL_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(ECO_MAX_DISPLACEMENT) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN)
+STAGE_SETTINGS_groute := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(ROUTE_MAX_OVERFLOW) $(INCREMENTAL_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(ECO_MAX_DISPLACEMENT) $(SRAM_CLOCK_LEAD) $(GROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN)
 STAGE_SETTINGS_route := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(FILL_CELLS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(INCREMENTAL_ITERATIONS) $(ROUTE_MAX_OVERFLOW) $(DROUTE_END_ITER) $(SRAM_PIN_EXIT) $(ROUTING_LAYERS)
 
 # A stage reruns when the content of its inputs or settings changes. Its stamp

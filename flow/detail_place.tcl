@@ -100,7 +100,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [$master getName]]} {
-      incr ties [split_fanout $net $master tie 8]
+      incr ties [split_constant $net $master tie $::env(TIE_REACH)]
     }
   }
 }

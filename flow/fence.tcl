@@ -317,6 +317,92 @@ proc split_fanout {net master prefix keep} {
 }
 set ::fanout_copies 0
 
+# A constant's loads in groups of at most eight that lie together: a group
+# ends at eight loads, at a load more than REACH um (Manhattan) from its first
+# load, and where the loads of one SRAM end. The first group stays on the tie
+# itself, which is moved to it; each further group gets a tie of its own at its
+# first load. (Run M: a tie beside the L2 SRAM g_slot[0] drove six BIST inputs
+# of the L1 SRAM g_level1[0] across the die and broke the slew limit at the
+# typical and fast corners, since the eights were cut from the row order
+# alone.)
+proc constant_groups {net reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  set by_macro [dict create]
+  set others {}
+  foreach iterm [loads_in_order $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend by_macro [$inst getName] $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  set runs [dict values $by_macro]
+  if {[llength $others] > 0} {
+    lappend runs $others
+  }
+  set groups {}
+  foreach run $runs {
+    set group {}
+    foreach iterm $run {
+      lassign [pin_location $iterm] x y
+      if {[llength $group] > 0} {
+        if {[llength $group] == 8 || abs($x - $x0) + abs($y - $y0) > $limit} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      if {[llength $group] == 0} {
+        set x0 $x
+        set y0 $y
+      }
+      lappend group $iterm
+    }
+    if {[llength $group] > 0} {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
+proc split_constant {net master prefix reach} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set groups [constant_groups $net $reach]
+  if {[llength $groups] == 0} {
+    return 0
+  }
+  [$driver getInst] setLocation {*}[pin_location [lindex $groups 0 0]]
+  set copies 0
+  foreach group [lrange $groups 1 end] {
+    set name "${prefix}_[incr ::fanout_copies]"
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation {*}[pin_location [lindex $group 0]]
+    $cell setPlacementStatus PLACED
+    set wire [odb::dbNet_create $block ${name}_wire]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $wire
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] != "SIGNAL"} {
+        continue
+      }
+      if {[$mterm getIoType] == "OUTPUT"} {
+        [$cell findITerm [$mterm getName]] connect $wire
+      }
+    }
+    incr copies
+  }
+  return $copies
+}
+
 # Channels between facing SRAM pairs, as boxes in database units, with the
 # SRAMs that face each
 proc sram_channels {} {

@@ -39,7 +39,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ITERATIONS)
 set_dont_use $::env(WEAK_BUFFERS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $::env(WEAK_BUFFERS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
