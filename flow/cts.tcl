@@ -157,6 +157,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $moved first buffers moved next to their port or gate"
 
+# Tree buffers of the switched domain that the tree builder put outside the
+# fence are moved inside it: the legaliser searches a group's cells only
+# inside its region, and one sg13g2_buf_16 left 3.4 um west of the fence
+# stopped it (DPL-0017, clean run at 72f7876).
+enter_fence
 leave_fence
 connect_supplies
 set_placement_padding -global -left 1 -right 1
