@@ -125,6 +125,9 @@ export ECO_HOLD_MARGIN := 0.05
 export ECO_SLEW_MARGIN := 30
 export ECO_CAP_MARGIN := 30
 export ECO_ANTENNA_MARGIN := 30
+# passes of diodes and new routes for the nets that a round's routes put over
+# the antenna ratio
+export ECO_ANTENNA_PASSES := 3
 export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 # capacitance of the slow and fast corners against the nominal extraction
 export RC_SLOW_FACTOR := 1.12
@@ -253,7 +256,7 @@ $(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
 # timing repair on the routed design
 eco: $(BUILD)/8_eco/$(DESIGN).odb
 $(BUILD)/8_eco/inputs.hash: $(BUILD)/7_route/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_pick.py flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(WEAK_BUFFERS))
+	$(call stamp,flow/eco.tcl flow/eco_pick.py flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS))
 
 # The repair runs in rounds, each a session of its own on the design of the
 # round before, until a round finds nothing to repair or ECO_ROUNDS have run:

@@ -154,6 +154,9 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   if {$markers > 0} {
     error "eco: $markers router violations after the repair"
   }
+  # the new routes put other nets over the antenna ratio (run M: 6 nets in
+  # the kept round); those nets alone get diodes and new routes
+  puts "eco: [repair_routed_antennas $::env(STAGE_DIR) $::env(ECO_ANTENNA_PASSES)] nets over the antenna ratio after the routed antenna passes"
   filler_placement $::env(FILL_CELLS)
   connect_supplies
   # extract_parasitics drops the router's patches (9,905 min-area markers at
