@@ -96,6 +96,12 @@ export GROUTE_SETUP_MARGIN := 0.25
 # repair may): in run L the placement's fanout trees were chains of
 # sg13g2_buf_1 driving up to 130 fF, 0.5 to 0.9 ns a stage on the worst paths
 export WEAK_BUFFERS := sg13g2_buf_1
+# Runs of this many setup-repair buffers or more, each driving only the next,
+# are removed after each setup repair and the repair is run again: on the
+# clock tree database of the clean run at a181c1e, 37 such cells (one run of
+# 17 sg13g2_buf_2, 1.8 ns) came out, and the repair then reached +0.087 ns
+# against +0.012 ns with them (flow/buffer_chains.tcl)
+export REBUFFER_CHAIN := 3
 # um from a tie's first load beyond which a load gets a tie of its own (run
 # M: one tie drove six BIST inputs of an L1 SRAM across the die)
 export TIE_REACH := 60
@@ -141,8 +147,8 @@ STAGE_SETTINGS_pdn := $(PDN_STRAP_WIDTH) $(PDN_STRAP_PITCH) $(PDN_STRAP_OFFSET) 
 STAGE_SETTINGS_scan := $(SCAN_CHAINS) $(SCAN_TWINS)
 STAGE_SETTINGS_place := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SCAN_CHAINS) $(PORT_BUFFER) $(WEAK_BUFFERS) $(TIE_REACH)
 STAGE_SETTINGS_cts := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(SRAM_CLOCK_LEAD) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) \
-  $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS)
-STAGE_SETTINGS_groute := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(ROUTE_MAX_OVERFLOW) $(INCREMENTAL_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(ECO_MAX_DISPLACEMENT) $(SRAM_CLOCK_LEAD) $(GROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN)
+  $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS) $(REBUFFER_CHAIN)
+STAGE_SETTINGS_groute := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(ROUTE_MAX_OVERFLOW) $(INCREMENTAL_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(ECO_MAX_DISPLACEMENT) $(SRAM_CLOCK_LEAD) $(GROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN)
 STAGE_SETTINGS_route := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(FILL_CELLS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(INCREMENTAL_ITERATIONS) $(ROUTE_MAX_OVERFLOW) $(DROUTE_END_ITER) $(SRAM_PIN_EXIT) $(ROUTING_LAYERS)
 
 # A stage reruns when the content of its inputs or settings changes. Its stamp
@@ -218,7 +224,7 @@ $(BUILD)/5_place/global.odb: $(BUILD)/5_place/global.hash
 
 # repair and detailed placement
 $(BUILD)/5_place/detail.hash: $(BUILD)/5_place/global.odb FORCE
-	$(call stamp,flow/detail_place.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/5_place/global.odb $(KIT_FILES),$(STAGE_SETTINGS_place))
+	$(call stamp,flow/detail_place.tcl flow/buffer_chains.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/5_place/global.odb $(KIT_FILES),$(STAGE_SETTINGS_place) $(REBUFFER_CHAIN))
 
 $(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/detail.hash
 	$(call run,detailed placement,env INPUT=$(BUILD)/5_place/global.odb OUTPUT=$@ STAGE_DIR=$(BUILD)/5_place \
@@ -227,7 +233,7 @@ $(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/detail.hash
 # clock tree
 cts: $(BUILD)/6_cts/$(DESIGN).odb
 $(BUILD)/6_cts/inputs.hash: $(BUILD)/5_place/$(DESIGN).odb FORCE
-	$(call stamp,flow/cts.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/5_place/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_cts))
+	$(call stamp,flow/cts.tcl flow/buffer_chains.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/5_place/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_cts))
 
 $(BUILD)/6_cts/$(DESIGN).odb: $(BUILD)/6_cts/inputs.hash
 	$(call run,clock tree,env INPUT=$(BUILD)/5_place/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/6_cts \
@@ -237,7 +243,7 @@ $(BUILD)/6_cts/$(DESIGN).odb: $(BUILD)/6_cts/inputs.hash
 # global route and repair on its parasitics
 groute: $(BUILD)/7_route/groute.odb
 $(BUILD)/7_route/groute.hash: $(BUILD)/6_cts/$(DESIGN).odb FORCE
-	$(call stamp,flow/groute.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/6_cts/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_groute))
+	$(call stamp,flow/groute.tcl flow/buffer_chains.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/6_cts/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_groute))
 
 $(BUILD)/7_route/groute.odb: $(BUILD)/7_route/groute.hash
 	$(call run,global route,env INPUT=$(BUILD)/6_cts/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/7_route DPL_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
@@ -256,7 +262,7 @@ $(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
 # timing repair on the routed design
 eco: $(BUILD)/8_eco/$(DESIGN).odb
 $(BUILD)/8_eco/inputs.hash: $(BUILD)/7_route/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_pick.py flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS))
+	$(call stamp,flow/eco.tcl flow/eco_pick.py flow/buffer_chains.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS) $(REBUFFER_CHAIN))
 
 # The repair runs in rounds, each a session of its own on the design of the
 # round before, until a round finds nothing to repair or ECO_ROUNDS have run:

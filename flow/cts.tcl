@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/fence.tcl
+source flow/buffer_chains.tcl
 load_design_corners
 read_constraints
 set_routing
@@ -183,6 +184,9 @@ report_worst_slack -min
 set before [instance_names]
 set_dont_use $::env(WEAK_BUFFERS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+if {[remove_rebuffer_chains $::env(REBUFFER_CHAIN)] > 0} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+}
 unset_dont_use $::env(WEAK_BUFFERS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/fence.tcl
+source flow/buffer_chains.tcl
 load_design
 read_constraints
 set_routing
@@ -127,6 +128,9 @@ read_constraints
 # the buffer trees that repair_design builds for the wide configuration and
 # column-select nets are chains of small buffers, so sizing follows at once
 repair_timing -setup -setup_margin 0.0
+if {[remove_rebuffer_chains $::env(REBUFFER_CHAIN)] > 0} {
+  repair_timing -setup -setup_margin 0.0
+}
 unset_dont_use $::env(WEAK_BUFFERS)
 join_fence $before
 # Wire buffers that repair strung across an SRAM, or across the fence edge,

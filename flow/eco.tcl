@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/fence.tcl
+source flow/buffer_chains.tcl
 load_design_corners
 set ::clock_tree_built 1
 read_constraints
@@ -123,6 +124,9 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   # capacitance alone turned setup +0.020 ns and hold +0.014 ns into
   # -0.115 ns and -0.027 ns.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  if {[remove_rebuffer_chains $::env(REBUFFER_CHAIN)] > 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
   unset_dont_use $::env(WEAK_BUFFERS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   set ::mode shift

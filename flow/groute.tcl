@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/fence.tcl
+source flow/buffer_chains.tcl
 load_design_corners
 set ::clock_tree_built 1
 read_constraints
@@ -40,6 +41,9 @@ global_route -start_incremental -allow_congestion -congestion_iterations $::env(
 set_dont_use $::env(WEAK_BUFFERS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
+if {[remove_rebuffer_chains $::env(REBUFFER_CHAIN)] > 0} {
+  repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
+}
 unset_dont_use $::env(WEAK_BUFFERS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
