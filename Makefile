@@ -131,6 +131,19 @@ export ECO_HOLD_MARGIN := 0.05
 export ECO_SLEW_MARGIN := 30
 export ECO_CAP_MARGIN := 30
 export ECO_ANTENNA_MARGIN := 30
+# buffers that slew, capacitance and setup repair in the rounds may not add
+# (hold repair may): run M's last setup misses ran through two round-added
+# sg13g2_buf_2 driving 122 and 133 fF; on run N's routed design a first
+# round gave setup +0.136 ns without them against -0.438 ns with them
+# (runs/global_route.rst, trial N11)
+export ECO_WEAK_BUFFERS := sg13g2_buf_1 sg13g2_buf_2
+# an SRAM output whose net carries more than this fraction of the SRAMs'
+# output capacitance limit gets a buffer at its pin in each round
+export ECO_MACRO_OUTPUT_FRACTION := 0.85
+export ECO_MACRO_OUTPUT_BUFFER := sg13g2_buf_4
+# full: each round routes the whole design again; incremental: only the
+# nets that the round changed (trial N10)
+export ECO_REROUTE := full
 # passes of diodes and new routes for the nets that a round's routes put over
 # the antenna ratio
 export ECO_ANTENNA_PASSES := 3
@@ -262,7 +275,7 @@ $(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
 # timing repair on the routed design
 eco: $(BUILD)/8_eco/$(DESIGN).odb
 $(BUILD)/8_eco/inputs.hash: $(BUILD)/7_route/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_pick.py flow/buffer_chains.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS) $(REBUFFER_CHAIN))
+	$(call stamp,flow/eco.tcl flow/eco_extract.tcl flow/eco_pick.py flow/buffer_chains.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_WEAK_BUFFERS) $(ECO_MACRO_OUTPUT_FRACTION) $(ECO_MACRO_OUTPUT_BUFFER) $(ECO_REROUTE))
 
 # The repair runs in rounds, each a session of its own on the design of the
 # round before, until a round finds nothing to repair or ECO_ROUNDS have run:

@@ -50,17 +50,193 @@ proc repair_routed_antennas {stage_dir passes} {
   return $nets
 }
 
+# Each net's pins, by which a round finds the nets that the repair changed
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# nets whose pins changed, and the nets of cells that were added, resized
+# or moved since MASTERS was taken
+proc changed_nets {signatures masters} {
+  set changed [dict create]
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $signatures $name] || [dict get $signatures $name] != $pins} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] == [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
+# The whole design is routed again, globally and in detail.
+proc route_whole_design {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  check_placement -verbose
+  file delete -force $::env(STAGE_DIR)/congestion.rpt
+  global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion
+  set overflow [overflow_markers $::env(STAGE_DIR)/congestion.rpt]
+  puts "eco: $overflow overflow markers on the new global routes"
+  if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
+    error "eco: $overflow overflow markers, more than $::env(ROUTE_MAX_OVERFLOW)"
+  }
+  repair_global_antennas $::env(STAGE_DIR)/antenna_eco.rpt antenna_eco
+  detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  return [overflow_markers $::env(STAGE_DIR)/route_drc.rpt]
+}
+
+# SRAM outputs near their capacitance limit. repair_design leaves a net that
+# an SRAM drives as it is, and the L0 SRAMs' outputs run inside their
+# channel to its mouth: in run N one of them (A_DOUT[29] of slot[3].half[1])
+# drove 67.4 fF against 64 fF through the last three rounds. Each SRAM
+# output whose net carries more than FRACTION of the smallest output limit
+# of the SRAMs' slow Liberty gets a buffer at its pin, legalised beside it
+# with every other cell locked, as the diodes are.
+proc macro_output_limit {} {
+  set limit ""
+  foreach lib $::env(MACRO_LIBS_SLOW) {
+    set handle [open $lib]
+    foreach value [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $handle]] {
+      if {[string is double -strict $value] && ($limit == "" || $value < $limit)} {
+        set limit $value
+      }
+    }
+    close $handle
+  }
+  if {$limit == ""} {
+    error "eco: no max_capacitance in the SRAMs' slow Liberty"
+  }
+  return $limit
+}
+
+proc buffer_macro_outputs {fraction master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set threshold [expr {$fraction * [macro_output_limit]}]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net == "NULL" || [$net isSpecial]} {
+        continue
+      }
+      # the timing network names the net without the database's escapes
+      set pattern [regsub -all {[][\\.*+?(){}|^$]} [string map {\\ {}} [$net getName]] {\\&}]
+      set sta_net [get_nets -regexp $pattern]
+      if {[llength $sta_net] != 1} {
+        error "eco: net [$net getName] not found in the timing network"
+      }
+      # farads at the slow corner, in the Liberty's picofarads
+      set load [expr {[$sta_net capacitance [sta::find_scene slow] max] * 1e12}]
+      if {$load <= $threshold} {
+        continue
+      }
+      set name "${prefix}_[incr ::macro_output_buffers]"
+      while {[$block findInst $name] != "NULL"} {
+        set name "${prefix}_[incr ::macro_output_buffers]"
+      }
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation {*}[pin_location $iterm]
+      $buffer setPlacementStatus PLACED
+      set wire [odb::dbNet_create $block ${name}_in]
+      $iterm disconnect
+      $iterm connect $wire
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] != "SIGNAL"} {
+          continue
+        }
+        if {[$mterm getIoType] == "OUTPUT"} {
+          [$buffer findITerm [$mterm getName]] connect $net
+        } else {
+          [$buffer findITerm [$mterm getName]] connect $wire
+        }
+      }
+      if {[$inst getGroup] != "NULL" || [string match "$::env(SWITCHED_INSTANCE)/*" [$inst getName]]} {
+        [fence_group] addInst $buffer
+      }
+      puts [format "eco: %s at %s/%s (%.1f fF)" $name [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1000}]]
+      lappend buffers $buffer
+    }
+  }
+  if {[llength $buffers] == 0} {
+    return 0
+  }
+  set ::channel_new_cells {}
+  foreach buffer $buffers {
+    lappend ::channel_new_cells [$buffer getName]
+  }
+  move_off_macros
+  set locked {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] == "PLACED" && [lsearch -exact $::channel_new_cells [$other getName]] < 0} {
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+  }
+  set failed [catch {detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)} message]
+  foreach other $locked {
+    $other setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error "eco: SRAM output buffers not legalised: $message"
+  }
+  connect_supplies
+  return [llength $buffers]
+}
+set ::macro_output_buffers 0
+
 # parasitics of the routed wires
 proc extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(STAGE_DIR)/routed.spef
+  read_extraction $::env(STAGE_DIR)/routed.spef
+}
+
+proc read_extraction {spef} {
   foreach corner {slow fast} factor [list $::env(RC_SLOW_FACTOR) $::env(RC_FAST_FACTOR)] {
-    scaled_spef $::env(STAGE_DIR)/routed.spef $::env(STAGE_DIR)/routed_$corner.spef $factor
+    scaled_spef $spef $::env(STAGE_DIR)/routed_$corner.spef $factor
     read_spef -corner $corner $::env(STAGE_DIR)/routed_$corner.spef
   }
 }
-extract
+# The input's wires are extracted in a session of their own: the extraction
+# rewrites the session's wires (on run N's routed design the incremental
+# route then stopped on non-orthogonal Metal2 and Metal3 segments at SRAM
+# edges and ports, DRT-1010), and the incremental route keeps them.
+exec [info nameofexecutable] -exit -no_init flow/eco_extract.tcl >@ stdout 2>@ stderr
+read_extraction $::env(STAGE_DIR)/input.spef
 slack_report $::env(STAGE_DIR)/routed.rpt
 report_worst_slack -max
 report_worst_slack -min
@@ -113,11 +289,21 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
     dict set masters [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   remove_fillers
+  if {$::env(ECO_REROUTE) == "incremental"} {
+    set signatures [net_signatures]
+    global_route -allow_congestion
+    global_route -start_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ITERATIONS)
+  }
   # The repair commands see no parasitics on the nets that they create
   # (EST-0027), so they took sg13g2_buf_1 for long routed nets: in run K the
-  # last setup miss ran through two of them driving 75 and 57 fF. Slew,
-  # capacitance and setup are repaired without it; hold buffers may use it.
-  set_dont_use $::env(WEAK_BUFFERS)
+  # last setup miss ran through two of them driving 75 and 57 fF. Run M's
+  # last misses ran through two sg13g2_buf_2 of the rounds driving 122 and
+  # 133 fF, and on run N's routed design a round's sg13g2_buf_2 drove 370 um
+  # to the L0 enable path's next gate (0.43 ns). Slew, capacitance and
+  # setup are repaired without these sizes (ECO_WEAK_BUFFERS); hold buffers
+  # may use them.
+  puts "eco: [buffer_macro_outputs $::env(ECO_MACRO_OUTPUT_FRACTION) $::env(ECO_MACRO_OUTPUT_BUFFER) macro_output] SRAM output buffers"
+  set_dont_use $::env(ECO_WEAK_BUFFERS)
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   # Timing is repaired in every round, since the buffers of repair_design
   # change it: on run I's routed design a third round that repaired slew and
@@ -127,7 +313,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   if {[remove_rebuffer_chains $::env(REBUFFER_CHAIN)] > 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
-  unset_dont_use $::env(WEAK_BUFFERS)
+  unset_dont_use $::env(ECO_WEAK_BUFFERS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   set ::mode shift
   with_output_to_variable shift_log {
@@ -164,39 +350,37 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   puts "eco: [insert_antenna_diodes $::env(STAGE_DIR)/antenna_routed_all.rpt antenna_eco_routed $::env(ECO_ANTENNA_MARGIN) 1] diodes for the routed antenna ratio"
   file delete $::env(STAGE_DIR)/antenna_routed_all.rpt
 
-  # The router, started on a design that keeps the wires of untouched nets,
-  # laid new tracks over them (307,431 violations after two iterations on
-  # run E). So every wire is taken off and the whole design is routed again.
-  # An incremental global route, which kept the guides of untouched nets,
-  # left no room for some new nets: on run I's routed design it sent a net
-  # from a buffer below the level-1 SRAM g_difference[0] to a hold buffer in
-  # its channel along a gcell column that the SRAM covers but for 2 um, with
-  # one overflow, and the detailed router then crossed the SRAM on Metal5
-  # against the straps (12 shorts; 24 in run H). The whole design is
-  # therefore routed globally again, with the adjustments of the global route
-  # stage and its limit on overflow.
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
+  if {$::env(ECO_REROUTE) == "incremental"} {
+    # Only the nets that the repair changed lose their wires and are routed
+    # again; every other wire stays, so that the repair's timing holds.
+    set rerouted [changed_nets $signatures $masters]
+    foreach name $rerouted {
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    puts "eco: [llength $rerouted] nets routed again"
+    detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+    set markers [overflow_markers $::env(STAGE_DIR)/route_drc.rpt]
+    if {$markers > 0} {
+      puts "eco: $markers router violations after the incremental route; the whole design is routed again"
+      set markers [route_whole_design]
     }
+  } else {
+    # The router, started on a design that keeps the wires of untouched
+    # nets, laid new tracks over them (307,431 violations after two
+    # iterations on run E). An incremental global route, which kept the
+    # guides of untouched nets, left no room for some new nets: on run I's
+    # routed design it sent a net from a buffer below the level-1 SRAM
+    # g_difference[0] to a hold buffer in its channel along a gcell column
+    # that the SRAM covers but for 2 um, with one overflow, and the detailed
+    # router then crossed the SRAM on Metal5 against the straps (12 shorts;
+    # 24 in run H).
+    set markers [route_whole_design]
   }
-  check_placement -verbose
-  file delete -force $::env(STAGE_DIR)/congestion.rpt
-  global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion
-  set overflow [overflow_markers $::env(STAGE_DIR)/congestion.rpt]
-  puts "eco: $overflow overflow markers on the new global routes"
-  if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
-    error "eco: $overflow overflow markers, more than $::env(ROUTE_MAX_OVERFLOW)"
-  }
-  repair_global_antennas $::env(STAGE_DIR)/antenna_eco.rpt antenna_eco
-  detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-  set handle [open $::env(STAGE_DIR)/route_drc.rpt]
-  set markers [regexp -all {violation type} [read $handle]]
-  close $handle
   if {$markers > 0} {
     error "eco: $markers router violations after the repair"
   }
