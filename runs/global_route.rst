@@ -821,3 +821,133 @@ first round placed 142 diodes (run M: 65) and left 7 antenna nets (run M:
 capacitance misses. Its second round left 6 antenna nets (run M: 11),
 setup +0.057 ns, hold -0.004 ns, 6 slew and no capacitance misses. The
 flow after run M takes this change; it has not run from a clean checkout.
+
+
+Trials N7 to N9: ties by SRAM, routed antenna passes, chains of repair buffers
+-------------------------------------------------------------------------------
+
+Trial N7 ran the detailed placement stage of commit 72f7876 on run M's
+global placement. The placement now cuts a constant's loads into groups by
+SRAM, by row order and by reach (a group ends at eight loads, or at a load
+more than 60 um from its first one), and moves the tie itself to its first
+group. It added 1,268 ties (run M: 940). The farthest load of any tie came
+to 70 um (run M: 1,902 um, on ``tie_886_wire``, the net of run M's six slew
+misses), with no load farther than 100 um (run M: 751 loads). Setup at
+placement was unchanged (-0.152 ns, TNS -1.499 against -1.500 ns).
+
+Trial N8 took run M's repaired design (round 3, 6 nets over the antenna
+ratio) and gave each of those nets a diode at every cell input (13 diodes)
+without routing the whole design again.
+
+- With the diodes legalised and ``detailed_route`` run on the routed
+  database, the router ended with no marker in 174 s, but the ratios did
+  not change: the new diode pins had no global route, and the router left
+  them unconnected. This form was dropped.
+- The tool's own ``repair_antennas`` on the routed database could not
+  legalise two of its diodes (DPL-0036).
+- With the wires of the 6 nets taken off, an incremental global route of
+  those nets and ``detailed_route``, every other wire stayed: no net over
+  the ratio, no router marker, one pass of 230 s, setup -0.052 ns and hold
+  +0.006 ns as before, 6 slew misses as before. The repair stage at
+  80b2979 and later ends each round with up to three such passes
+  (``ECO_ANTENNA_PASSES``).
+
+The first clean run at 72f7876 (run N, below) stopped in the clock tree
+stage's legalisation (DPL-0017 on the level-2 SRAM ``g_slot[0]``). The
+legaliser's debug output showed the cause: an ``sg13g2_buf_16`` of the
+pyramid's register tree, placed by the tree builder 3.4 um west of the
+fence, found no site inside the fence's region, and the legaliser's
+fallback for a group then tried to place the group's SRAM as well. The
+clock tree stage at a181c1e moves such buffers into the fence before
+legalising, as the later stages already did; on the same placement the
+legalisation then passed.
+
+With that change run N's global route stage ended at -0.204 ns
+(``u_correct_l1.u_kernel.control[114]`` to ``blended[15]``), through
+seventeen ``sg13g2_buf_2`` named ``rebuffer3848`` to ``rebuffer3863``, each
+driving only the next, 1.8 ns in all. The clock tree stage's setup repair
+had built that run; run M's repaired design held 15 of the same cells in a
+row. Trial N9 took run N's clock tree database (+0.012 ns, placement
+estimate), removed every run of three or more such buffers (37 cells,
+setup -0.143 ns) and repaired setup again: +0.087 ns, with one cell resized
+and one buffer added, and no such run left. The flow at 719c352 does this
+after each setup repair, at placement, clock tree, global route and in
+each repair round (``REBUFFER_CHAIN``, ``flow/buffer_chains.tcl``).
+
+Trials N10 and N11: incremental reroute, no ``sg13g2_buf_2`` in the rounds
+--------------------------------------------------------------------------
+
+Run N's routed design met setup (+0.228 ns, extracted) and missed hold
+(-0.054 ns), slew (13 pins), capacitance (25) and antennas (14 nets). Its
+first repair round, which routes the whole design again, left setup at
+-0.438 ns, on the L0 enable path (``u_line_scheduler.line_valid`` into
+``A_MEN`` of ``slot[0].half[0]``). On that path the round's
+``repair_design`` had added ``fanout6471``, an ``sg13g2_buf_2`` beside its
+driver at y = 514 um, which drove the inverter ``_05874_`` at y = 136 um
+(0.43 ns); the repair sees no parasitics on the nets that it creates.
+
+Trial N10 ran the same round with only the changed nets routed again
+(``ECO_REROUTE = incremental``): the wires of the 746 nets whose pins the
+repair changed, added or moved were taken off, the global route was
+completed incrementally, and the detailed router kept every other wire.
+The first try stopped in the detailed router on non-orthogonal segments of
+untouched nets at SRAM edges and ports (DRT-1010): the extraction of the
+input in the same session had rewritten them. With the input extracted in
+a session of its own (``flow/eco_extract.tcl``) the round ended with no
+router marker in 702 s on six threads (run N's round: 1,069 s on eight):
+setup -0.249 ns on the same path through ``fanout6471``, hold +0.002 ns,
+2 slew and no capacitance or antenna misses.
+
+Trial N11 repeated the round without ``sg13g2_buf_1`` and ``sg13g2_buf_2``
+in slew, capacitance and setup repair (hold repair may use them), on four
+threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round on run N's routed design
+     - Setup (ns)
+     - Hold (ns)
+     - Slew
+     - Capacitance
+     - Antenna nets
+   * - run N's round 1 (whole reroute, with ``sg13g2_buf_2``)
+     - -0.438
+     - -0.016
+     - 3
+     - 2
+     - 0
+   * - N10, incremental, with ``sg13g2_buf_2``
+     - -0.249
+     - +0.002
+     - 2
+     - 0
+     - 0
+   * - N11, whole reroute, without
+     - +0.136
+     - -0.018
+     - 7
+     - 1
+     - 0
+   * - N11, incremental, without
+     - -0.031
+     - +0.007
+     - 2
+     - 0
+     - 0
+
+Without the two weak sizes the round's setup was better in both forms of
+the reroute; the flow at 3e83b3c takes that (``ECO_WEAK_BUFFERS``) and keeps
+the whole reroute, which ran through every round of runs K to N without a
+router marker (``ECO_REROUTE = full``). One trial each does not separate
+the two forms of the reroute.
+
+Run N kept its round 3, whose one miss was the capacitance of
+``A_DOUT[29]`` of the L0 SRAM ``slot[3].half[1]`` (67.4 fF against the
+SRAMs' 64 fF); rounds 3 and 4 both left it. An L0 SRAM's outputs run inside
+its channel to the mouth, and ``repair_design`` did not buffer that net.
+The flow at 3e83b3c gives each SRAM output whose net carries more than 85%
+of the limit a buffer (``sg13g2_buf_4``) at its pin in each round, legalised
+beside the pin with every other cell locked. On run N's round 3 at 90% this
+chose two nets (61.5 and 67.4 fF) and legalised both; on run N's routed
+design at 85%, the first round of run O, it chose 44.

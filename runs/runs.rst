@@ -474,6 +474,69 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers; no DRC marker
      - 691,032
      - :doc:`global_route`, :doc:`signoff`
+   * - N7, ties grouped by SRAM and reach, on run M's global placement
+     - 72f7876's detailed placement (scratch)
+     - detailed placement
+     - -0.152 (placement)
+     - -1.499
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`global_route` (worst tie load 70 um, run M 1,902 um)
+   * - N8, routed antenna pass on run M's repaired design
+     - 80b2979's pass (scratch)
+     - detailed route of 6 nets
+     - -0.052 (extracted)
+     - n/a
+     - +0.006
+     - n/a
+     - 0 router markers
+     - n/a
+     - :doc:`global_route` (0 antenna nets, run M 6)
+   * - N (first attempt), clean checkout at 72f7876
+     - 72f7876
+     - clock tree (failed: DPL-0017)
+     - n/a (placement report overwritten by the rerun)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`global_route`
+   * - N9, runs of setup-repair buffers removed, on run N's clock tree
+     - a181c1e's clock tree database (scratch)
+     - clock tree repair
+     - +0.087 (placement estimate; +0.012 with them)
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`global_route` (37 cells removed)
+   * - N10, incremental reroute of a repair round, on run N's routed
+       design
+     - 719c352's repair stage with ``ECO_REROUTE = incremental``
+       (scratch)
+     - repair, one round
+     - -0.249 (extracted)
+     - -0.249
+     - +0.002
+     - 0 markers
+     - 0 router markers
+     - n/a
+     - :doc:`global_route`
+   * - N11, repair rounds without ``sg13g2_buf_2``, on run N's routed
+       design
+     - 3e83b3c's repair stage, whole and incremental reroute (scratch)
+     - repair, one round each
+     - +0.136 (whole), -0.031 (incremental), extracted
+     - n/a
+     - -0.018, +0.007
+     - 0 markers
+     - 0 router markers
+     - n/a
+     - :doc:`global_route`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
