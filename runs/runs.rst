@@ -537,6 +537,18 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers
      - n/a
      - :doc:`global_route`
+   * - N, clean checkout at 72f7876 (stopped at the clock tree), moved
+       to a181c1e through routing, then ``make signoff`` at 719c352 from
+       detailed placement
+     - 72f7876, a181c1e, 719c352
+     - sign-off (four repair rounds, round 3 kept)
+     - +0.095 (extracted and sign-off); routed +0.228, global route -0.069
+     - 0.000 (sign-off)
+     - +0.046 (sign-off), met everywhere
+     - 0 markers
+     - 0 router markers; no DRC marker
+     - 692,380
+     - :doc:`global_route`, :doc:`signoff`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

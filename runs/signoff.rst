@@ -1,6 +1,78 @@
 Sign-off runs
 =============
 
+Run N
+-----
+
+A fresh clone at commit 72f7876 with an empty build folder ran ``make
+route THREADS=8``; it stopped in the clock tree stage's legalisation
+(DPL-0017, ``global_route``, "Trials N7 to N9"). The same checkout was
+moved to a181c1e and ``make route`` run again: the content stamps kept
+synthesis to placement, and it went through global and detailed routing.
+Its global route stage ended at -0.204 ns through a run of seventeen
+setup-repair buffers, and the checkout was moved to 719c352 (runs of such
+buffers removed) before any later stage ran: the stamps kept synthesis to
+global placement, and ``make signoff THREADS=8 SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--record`` reran detailed placement, clock tree, global and
+detailed routing, the four repair rounds, GDS, the hand-off views, the
+sign-off and the own scripts. Detailed placement to detailed routing took
+about 18 minutes, the repair rounds 78, DRC 61.
+
+Routed design: setup +0.228 ns, hold -0.054 ns, 13 slew, 25 capacitance, 14
+antenna nets. Rounds 1 to 4: setup -0.438, -0.006, +0.095, +0.236 ns, hold
+-0.016, +0.022, +0.038, +0.022 ns, slew 3, 2, 0, 0, capacitance 2, 0, 1,
+1, antenna nets 0 in every round (the routed antenna passes placed 21, 20,
+16 and 3 diodes). The stage kept round 3.
+
+Verdict: ``SIGNOFF FAIL demosaic (not signed off): 25 passed; failed:
+antenna, slack; open: electrical``. Antenna and slack failed only because
+their pending rows were still listed, with nothing failing under them; the
+rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first miss
+   * - design, size, structure, bench, gatesim, coverage, mutants, equiv,
+       rtl, crossings, goals
+     - pass
+     - as in run M
+   * - lvs, placement, macros, grid, routing, drc
+     - pass
+     - 36,760 placed cells, 57.29% utilization, 0 router markers,
+       2,402,170 um, 264,600 vias, no DRC marker
+   * - ir, power, clocks, corners, constrained, exceptions, sdc, parasitics
+     - pass
+     - 1.18% (14.1 mV) static drop at 75.62 mW
+   * - slack
+     - pass but for its pending row
+     - setup +0.095 ns (slow corner, ``func`` and ``pyroff``,
+       ``u_correct_l1.u_kernel.term[2][2]`` to
+       ``g_level[1].cross_field[3][7]``), hold +0.046 ns (fast corner,
+       ``raw_data[8]`` to its input register)
+   * - antenna
+     - pass but for its pending row
+     - no net breaks an antenna rule
+   * - electrical
+     - open
+     - one pin over capacitance at the slow corner in every mode:
+       ``A_DOUT[29]`` of the L0 SRAM ``slot[3].half[1]``, 67.44 fF against
+       64 fF; slew met at every corner
+
+Own scripts of run N, all passing (``signoff_status.txt``: signoff 1,
+scan_shift 0, fourstate_gate 0, floorplan_check 0, clock_report 0): scan
+shift on the final netlist (chains of 839, 839, 839, 839, 840, 761, 762 and
+146 flops, no mismatch, ``pwr_req`` high throughout); four-state checks on
+the final netlist (five frames match the model, 22,029 pyramid cells forced
+unknown, 42 clamps checked); floorplan check (53.92% at the floorplan,
+57.75% placed, every item passes); clock report at the slow corner, nominal
+extraction: registers at 3.262 ns (always-on) and 3.109 ns (pyramid) on
+average, L0 SRAMs at 2.774 ns and pyramid SRAMs at 2.748 ns, a lead of 0.49
+and 0.36 ns.
+
+
 Run M
 -----
 
