@@ -29,8 +29,8 @@ Plan review
        model fails on any read of an unwritten line
      - bench ``test=pyramid`` (a frame after a frame of other content),
        model test of stale frames; four-state off-on run on the netlist
-       (``tests/fourstate/run.sh --netlist``; passes on the final netlist
-       of runs K and L, as of run H)
+       (``tests/fourstate/run.sh --netlist``; passes on the final netlists
+       of runs K to O, as of run H)
    * - R2
      - Two L2 lines cannot hold a complete quad row at ``y mod 8 = 7``
      - serious
@@ -60,7 +60,7 @@ Plan review
        selects the fallback at once and sets ``pwr_fail``
      - bench ``test=power_fail`` (long fall and 5 ns pulse in mid-line);
        four-state off-on run on the netlist with VDD_PYR forced unknown at
-       a ``pwr_good`` fall (passes on the final netlists of runs K, L and M, as of run H)
+       a ``pwr_good`` fall (passes on the final netlists of runs K to O, as of run H)
    * - R6
      - An update toggle lets a one-sided reset start or lose a configuration
        transfer
@@ -77,8 +77,8 @@ Plan review
        60 um, else the floorplan is redesigned
      - floorplan check script, global-route congestion of the first
        placement, routed congestion and DRC of the channels
-       (``runs/placement.rst``, ``runs/routing.rst``; run M: no global-route
-       overflow, no router marker, no DRC marker; run K: one M2.b marker on
+       (``runs/placement.rst``, ``runs/routing.rst``; runs M, N and O: no
+       global-route overflow, no router marker, no DRC marker; run K: one M2.b marker on
        an L1 SRAM edge; ``runs/global_route.rst``, ``runs/signoff.rst``)
    * - R8
      - Scan shift through the sequencer drops ``pwr_req``
@@ -86,7 +86,7 @@ Plan review
      - ``pwr_req`` held high in ``test_mode``
      - scan shift simulation on the netlist (``tests/scan/run.sh``), which
        checks ``pwr_req`` high through the whole shift (passes on the final
-       netlists of runs K and L, as of run H)
+       netlists of runs K to O, as of run H)
    * - R9
      - Inner clock gates block the synchronous domain reset
      - serious
@@ -94,7 +94,7 @@ Plan review
        (``cg_force``)
      - four-state off-on run on the netlist: every pyramid cell output
        forced unknown while off, frames match after the domain reset
-       (passes on the final netlists of runs K, L and M, as of run H)
+       (passes on the final netlists of runs K to O, as of run H)
    * - R10
      - A gap in ``raw_valid`` inside a line breaks the fixed output delay
      - minor
@@ -105,17 +105,17 @@ Plan review
      - Case analysis on the output select leaves the switch untimed
      - minor
      - no case analysis on the select, ``pyroff`` holds only the clamp enable
-     - constraints, sign-off timing of ``func`` (``runs/signoff.rst``; run M:
-       hold met, setup met on the output select paths, 6 setup misses of up
-       to 0.052 ns in the level-1 correction kernel; run K: one miss of
-       0.004 ns into an L0 SRAM's ``A_MEN``)
+     - constraints, sign-off timing of ``func`` (``runs/signoff.rst``; run O:
+       setup and hold met in every mode and corner, the output select
+       paths included; run M: 6 setup misses of up to 0.052 ns in the
+       level-1 correction kernel)
    * - R12
      - Via stacks in the L0 channels take Metal2 to Metal5 tracks
      - minor
      - channel capacity counted net of the stacks
      - global-route congestion of the L0 channels, routed DRC
-       (``runs/placement.rst``, ``runs/routing.rst``; run M: no overflow,
-       no router marker and no DRC marker)
+       (``runs/placement.rst``, ``runs/routing.rst``; runs M, N and O: no
+       overflow, no router marker and no DRC marker)
 
 Second reading
 --------------

@@ -549,6 +549,17 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers; no DRC marker
      - 692,380
      - :doc:`global_route`, :doc:`signoff`
+   * - O, ``make signoff`` at 3e83b3c on copies of run N's stages to
+       detailed routing; sign-off at fa8f919 (empty pending list)
+     - 3e83b3c, fa8f919
+     - sign-off (three repair rounds, round 3 kept; ``SIGNOFF PASS``)
+     - +0.059 (extracted and sign-off)
+     - 0.000 (sign-off)
+     - +0.047 (sign-off), met everywhere
+     - 0 markers
+     - 0 router markers; no DRC marker
+     - 693,750
+     - :doc:`global_route`, :doc:`signoff`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

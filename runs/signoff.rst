@@ -1,6 +1,77 @@
 Sign-off runs
 =============
 
+Run O
+-----
+
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` in a fresh
+clone at commit 3e83b3c (repair rounds without ``sg13g2_buf_2`` in slew,
+capacitance and setup repair, and with a buffer at each SRAM output near
+its capacitance limit). Its build folder held copies of run N's stages from
+synthesis to detailed routing (a clean checkout, ``Run N`` below); their
+inputs are the same at 3e83b3c, and the content stamps kept them. Make
+reran the four repair rounds, GDS, the hand-off views, the whole sign-off
+and the own scripts. While the views were written the checkout was moved
+to fa8f919, which empties ``signoff/pending`` and changes no stage input,
+so that the sign-off read no pending row. The repair rounds took 61
+minutes, DRC 54.
+
+Routed design (run N's): setup +0.228 ns, hold -0.054 ns, 13 slew, 25
+capacitance, 14 antenna nets. Rounds 1 to 3: setup +0.167, -0.088,
++0.059 ns, hold -0.012, +0.020, +0.047 ns, slew 0, 2, 0, capacitance 2, 1,
+0, antenna nets 0 in each; 44, 8 and 5 SRAM output buffers. Round 4 found
+nothing to repair. The stage kept round 3.
+
+Verdict: ``SIGNOFF PASS demosaic: 28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record``. ``lock`` is not applicable because the
+clone has no locked limits beside it to compare; ``signoff run`` compares
+them where they are present.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - design, size, structure, bench, gatesim, coverage, mutants, equiv,
+       rtl, crossings, goals
+     - pass
+     - 26,733 cells at synthesis (buffers and ties aside), 98.6% lines,
+       96.5% branches, 90% and 90% of mutants
+   * - lvs, placement, macros, grid, routing, drc
+     - pass
+     - 36,819 placed cells, 57.34% utilization, 693,750 um2 of cells, 0
+       router markers, 2,400,661 um, 264,292 vias, no DRC marker
+   * - ir, power, clocks, corners, constrained, exceptions, sdc, parasitics
+     - pass
+     - 1.18% (14.1 mV) static drop at 75.63 mW; clock slew 133.5 ps at the
+       typical corner
+   * - slack
+     - pass
+     - setup +0.059 ns (slow corner, ``func`` and ``pyroff``,
+       ``u_line_scheduler.line_valid`` to ``A_MEN`` of the L0 SRAM
+       ``slot[0].half[0]``), hold +0.047 ns (fast corner, into ``A_DIN[11]``
+       of the L1 SRAM ``g_difference[0]``)
+   * - electrical
+     - pass
+     - worst slew 0.540 ns against 0.595 ns (slow corner, ``A_DIN[10]`` of
+       ``g_level1[1]``), worst SRAM output 56.2 fF against 64 fF
+   * - antenna
+     - pass
+     - no net breaks an antenna rule
+
+Own scripts of run O, all passing (``signoff_status.txt``: signoff 0,
+scan_shift 0, fourstate_gate 0, floorplan_check 0, clock_report 0): scan
+shift on the final netlist (chains of 839, 839, 839, 839, 840, 761, 762 and
+146 flops, no mismatch, ``pwr_req`` high throughout); four-state checks on
+the final netlist (five frames match the model, two pyramid, two fallback
+and one switched at a ``pwr_good`` fall; 22,039 pyramid cells forced
+unknown in three off periods; 42 clamps checked); floorplan check (53.96%
+at the floorplan, 57.80% placed, every item passes); clock report at the
+slow corner, nominal extraction: registers at 3.261 ns (always-on) and
+3.099 ns (pyramid) on average, L0 SRAMs at 2.776 ns and pyramid SRAMs at
+2.739 ns, a lead of 0.49 and 0.36 ns.
+
 Run N
 -----
 
