@@ -11,8 +11,10 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
 **The block is signed off:** `SIGNOFF PASS demosaic: 28 passed; not
 applicable: lock, frozen, rebuilt, levels, faults, record` in run O, the
-latest sign-off run. Run O ran `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record` in a
-fresh clone at commit `3e83b3c`. Its build folder held copies of run N's
+latest sign-off run (`lock` does not apply in a clone that has no locked
+limits beside it; in the project's own checkout `signoff run --only lock`
+passes). Run O ran `make signoff THREADS=8 SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--record` in a fresh clone at commit `3e83b3c`. Its build folder held copies of run N's
 stages from synthesis to detailed routing; run N built them from a clean
 checkout, and their inputs are the same at `3e83b3c`, so the content stamps
 kept them. Make reran the four repair rounds, GDS, the hand-off views, the
@@ -21,8 +23,8 @@ scripts. Before its sign-off step the checkout was moved to `fa8f919`,
 which only empties `signoff/pending`; no stage input changed. Run N (a
 clean checkout at `72f7876`, moved to `a181c1e` and then `719c352`; each
 move reran every stage whose inputs had changed) missed only one SRAM
-output's capacitance (67.4 fF against 64 fF). Runs K, L and M were earlier whole
-runs; every record is in `runs/`.
+output's capacitance (67.4 fF against 64 fF). Runs K, L and M were
+earlier whole runs; every record is in `runs/`.
 
 ## Targets and results
 
