@@ -504,6 +504,18 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - :doc:`global_route`
+   * - N (second attempt), same checkout moved to a181c1e; repair
+       stopped in its first round
+     - a181c1e (route), 80b2979 (repair)
+     - repair round 1 (stopped by hand: the global route stage had ended
+       at -0.204 ns through 17 setup-repair buffers in a row)
+     - -0.204 (global route); -0.061 (extracted, routed)
+     - -0.639 (global route)
+     - -0.050 (routed)
+     - 0 markers
+     - 0 router markers
+     - n/a
+     - :doc:`global_route`, :doc:`signoff`
    * - N9, runs of setup-repair buffers removed, on run N's clock tree
      - a181c1e's clock tree database (scratch)
      - clock tree repair
