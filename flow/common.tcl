@@ -6,11 +6,25 @@ proc load_design {} {
 }
 
 # The SDC is read once per session; a name in it that matches nothing stops the stage.
-proc read_constraints {} {
-  set ::mode func
-  with_output_to_variable sdc_log {
+# Sources the constraints in one mode and returns what they printed.
+# with_output_to_variable catches an error and returns it, so the body ends
+# by setting a flag that only a clean read reaches.
+proc source_constraints {mode} {
+  set ::mode $mode
+  set ::sdc_sourced 0
+  set result [with_output_to_variable sdc_log {
     source $::env(SDC)
+    set ::sdc_sourced 1
+  }]
+  if {!$::sdc_sourced} {
+    puts $sdc_log
+    error "constraints: $::env(SDC) stops with an error in mode $mode: $result"
   }
+  return $sdc_log
+}
+
+proc read_constraints {} {
+  set sdc_log [source_constraints func]
   puts $sdc_log
   set missing [regexp -all -line -inline {^.*(not found|matches no|no match).*$} $sdc_log]
   if {[llength $missing] > 0} {

@@ -531,10 +531,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # Shift mode times the chains, which the functional modes hold off by case
 # analysis on scan_en, so their hold is repaired in shift mode. Its reset
 # case analysis is taken off again before the functional check.
-set ::mode shift
-with_output_to_variable shift_log {
-  source $::env(SDC)
-}
+source_constraints shift
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_case_analysis [get_ports {rst_n ring_rst_n pwr_good}]

@@ -226,10 +226,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 proc shift_hold {} {
-  set ::mode shift
-  with_output_to_variable shift_log {
-    source $::env(SDC)
-  }
+  source_constraints shift
   set slack [sta::worst_slack -min]
   unset_case_analysis [get_ports {rst_n ring_rst_n pwr_good}]
   read_constraints
@@ -289,10 +286,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   }
   unset_dont_use $::env(ECO_WEAK_BUFFERS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  set ::mode shift
-  with_output_to_variable shift_log {
-    source $::env(SDC)
-  }
+  source_constraints shift
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   unset_case_analysis [get_ports {rst_n ring_rst_n pwr_good}]
   read_constraints

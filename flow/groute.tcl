@@ -48,10 +48,7 @@ unset_dont_use $::env(WEAK_BUFFERS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # shift-mode hold, as in the clock tree stage
-set ::mode shift
-with_output_to_variable shift_log {
-  source $::env(SDC)
-}
+source_constraints shift
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_case_analysis [get_ports {rst_n ring_rst_n pwr_good}]
 read_constraints

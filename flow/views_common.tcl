@@ -30,10 +30,17 @@ proc clock_tree_built {} {
 proc read_mode_constraints {mode} {
   set ::mode $mode
   set ::clock_tree_built [clock_tree_built]
+  # with_output_to_variable catches an error and returns it, so the body
+  # ends by setting a flag that only a clean read reaches
+  set ::sdc_sourced 0
   with_output_to_variable sdc_log {
     source $::env(SDC)
+    set ::sdc_sourced 1
   }
   puts $sdc_log
+  if {!$::sdc_sourced} {
+    error "constraints: $::env(SDC) stops with an error (mode $mode)"
+  }
   set missing [regexp -all -line -inline {^.*(not found|matches no|no match).*$} $sdc_log]
   if {[llength $missing] > 0} {
     error "constraints: [llength $missing] names match nothing in $::env(SDC) (mode $mode)"

@@ -11,11 +11,19 @@ foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)] {
 # the netlist links against the kit with every port of the pin order
 set expected [lsort [dict keys [dict get [read_pin_order $::env(PINS)] ports]]]
 set failures 0
+# with_output_to_variable catches an error and returns it, so the body ends
+# by setting a flag that only a clean link reaches
+set ::linked 0
 with_output_to_variable link_log {
   read_verilog $::env(NETLIST)
   link_design $::env(DESIGN)
+  set ::linked 1
 }
 puts $link_log
+if {!$::linked} {
+  puts "FAIL $::env(NETLIST) does not read or link"
+  error "netlist: $::env(NETLIST) does not read or link"
+}
 if {[regexp -line {^.*(WARNING|ERROR|not found|unknown|cannot find|not defined).*$} $link_log line]} {
   puts "FAIL $line"
   incr failures

@@ -49,19 +49,33 @@ if {[llength $missing] > 0} {
   puts "FAIL [llength $missing] names of the parasitics are not in the netlist, first: [lindex $missing 0]"
   incr failures
 }
+# with_output_to_variable catches an error and returns it, so each body
+# ends by setting a flag that only a clean read reaches
+set ::sdc_read 0
 with_output_to_variable sdc_log {
   read_sdc $::env(CONSTRAINTS)
+  set ::sdc_read 1
 }
 puts $sdc_log
+if {!$::sdc_read} {
+  puts "FAIL $::env(CONSTRAINTS) stops with an error"
+  incr failures
+}
 foreach {line word} [regexp -all -line -inline {^.*(not found|matches no|no match|Warning|Error).*$} $sdc_log] {
   puts "FAIL reading the constraints: $line"
   incr failures
 }
 
+set ::setup_checked 0
 with_output_to_variable setup_log {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set ::setup_checked 1
 }
 puts $setup_log
+if {!$::setup_checked} {
+  puts "FAIL check_setup stops with an error"
+  incr failures
+}
 foreach line [regexp -all -line -inline {^Warning.*$} $setup_log] {
   puts "FAIL $line"
   incr failures

@@ -8,10 +8,17 @@ proc fail {message} {
 }
 
 # OpenROAD's reader takes the domains and the first clamp strategy
+# with_output_to_variable catches an error and returns it, so the body ends
+# by setting a flag that only a clean read reaches
+set ::upf_read 0
 with_output_to_variable upf_log {
   read_upf -file $::env(UPF)
+  set ::upf_read 1
 }
 puts $upf_log
+if {!$::upf_read} {
+  fail "read_upf stops with an error"
+}
 if {[regexp -line {^.*(ERROR|Error|not found).*$} $upf_log line]} {
   fail "read_upf: $line"
 }
