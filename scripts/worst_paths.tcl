@@ -10,12 +10,12 @@ read_spef $::env(SPEF)
 # with_output_to_variable catches an error and returns it, so the body ends
 # by setting a flag that only a clean read reaches
 set ::sdc_read 0
-with_output_to_variable sdc_log {
+set result [with_output_to_variable sdc_log {
   read_sdc $::env(CONSTRAINTS)
   set ::sdc_read 1
-}
+}]
 if {!$::sdc_read} {
-  error "worst paths: $::env(CONSTRAINTS) stops with an error: $sdc_log"
+  error "worst paths: $::env(CONSTRAINTS) stops with an error: $result"
 }
 if {[regexp -line {^.*(not found|matches no|Error).*$} $sdc_log line]} {
   error "worst paths: $::env(CONSTRAINTS) does not read: $line"
