@@ -563,6 +563,7 @@ ci-check:
 	tests/unit/run_pyramid.sh
 	tests/formal/run.sh --fault
 	tests/fourstate/run.sh reset offon fault
+	tests/standby/run.sh --fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function -j $(THREADS)
 	$(MAKE) ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place/$(DESIGN).odb --out $(BUILD)/signoff_early -j $(THREADS)
