@@ -393,8 +393,22 @@ after the reload, and the pyramid returns only when firmware writes
 ``pyramid_enable`` = 1 again. If the sensor restarts before the reset, its
 first ``raw_sof`` is an early start (flag ``early_sof``). The stalled frame
 is then completed with zero pixels, and the new configuration is applied
-at the next accepted ``raw_sof``. The testbench has no run with an input
-frame stopped in mid-frame.
+at the next accepted ``raw_sof``.
+
+``tests/standby/run.sh`` checks these cases on the RTL with 128 x 32 frames,
+with the regulator and VDD_PYR modelled in its testbench. The sensor stops
+after 14 lines of a pyramid frame and ``pyramid_enable`` = 0 is written. The
+stall is then ended in three runs: by a 3-cycle ``rst_n`` pulse, by a
+restart of the sensor before any reset, and by the same reset after the
+regulator has removed VDD_PYR. The runs check that ``pwr_req`` stays high
+for more than a frame time while ``config_busy`` reads 0, that the reset
+drops ``pwr_req`` and closes the clamps before the next ``pclk`` edge and
+clears the sticky flags, and that video resumes on the fallback at the
+first ``raw_sof`` after the reload and matches the model. After an early
+start they check ``early_sof``, the framing of the completed frame, and
+that ``pwr_req`` falls only after that frame's output has ended. With
+``--fault`` the script applies four deliberate faults to a copy of the RTL
+and must catch each.
 
 Register ring
 -------------

@@ -109,8 +109,9 @@ Open:
   and a second pass of the project's own, not by a full power-aware tool;
   the scan port budgets (40% of the period) are the project's own choice;
   the `pwr_good` to clamp path is asynchronous and untimed; a stalled input
-  frame only ends at `rst_n`, and the testbench has no run that stops the
-  sensor mid-frame; the scan shift simulation covers shift, not capture;
+  frame only ends at `rst_n` or an early `raw_sof`, which
+  `tests/standby/run.sh` checks on the RTL only; the scan shift simulation
+  covers shift, not capture;
   the placement estimates use the platform's wire RC scaled by the corner
   factor
 
@@ -140,7 +141,8 @@ The test command, which CI runs, is:
     make ci-check
 
 It runs the model's tests, the unit benches, the proof of the level-0
-strobes with its faults, the four-state checks on the RTL, `signoff run
+strobes with its faults, the four-state checks and the stalled-frame
+standby runs on the RTL with their faults, `signoff run
 --only lock,design,bench,coverage,mutants`, the flow through placement
 (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), `signoff run --early`
