@@ -392,8 +392,9 @@ sensor restarts, video resumes on the fallback at the first ``raw_sof``
 after the reload, and the pyramid returns only when firmware writes
 ``pyramid_enable`` = 1 again. If the sensor restarts before the reset, its
 first ``raw_sof`` is an early start (flag ``early_sof``). The stalled frame
-is then completed with zero pixels, and the new configuration is applied
-at the next accepted ``raw_sof``.
+is then completed with zero pixels. The new configuration is applied as
+soon as that frame's output has ended, since no frame is then in progress,
+and ``pwr_req`` falls before the next ``raw_sof`` is accepted.
 
 ``tests/standby/run.sh`` checks these cases on the RTL with 128 x 32 frames,
 with the regulator and VDD_PYR modelled in its testbench. The sensor stops
