@@ -175,7 +175,7 @@ define run
 	@echo "$(1): `cat $(or $(3),$(basename $@)).time`"
 endef
 
-.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -522,6 +522,13 @@ ir: $(IR_INPUT) scripts/ir_drop.sh scripts/ir_drop.tcl scripts/ir_drop.py script
 
 ir-faults: $(IR_INPUT)
 	$(IR_SESSION) scripts/ir_drop.sh --fault $(IR_INPUT) $(IR_NETLIST) $(BUILD)/ir
+
+# antenna rules on the final GDS with the memories' layout, each net judged
+# without the diodes that only a higher metal joins
+antenna-strict: $(BUILD)/final/$(DESIGN).gds
+	scripts/antenna_strict.sh $(BUILD)/final/$(DESIGN).gds $(BUILD)/antenna
+antenna-strict-faults: $(BUILD)/final/$(DESIGN).gds
+	scripts/antenna_strict.sh --fault $(BUILD)/final/$(DESIGN).gds $(BUILD)/antenna
 
 # layout picture of the final GDS
 layout-picture: $(BUILD)/final/layout.png
