@@ -131,22 +131,6 @@ join_fence $before
 # padding with them. A gate whose own tree is shorter than theirs by more
 # than one delay buffer keeps its chain, because sharing would leave its
 # registers early and hold the shared chain at their length.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc tree_buffer {inst} {
-  regexp {(^|/)(clkbuf|delaybuf)_} [$inst getName]
-}
-
-proc delay_buffer {inst} {
-  regexp {(^|/)delaybuf_} [$inst getName]
-}
 
 # the gate above a gate, and whether delay buffers lie between
 proc clock_source_gate {inst} {
@@ -221,26 +205,6 @@ proc mean_arrival {pins} {
     set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
-}
-
-# tree buffers left without loads go, up to the first one that still drives something
-proc drop_unloaded {net} {
-  while {$net != "NULL" && [llength [$net getBTerms]] == 0} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    set driver [clock_driver $net]
-    if {$loads > 0 || $driver == "" || ![tree_buffer $driver]} {
-      return
-    }
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-  }
 }
 
 proc redrive_gate {gate net args} {
@@ -512,14 +476,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
   estimate_parasitics -placement
 }
-lead_sram_clocks
+# the SRAM taps are legalised with the repair's cells
+set before [instance_names]
+tap_sram_clocks
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
 # functional repair: setup at the slow corner, hold at both
-set before [instance_names]
 set_dont_use $::env(WEAK_BUFFERS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 if {[remove_rebuffer_chains $::env(REBUFFER_CHAIN)] > 0} {

@@ -26,10 +26,12 @@ puts "global route: [sta::max_slew_violation_count] slew and [sta::max_capacitan
 set before [instance_names]
 
 # The routed clock wires to the SRAMs are slower than the tree builder's
-# estimate, so the lead is set again on them. The buffers are taken out in
-# the database, which the incremental router and repair do not follow, so
-# the design is routed again from the start.
-lead_sram_clocks
+# estimate, so a late SRAM tap moves up its branch. The incremental router
+# and repair do not follow that edit, so the design is routed again from
+# the start.
+foreach name [retune_sram_taps] {
+  dict unset before $name
+}
 estimate_parasitics -placement
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
