@@ -529,10 +529,20 @@ flow takes out enough of each chain that its registers arrive with the
 level-1 registers, which have no chain. The first buffer of every tree
 stands next to its port or clock gate, inside the region for the switched
 domain, because a gate of the kit's single size cannot drive the wire to the
-centre of its sinks. Enough of each SRAM chain is taken out that the SRAMs
-lead the mean arrival of their domain's registers by 0.4 ns. The two SRAMs
-of a channel share one clock buffer at the channel's mouth, since the
-builder would otherwise cluster SRAMs that stand back to back but face
-different channels. The lead is set again on global-route parasitics, where
-the wires to the SRAMs are longer than the placement estimate. The insertion
+centre of its sinks. The SRAMs lead the mean arrival of their domain's
+registers by 1.0 ns at the slow corner, which leaves about 0.35 ns at the
+fast corner, where an SRAM input needs 0.31 to 0.42 ns of hold. The paths
+into the SRAMs give up that time from their setup slack, and the read paths
+out of them gain it. Because most delay buffers in front of an SRAM also
+lie in front of registers, the lead is not made by taking buffers out. Each
+SRAM's leaf buffer takes its clock from the net up its own branch whose
+arrival gives the lead, through a tap buffer (``sg13g2_buf_8``) next to
+that net's driver, and a clock net keeps no more than eight loads. The
+SRAMs behind the level-1 gate, whose registers have no delay buffers, are
+tapped at the gate's output and lead by about 0.8 ns. The SRAM clock pins of a
+channel are driven from buffers at the channel's mouth, since the builder
+would otherwise cluster SRAMs that stand back to back but face different
+channels. On global-route parasitics, where the wires to the SRAMs are
+longer than the placement estimate, a tap that arrives late moves one net
+up its branch. The insertion
 delay at the slow corner is about 2.8 ns (run record Clock tree and repair).
