@@ -10,8 +10,13 @@ on the north edge. The behaviour at the ports is specified in
 :doc:`interface`, and the image processing, floorplan and grid in
 :doc:`specification`.
 
-Figures taken from a layout come from run V3 (commit ``35b0d4e``; views
-and own scripts at ``8dba2da``) unless another commit is named.
+Figures taken from a layout come from run V6 (commit ``6c0afec``) where
+its SRAM clock taps changed them: clock insertion delays, static drop and
+the read-back of the timing models. The outline, the pins, the LEF and the
+scan chains are the same in runs V3, V5 and V6, and the other layout
+figures come from run V3 (commit ``35b0d4e``; views and own scripts at
+``8dba2da``) unless another commit is named. Release 1.0 (tag ``v1.0``,
+run V5) has run V3's clock tree.
 
 Outline and origin
 ------------------
@@ -152,32 +157,33 @@ because its rise adds to the drop that a cell sees.
      - Drop at 1.25 times
      - Limit at 1.25 times
    * - VDD
-     - 29.8
-     - 24.8
-     - 6.72 mV (0.56%)
-     - 8.40 mV (0.70%)
+     - 29.3
+     - 24.4
+     - 6.54 mV (0.55%)
+     - 8.18 mV (0.68%)
      - 2%, met
    * - VDD_PYR
-     - 45.0
-     - 37.5
-     - 6.47 mV (0.54%)
-     - 8.08 mV (0.67%)
+     - 44.8
+     - 37.3
+     - 6.43 mV (0.54%)
+     - 8.04 mV (0.67%)
      - 2%, met
    * - VSS
-     - 74.8
-     - 62.3
-     - 13.9 mV (1.16%)
-     - 17.3 mV (1.44%)
+     - 74.1
+     - 61.8
+     - 13.8 mV (1.15%)
+     - 17.2 mV (1.44%)
      - 2%, met
 
-These figures come from run V3's final database (74.84 mW in all). The
-worst VDD drop lies in the always-on strip at the west edge of the
-keep-out (727.9, 604.3), about 250 um west of the centre-tapped strap at
-x = 975.08. The worst VDD_PYR drop lies near the south-west corner of the
-switched region (1,140.5, 113.4), and the worst VSS rise in the always-on
-strip just west of the switched region (963.4, 593.5). The sign-off checks
-``power`` and ``ir`` use the same taps and gave 75.3 mW, 0.57% on VDD,
-0.54% on VDD_PYR and 1.16% on VSS for run V3.
+These figures come from run V6's final database (74.09 mW in all). In
+run V3's database the worst VDD drop lay in the always-on strip at the
+west edge of the keep-out (727.9, 604.3), about 250 um west of the
+centre-tapped strap at x = 975.08. The worst VDD_PYR drop lay near the
+south-west corner of the switched region (1,140.5, 113.4), and the worst
+VSS rise in the always-on strip just west of the switched region (963.4,
+593.5). The sign-off checks ``power`` and ``ir`` use the same taps and gave
+74.5 mW, 0.55% on VDD, 0.54% on VDD_PYR and 1.16% on VSS for run V6, with
+the worst points within 7 um of those of run V3.
 
 Keep-out
 --------
@@ -232,34 +238,34 @@ is counted from the mean arrival at the block's registers.
      - Fast corner, mean (min to max), ns
    * - ``pclk``, always-on registers
      - 1,538
-     - 2.688 (2.411 to 2.794)
-     - 1.184 (1.078 to 1.222)
+     - 2.687 (2.403 to 2.784)
+     - 1.183 (1.076 to 1.217)
    * - ``pclk``, registers of ``PD_PYR``
      - 4,196
-     - 2.512 (2.297 to 2.659)
-     - 1.081 (0.981 to 1.137)
+     - 2.514 (2.296 to 2.672)
+     - 1.080 (0.990 to 1.127)
    * - ``pclk``, ``raw_*`` input registers
      - 15
-     - 2.685 (2.667 to 2.713)
-     - 1.181 (1.172 to 1.191)
+     - 2.690 (2.670 to 2.721)
+     - 1.183 (1.175 to 1.193)
    * - ``pclk``, ``rgb_*`` output registers
      - 39
-     - 2.694 (2.674 to 2.742)
-     - 1.184 (1.176 to 1.206)
+     - 2.697 (2.679 to 2.735)
+     - 1.185 (1.178 to 1.203)
    * - ``pclk``, level-0 SRAMs
      - 8
-     - 2.258 (2.030 to 2.433)
-     - 1.025 (0.913 to 1.126)
+     - 1.476 (1.382 to 1.569)
+     - 0.663 (0.620 to 0.710)
    * - ``pclk``, SRAMs of ``PD_PYR``
      - 6
-     - 2.097 (1.951 to 2.209)
-     - 0.920 (0.879 to 0.962)
+     - 1.618 (1.390 to 1.737)
+     - 0.702 (0.623 to 0.744)
    * - ``ring_clk``, ring registers
      - 146
-     - 0.693 (0.677 to 0.707)
-     - 0.356 (0.339 to 0.368)
+     - 0.697 (0.682 to 0.708)
+     - 0.357 (0.339 to 0.366)
 
-The figures are from run V3's final database with the corner parasitics
+The figures are from run V6's final database with the corner parasitics
 of its views, at the slow corner (1.08 V, 125 C, maximum RC) and the fast
 corner (1.32 V, -40 C, minimum RC).
 ``make clock-report`` reports the same groups for the final database of a
@@ -626,9 +632,9 @@ two clock-to-output arcs, one for each, under complementary conditions on
 the clock pin.
 
 Read by OpenSTA with its budgets file, each model must give the slack of
-every port within 0.020 ns of the netlist's. In run V3 the worst difference
-was 0.0031 ns at the slow corner and 0.0026 ns at the fast corner with
-VDD_PYR on, and 0.0015 ns and 0.0014 ns with it off. The netlist's port
+every port within 0.020 ns of the netlist's. In run V6 the worst difference
+was 0.0032 ns at the slow corner and 0.0025 ns at the fast corner with
+VDD_PYR on, and 0.0014 ns and 0.0015 ns with it off. The netlist's port
 nets are RC trees and the model's inputs are a single capacitance, so the
 delay of the driving cell differs slightly on long port nets
 (``scan_in[0]`` to ``scan_in[4]``). The netlist contains the antenna diodes, because the

@@ -283,3 +283,80 @@ Trial Y started from copies of run R's stages up to detailed placement and
 was built with four threads. It was taken through global route only. The
 routing, the repair rounds, sign-off and the clock report on extracted
 parasitics were not run on it.
+
+SRAM clock taps
+---------------
+
+The tree stage of run V3 put 935 of its 1,013 hold buffers on SRAM inputs.
+An SRAM input needs 0.31 to 0.42 ns of hold at the fast corner, and the
+SRAMs arrived almost with their registers there, because the lead of
+0.4 ns was made by taking delay buffers out of the SRAM branches. Most of
+those buffers also lie in front of registers, so the flow could not take
+them out, and the trimmed tree left the L0 SRAMs between 0.0 and 0.5 ns
+ahead at the slow corner (``clock tree:`` lines of the tree stage's log)::
+
+    sram u_line_store_l0.slot[2].half[1].u_sram.u_macro/A_CLK   mean 2.885 ns
+    registers                                                   mean 2.863 ns
+
+Since ``6c0afec`` each SRAM leaf buffer takes its clock from the net up its
+own branch whose arrival gives the lead, through an ``sg13g2_buf_8`` placed
+next to that net's driver. The tap moves up one net at a time while the
+SRAMs arrive late and stops at a net with eight loads or at a clock gate's
+output. The lead is now 1.0 ns at the slow corner. The global route stage
+moves a late tap one net further up (run V6: none moved). Tree stage of
+run V6 (``make hold-classes``)::
+
+    clock tree: SRAM leaf clkbuf_channel3855 (1 pins) 1.874 ns, goal 1.870,
+      lead 0.996 ns, tap clkbuf_sramtap3871 on clknet_channel3851 (1 loads)
+    clock tree: SRAM leaf u_pyramid/clkbuf_channel3864 (2 pins) 2.032 ns,
+      goal 1.833, lead 0.800 ns, tap u_pyramid/clkbuf_sramtap3877 on
+      u_pyramid/clk_level1 (3 loads)
+
+The four SRAMs behind the level-1 gate stop at the gate's output, since
+the level-1 registers have no delay buffers, and lead by 0.8 ns.
+
+.. list-table:: Tree stage, hold buffers and arrivals (``make hold-classes``)
+   :header-rows: 1
+
+   * - Figure
+     - Run V5 (lead 0.4 ns, as V3)
+     - Run V6 (taps, lead 1.0 ns)
+   * - hold buffers at the tree stage
+     - 1,013
+     - 79
+   * - of which on SRAM inputs
+     - 935
+     - 3
+   * - of which on scan shift
+     - 77
+     - 75
+   * - always-on SRAMs, slow mean / fast mean (ns)
+     - 2.599 / 1.171
+     - 1.830 / 0.844
+   * - always-on registers without gate, slow mean / fast mean (ns)
+     - 2.857 / 1.181
+     - 2.857 / 1.181
+   * - pyramid SRAMs behind the domain gate, slow / fast (ns)
+     - 2.455 / 1.098
+     - 1.869 / 0.853
+   * - pyramid SRAMs behind the level-1 gate, slow / fast (ns)
+     - 2.466 / 1.030
+     - 2.026 / 0.848
+   * - pyramid registers behind the domain gate, slow / fast (ns)
+     - 2.837 / 1.175
+     - 2.837 / 1.175
+   * - setup WNS at the tree stage (ns)
+     - +0.058
+     - +0.058
+
+The hold buffers of the whole flow fell from 1,334 to 231 (instances named
+``hold*`` in the final netlists of runs V5 and V6). The routed figures of
+run V6 are in :doc:`closure`: setup +0.382 ns, hold +0.044 ns and a clock
+slew of 116 ps at the typical corner, against +0.294 ns, +0.036 ns and
+133 ps in run V5.
+
+The read paths out of the SRAMs gained the lead. Five of run V5's ten
+worst setup paths in ``func`` ran from an L1 SRAM's ``A_DOUT`` to
+``u_store_l1.level1_held`` (+0.309 to +0.425 ns), and none of run V6's ten
+do (``make worst-paths``). Hold at the SRAM inputs costs 3 buffers, and the
+paths into the SRAMs still meet setup.

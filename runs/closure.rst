@@ -367,3 +367,101 @@ and every own script then ran again on copies of run V3's build folder at
 four-state reset and off-on, floorplan check, clock report, static drop
 and its faults, worst paths and the views' faults all passed. Run V3's
 figures are recorded in ``runs/signoff.csv``.
+
+Release 1.0 (run V5)
+--------------------
+
+Run V5 is ``make signoff THREADS=7 SIGNOFF_JOBS=7`` without ``--record`` in
+a fresh clone at ``2c0a698`` next to the checkout, from an empty build
+folder. Its flow equals run V3's but for comments and reads of the
+constraints that now fail on a caught error, so ``record`` held it to run
+V3's figures in ``runs/signoff.csv``::
+
+    SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+    record  17 of 17 items passed
+            setup_slack_ns 0.29401, recorded as 0.28521 (within 0.146)
+            hold_slack_ns 0.036106, recorded as 0.03558 (within 0.146)
+
+The own scripts of ``make signoff`` passed on its final netlist and layout
+(views, scan shift, four-state reset and off-on, floorplan check, clock
+report, static drop and its faults), and ``make worst-paths`` passed. Then
+``signoff run signoff/demosaic.toml --release`` on the same build folder
+gave ``SIGNOFF PASS demosaic: 30 passed``, with the note that the kit's
+extra DRC rules are left out at a release of over 10,000 cells (they had
+passed in the run itself). The commit is tagged ``v1.0``.
+
+.. list-table:: Runs V3 and V5, same flow from two checkouts
+   :header-rows: 1
+
+   * - Figure
+     - V3 (``35b0d4e``)
+     - V5 (``2c0a698``)
+   * - setup, hold (ns)
+     - +0.285, +0.036
+     - +0.294, +0.036
+   * - clock slew at typical (ps)
+     - 146
+     - 133
+   * - placed cells, cell area (um2)
+     - 35,410, 683,800
+     - 35,409, 683,778
+   * - power (mW), worst drop (VSS)
+     - 75.3, 1.16%
+     - 75.3, 1.16%
+
+The two runs differ by a few ps and one cell because the first repair
+round's global route follows the memory layout, which the checkout's path
+shifts.
+
+SRAM clock taps (run V6)
+------------------------
+
+The largest class of hold buffers sat on SRAM inputs (935 of 1,013 at the
+tree stage). Its cause and fix are in :doc:`clock_tree` (SRAM clock taps).
+Run V6 is ``make signoff THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in
+a fresh clone at ``6c0afec`` next to the checkout, from an empty build
+folder, side by side with run V5::
+
+    SIGNOFF PASS demosaic: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+.. list-table:: Runs V5 and V6 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - V5 (lead 0.4 ns)
+     - V6 (taps, lead 1.0 ns)
+   * - setup (ns), slow corner
+     - +0.294
+     - +0.382
+   * - hold (ns), fast corner
+     - +0.036
+     - +0.044
+   * - clock slew at typical (ps)
+     - 133
+     - 116
+   * - hold buffers, tree stage / whole flow
+     - 1,013 / 1,334
+     - 79 / 231
+   * - placed cells
+     - 35,409
+     - 34,282
+   * - cell area (um2), routed utilization
+     - 683,778, 57.0%
+     - 674,808, 56.7%
+   * - wire length (um), vias
+     - 2,389,973, 259,841
+     - 2,353,191, 254,566
+   * - power (mW)
+     - 75.30
+     - 74.55
+   * - repair stage
+     - round 1 repaired, round 2 nothing to repair
+     - round 1 repaired, round 2 nothing to repair
+
+Run V6's figures are recorded in ``runs/signoff.csv``. Its global route
+stage ended at -0.114 ns setup against -0.018 ns in run V5, on a path from
+``u_config_sync.settings[22]`` into ``u_pyramid/u_fusion.stage[4]`` that
+the tree does not touch. The routed design entered the repair stage at
++0.108 ns (run V5: +0.270 ns) and left it at +0.382 ns.

@@ -726,6 +726,40 @@ parasitics (placement estimate before routing, extraction after it).
        SRAMs
      - 683,800
      - :doc:`closure`
+   * - L, SRAM clock taps, tree stage only (stages up to placement copied
+       from run V5)
+     - 6c0afec (working tree)
+     - clock tree
+     - +0.058
+     - 0.000
+     - +0.021 (79 hold buffers, 3 on SRAM inputs, against 1,013 and 935)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`clock_tree`
+   * - V5, release run: ``make signoff`` without ``--record`` in a fresh
+       clone, empty build folder; then ``signoff run --release``
+     - 2c0a698 (tag ``v1.0``)
+     - sign-off (``SIGNOFF PASS``, 30 checks with ``record`` against run
+       V3; ``--release`` ``SIGNOFF PASS``); own scripts pass
+     - +0.294 (sign-off); routed +0.270, global route -0.018
+     - 0.000
+     - +0.036 (sign-off); routed -0.200
+     - 0 markers
+     - 0 router markers; no DRC marker counted
+     - 683,778
+     - :doc:`closure`
+   * - V6, ``make signoff`` with ``--record`` in a fresh clone, empty build
+       folder, with the SRAM clock taps
+     - 6c0afec
+     - sign-off (``SIGNOFF PASS``, 29 checks)
+     - +0.382 (sign-off); routed +0.108, global route -0.114
+     - 0.000
+     - +0.044 (sign-off); routed -0.079
+     - 0 markers
+     - 0 router markers; no DRC marker counted
+     - 674,808
+     - :doc:`closure`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

@@ -9,17 +9,23 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
 <img src="runs/layout.png" alt="Layout of the block" width="600">
 
-**Sign-off:** `SIGNOFF PASS demosaic: 29 passed; not applicable: frozen,
-rebuilt, levels, faults, record` in run V3, `make signoff THREADS=7
-SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record` in a fresh clone at commit `35b0d4e`
-next to the project's checkout (so that `lock` applies), from an empty build
-folder. The hand-off views and the project's own scripts were then run again
-on run V3's final database in a copy of its build folder at commit
-`8dba2da`, which changes only the view scripts (the netlist view keeps the
-antenna diodes that the SPEF names; run V3's own view check at `35b0d4e`
-failed on the same cause, seven port slacks of the timing models off by up
-to 0.12 ns). Every figure below comes from run V3 or from those scripts on
-its database. Release 1.0 is not made yet (see Open).
+**Sign-off:** the design at `main` is signed off by run V6, `make signoff
+THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record` in a fresh clone at commit
+`6c0afec` next to the project's checkout (so that `lock` applies), from an
+empty build folder: `SIGNOFF PASS demosaic: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`, and every own script passed on its
+final netlist and layout. `runs/signoff.csv` holds its figures, and every
+figure below comes from run V6 unless another run is named. Later commits
+change tests, scripts outside the flow and documents only.
+
+**Release 1.0** is the tag `v1.0` at commit `2c0a698`. Run V5, `make
+signoff THREADS=7 SIGNOFF_JOBS=7` without `--record` in a fresh clone at that
+commit from an empty build folder, gave `SIGNOFF PASS demosaic: 30 passed`
+with `record` holding it to run V3's figures, and its own scripts passed;
+`signoff run signoff/demosaic.toml --release` on its build then gave
+`SIGNOFF PASS`. Release 1.0 has the clock tree before the SRAM clock taps:
+setup +0.294 ns, hold +0.036 ns, clock slew 133 ps, 35,409 cells, 75.3 mW,
+1,013 hold buffers at the tree stage (`runs/closure.rst`).
 
 ## Targets and results
 
@@ -30,24 +36,24 @@ its database. Release 1.0 is not made yet (see Open).
 | function | bench against the reference model | 14 of 14 bench items on the RTL, 20 of 20 gate-level items | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | sign-off `coverage` |
 | mutants | 85% and 70% caught | 90% and 90%, 5 survivors, each unobservable at the ports | sign-off `mutants` |
-| size | about 31,000 instances, ceiling 62,000 | 26,416 logic cells at synthesis (buffers and ties aside), 35,410 placed cells without fill | sign-off `size`, `placement` |
+| size | about 31,000 instances, ceiling 62,000 | 26,416 logic cells at synthesis (buffers and ties aside), 34,282 placed cells without fill | sign-off `size`, `placement` |
 | die area | at most 2,945,000 um2 (goal) | 2,944,582 um2 (2,426.76 x 1,213.38 um) | sign-off `goals` |
-| utilization | 53% at the floorplan | 52.98% at the floorplan, 57.0% routed | floorplan report, sign-off `placement` |
+| utilization | 53% at the floorplan | 52.98% at the floorplan, 56.7% routed | floorplan report, sign-off `placement` |
 | L0 channels and seams | channels with no global-route overflow, seams 1.8 um | 58.765 um channels, 0 overflow, 1.8 um seams | floorplan check |
-| setup, all modes and corners | not negative | +0.285 ns, slow corner, `func` and `pyroff` | sign-off `slack` |
-| hold, all modes and corners | not negative | +0.036 ns, fast corner, `raw_data[3]` | sign-off `slack` |
-| slew, capacitance, fanout | Liberty's limits | met at every corner: worst slew 0.481 ns against 0.595 ns (an L0 SRAM input), worst SRAM output 58.7 fF against 64 fF, fanout 5 of 8 | sign-off `electrical` |
-| clock slew at typical | at most 150 ps | 146 ps (`u_store_l2.held[0][0]`), met by 4 ps | sign-off `clocks` |
-| SRAM clock lead | about 0.4 ns before the domain's registers | 0.43 ns (always-on), 0.42 ns (pyramid), slow corner | `make clock-report` |
-| hold buffers at the tree stage | fewest that close hold | 1,013 (1,651 with the builder's tree, run V4) | `make hold-classes` |
-| routing | no router marker, no open or short | 0 markers, 0 opens and shorts, 2,391,663 um, 259,934 vias | sign-off `routing` |
-| antennas | none over the ratio | none over | sign-off `antenna` |
-| static IR drop, workload | 1.6% per rail | sign-off: VDD 0.57%, VDD_PYR 0.54%, VSS 1.16% at 75.3 mW; VDD 0.56%, VDD_PYR 0.54% (VSS 1.16%) at 74.8 mW, taps only | sign-off `ir`, `make ir` |
-| static IR drop, 1.25 x workload | 2% per rail | VDD 0.70%, VDD_PYR 0.67% (VSS 1.44%) at 93.6 mW | `make ir` |
-| DRC and LVS | no marker, every pin on its net | no DRC marker counted (862 rules; 1,164 raw well markers inside six SRAMs, see Open); LVS passes | sign-off `drc`, `lvs` |
+| setup, all modes and corners | not negative | +0.382 ns, slow corner, `func` and `pyroff` | sign-off `slack` |
+| hold, all modes and corners | not negative | +0.044 ns, fast corner | sign-off `slack` |
+| slew, capacitance, fanout | Liberty's limits and the constraints' 1 ns | met at every corner: worst slew 0.965 ns against 1 ns (slow, a scan data pin), worst SRAM output 56.0 fF against 64 fF, fanout at most 8 | sign-off `electrical` |
+| clock slew at typical | at most 150 ps | 116 ps (`u_store_l2.held[0][0]`) | sign-off `clocks` |
+| SRAM clock lead | 1.0 ns before the domain's registers at the slow corner | 1.21 ns (always-on), 0.90 ns (pyramid) slow; 0.52 and 0.38 ns fast | `make clock-report` |
+| hold buffers | fewest that close hold | 79 at the tree stage (3 on SRAM inputs), 231 in all; run V5: 1,013 (935) and 1,334 | `make hold-classes`, final netlist |
+| routing | no router marker, no open or short | 0 markers, 0 opens and shorts, 2,353,191 um, 254,566 vias | sign-off `routing` |
+| antennas | none over the ratio | none over (sign-off); the stricter deck finds two gates inside an L2 SRAM at a ratio of 202.6 against 200 (see Open) | sign-off `antenna`, `make antenna-strict` |
+| static IR drop, workload | 1.6% per rail | sign-off: VDD 0.55%, VDD_PYR 0.54%, VSS 1.16% at 74.5 mW; VDD 0.55%, VDD_PYR 0.54% (VSS 1.15%) at 74.1 mW, taps only | sign-off `ir`, `make ir` |
+| static IR drop, 1.25 x workload | 2% per rail | VDD 0.68%, VDD_PYR 0.67% (VSS 1.44%) at 92.6 mW | `make ir` |
+| DRC and LVS | no marker, every pin on its net | no DRC marker counted (862 rules); LVS passes | sign-off `drc`, `lvs` |
 | scan shift, every chain | each chain shifts | 8 chains (839, 839, 839, 839, 840, 769, 769, 146 flops), no mismatch | `tests/scan/run.sh` |
 | four-state reset and off-on | no unknown control output, clamps hold | pass on the netlist view | `tests/fourstate/run.sh --netlist` |
-| hand-off views | each read back | every check passes; each fault caught | `make views`, `make views-faults` |
+| hand-off views | each read back | every check passes; port slack of the models within 0.0032 ns of the netlist's | `make views`, `make views-faults` |
 
 ## Closed and open
 
@@ -56,7 +62,8 @@ Closed:
   and the bit-exact reference model (`model/`)
 - RTL of every unit, frozen at `fa06943` with one later change at `b53c3cb`
   (below); testbench of ten runs, coverage and mutants; a proof by
-  induction of the level-0 strobes (`tests/formal`)
+  induction of the level-0 strobes (`tests/formal`); a standby testbench in
+  which the sensor stops in mid-frame (`tests/standby`)
 - constraints for `func`, `pyroff` and `shift`, and the UPF
 - own flow from synthesis to GDS under make, with a repair stage on the
   routed design that routes only the nets it changed, and every OpenROAD
@@ -67,38 +74,46 @@ Closed:
   the four-state simulation, SDC for each mode, the UPF against the
   database, SPEF for each sign-off corner, and the pin order
 - static drop of each rail at the workload power and at 1.25 times it
-  (`make ir`), clock arrival by tree (`make clock-report`), and the ten worst
-  paths of each mode (`make worst-paths`)
-- sign-off: `SIGNOFF PASS demosaic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` in run V3 from an empty build folder at one commit;
-  the own scripts pass on its final netlist and layout
+  (`make ir`), clock arrival by tree (`make clock-report`), the ten worst
+  paths of each mode (`make worst-paths`), and the kit's antenna deck with
+  every diode counted only on its own gate (`make antenna-strict`)
+- release 1.0: tag `v1.0`, run V5 and `signoff run --release` (above)
+- sign-off of the design at `main` in run V6 from an empty build folder at
+  one commit, with the own scripts passing on its final netlist and layout
 - the L0 enable path: `A_MEN` of the L0 SRAMs meets timing by 1.0 ns
   (run R), against +0.059 ns in run O, with one strobe register per SRAM
 - L0 seams of 1.8 um; channels of 58.765 um route with no overflow
 - the repair stage converges round by round without choosing among rounds,
   and repeats byte for byte when run twice in one checkout (trial X)
-- the clock gates sit on the trunk: 1,013 hold buffers at the tree stage
-  against 1,651, and 0.62 ns less insertion delay
+- the clock gates sit on the trunk (1,013 hold buffers at the tree stage
+  against 1,651), and each SRAM takes its clock from a tap up its own branch
+  for a 1.0 ns lead (79 hold buffers at the tree stage, 3 on SRAM inputs,
+  against 935; `runs/clock_tree.rst`)
+- reads of constraints, netlists and the UPF in the flow and the view
+  checks fail on an error that the tool's output capture caught
 
 Open:
-- release 1.0: a clean `make signoff` at the release commit without
-  `--record`, `signoff run --release` and the tag `v1.0` are not done
-- the largest single class of hold buffers, at SRAM inputs (935 in run V3),
-  is not fixed: the SRAMs' hold time at the fast corner (0.31 to 0.42 ns)
-  exceeds the lead that the 0.4 ns slow-corner lead leaves there (0.06 to
-  0.13 ns), and a longer lead costs setup on every path into the SRAMs
-- the repair stage run from another checkout differs by about 1 ps after
-  its first round, because the global router's net order follows the
-  memory layout, which the checkout's path shifts
-- the worst setup path (+0.285 ns) carries the column select from
-  `u_pyramid/position` across the pyramid through eight wire buffers; a
-  copy of the register beside the level-1 columns would be an RTL change
-- the kit deck's raw well report of run V3 holds 1,164 NW.b1 markers on
-  the array well stripes inside the six L0 SRAMs whose back edge faces
-  another SRAM; sign-off leaves them out as inside a black box, and the kit
+- the repair stage run from another checkout differs by a few ps and a
+  cell after its first round (runs V3 and V5: setup +0.285 and +0.294 ns),
+  because the global router's net order follows the memory layout, which
+  the checkout's path shifts
+- the worst setup path (+0.382 ns in run V6) carries the column select from
+  `u_pyramid/position` across the pyramid through wire buffers; a copy of
+  the register beside the level-1 columns would be an RTL change
+- `make antenna-strict` fails on run V6's GDS: two gates inside the level-2
+  SRAM `g_slot[0]` (at 1,260, 221 um) on one net reach a cumulative metal
+  ratio of 202.6 against the rule's 200, mostly Metal3 (187); sign-off's
+  antenna and DRC checks pass, and run V5's GDS has no marker. The net has
+  not been traced
+- the kit's density rules, run on run V5's GDS, find every metal below its
+  minimum (Activ 30.5% and Metal1 to Metal5 9.0 to 26.9% against 35%,
+  TopMetal1 17.3% and TopMetal2 0% against 25%), since the block has no
+  fill; sign-off does not run them
+- the kit deck's raw well report holds 1,164 NW.b1 markers on the array
+  well stripes inside the six L0 SRAMs whose back edge faces another SRAM
+  (run V3); sign-off leaves them out as inside a black box, and the kit
   deck on the block's own GDS with the memories' full layout finds none
-  (`runs/closure.rst`); sign-off did not run the density rules
-- the clock slew at the typical corner is 146 ps against 150 ps since the
-  gates moved onto the trunk (99 ps in run R)
+  (`runs/closure.rst`)
 - equivalence rests on random simulation for 3 of 20,581 compare points
   (kernel `blended` bits); sign-off notes it, and it passes
 - five surviving mutants, each shown unobservable at the ports: the clamp of
@@ -110,10 +125,9 @@ Open:
   the scan port budgets (40% of the period) are the project's own choice;
   the `pwr_good` to clamp path is asynchronous and untimed; a stalled input
   frame only ends at `rst_n` or an early `raw_sof`, which
-  `tests/standby/run.sh` checks on the RTL only; the scan shift simulation
-  covers shift, not capture;
-  the placement estimates use the platform's wire RC scaled by the corner
-  factor
+  `tests/standby/run.sh` checks on the RTL only, at one stall position; the
+  scan shift simulation covers shift, not capture; the placement estimates
+  use the platform's wire RC scaled by the corner factor
 
 ## RTL freeze
 
@@ -155,7 +169,7 @@ each with its faults.
 | `make final` | routed database, netlists and GDS in `build/demosaic/final` |
 | `make views` | hand-off views and their checks in `build/demosaic/views` (`doc/integration.rst`); `make views-faults` shows each check failing on a bad view |
 | `make signoff` | every stage from an empty build folder, the whole sign-off and the project's own scripts; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make ir`, `make clock-report`, `make worst-paths`, `make hold-classes` | static drop per rail, clock arrival per tree, ten worst paths per mode, hold buffers by endpoint class |
+| `make ir`, `make clock-report`, `make worst-paths`, `make hold-classes`, `make antenna-strict` | static drop per rail, clock arrival per tree, ten worst paths per mode, hold buffers by endpoint class, the stricter antenna deck; `make ir-faults` and `make antenna-strict-faults` show those two checks failing on a bad input |
 
 Point `build/` at a folder outside the checkout to keep runs apart. A
 stage reruns when the content of its inputs changes. Run records are in
