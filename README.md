@@ -7,7 +7,7 @@ in IHP SG13G2 with 14 SRAMs. The pyramid (downsampling, level-2 chroma, two
 edge-directed corrections and fusion) sits on the switched supply VDD_PYR,
 and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
-<img src="runs/layout.png" alt="Layout of the block" width="600">
+<img src="runs/layout.png" alt="Layout of the block, run V6" width="600">
 
 **Sign-off:** the design at `main` is signed off by run V6, `make signoff
 THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record` in a fresh clone at commit
