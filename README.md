@@ -111,7 +111,7 @@ Open:
   fill; sign-off does not run them
 - the kit deck's raw well report holds 1,164 NW.b1 markers on the array
   well stripes inside the six L0 SRAMs whose back edge faces another SRAM
-  (run V3); sign-off leaves them out as inside a black box, and the kit
+  (runs V3 and V6); sign-off leaves them out as inside a black box, and the kit
   deck on the block's own GDS with the memories' full layout finds none
   (`runs/closure.rst`)
 - equivalence rests on random simulation for 3 of 20,581 compare points
@@ -139,7 +139,7 @@ Its reason is the worst setup path of run O (+0.059 ns), from
 eight L0 SRAMs along the 1,200 um column (`runs/signoff.rst`). The proof
 in `tests/formal` shows that the registered strobes equal the old decode on
 every edge after reset. The bench, equivalence, coverage and mutants ran
-again on the changed RTL in runs R and V3. The die is 2,426.76 x 1,213.38 um
+again on the changed RTL in runs R, V3, V5 and V6. The die is 2,426.76 x 1,213.38 um
 and the core runs from (10.08, 11.34) to (2,416.32, 1,202.04) um.
 
 ## Build and test
