@@ -465,3 +465,50 @@ stage ended at -0.114 ns setup against -0.018 ns in run V5, on a path from
 ``u_config_sync.settings[22]`` into ``u_pyramid/u_fusion.stage[4]`` that
 the tree does not touch. The routed design entered the repair stage at
 +0.108 ns (run V5: +0.270 ns) and left it at +0.382 ns.
+
+Antenna and density decks beyond sign-off
+-----------------------------------------
+
+Sign-off's antenna check and the kit's DRC deck pass a net whose gate has a
+diode anywhere on it. ``make antenna-strict`` runs a copy of the kit's
+antenna deck, made at run time, in which only a diode on the gate's own
+metal counts, on the final GDS with the memories' full layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Markers
+   * - run V5
+     - 0
+   * - run V5 with its 301 antenna diodes taken out (``--fault``)
+     - 480 on 112 gates (Metal3 to TopMetal2)
+   * - run V6
+     - 10 on two gates inside ``u_store_l2.g_slot[0]`` at (1,260, 221) um,
+       cumulative metal ratio 202.6 against 200, Metal3 187.2
+
+The two gates of run V6 lie on one net into a level-2 SRAM, whose route
+gives 187 times the gate area in Metal3. The net was not traced, and no
+diode was added, so ``make antenna-strict`` fails on run V6.
+
+The kit's density deck on run V5's GDS (``density.drc``, 10 minutes) finds
+every layer below its minimum, since the block holds no fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Limits
+   * - Activ
+     - 30.48%
+     - 35 to 55%
+   * - Metal1, Metal2, Metal3, Metal4, Metal5
+     - 26.94%, 16.57%, 20.87%, 18.81%, 9.03%
+     - 35 to 60%
+   * - TopMetal1, TopMetal2
+     - 17.30%, 0.00%
+     - 25 to 70%
+   * - GatPoly
+     - 19.29%
+     - at least 15%
