@@ -487,9 +487,13 @@ metal counts, on the final GDS with the memories' full layout:
      - 10 on two gates inside ``u_store_l2.g_slot[0]`` at (1,260, 221) um,
        cumulative metal ratio 202.6 against 200, Metal3 187.2
 
-The two gates of run V6 lie on one net into a level-2 SRAM, whose route
-gives 187 times the gate area in Metal3. The net was not traced, and no
-diode was added, so ``make antenna-strict`` fails on run V6.
+The two gates of run V6 lie under ``A_DIN[9]`` of that SRAM, on the net
+``u_pyramid/net1489``. Its driver is the repair buffer ``u_pyramid/wire1492``,
+placed about 270 um east of the pin on the SRAM's top edge, and the net has
+no diode, so its Metal3 gives 187 times the gate area. No diode was added,
+so ``make antenna-strict`` fails on run V6. The flow places diodes where
+OpenROAD's own antenna check comes near the limit, and that check did not
+flag this net.
 
 The kit's density deck on run V5's GDS (``density.drc``, 10 minutes) finds
 every layer below its minimum, since the block holds no fill:

@@ -100,11 +100,11 @@ Open:
 - the worst setup path (+0.382 ns in run V6) carries the column select from
   `u_pyramid/position` across the pyramid through wire buffers; a copy of
   the register beside the level-1 columns would be an RTL change
-- `make antenna-strict` fails on run V6's GDS: two gates inside the level-2
-  SRAM `g_slot[0]` (at 1,260, 221 um) on one net reach a cumulative metal
-  ratio of 202.6 against the rule's 200, mostly Metal3 (187); sign-off's
-  antenna and DRC checks pass, and run V5's GDS has no marker. The net has
-  not been traced
+- `make antenna-strict` fails on run V6's GDS: the gates under `A_DIN[9]`
+  of the level-2 SRAM `g_slot[0]` reach a cumulative metal ratio of 202.6
+  against the rule's 200, through 270 um of Metal3 from the repair buffer
+  `u_pyramid/wire1492` with no diode; sign-off's antenna and DRC checks
+  pass, and run V5's GDS has no marker
 - the kit's density rules, run on run V5's GDS, find every metal below its
   minimum (Activ 30.5% and Metal1 to Metal5 9.0 to 26.9% against 35%,
   TopMetal1 17.3% and TopMetal2 0% against 25%), since the block has no
