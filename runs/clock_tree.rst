@@ -312,6 +312,15 @@ run V6 (``make hold-classes``)::
       goal 1.833, lead 0.800 ns, tap u_pyramid/clkbuf_sramtap3877 on
       u_pyramid/clk_level1 (3 loads)
 
+The first two builds of trial L stopped at the tree stage. In the first,
+a net name taken from OpenSTA (``clknet_1_0__leaf_u_pyramid/clk_level1``)
+was not found in the database, whose name escapes the slash, so the taps
+now look nets up through ``sta::sta_to_db_net``. In the second, the new
+leaf buffer of the two level-2 SRAMs was left off the site grid
+(DPL-0033), because the taps were built before the stage recorded its
+existing cells and legalisation moved only the cells added after that. The
+record now starts before the taps are built.
+
 The four SRAMs behind the level-1 gate stop at the gate's output, since
 the level-1 registers have no delay buffers, and lead by 0.8 ns.
 

@@ -104,11 +104,12 @@ Open:
   of the level-2 SRAM `g_slot[0]` reach a cumulative metal ratio of 202.6
   against the rule's 200, through 270 um of Metal3 from the repair buffer
   `u_pyramid/wire1492` with no diode; sign-off's antenna and DRC checks
-  pass, and run V5's GDS has no marker
+  pass, and run V5's GDS has no marker (row `own.antenna_strict` in
+  `signoff/pending`)
 - the kit's density rules, run on run V5's GDS, find every metal below its
   minimum (Activ 30.5% and Metal1 to Metal5 9.0 to 26.9% against 35%,
   TopMetal1 17.3% and TopMetal2 0% against 25%), since the block has no
-  fill; sign-off does not run them
+  fill; sign-off does not run them (row `own.density` in `signoff/pending`)
 - the kit deck's raw well report holds 1,164 NW.b1 markers on the array
   well stripes inside the six L0 SRAMs whose back edge faces another SRAM
   (runs V3 and V6); sign-off leaves them out as inside a black box, and the kit
