@@ -312,7 +312,7 @@ run V6 (``make hold-classes``)::
       goal 1.833, lead 0.800 ns, tap u_pyramid/clkbuf_sramtap3877 on
       u_pyramid/clk_level1 (3 loads)
 
-The first two builds of trial L stopped at the tree stage. In the first,
+The first two builds of trial ST stopped at the tree stage. In the first,
 a net name taken from OpenSTA (``clknet_1_0__leaf_u_pyramid/clk_level1``)
 was not found in the database, whose name escapes the slash, so the taps
 now look nets up through ``sta::sta_to_db_net``. In the second, the new

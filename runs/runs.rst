@@ -726,7 +726,7 @@ parasitics (placement estimate before routing, extraction after it).
        SRAMs
      - 683,800
      - :doc:`closure`
-   * - L, first two builds of the SRAM clock taps, tree stage only
+   * - ST, first two builds of the SRAM clock taps, tree stage only
      - working tree before 6c0afec
      - clock tree, failed (Tcl error on a net name, then DPL-0033)
      - n/a
@@ -736,7 +736,7 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - :doc:`clock_tree`
-   * - L, SRAM clock taps, tree stage only (stages up to placement copied
+   * - ST, SRAM clock taps, tree stage only (stages up to placement copied
        from run V5)
      - 6c0afec (working tree)
      - clock tree
