@@ -161,6 +161,9 @@ STAGE_SETTINGS_cts := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(SRAM_CLOCK_LEAD) $(S
 STAGE_SETTINGS_groute := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(ROUTE_MAX_OVERFLOW) $(INCREMENTAL_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(ECO_MAX_DISPLACEMENT) $(SRAM_CLOCK_LEAD) $(SRAM_TAP_BUFFER) $(GROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN)
 STAGE_SETTINGS_route := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(FILL_CELLS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(INCREMENTAL_ITERATIONS) $(ROUTE_MAX_OVERFLOW) $(DROUTE_END_ITER) $(SRAM_PIN_EXIT) $(ROUTING_LAYERS)
 
+# helper procedures of the placement and routing stages
+PLACE_HELPERS := flow/common.tcl flow/fence.tcl flow/clock_tree.tcl flow/sram_taps.tcl flow/legalise.tcl flow/fanout.tcl flow/antenna.tcl flow/buffer_chains.tcl
+
 # A stage reruns when the content of its inputs or settings changes. Its stamp
 # holds their hashes and is rewritten only when they differ, so make compares
 # the stage's outputs against the stamp's date alone.
@@ -234,7 +237,7 @@ $(BUILD)/5_place/global.odb: $(BUILD)/5_place/global.hash
 
 # repair and detailed placement
 $(BUILD)/5_place/detail.hash: $(BUILD)/5_place/global.odb FORCE
-	$(call stamp,flow/detail_place.tcl flow/buffer_chains.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/5_place/global.odb $(KIT_FILES),$(STAGE_SETTINGS_place) $(REBUFFER_CHAIN))
+	$(call stamp,flow/detail_place.tcl $(PLACE_HELPERS) $(SDC) $(BUILD)/5_place/global.odb $(KIT_FILES),$(STAGE_SETTINGS_place) $(REBUFFER_CHAIN))
 
 $(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/detail.hash
 	$(call run,detailed placement,env INPUT=$(BUILD)/5_place/global.odb OUTPUT=$@ STAGE_DIR=$(BUILD)/5_place \
@@ -243,7 +246,7 @@ $(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/detail.hash
 # clock tree
 cts: $(BUILD)/6_cts/$(DESIGN).odb
 $(BUILD)/6_cts/inputs.hash: $(BUILD)/5_place/$(DESIGN).odb FORCE
-	$(call stamp,flow/cts.tcl flow/buffer_chains.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/5_place/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_cts))
+	$(call stamp,flow/cts.tcl $(PLACE_HELPERS) $(SDC) $(BUILD)/5_place/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_cts))
 
 $(BUILD)/6_cts/$(DESIGN).odb: $(BUILD)/6_cts/inputs.hash
 	$(call run,clock tree,env INPUT=$(BUILD)/5_place/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/6_cts \
@@ -253,7 +256,7 @@ $(BUILD)/6_cts/$(DESIGN).odb: $(BUILD)/6_cts/inputs.hash
 # global route and repair on its parasitics
 groute: $(BUILD)/7_route/groute.odb
 $(BUILD)/7_route/groute.hash: $(BUILD)/6_cts/$(DESIGN).odb FORCE
-	$(call stamp,flow/groute.tcl flow/buffer_chains.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/6_cts/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_groute))
+	$(call stamp,flow/groute.tcl $(PLACE_HELPERS) $(SDC) $(BUILD)/6_cts/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_groute))
 
 $(BUILD)/7_route/groute.odb: $(BUILD)/7_route/groute.hash
 	$(call run,global route,env INPUT=$(BUILD)/6_cts/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/7_route DPL_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
@@ -272,7 +275,7 @@ $(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
 # timing repair on the routed design
 eco: $(BUILD)/8_eco/$(DESIGN).odb
 $(BUILD)/8_eco/inputs.hash: $(BUILD)/7_route/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_extract.tcl flow/eco_gain.py flow/buffer_chains.tcl flow/fence.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_WEAK_BUFFERS) $(ECO_MACRO_OUTPUT_FRACTION) $(ECO_MACRO_OUTPUT_BUFFER))
+	$(call stamp,flow/eco.tcl flow/eco_extract.tcl flow/eco_gain.py $(PLACE_HELPERS) $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_WEAK_BUFFERS) $(ECO_MACRO_OUTPUT_FRACTION) $(ECO_MACRO_OUTPUT_BUFFER))
 
 # The repair runs in rounds, each a session of its own on the design of the
 # round before. A round repairs on the extracted wires, legalises only new

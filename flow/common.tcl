@@ -370,3 +370,12 @@ proc slack_report {file} {
   close $report
 }
 
+# An SRAM's pins lie along one edge, far from its origin, so a load is
+# placed by its pin.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}

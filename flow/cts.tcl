@@ -1,5 +1,10 @@
 source flow/common.tcl
 source flow/fence.tcl
+source flow/clock_tree.tcl
+source flow/sram_taps.tcl
+source flow/legalise.tcl
+source flow/fanout.tcl
+source flow/antenna.tcl
 source flow/buffer_chains.tcl
 load_design_corners
 read_constraints

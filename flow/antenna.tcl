@@ -1,0 +1,161 @@
+# Antenna diodes. The tool's own diode repair legalises its diodes among all
+# cells and stopped on diodes at SRAM pins (DPL-0036), so the pins that the
+# antenna check reports are given a diode each here: at the pin, moved off
+# an SRAM, in the fence when the pin's cell is, and legalised with every
+# other cell locked.
+#
+# Pins of a check_antennas report: those marked VIOLATED, or with a margin
+# in percent (the report then from check_antennas -verbose, which lists
+# every net), each pin whose partial or cumulative area ratio exceeds its
+# required ratio less the margin.
+proc antenna_pins {report {margin 0}} {
+  set handle [open $report]
+  set pins [dict create]
+  set net ""
+  set pin ""
+  set ratio 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      set net $name
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {$margin == 0} {
+      if {[string match "*VIOLATED*" $line] && $net != "" && $pin != ""} {
+        dict set pins "$net $pin" [list $net $pin]
+      }
+    } elseif {[regexp {^\s+(?:Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> value]} {
+      set ratio $value
+    } elseif {[regexp {^\s+Required ratio:\s+([0-9.]+) \((?:Gate area|Cumulative area)\)} $line -> required]} {
+      if {$required > 0 && $ratio > $required * (1.0 - $margin / 100.0) && $net != "" && $pin != ""} {
+        dict set pins "$net $pin" [list $net $pin]
+      }
+    }
+  }
+  close $handle
+  return [dict values $pins]
+}
+
+proc insert_antenna_diodes {report prefix {margin 0} {every_input 0}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+  set diodes {}
+  set sinks {}
+  foreach entry [antenna_pins $report $margin] {
+    lassign $entry net_name pin_name
+    set net [$block findNet $net_name]
+    if {$net == "NULL"} {
+      error "antenna: net $net_name of the report not found"
+    }
+    set sink ""
+    foreach iterm [$net getITerms] {
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" == $pin_name} {
+        set sink $iterm
+      }
+    }
+    if {$sink == ""} {
+      error "antenna: pin $pin_name of the report not found on $net_name"
+    }
+    lappend sinks $sink
+    if {!$every_input} {
+      continue
+    }
+    # every cell input of the net
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$cell isBlock] && [$cell getType] != "CORE_ANTENNACELL"} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach sink [lsort -unique $sinks] {
+    set net [$sink getNet]
+    # a name that no cell has, since a later repair round starts its count
+    # again on a design that holds the diodes of the rounds before
+    set name "${prefix}_[incr ::antenna_diodes]"
+    while {[$block findInst $name] != "NULL"} {
+      set name "${prefix}_[incr ::antenna_diodes]"
+    }
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setLocation {*}[pin_location $sink]
+    $diode setPlacementStatus PLACED
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] == "SIGNAL"} {
+        [$diode findITerm [$mterm getName]] connect $net
+      }
+    }
+    set owner [$sink getInst]
+    if {[$owner getGroup] != "NULL" || [string match "$::env(SWITCHED_INSTANCE)/*" [$owner getName]]} {
+      [fence_group] addInst $diode
+    }
+    lappend diodes $diode
+  }
+  if {[llength $diodes] == 0} {
+    return 0
+  }
+  set ::channel_new_cells {}
+  foreach diode $diodes {
+    lappend ::channel_new_cells [$diode getName]
+  }
+  move_off_macros
+  set new_cells [dict create]
+  foreach name $::channel_new_cells {
+    dict set new_cells $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error "antenna: diodes not legalised: $message"
+  }
+  connect_supplies
+  return [llength $diodes]
+}
+set ::antenna_diodes 0
+
+# Antennas on the global routes: the router's jumpers first (a hop to the
+# layer above near the gate), then a diode at each pin still over the ratio
+# or near it.
+# Called with the global routes in memory, after an incremental route.
+proc repair_global_antennas {report prefix {jumpers 1}} {
+  if {$jumpers} {
+    repair_antennas -jumper_only -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+  }
+  set violations [check_antennas -report_file $report]
+  puts "antenna: $violations nets over the ratio on the global routes"
+
+  # Pins within ANTENNA_MARGIN percent of the ratio get a diode too, since
+  # the detailed routes come out longer than the global ones.
+  set near [file rootname $report]_near.rpt
+  check_antennas -verbose -report_file $near
+  if {[llength [antenna_pins $near $::env(ANTENNA_MARGIN)]] == 0} {
+    file delete $near
+    return
+  }
+  set congestion [file join [file dirname $report] congestion.rpt]
+  global_route -start_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ITERATIONS)
+  set diodes [insert_antenna_diodes $near $prefix $::env(ANTENNA_MARGIN)]
+  file delete $near
+  check_placement -verbose
+  file delete -force $congestion
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  puts "antenna: $diodes diodes, [check_antennas] nets over the ratio after them"
+  set overflow 0
+  if {[file exists $congestion]} {
+    set handle [open $congestion]
+    set overflow [regexp -all {violation type} [read $handle]]
+    close $handle
+  }
+  puts "global route: $overflow overflow markers after the diodes"
+  if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
+    error "global route: $overflow overflow markers, more than $::env(ROUTE_MAX_OVERFLOW)"
+  }
+}
