@@ -483,6 +483,7 @@ signoff: final $(VIEW_FILES)
 	-$(MAKE) clock-report; echo "clock_report $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) ir; echo "ir_drop $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) ir-faults; echo "ir_drop_faults $$?" >> $(BUILD)/signoff_status.txt
+	-$(MAKE) antenna-strict; echo "antenna_strict $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -v ' 0$$' $(BUILD)/signoff_status.txt > /dev/null
 

@@ -4,36 +4,102 @@
 # an SRAM, in the fence when the pin's cell is, and legalised with every
 # other cell locked.
 #
+# OpenROAD's antenna check counts only the wires outside an SRAM, while the
+# kit's deck on the full layout adds the memory's own metal between its pin
+# and the input gate: the ratio that the LEF states for each input as
+# ANTENNAMAXAREACAR (4.5 to 70.2 of the limit of 200), and the pin's own
+# shape. On run V6's routed design the deck's ratio of every SRAM input near
+# the limit was OpenROAD's plus these two, to 0.01, so they are added to
+# every cumulative ratio that the check gives for such a pin.
+proc macro_pin_ratios {} {
+  if {[info exists ::macro_pin_ratios]} {
+    return $::macro_pin_ratios
+  }
+  set ratios [dict create]
+  foreach lef $::env(MACRO_LEFS) {
+    set handle [open $lef]
+    set macro ""
+    set pin ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^MACRO (\S+)} $line -> name]} {
+        set macro $name
+      } elseif {[regexp {^\s+PIN (\S+)} $line -> name]} {
+        set pin $name
+        set car($pin) 0
+        set shape($pin) 0
+        set gate($pin) 0
+      } elseif {[regexp {^\s+END (\S+)} $line -> name] && $name == $pin} {
+        if {$car($pin) > 0 && $gate($pin) > 0} {
+          dict set ratios "$macro $pin" [expr {$car($pin) + $shape($pin) / $gate($pin)}]
+        }
+        set pin ""
+      } elseif {$pin == ""} {
+        continue
+      } elseif {[regexp {^\s+ANTENNAMAXAREACAR ([0-9.]+)} $line -> value]} {
+        set car($pin) [expr {max($car($pin), $value)}]
+      } elseif {[regexp {^\s+ANTENNAGATEAREA ([0-9.]+)} $line -> value]} {
+        set gate($pin) [expr {$gate($pin) == 0 ? $value : min($gate($pin), $value)}]
+      } elseif {[regexp {^\s+RECT ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+        set shape($pin) [expr {$shape($pin) + abs(($x1 - $x0) * ($y1 - $y0))}]
+      }
+    }
+    close $handle
+  }
+  if {[dict size $ratios] == 0} {
+    error "antenna: no ANTENNAMAXAREACAR in $::env(MACRO_LEFS)"
+  }
+  set ::macro_pin_ratios $ratios
+  return $ratios
+}
+
 # Pins of a check_antennas report: those marked VIOLATED, or with a margin
 # in percent (the report then from check_antennas -verbose, which lists
 # every net), each pin whose partial or cumulative area ratio exceeds its
-# required ratio less the margin.
+# required ratio less the margin. An SRAM input is judged on the verbose
+# report at any margin, with its internal ratio added.
 proc antenna_pins {report {margin 0}} {
+  set internal [macro_pin_ratios]
   set handle [open $report]
   set pins [dict create]
   set net ""
   set pin ""
+  set extra 0
+  set kind ""
   set ratio 0
   while {[gets $handle line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
+    if {[string match "Net: *" $line] && [regexp {^Net: (\S+)} $line -> name]} {
       set net $name
       set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+    } elseif {[string match "*Pin:*" $line] && [regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> name master]} {
       set pin $name
-    } elseif {$margin == 0} {
+      set key "$master [lindex [split $name /] end]"
+      set extra [expr {[dict exists $internal $key] ? [dict get $internal $key] : 0}]
+    } elseif {$margin == 0 && $extra == 0} {
       if {[string match "*VIOLATED*" $line] && $net != "" && $pin != ""} {
         dict set pins "$net $pin" [list $net $pin]
       }
-    } elseif {[regexp {^\s+(?:Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> value]} {
+    } elseif {[string match "*area ratio:*" $line] && [regexp {^\s+(Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> kind value]} {
       set ratio $value
-    } elseif {[regexp {^\s+Required ratio:\s+([0-9.]+) \((?:Gate area|Cumulative area)\)} $line -> required]} {
-      if {$required > 0 && $ratio > $required * (1.0 - $margin / 100.0) && $net != "" && $pin != ""} {
+    } elseif {[string match "*Required ratio:*" $line] && [regexp {^\s+Required ratio:\s+([0-9.]+) \((Gate area|Cumulative area)\)} $line -> required basis]} {
+      set total [expr {$kind == "Cumulative" && $basis == "Cumulative area" ? $ratio + $extra : $ratio}]
+      if {$required > 0 && $total > $required * (1.0 - $margin / 100.0) && $net != "" && $pin != ""} {
         dict set pins "$net $pin" [list $net $pin]
       }
     }
   }
   close $handle
   return [dict values $pins]
+}
+
+# Pins over the ratio on the routed design, SRAM inputs with their internal
+# ratio; the plain report is kept beside the verbose one
+proc antenna_misses {report} {
+  check_antennas -report_file $report
+  set verbose [file rootname $report]_all.rpt
+  check_antennas -verbose -report_file $verbose
+  set pins [llength [antenna_pins $verbose]]
+  file delete $verbose
+  return $pins
 }
 
 proc insert_antenna_diodes {report prefix {margin 0} {every_input 0}} {

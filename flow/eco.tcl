@@ -13,16 +13,16 @@ set_routing
 set_dont_use $::env(DONT_USE_CELLS)
 routing_adjustments
 
-# Antennas of a detailed-routed design: each net over the ratio gets a diode
-# at every cell input, only those nets lose their wires, and they are routed
-# again, globally and in detail, while every other wire
-# stays. Up to PASSES passes; returns the nets still over the ratio. The
-# router's markers stop the flow.
+# Antennas of a detailed-routed design: each net with a pin over the ratio
+# (an SRAM input with its internal ratio) gets a diode at every cell input,
+# only those nets lose their wires, and they are routed again, globally and
+# in detail, while every other wire stays. Up to PASSES passes; returns the
+# pins still over the ratio. The router's markers stop the flow.
 proc repair_routed_antennas {stage_dir passes} {
   set block [ord::get_db_block]
-  set nets [check_antennas -report_file $stage_dir/antenna_pass.rpt]
-  for {set pass 1} {$pass <= $passes && $nets > 0} {incr pass} {
-    check_antennas -verbose -report_file $stage_dir/antenna_pass_all.rpt
+  check_antennas -verbose -report_file $stage_dir/antenna_pass_all.rpt
+  set pins [llength [antenna_pins $stage_dir/antenna_pass_all.rpt]]
+  for {set pass 1} {$pass <= $passes && $pins > 0} {incr pass} {
     set before [instance_names]
     set diodes [insert_antenna_diodes $stage_dir/antenna_pass_all.rpt antenna_routed 0 1]
     set rerouted {}
@@ -45,11 +45,12 @@ proc repair_routed_antennas {stage_dir passes} {
     if {$markers > 0} {
       error "antenna pass $pass: $markers router violations"
     }
-    set nets [check_antennas -report_file $stage_dir/antenna_pass.rpt]
-    puts "antenna pass $pass: $diodes diodes on [dict size $rerouted] nets routed again, $nets nets over the ratio"
+    check_antennas -verbose -report_file $stage_dir/antenna_pass_all.rpt
+    set pins [llength [antenna_pins $stage_dir/antenna_pass_all.rpt]]
+    puts "antenna pass $pass: $diodes diodes on [dict size $rerouted] nets routed again, $pins pins over the ratio"
   }
   file delete -force $stage_dir/antenna_pass_all.rpt
-  return $nets
+  return $pins
 }
 
 # Guides for the nets that lost their wires come from a whole global route,
@@ -264,8 +265,8 @@ set cap_misses [sta::max_capacitance_violation_count]
 puts "eco: $slew_misses slew and $cap_misses capacitance misses"
 
 # antennas that the detailed routes break
-set antenna_nets [check_antennas -report_file $::env(STAGE_DIR)/antenna_routed.rpt]
-puts "eco: $antenna_nets nets over the antenna ratio"
+set antenna_nets [antenna_misses $::env(STAGE_DIR)/antenna_routed.rpt]
+puts "eco: $antenna_nets pins over the antenna ratio"
 write_figures $::env(STAGE_DIR)/input_figures $antenna_nets
 
 if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misses > 0 || $antenna_nets > 0} {
@@ -340,13 +341,13 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   }
   # nets that the new routes put over the antenna ratio get diodes and new
   # routes
-  puts "eco: [repair_routed_antennas $::env(STAGE_DIR) $::env(ECO_ANTENNA_PASSES)] nets over the antenna ratio after the routed antenna passes"
+  puts "eco: [repair_routed_antennas $::env(STAGE_DIR) $::env(ECO_ANTENNA_PASSES)] pins over the antenna ratio after the routed antenna passes"
   filler_placement $::env(FILL_CELLS)
   connect_supplies
   # extract_parasitics drops the router's patches (min-area markers at
   # sign-off), so the database is written before the extraction
   write_db $::env(OUTPUT)
-  set antenna_nets [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
+  set antenna_nets [antenna_misses $::env(STAGE_DIR)/antenna.rpt]
   extract
   slack_report $::env(STAGE_DIR)/eco.rpt
   report_worst_slack -max
