@@ -180,7 +180,7 @@ define run
 	@echo "$(1): `cat $(or $(3),$(basename $@)).time`"
 endef
 
-.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -535,6 +535,19 @@ antenna-strict: $(BUILD)/final/$(DESIGN).gds
 	scripts/antenna_strict.sh $(BUILD)/final/$(DESIGN).gds $(BUILD)/antenna
 antenna-strict-faults: $(BUILD)/final/$(DESIGN).gds
 	scripts/antenna_strict.sh --fault $(BUILD)/final/$(DESIGN).gds $(BUILD)/antenna
+
+# OpenROAD's antenna ratios of the SRAM inputs against the kit deck's on the
+# final GDS, for every gate at a cumulative ratio of ANTENNA_COMPARE_LIMIT or
+# more; the fault leaves out each input's internal ratio
+ANTENNA_COMPARE_LIMIT ?= 50
+ANTENNA_COMPARE := $(BUILD)/antenna_compare
+antenna-compare-inputs: $(BUILD)/final/$(DESIGN).gds
+	scripts/antenna_strict.sh --limit $(ANTENNA_COMPARE_LIMIT) $(BUILD)/final/$(DESIGN).gds $(ANTENNA_COMPARE)
+	env INPUT=$(BUILD)/final/$(DESIGN).odb OUTPUT=$(ANTENNA_COMPARE) $(OPENROAD) -exit -no_init scripts/antenna_report.tcl > $(ANTENNA_COMPARE)/report.log 2>&1 || { tail -5 $(ANTENNA_COMPARE)/report.log; exit 1; }
+antenna-compare: antenna-compare-inputs
+	$(PYTHON_EXE) scripts/antenna_sram_compare.py $(ANTENNA_COMPARE)/antenna_openroad.rpt $(ANTENNA_COMPARE)/macros.txt $(ANTENNA_COMPARE)/antenna_limit.lyrdb $(MACRO_LEFS)
+antenna-compare-fault: antenna-compare-inputs
+	! $(PYTHON_EXE) scripts/antenna_sram_compare.py --fault $(ANTENNA_COMPARE)/antenna_openroad.rpt $(ANTENNA_COMPARE)/macros.txt $(ANTENNA_COMPARE)/antenna_limit.lyrdb $(MACRO_LEFS)
 
 # layout picture of the final GDS
 layout-picture: $(BUILD)/final/layout.png

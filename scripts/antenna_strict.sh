@@ -1,17 +1,21 @@
 #!/usr/bin/env bash
-# usage: scripts/antenna_strict.sh [--fault] GDS OUT
+# usage: scripts/antenna_strict.sh [--fault | --limit RATIO] GDS OUT
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 fault_mode=0
+limit=""
 if [ "${1:-}" = "--fault" ]; then
   fault_mode=1
   shift
+elif [ "${1:-}" = "--limit" ]; then
+  limit=${2:-}
+  shift 2
 fi
-if [ $# -ne 2 ]; then
-  echo "ANTENNA FAIL: usage: scripts/antenna_strict.sh [--fault] GDS OUT"
+if [ $# -ne 2 ] || ! [[ -z "$limit" || "$limit" =~ ^[0-9]+$ ]]; then
+  echo "ANTENNA FAIL: usage: scripts/antenna_strict.sh [--fault | --limit RATIO] GDS OUT"
   exit 1
 fi
 gds=$1
@@ -71,6 +75,20 @@ for where, metal in sorted(worst.items(), key=lambda entry: -entry[1])[:20]:
 sys.exit(1 if rules else 0)
 PY
 }
+
+# Every gate at or above a lowered cumulative limit, for a comparison with
+# OpenROAD's ratios; markers are then expected, and only a deck that stopped
+# or an unreadable report fails.
+if [ -n "$limit" ]; then
+  sed -e "s/^ant_b_ratio = drc_rules\['Ant_b'\].to_f.*/ant_b_ratio = $limit.0/" "$out/antenna_strict.drc" > "$out/antenna_limit.drc"
+  grep -q "^ant_b_ratio = $limit.0" "$out/antenna_limit.drc" || { echo "ANTENNA FAIL: the kit's deck changed, limit not set"; exit 1; }
+  rm -f "$out/antenna_limit.lyrdb"
+  timeout 7200 klayout -b -r "$out/antenna_limit.drc" -rd input="$gds" -rd topcell=demosaic \
+    -rd report="$out/antenna_limit.lyrdb" > "$out/antenna_limit.log" 2>&1 || { echo "ANTENNA FAIL: deck stopped on $gds"; exit 2; }
+  [ -s "$out/antenna_limit.lyrdb" ] || { echo "ANTENNA FAIL: no report"; exit 2; }
+  echo "antenna: gates at a cumulative ratio of $limit or more in $out/antenna_limit.lyrdb"
+  exit 0
+fi
 
 if [ $fault_mode -eq 0 ]; then
   run_deck "$gds" "$out/antenna_strict.lyrdb"

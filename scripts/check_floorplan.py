@@ -104,25 +104,31 @@ for net in block.getNets():
 rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), keepout)]
 report("keepout shapes", shapes == 0 and not rows, f"{shapes} shapes below Metal5 and {len(rows)} rows in the keep-out")
 
-# utilization at the floorplan: cells of the netlist and SRAMs over the core less the keep-out
-added = re.compile(r"^((split|max_cap|max_length|wire|input|output|rebuffer|hold|load_slew|place|gain|clkbuf|fanout)\d+"
-                   r"|tie_\d+|channel\d+_|clkbuf_|delaybuf_)")
-
-
+# Utilization has one basis throughout: the area of the cells with a signal
+# pin (fill and taps count as free) and of the SRAMs, over the core less the
+# keep-out. At the floorplan the cells are those of the synthesized netlist
+# with every flop as its scan twin, which only the floorplan's own report
+# knows, so that figure is read from it.
 def logic(inst):
-    # fill cells carry no signal and count as free area
     master = inst.getMaster()
     return not master.isBlock() and any(mterm.getSigType() == "SIGNAL" for mterm in master.getMTerms())
 
 
-cell_area = sum(inst.getMaster().getArea() for inst in insts if logic(inst) and not added.match(inst.getName()))
+floorplan_report = env.get("FLOORPLAN_REPORT") or os.path.join(os.path.dirname(sys.argv[1]), "..", "2_floorplan", "floorplan.rpt")
+at_floorplan = None
+if os.path.exists(floorplan_report):
+    for line in open(floorplan_report):
+        if line.startswith("utilization_pct "):
+            at_floorplan = float(line.split()[1])
 placed_area = sum(inst.getMaster().getArea() for inst in insts if logic(inst))
 macro_area = sum(inst.getMaster().getArea() for inst in macros)
 free = core.area() - size * size
-utilization = 100 * (cell_area + macro_area) / free
 target = 100 * float(env["CORE_UTILIZATION"])
-report("utilization", abs(utilization - target) <= 2, f"{utilization:.2f}% at the floorplan ({target:.0f} +- 2), "
-       f"{100 * (placed_area + macro_area) / free:.2f}% placed")
+if at_floorplan is None:
+    report("utilization", False, f"no utilization_pct in {floorplan_report}")
+else:
+    report("utilization", abs(at_floorplan - target) <= 2, f"{at_floorplan:.2f}% at the floorplan ({target:.0f} +- 2), "
+           f"{100 * (placed_area + macro_area) / free:.2f}% placed, over the core less the keep-out")
 
 # macros: legal, and oriented as planned
 legal = []
