@@ -135,6 +135,7 @@ def main():
 
     rows = []
     unmatched = internal_only = shared = 0
+    unmatched_highest = 0.0
     for home, properties in gates.values():
         key = tuple(sorted((name, round(value, 3)) for name, value in properties.items()))
         upper = sum(properties.get(DECK[layer] + "_ratio", 0.0) for layer in UPPER)
@@ -153,6 +154,7 @@ def main():
                 candidates.append((score, name))
         if not candidates:
             unmatched += 1
+            unmatched_highest = max([unmatched_highest] + [value for name, value in properties.items() if name.startswith("sum_")])
             continue
         # inputs on one net (a tie's loads) share their wires, so the gate
         # goes to the input of that net whose internal ratio fits it best
@@ -176,6 +178,8 @@ def main():
     print(f"SRAM inputs in the OpenROAD report: {len(pins)}")
     print(f"deck gates inside SRAMs: {len(gates)}; reached only by the memory's wiring: {internal_only}; "
           f"matched to an input: {len(rows)} ({shared} on nets with several inputs); not matched: {unmatched}")
+    if unmatched:
+        print(f"highest deck ratio of a gate not matched: {unmatched_highest:.2f}")
     if not rows:
         fail("no deck gate matched to an SRAM input")
     groups = collections.defaultdict(list)
