@@ -180,7 +180,7 @@ define run
 	@echo "$(1): `cat $(or $(3),$(basename $@)).time`"
 endef
 
-.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -535,6 +535,13 @@ antenna-strict: $(BUILD)/final/$(DESIGN).gds
 	scripts/antenna_strict.sh $(BUILD)/final/$(DESIGN).gds $(BUILD)/antenna
 antenna-strict-faults: $(BUILD)/final/$(DESIGN).gds
 	scripts/antenna_strict.sh --fault $(BUILD)/final/$(DESIGN).gds $(BUILD)/antenna
+
+# the kit's fill over the final GDS as the chip's fill would place it, with
+# the kit's density deck before and after
+fill-density: $(BUILD)/final/$(DESIGN).gds
+	scripts/fill_density.sh $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).def $(BUILD)/fill
+fill-density-faults: $(BUILD)/final/$(DESIGN).gds
+	scripts/fill_density.sh --fault $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).def $(BUILD)/fill_fault
 
 # layout picture of the final GDS
 layout-picture: $(BUILD)/final/layout.png
