@@ -159,8 +159,16 @@ box = {}
 for line in open(sys.argv[2]):
     name, *values = line.split()
     box[name] = db.Region(db.DBox(*map(float, values)).to_itype(layout.dbu))
+box["sram"] = db.Region([instance.bbox() for instance in top.each_inst() if instance.cell.name.startswith("RM_IHPSG13")]).merged()
+scale = layout.dbu ** 2
 failed = False
+if box["sram"].is_empty():
+    print("FILL FAIL: no SRAM in the top cell")
+    failed = True
 with open(f"{sys.argv[3]}/fill_area.txt", "w") as table:
+    store = db.DeepShapeStore()
+    drawn = db.Region(top.begin_shapes_rec(layout.layer(1, 0)), store)
+    print(f"sram {box['sram'].area() * scale:.2f} {drawn.area() * scale:.2f} {(drawn & box['sram']).area() * scale:.2f}", file=table)
     for step in sys.argv[4:]:
         status = open(f"{sys.argv[3]}/fill_{step}.status").read().split()
         for name, number in layers[step]:
@@ -172,11 +180,10 @@ with open(f"{sys.argv[3]}/fill_area.txt", "w") as table:
             index = layout.find_layer(number, 22)
             fill = db.Region() if index is None else db.Region(top.begin_shapes_rec(index))
             fill.merge()
-            total = fill.area() * layout.dbu ** 2
-            inside = (fill & box["outline"]).area() * layout.dbu ** 2
-            keepout = (fill & box["keepout"]).area() * layout.dbu ** 2
-            print(f"{name} fill {inside:.2f} {keepout:.2f} {fill.count()}", file=table)
-            print(f"{name}: {fill.count()} fill shapes, {inside:.2f} um2 inside the outline, {keepout:.2f} um2 inside the keep-out")
+            total = fill.area() * scale
+            inside, keepout, sram = ((fill & box[part]).area() * scale for part in ("outline", "keepout", "sram"))
+            print(f"{name} fill {inside:.2f} {keepout:.2f} {sram:.2f} {fill.count()}", file=table)
+            print(f"{name}: {fill.count()} fill shapes, {inside:.2f} um2 inside the outline, {keepout:.2f} um2 inside the keep-out, {sram:.2f} um2 over the SRAMs")
             if inside <= 0.0:
                 print(f"FILL FAIL: no {name} fill inside the outline")
                 failed = True
@@ -260,7 +267,6 @@ before_status=$?
 "$python" - "$out" $measured $before_status $after_status <<'PY'
 import re
 import sys
-import xml.etree.ElementTree as ET
 out = sys.argv[1]
 measured, before_status, after_status = map(int, sys.argv[2:])
 names = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -294,18 +300,6 @@ def read_density(name, status):
     return density, total
 
 
-def markers(name):
-    rules = {}
-    try:
-        for item in ET.parse(f"{out}/density_{name}.lyrdb").getroot().iter("item"):
-            rule = item.find("category").text.strip("'")
-            rules[rule] = rules.get(rule, 0) + 1
-    except (OSError, ET.ParseError) as error:
-        print(f"FILL FAIL: density {name} markers unreadable: {error}")
-        globals()["failed"] = True
-    return rules
-
-
 before, before_total = read_density("before", before_status)
 after, after_total = read_density("after", after_status)
 if before_total is None or after_total is None or abs(before_total - after_total) > 0.01:
@@ -313,34 +307,39 @@ if before_total is None or after_total is None or abs(before_total - after_total
     failed = True
 fill = {}
 for line in open(f"{out}/fill_area.txt"):
-    layer, _, *values = line.split()
+    layer, *values = line.split()
     fill[layer] = values
 
-rows = [f"{'layer':10} {'before %':>9} {'after %':>9} {'min %':>6} {'max %':>6} {'fill um2':>12} {'keep-out um2':>13}  result"]
+rows = [f"{'layer':10} {'before %':>9} {'after %':>9} {'min %':>6} {'max %':>6} {'fill um2':>11} {'keep-out um2':>13} {'SRAM um2':>11}  result"]
 for layer in names:
     if layer not in before or layer not in after:
         rows.append(f"{layer:10} missing")
         continue
     low, high = after[layer][2], after[layer][3]
-    values = fill.get(layer, ["missing"])
-    if len(values) == 3:
-        area, keepout = f"{float(values[0]):12.2f}", f"{float(values[1]):13.2f}"
+    values = fill.get(layer, ["fill", "missing"])[1:]
+    if len(values) == 4:
+        area = f"{float(values[0]):11.2f} {float(values[1]):13.2f} {float(values[2]):11.2f}"
     else:
-        area, keepout = f"{' '.join(values):>12}", f"{'':13}"
+        area = f"{' '.join(values):>37}"
     result = "below" if after[layer][1] < low else "above" if high is not None and after[layer][1] > high else "within"
-    rows.append(f"{layer:10} {before[layer][1]:9.2f} {after[layer][1]:9.2f} {low:6.2f} {high if high is not None else '':>6} {area} {keepout}  {result}")
+    limit = f"{high:6.2f}" if high is not None else " " * 6
+    rows.append(f"{layer:10} {before[layer][1]:9.2f} {after[layer][1]:9.2f} {low:6.2f} {limit} {area}  {result}")
 report = "\n".join(rows)
 report += f"\n\ndensity area {after_total} um2 (the outline)\n"
-rules_before, rules_after = markers("before"), markers("after")
-report += "\ndensity markers before and after fill:\n"
-for rule in sorted(set(rules_before) | set(rules_after)):
-    report += f"  {rule}: {rules_before.get(rule, 0)} {rules_after.get(rule, 0)}\n"
 if "Activ" in after:
     activ = after["Activ"]
     if activ[1] < activ[2]:
         short = (activ[2] - activ[1]) / 100 * after_total
         report += (f"\nActiv reaches {activ[1]:.2f}% inside the outline after fill, below its {activ[2]:.2f}% minimum, "
                    f"{short:.0f} um2 short.\n")
+        sram, drawn, in_sram = map(float, fill["sram"])
+        rest = after_total - sram
+        report += (f"The SRAM outlines cover {sram / after_total * 100:.1f}% of the block and hold Activ at {in_sram / sram * 100:.1f}% "
+                   f"before fill. The rest of the block holds {(drawn - in_sram) / rest * 100:.1f}%.\n")
+        if "Activ" in fill and len(fill["Activ"]) == 5:
+            inside, keepout, over_sram = map(float, fill["Activ"][1:4])
+            report += (f"Of the {inside:.0f} um2 of Activ fill, {keepout:.0f} um2 lie in the keep-out, {over_sram:.0f} um2 over the SRAMs "
+                       f"and {inside - keepout - over_sram:.0f} um2 elsewhere.\n")
     else:
         report += f"\nActiv reaches {activ[1]:.2f}% inside the outline after fill, at or above its {activ[2]:.2f}% minimum.\n"
 report += "\nrun times:\n"
