@@ -180,7 +180,7 @@ define run
 	@echo "$(1): `cat $(or $(3),$(basename $@)).time`"
 endef
 
-.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -548,6 +548,13 @@ antenna-compare: antenna-compare-inputs
 	$(PYTHON_EXE) scripts/antenna_sram_compare.py $(ANTENNA_COMPARE)/antenna_openroad.rpt $(ANTENNA_COMPARE)/macros.txt $(ANTENNA_COMPARE)/antenna_limit.lyrdb $(MACRO_LEFS)
 antenna-compare-fault: antenna-compare-inputs
 	! $(PYTHON_EXE) scripts/antenna_sram_compare.py --fault $(ANTENNA_COMPARE)/antenna_openroad.rpt $(ANTENNA_COMPARE)/macros.txt $(ANTENNA_COMPARE)/antenna_limit.lyrdb $(MACRO_LEFS)
+
+# the kit's fill over the final GDS as the chip's fill would place it, with
+# the kit's density deck before and after
+fill-density: $(BUILD)/final/$(DESIGN).gds
+	scripts/fill_density.sh $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).def $(BUILD)/fill
+fill-density-faults: $(BUILD)/final/$(DESIGN).gds
+	scripts/fill_density.sh --fault $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).def $(BUILD)/fill_fault
 
 # layout picture of the final GDS
 layout-picture: $(BUILD)/final/layout.png
