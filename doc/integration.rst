@@ -216,6 +216,110 @@ The straps that cross the square carry VDD and VSS, so the monitor can be
 fed from them through via stacks placed clear of the block's Metal5 wires.
 Their exact positions are in the final DEF.
 
+Fill
+----
+
+The block holds no fill on any layer, and the chip fills over it with the
+kit's filler in the same pass as the rest of the die. Every layer is the
+chip's to fill: Activ and GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2, over the whole outline. The kit's fill acts only inside an
+EdgeSeal ring, and it places nothing over the rows or inside the SRAMs on
+Activ, GatPoly and Metal1 to Metal3, so the block gains most of its fill on
+the upper layers.
+
+Two places need the chip's attention:
+
+- The keep-out must stay free of fill on Activ, GatPoly and Metal1 to
+  Metal4 until the droop monitor is placed, or carry the chip's no-fill
+  layers. The block's GDS has no no-fill marker over it, and the kit's fill
+  put about 10,000 um2 on each of those layers into the square.
+- The kit's fill covers the SRAMs on Metal4 to TopMetal2 (452,020 um2 of
+  TopMetal2 over them). Whether the memories allow fill above them has not
+  been checked against their documentation.
+
+``make fill-density`` runs the kit's filler from the PDK over a copy of the
+final GDS inside an EdgeSeal ring drawn just outside the outline, merges the
+fill back without the ring, and runs the kit's density deck on the outline
+before and after. On run V7's GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Block alone
+     - After the kit's fill
+     - Fill inside the outline (um2)
+     - Of it in the keep-out (um2)
+     - Limits
+   * - Activ
+     - 30.42%
+     - 31.42%
+     - 29,305
+     - 9,549
+     - 35 to 55%
+   * - GatPoly
+     - 19.33%
+     - 19.93%
+     - 17,745
+     - 5,782
+     - at least 15%
+   * - Metal1
+     - 26.86%
+     - 28.23%
+     - 40,432
+     - 10,604
+     - 35 to 60%
+   * - Metal2
+     - 16.49%
+     - 23.53%
+     - 207,388
+     - 10,710
+     - 35 to 60%
+   * - Metal3
+     - 20.71%
+     - 25.63%
+     - 145,040
+     - 9,460
+     - 35 to 60%
+   * - Metal4
+     - 18.79%
+     - 28.74%
+     - 292,942
+     - 9,524
+     - 35 to 60%
+   * - Metal5
+     - 9.03%
+     - 26.90%
+     - 526,167
+     - 6,062
+     - 35 to 60%
+   * - TopMetal1
+     - 17.30%
+     - 33.22%
+     - 468,800
+     - 5,670
+     - 25 to 70%
+   * - TopMetal2
+     - 0.00%
+     - 47.02%
+     - 1,384,600
+     - 10,618
+     - 25 to 70%
+
+GatPoly, TopMetal1 and TopMetal2 reach their limits. Activ cannot reach its
+minimum inside the block with the kit's fill: it ends at 31.42%, about
+105,400 um2 short. The SRAM outlines cover 32.3% of the block and hold Activ
+at 36.8% already, and the fill finds no room in the standard-cell rows,
+which cover 62.5% of the block at 27.4% Activ. The kit's fill squares do not
+fit between the N-well edges of the 3.78 um rows, which is the fill rules'
+reading, not a measured cause. Only the core margin and the keep-out take
+Activ fill (19,756 and 9,549 um2). Metal1 to Metal5 also stay below 35%
+with the kit's own fill spacings, and denser settings were not tried. The
+chip must therefore make up Activ and Metal1 to Metal5 density around the
+block, or the block's rows would need cells that carry Activ in place of
+plain filler cells. The deck was read for whole-outline densities only. Its
+window rules and a full DRC of the filled copy were not run.
+
 Clocks
 ------
 
