@@ -18,8 +18,9 @@ if [ $# -ne 2 ] || ! [[ -z "$limit" || "$limit" =~ ^[0-9]+$ ]]; then
   echo "ANTENNA FAIL: usage: scripts/antenna_strict.sh [--fault | --limit RATIO] GDS OUT"
   exit 1
 fi
-gds=$1
-out=$2
+# KLayout writes a relative report path under the input's folder
+gds=$(realpath -m "$1")
+out=$(realpath -m "$2")
 decks=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 for tool in klayout "${PYTHON_EXE:-python3}"; do

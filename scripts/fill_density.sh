@@ -14,9 +14,10 @@ if [ $# -ne 3 ]; then
   echo "FILL FAIL: usage: scripts/fill_density.sh [--fault] GDS DEF OUT"
   exit 1
 fi
-gds=$1
-def=$2
-out=$3
+# KLayout writes a relative report path under the input's folder
+gds=$(realpath -m "$1")
+def=$(realpath -m "$2")
+out=$(realpath -m "$3")
 python=${PYTHON_EXE:-python3}
 threads=${THREADS:-4}
 fill_timeout=${FILL_TIMEOUT:-1800}
