@@ -66,7 +66,12 @@ Run V7 is the first whole run with the fix (``make signoff`` with
 ``--record`` in a fresh clone at ``8b635ae``). Its routed design had 21 pins
 over the ratio by the new count, and the repair stage's first round left
 none. ``make antenna-compare`` on its final GDS matched 140 gates, again each
-to 0.00, and the highest ratio of an SRAM input fell to 119.01:
+to 0.00, and the highest ratio of an SRAM input fell to 119.01.
+
+Inside run V7's ``make signoff``, ``make antenna-strict`` stopped without a
+report: the script handed KLayout a relative report path, which KLayout
+placed under the GDS's folder. The script takes absolute paths since
+``41a2981``, and on run V7's GDS it then gave no marker.
 
 .. list-table::
    :header-rows: 1

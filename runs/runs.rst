@@ -770,6 +770,19 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers; no DRC marker counted
      - 674,808
      - :doc:`closure`
+   * - V7, ``make signoff`` with ``--record`` in a fresh clone, empty build
+       folder, with SRAM inputs' own metal in the antenna decisions
+     - 8b635ae
+     - sign-off (``SIGNOFF PASS``, 29 checks); own scripts pass but
+       ``make antenna-strict``, which stopped on a relative report path
+       (fixed at 41a2981; the same script on this GDS then gave 0 markers)
+     - +0.341 (sign-off); routed +0.120, global route -0.114
+     - 0.000
+     - +0.051 (sign-off); routed -0.077
+     - 0 markers
+     - 0 router markers; no DRC marker counted
+     - 674,901
+     - :doc:`antenna`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
