@@ -240,7 +240,7 @@ Two places need the chip's attention:
 ``make fill-density`` runs the kit's filler from the PDK over a copy of the
 final GDS inside an EdgeSeal ring drawn just outside the outline, merges the
 fill back without the ring, and runs the kit's density deck on the outline
-before and after. On run V7's GDS:
+before and after. On run V8's GDS, the release run of 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -272,26 +272,26 @@ before and after. On run V7's GDS:
    * - Metal2
      - 16.49%
      - 23.53%
-     - 207,388
+     - 207,372
      - 10,710
      - 35 to 60%
    * - Metal3
      - 20.71%
      - 25.63%
-     - 145,040
+     - 144,999
      - 9,460
      - 35 to 60%
    * - Metal4
      - 18.79%
-     - 28.74%
-     - 292,942
+     - 28.73%
+     - 292,537
      - 9,524
      - 35 to 60%
    * - Metal5
      - 9.03%
      - 26.90%
-     - 526,167
-     - 6,062
+     - 526,191
+     - 6,064
      - 35 to 60%
    * - TopMetal1
      - 17.30%
@@ -317,8 +317,11 @@ Activ fill (19,756 and 9,549 um2). Metal1 to Metal5 also stay below 35%
 with the kit's own fill spacings, and denser settings were not tried. The
 chip must therefore make up Activ and Metal1 to Metal5 density around the
 block, or the block's rows would need cells that carry Activ in place of
-plain filler cells. The deck was read for whole-outline densities only. Its
-window rules and a full DRC of the filled copy were not run.
+plain filler cells. The deck's marker file after fill also flags the local
+metal density in 2, 15, 15, 12 and 5 windows on Metal1 to Metal5 (rules
+M1Fil.h to M5Fil.h, against 3, 18, 15, 15 and 18 before), and the global
+rules AFil.g and M1.j to M5.j; TM1.c and TM2.c pass after fill. A full
+DRC of the filled copy was not run.
 
 Clocks
 ------

@@ -130,11 +130,12 @@ Open:
   `u_pyramid/position` across the pyramid through wire buffers; a copy of
   the register beside the level-1 columns would be an RTL change
 - density: the block holds no fill, and even after the kit's fill over a
-  copy of run V7's GDS Activ reaches 31.42% and Metal1 to Metal5 23.5 to
+  copy of run V8's GDS Activ reaches 31.42% and Metal1 to Metal5 23.5 to
   28.7% against 35%. The fill finds no Activ room in the rows or inside
   the SRAMs, and denser metal fill was not tried; GatPoly, TopMetal1 and
-  TopMetal2 meet their limits. Sign-off does not run the density rules, and
-  their window rules were not read (row `own.density` in `signoff/pending`)
+  TopMetal2 meet their limits. The local-density rules of Metal1 to Metal5
+  still flag 2 to 15 windows each after fill. Sign-off does not run the
+  density rules (row `own.density` in `signoff/pending`)
 - the kit deck's raw well report holds 1,164 NW.b1 markers on the array
   well stripes inside the six L0 SRAMs whose back edge faces another SRAM
   (runs V3 and V6); sign-off leaves them out as inside a black box, and the kit
