@@ -783,6 +783,18 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers; no DRC marker counted
      - 674,901
      - :doc:`antenna`
+   * - V8, first attempt: ``make signoff`` without ``--record`` in a fresh
+       clone at the commit holding run V7's figures
+     - d9c15b9
+     - stopped in its repair stage, once run V7's ``make antenna-strict``
+       had stopped on the report path; started again at 41a2981
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
