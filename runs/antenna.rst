@@ -81,10 +81,11 @@ placed under the GDS's folder. The script takes absolute paths since
      - Run V7
    * - ``make antenna-strict`` markers
      - 10, on the two gates of ``A_DIN[9]`` (202.64)
-     - 0
+     - 0 (run V8 also 0)
    * - highest deck ratio of an SRAM input
      - 202.64, ``A_DIN[9]`` of the level-2 ``g_slot[0]``
-     - 119.01, ``A_ADDR[4]`` of the L0 ``slot[1].half[1]``
+     - 119.01, ``A_ADDR[4]`` of the L0 ``slot[1].half[1]`` (run V8 the
+       same)
    * - diodes at global route
      - 145
      - 146

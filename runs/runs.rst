@@ -795,6 +795,19 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - n/a
+   * - V8, release run: ``make signoff`` without ``--record`` in a fresh
+       clone, empty build folder; then ``signoff run --release``
+     - 41a2981 (tag ``v1.1``)
+     - sign-off (``SIGNOFF PASS``, 30 checks with ``record`` against run
+       V7; ``--release`` ``SIGNOFF PASS``); own scripts pass, ``make
+       antenna-strict`` 0 markers; 2 h 2 min
+     - +0.328 (sign-off); routed +0.119, global route -0.114
+     - 0.000
+     - +0.051 (sign-off); routed -0.078
+     - 0 markers
+     - 0 router markers; no DRC marker counted
+     - 674,901
+     - :doc:`antenna`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

@@ -7,25 +7,27 @@ in IHP SG13G2 with 14 SRAMs. The pyramid (downsampling, level-2 chroma, two
 edge-directed corrections and fusion) sits on the switched supply VDD_PYR,
 and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
-<img src="runs/layout.png" alt="Layout of the block, run V6" width="600">
+<img src="runs/layout.png" alt="Layout of the block, run V8" width="600">
 
-**Sign-off:** the design at `main` is signed off by run V7, `make signoff
-THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record` in a fresh clone at commit
-`8b635ae` next to the project's checkout (so that `lock` applies), from an
-empty build folder: `SIGNOFF PASS demosaic: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record`. `runs/signoff.csv` holds its
-figures, and the sign-off figures below come from run V7; the own scripts'
-figures name their run. Later commits change scripts outside the flow and
-documents only.
+**Release 1.1** is the tag `v1.1` at commit `41a2981`. Run V8, `make
+signoff THREADS=7 SIGNOFF_JOBS=7` without `--record` in a fresh clone at
+that commit next to the project's checkout (so that `lock` applies), from an
+empty build folder, gave `SIGNOFF PASS demosaic: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`, with `record` holding it to run V7's
+figures (17 of 17), and every own script of `make signoff` passed, `make
+antenna-strict` among them. `signoff run signoff/demosaic.toml --release` on
+its build then gave `SIGNOFF PASS`. Every figure below comes from run V8
+unless another run is named. Run V7, `make signoff ... SIGNOFF_ARGS=--record`
+in a fresh clone at `8b635ae` (the same flow), wrote `runs/signoff.csv`.
+Later commits change documents and the wording of the row `own.density` in
+`signoff/pending` only.
 
-**Release 1.1** is built from the commit that holds run V7's
-`runs/signoff.csv`, by a clean `make signoff THREADS=7 SIGNOFF_JOBS=7`
-without `--record` (run V8) and `signoff run --release` on its build, and is
-tagged `v1.1`. Against release 1.0 it changes:
+Against release 1.0 (tag `v1.0`, run V5), release 1.1 changes:
 
 - SRAM clock taps: each SRAM takes its clock from a tap up its own branch,
   1.0 ns ahead of its domain's registers at the slow corner, so hold repair
-  adds 79 buffers at the tree stage against 1,013 (run V6 against run V5)
+  adds 79 buffers at the tree stage against 1,013; setup +0.328 ns against
+  +0.294, clock slew 124 ps against 133, 34,303 cells against 35,409
 - SRAM input antennas: every antenna decision of the flow adds the memory's
   own metal to OpenROAD's ratio for an SRAM input, and `make antenna-strict`
   is one of the own scripts of `make signoff` (`runs/antenna.rst`)
@@ -56,22 +58,22 @@ setup +0.294 ns, hold +0.036 ns, clock slew 133 ps, 35,409 cells, 75.3 mW,
 | mutants | 85% and 70% caught | 90% and 90%, 5 survivors, each unobservable at the ports | sign-off `mutants` |
 | size | about 31,000 instances, ceiling 62,000 | 26,416 logic cells at synthesis (buffers and ties aside), 34,303 placed cells without fill | sign-off `size`, `placement` |
 | die area | at most 2,945,000 um2 (goal) | 2,944,582 um2 (2,426.76 x 1,213.38 um) | sign-off `goals` |
-| utilization | 53% at the floorplan | 52.98% at the floorplan, 57.13% routed (run V6), over the core less the keep-out; sign-off gives 56.68% over the whole core | floorplan report and check, sign-off `placement` |
+| utilization | 53% at the floorplan | 52.98% at the floorplan, 57.13% routed, over the core less the keep-out; sign-off gives 56.68% over the whole core | floorplan report and check, sign-off `placement` |
 | L0 channels and seams | channels with no global-route overflow, seams 1.8 um | 58.765 um channels, 0 overflow, 1.8 um seams | floorplan check |
-| setup, all modes and corners | not negative | +0.341 ns, slow corner, `func` and `pyroff` | sign-off `slack` |
+| setup, all modes and corners | not negative | +0.328 ns, slow corner, `func` and `pyroff` | sign-off `slack` |
 | hold, all modes and corners | not negative | +0.051 ns, fast corner | sign-off `slack` |
 | slew, capacitance, fanout | Liberty's limits and the constraints' 1 ns | met at every corner: worst slew 0.409 ns against 0.595 ns (slow, `A_DIN[2]` of an L0 SRAM), worst SRAM output 53.8 fF against 64 fF, fanout at most 8 | sign-off `electrical` |
 | clock slew at typical | at most 150 ps | 123.7 ps (`u_store_l2.held[0][0]`) | sign-off `clocks` |
-| SRAM clock lead | 1.0 ns before the domain's registers at the slow corner | 1.21 ns (always-on), 0.90 ns (pyramid) slow; 0.52 and 0.38 ns fast (run V6) | `make clock-report` |
-| hold buffers | fewest that close hold | 79 at the tree stage (3 on SRAM inputs), 231 in all (run V6); run V5: 1,013 (935) and 1,334 | `make hold-classes`, final netlist |
-| routing | no router marker, no open or short | 0 markers, 0 opens and shorts, 2,352,961 um, 254,369 vias | sign-off `routing` |
+| SRAM clock lead | 1.0 ns before the domain's registers at the slow corner | 1.21 ns (always-on), 0.89 ns (pyramid) slow; 0.52 and 0.38 ns fast | `make clock-report` |
+| hold buffers | fewest that close hold | 79 at the tree stage (3 on SRAM inputs), 225 in all; run V5: 1,013 (935) and 1,334 | `make hold-classes`, final netlist |
+| routing | no router marker, no open or short | 0 markers, 0 opens and shorts, 2,352,909 um, 254,382 vias | sign-off `routing` |
 | antennas | none over the ratio | none over (sign-off); stricter deck with the memories' layout: 0 markers, highest SRAM input ratio 119.0 | sign-off `antenna`, `make antenna-strict`, `make antenna-compare` |
-| static IR drop, workload | 1.6% per rail | sign-off: VDD 0.55%, VDD_PYR 0.54%, VSS 1.16% at 74.6 mW; VDD 0.55%, VDD_PYR 0.54% (VSS 1.15%) at 74.1 mW, taps only (run V6) | sign-off `ir`, `make ir` |
-| static IR drop, 1.25 x workload | 2% per rail | VDD 0.68%, VDD_PYR 0.67% (VSS 1.44%) at 92.6 mW (run V6) | `make ir` |
+| static IR drop, workload | 1.6% per rail | sign-off: VDD 0.55%, VDD_PYR 0.54%, VSS 1.16% at 74.6 mW; VDD 0.55%, VDD_PYR 0.54% (VSS 1.15%) at 74.1 mW, taps only | sign-off `ir`, `make ir` |
+| static IR drop, 1.25 x workload | 2% per rail | VDD 0.68%, VDD_PYR 0.67% (VSS 1.44%) at 92.6 mW | `make ir` |
 | DRC and LVS | no marker, every pin on its net | no DRC marker counted (862 rules); LVS passes | sign-off `drc`, `lvs` |
-| scan shift, every chain | each chain shifts | 8 chains (839, 839, 839, 839, 840, 769, 769, 146 flops), no mismatch (run V6) | `tests/scan/run.sh` |
-| four-state reset and off-on | no unknown control output, clamps hold | pass on the netlist view (run V6) | `tests/fourstate/run.sh --netlist` |
-| hand-off views | each read back | every check passes; port slack of the models within 0.0032 ns of the netlist's (run V6) | `make views`, `make views-faults` |
+| scan shift, every chain | each chain shifts | 8 chains (839, 839, 839, 839, 840, 769, 769, 146 flops), no mismatch | `tests/scan/run.sh` |
+| four-state reset and off-on | no unknown control output, clamps hold | pass on the netlist view | `tests/fourstate/run.sh --netlist` |
+| hand-off views | each read back | every check passes; port slack of the models within 0.0031 ns of the netlist's | `make views`, `make views-faults` |
 | density | the kit's density rules | the block holds no fill; after the kit's fill over a copy: Activ 31.42% and Metal1 to Metal5 23.5 to 28.7% below 35%, the rest met (see Open) | `make fill-density` |
 
 ## Closed and open
@@ -97,13 +99,13 @@ Closed:
   paths of each mode (`make worst-paths`), and the kit's antenna deck with
   every diode counted only on its own gate (`make antenna-strict`)
 - release 1.0: tag `v1.0`, run V5 and `signoff run --release` (above)
-- sign-off of the design at `main` in run V7 from an empty build folder at
-  one commit (run V6 before the antenna change)
+- release 1.1: tag `v1.1`, run V8 and `signoff run --release` (above),
+  after the record run V7 from an empty build folder at one commit
 - SRAM input antennas at their cause: OpenROAD leaves out the memory's own
   metal, which the LEF states for each input and which the kit's deck on
   the full layout counts. The flow adds it at every antenna decision, and
-  run V7's GDS has no marker under the stricter deck, against one gate at
-  202.6 in run V6 (`runs/antenna.rst`, `make antenna-compare`)
+  the GDS of runs V7 and V8 has no marker under the stricter deck, against
+  one gate at 202.6 in run V6 (`runs/antenna.rst`, `make antenna-compare`)
 - the fill plan: the chip fills every layer over the block; the keep-out
   needs the chip's no-fill layers until the monitor is placed
   (`doc/integration.rst`, `make fill-density`)
@@ -120,13 +122,14 @@ Closed:
   checks fail on an error that the tool's output capture caught
 
 Open:
-- release 1.1: run V8 and `signoff run --release` at the tagged commit
-  were not yet run when this commit was made
+- run V7's own `make antenna-strict` stopped on a relative report path in
+  the script (fixed at `41a2981`); the fixed script on run V7's GDS, and
+  run V8's own scripts, passed
 - the repair stage run from another checkout differs by a few ps and a
   few cells after its first round, because the global router's net order
   follows the memory layout, which the checkout's path shifts (see
   Repeatability)
-- the worst setup path (+0.341 ns in run V7, +0.382 ns in run V6) carries the column select from
+- the worst setup path (+0.328 ns in run V8) carries the column select from
   `u_pyramid/position` across the pyramid through wire buffers; a copy of
   the register beside the level-1 columns would be an RTL change
 - density: the block holds no fill, and even after the kit's fill over a
@@ -142,7 +145,7 @@ Open:
   deck on the block's own GDS with the memories' full layout finds none
   (`runs/closure.rst`)
 - equivalence rests on random simulation for 3 or 4 of 20,581 compare
-  points (kernel `blended` bits; 3 in run V6, 4 in run V7); sign-off notes
+  points (kernel `blended` bits; 3 in run V6, 4 in runs V7 and V8); sign-off notes
   it, and it passes
 - five surviving mutants, each shown unobservable at the ports: the clamp of
   one RGB bit, a lost reset of `start_wait` in `correct_l0`, the written-line
@@ -164,12 +167,14 @@ commit in different clones differ after the repair stage's first round.
 Figures that moved between such runs, so that a single run's value should
 be read with this spread:
 
-| Figure | Runs V3 and V5 (same flow) |
-|---|---|
-| setup | +0.285 and +0.294 ns |
-| hold | +0.0356 and +0.036 ns |
-| clock slew at typical | 146 and 133 ps |
-| cell area | 683,800 and 683,778 um2 |
+| Figure | Runs V3 and V5 (release 1.0 flow) | Runs V7 and V8 (release 1.1 flow) |
+|---|---|---|
+| setup | +0.285 and +0.294 ns | +0.341 and +0.328 ns |
+| hold | +0.0356 and +0.036 ns | +0.0512 and +0.0512 ns |
+| clock slew at typical | 146 and 133 ps | 123.7 and 123.7 ps |
+| cell area | 683,800 and 683,778 um2 | 674,901 and 674,901 um2 |
+| wire length | | 2,352,961 and 2,352,909 um |
+| compare points on random runs | | 4 and 4 of 20,581 (3 in run V6) |
 
 The die, the floorplan, synthesis, the bench, coverage, mutants and the
 utilization at the floorplan do not depend on the clone.
@@ -184,7 +189,7 @@ Its reason is the worst setup path of run O (+0.059 ns), from
 eight L0 SRAMs along the 1,200 um column (`runs/signoff.rst`). The proof
 in `tests/formal` shows that the registered strobes equal the old decode on
 every edge after reset. The bench, equivalence, coverage and mutants ran
-again on the changed RTL in runs R, V3, V5, V6 and V7. The die is 2,426.76 x 1,213.38 um
+again on the changed RTL in runs R, V3, V5, V6, V7 and V8. The die is 2,426.76 x 1,213.38 um
 and the core runs from (10.08, 11.34) to (2,416.32, 1,202.04) um.
 
 ## Build and test
