@@ -162,10 +162,10 @@ Open:
 
 ## Repeatability
 
-The flow repeats byte for byte in one checkout, but two clean runs of one
-commit in different clones differ after the repair stage's first round.
-Figures that moved between such runs, so that a single run's value should
-be read with this spread:
+The flow repeats byte for byte in one checkout, but two clean runs of the
+same flow inputs in different clones differ after the repair stage's first
+round. Figures that moved between such runs, so that a single run's value
+should be read with this spread:
 
 | Figure | Runs V3 and V5 (release 1.0 flow) | Runs V7 and V8 (release 1.1 flow) |
 |---|---|---|
@@ -176,8 +176,8 @@ be read with this spread:
 | wire length | | 2,352,961 and 2,352,909 um |
 | compare points on random runs | | 4 and 4 of 20,581 (3 in run V6) |
 
-The die, the floorplan, synthesis, the bench, coverage, mutants and the
-utilization at the floorplan do not depend on the clone.
+The die, the floorplan, the synthesized netlist (28,299 cells) and the
+figures of the RTL checks were the same in these runs.
 
 ## RTL freeze
 
