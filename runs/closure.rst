@@ -516,3 +516,62 @@ every layer below its minimum, since the block holds no fill:
    * - GatPoly
      - 19.29%
      - at least 15%
+
+Release 1.1 (runs V7 and V8)
+----------------------------
+
+Run V7 is ``make signoff THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in
+a fresh clone at ``8b635ae``, from an empty build folder, with the SRAM
+input antenna rule (:doc:`antenna`) and the helper procedures in files of
+their own. It gave ``SIGNOFF PASS demosaic: 29 passed`` and wrote
+``runs/signoff.csv``. Its own scripts passed except ``make antenna-strict``,
+which stopped without a report because the script handed KLayout a relative
+report path. The script takes absolute paths since ``41a2981``; run on run
+V7's GDS it gave no marker.
+
+A first run V8 at ``d9c15b9`` was stopped in its repair stage once that
+fault was found. Run V8 is ``make signoff THREADS=7 SIGNOFF_JOBS=7`` without
+``--record`` in a fresh clone at ``41a2981``, from an empty build folder
+(2 h 2 min)::
+
+    SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+    record  17 of 17 items passed
+            setup_slack_ns 0.3275, recorded as 0.34147 (within 0.146)
+            hold_slack_ns 0.051152, recorded as 0.051232 (within 0.146)
+
+Every own script of ``make signoff`` passed on its final netlist and layout,
+``make antenna-strict`` among them (0 markers). ``signoff run
+signoff/demosaic.toml --release`` on the same build folder gave ``SIGNOFF
+PASS demosaic: 30 passed``, again without the kit's extra DRC rules at a
+release of over 10,000 cells. The commit is tagged ``v1.1``.
+
+.. list-table:: Runs V7 and V8, same flow inputs from two checkouts
+   :header-rows: 1
+
+   * - Figure
+     - V7 (``8b635ae``)
+     - V8 (``41a2981``)
+   * - setup, hold (ns)
+     - +0.341, +0.051
+     - +0.328, +0.051
+   * - clock slew at typical (ps)
+     - 123.7
+     - 123.7
+   * - placed cells, cell area (um2)
+     - 34,303, 674,901
+     - 34,303, 674,901
+   * - wire length (um), vias
+     - 2,352,961, 254,369
+     - 2,352,909, 254,382
+   * - power (mW), drop VDD, VDD_PYR, VSS
+     - 74.56, 0.55%, 0.54%, 1.16%
+     - 74.56, 0.55%, 0.54%, 1.16%
+   * - repair stage, routed input to repaired setup (ns)
+     - +0.120 to +0.341
+     - +0.119 to +0.327
+
+``make fill-density`` on copies of the final GDS of runs V6, V7 and V8 gave
+the same densities to 0.01 points; the integration notes quote run V8.
+``make antenna-compare`` on runs V7 and V8 gave the same 140 matched gates
+and the same highest SRAM input ratio, 119.01.
