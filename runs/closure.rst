@@ -572,6 +572,6 @@ release of over 10,000 cells. The commit is tagged ``v1.1``.
      - +0.119 to +0.327
 
 ``make fill-density`` on copies of the final GDS of runs V6, V7 and V8 gave
-the same densities to 0.01 points; the integration notes quote run V8.
+densities within 0.03 points of each other; the integration notes quote run V8.
 ``make antenna-compare`` on runs V7 and V8 gave the same 140 matched gates
 and the same highest SRAM input ratio, 119.01.
