@@ -321,6 +321,33 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/8_eco/$(DESIGN).odb flow/final.tcl flow/s
 	  -rd output=$@,$(BUILD)/final/stream)
 	@grep -q "^stream: .* cells$$" $(BUILD)/final/stream.log || { tail -5 $(BUILD)/final/stream.log; rm -f $@; exit 1; }
 
+# functional ECO on the final database: the RTL change is a patch applied
+# to a copy of rtl/, and the database edit starts from the final stage above
+ECO := $(BUILD)/eco
+ECO_PATCH := eco/settle_revision.patch
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-rtl eco-synth
+eco-rtl: $(ECO)/rtl/patched
+$(ECO)/rtl/inputs.hash: FORCE
+	$(call stamp,$(RTL_FILES) $(ECO_PATCH),)
+
+$(ECO)/rtl/patched: $(ECO)/rtl/inputs.hash
+	@rm -rf $(ECO)/rtl.new
+	@cp -r rtl $(ECO)/rtl.new
+	@patch -s -d $(ECO)/rtl.new -p2 < $(ECO_PATCH)
+	@cp $(ECO)/rtl.new/*.sv $(ECO)/rtl/
+	@rm -rf $(ECO)/rtl.new
+	@touch $@
+
+eco-synth: $(ECO)/1_synth/$(DESIGN).v
+$(ECO)/1_synth/inputs.hash: $(ECO)/rtl/patched FORCE
+	$(call stamp,flow/synth.tcl flow/cell_count.py $(ECO_RTL_FILES) $(LIB_SLOW) $(MACRO_LIBS_SLOW),$(STAGE_SETTINGS_synth))
+
+$(ECO)/1_synth/$(DESIGN).v: $(ECO)/1_synth/inputs.hash
+	$(call run,eco synth,env STAGE_DIR=$(ECO)/1_synth RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+	@$(PYTHON_EXE) flow/cell_count.py $(ECO)/1_synth/stat.json > $(ECO)/1_synth/cells.txt
+
 # global route, for congestion only
 $(BUILD)/5_place/congestion.rpt: $(BUILD)/5_place/$(DESIGN).odb flow/global_route.tcl
 	$(call run,global route,env INPUT=$< STAGE_DIR=$(BUILD)/5_place \
