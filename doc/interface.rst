@@ -259,7 +259,7 @@ bit 0 of the register.
      - 1
      - the writable fields of the ring register are written into the
        configuration, then the whole ring register is loaded with the
-       configuration just written and the current status
+       configuration just written, the current status and the revision
    * - 0
      - 0
      - hold
@@ -371,10 +371,11 @@ from the third.
      - 0
      - a configuration transfer to ``pclk`` is in progress or waiting
    * - 47:45
-     - reserved
+     - ``revision``
      - r
-     - 0
-     - read as 0, writes ignored
+     - 1
+     - design revision, 1 in release 1.2 and 0 in releases 1.0 and 1.1.
+       Writes are ignored
 
 Status bits are synchronized from ``pclk`` to ``ring_clk`` and are captured at
 ``ring_update``, so they lag the ``pclk`` domain by up to three ring clock
@@ -488,8 +489,16 @@ its operating range. The power sequencer runs on ``pclk``.
      - closed
      - stopped
      - asserted
-     - ``pwr_good`` seen high after synchronization: to ``RESET``.
+     - ``pwr_good`` seen high after synchronization: to ``SETTLE``.
        ``pyramid_enable`` applied as 0: to ``OFF``
+   * - ``SETTLE``
+     - 1
+     - closed
+     - stopped
+     - asserted
+     - after 1,093 cycles: to ``RESET``. ``pwr_good`` seen low after
+       synchronization: to ``WAIT_GOOD``. ``pyramid_enable`` applied as 0:
+       to ``OFF``
    * - ``RESET``
      - 1
      - closed
@@ -520,6 +529,13 @@ its operating range. The power sequencer runs on ``pclk``.
        next output frame start, or at once while no output frame is in
        progress, and the state moves to ``OFF`` in the same cycle
 
+``SETTLE`` gives VDD_PYR time to settle after ``pwr_good`` rises. The first
+``RESET`` cycle starts at least 8.0 us after the rise of ``pwr_good``, which
+is 1,097 to 1,100 ``pclk`` periods with the synchronizers included. The
+derivation is given in :doc:`specification` (Power sequencer). In every
+state, ``pyramid_enable`` applied as 0 takes precedence over the other
+exits.
+
 Moving to ``OFF`` closes the clamps, stops the domain clock, asserts the
 domain reset and drops ``pwr_req`` in the same cycle, and always leaves the
 select on the fallback. The domain reset is released synchronously by the
@@ -532,8 +548,16 @@ fallback at once, through a ``reset_sync`` whose output is asserted
 asynchronously, and sets ``pwr_fail``. The state machine itself sees the fall
 two to three cycles later. The output register can take one corrupted pixel when the fall
 lands close to a clock edge, and the framing is kept. The sequencer then goes
-to ``WAIT_GOOD`` if ``pyramid_enable`` is still 1, else to ``OFF``. A fall of
-``pwr_good`` in ``OFF`` or ``WAIT_GOOD`` has no effect.
+to ``WAIT_GOOD`` if ``pyramid_enable`` is still 1, else to ``OFF``.
+
+A fall of ``pwr_good`` in ``OFF``, ``WAIT_GOOD`` or ``SETTLE`` sets no
+``pwr_fail``. In ``OFF`` and ``WAIT_GOOD`` it has no effect. In ``SETTLE``
+the sequencer goes back to ``WAIT_GOOD``, and the wait starts again from its
+beginning at the next rise. The state that counts is the one in which the
+state machine first sees ``pwr_good`` low, which is from the second rising
+edge of ``pclk`` after the pin falls. A fall of the pin in the last two
+cycles of ``SETTLE`` is therefore seen in ``RESET`` and is handled as a fall
+in ``RESET``.
 
 Requests that meet during a transition:
 
@@ -553,6 +577,35 @@ Requests that meet during a transition:
      - the fall acts at once, the sequencer goes to ``OFF``
    * - ``rst_n`` during any state
      - ``OFF``, with ``pyramid_enable`` back on the value of the next reload
+   * - the state machine sees ``pwr_good`` low in ``SETTLE``, the last cycle
+       included (the pin fell no later than the third-last ``SETTLE`` cycle)
+     - ``WAIT_GOOD`` at the next edge with no ``pwr_fail``, also when the
+       wait would have ended in that cycle. The wait starts again from its
+       beginning, and the first ``RESET`` cycle comes 1,097 to 1,100
+       periods after the next rise
+   * - ``pwr_good`` falls in the last two cycles of ``SETTLE``
+     - the sequencer enters ``RESET`` and sees the fall there. ``pwr_fail``
+       is set, and the sequencer goes to ``WAIT_GOOD``, or to ``OFF`` if
+       ``pyramid_enable`` is applied as 0
+   * - ``pyramid_enable`` applied as 0 in ``SETTLE``, also in its last cycle
+       or in the cycle in which the fall of ``pwr_good`` is seen
+     - ``OFF`` at the next edge, with ``pwr_req`` low from that edge and no
+       ``pwr_fail``
+   * - ``rst_n`` in ``SETTLE``
+     - ``OFF`` and ``pwr_req`` low at once. If the next reload brings
+       ``pyramid_enable`` = 1, the sequencer passes through ``WAIT_GOOD``
+       and waits the full 1,093 cycles in ``SETTLE`` again
+   * - ``ring_rst_n`` in ``SETTLE``
+     - the wait goes on with the applied configuration. The reload after the
+       ring reset brings ``pyramid_enable`` = 0, which is applied as
+       `Configuration transfer`_ states. The sequencer then leaves for
+       ``OFF`` as the state table gives for the state that it has reached
+   * - ``test_mode`` raised in ``SETTLE``
+     - the outputs are overridden as in every state. The state machine keeps
+       counting while ``scan_en`` is low and goes to ``RESET`` at the end of
+       the wait. Because the reset synchronizers are bypassed, a rise of
+       ``pwr_good`` in test mode reaches the state machine two edges
+       earlier, so the 8.0 us bound holds only with ``test_mode`` low
 
 In ``test_mode`` the sequencer's outputs are overridden: ``pwr_req`` is held
 high, the clamps are held open, the domain clock gate and every inner clock
