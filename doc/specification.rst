@@ -9,7 +9,7 @@ switched supply VDD_PYR, and a bilinear demosaic on the always-on supply VDD
 keeps video flowing while VDD_PYR is removed. The ports, the register ring,
 the framing rules, the resets and the power sequence are given in
 :doc:`interface`. This document gives the image processing exactly, then the
-units, the floorplan, the power grid and the clocks.
+units, the power sequencer, the floorplan, the power grid and the clocks.
 
 The reference model in ``model/demosaic_model.py`` computes every output pixel
 of this document bit for bit, with line buffers of the hardware's capacity.
@@ -358,10 +358,11 @@ One module per file. The domain decides the placement.
      - AND clamps (to 0) and OR clamps (to 1), one kit cell each
    * - ``power_sequencer``
      - AON
-     - isolation, power request, domain reset and clock enable
+     - isolation, power request, settle wait, domain reset and clock enable
    * - ``register_ring``
      - AON
-     - ring shift register on ``ring_clk``, configuration and status
+     - ring shift register on ``ring_clk``, configuration, status and
+       revision
    * - ``config_sync``
      - AON
      - ``pclk`` side of the configuration handshake, application at frame
@@ -435,6 +436,96 @@ input pixel was sampled.
      - 4
    * - output select and output register
      - 2
+
+Power sequencer
+---------------
+
+The power sequencer is a state machine on ``pclk`` in the always-on domain.
+Its states and outputs, and the requests that meet in them, are given in
+:doc:`interface` (Power sequence). It sees ``pwr_good`` through two
+synchronizers in series. The first is the ``reset_sync`` instance
+``u_pwr_good_sync`` at the top level, whose output also clears the clamp
+state asynchronously, and the second is the ``sync_2ff`` instance
+``u_good_sync`` inside the sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Function
+   * - ``state``
+     - 7 states
+     - ``OFF``, ``WAIT_GOOD``, ``SETTLE``, ``RESET``, ``WARM``, ``READY``
+       and ``ON``
+   * - ``count``
+     - 11
+     - cycles in ``SETTLE`` (0 to 1,092) and in ``RESET`` (0 to 15), cleared
+       at the next edge in every other state
+   * - ``domain_ok``
+     - 1
+     - set at the step from ``SETTLE`` to ``RESET``, cleared at once by a
+       fall of ``pwr_good`` and at every step to ``OFF`` or ``WAIT_GOOD``
+   * - ``pwr_fail``
+     - 1
+     - sticky, set by a fall of ``pwr_good`` seen in ``RESET``, ``WARM``,
+       ``READY`` or ``ON``
+
+Settle wait
+~~~~~~~~~~~
+
+The regulator raises ``pwr_good`` when VDD_PYR enters its operating range,
+and the rail needs up to 8.0 us more to settle. The domain reset must not
+start earlier, so the sequencer waits in ``SETTLE`` between ``WAIT_GOOD`` and
+``RESET``.
+
+The rise of ``pwr_good`` passes ``u_pwr_good_sync`` in two edges and
+``u_good_sync`` in two more, and the state leaves ``WAIT_GOOD`` at the next
+edge. The first ``SETTLE`` cycle therefore starts at least 4 periods after
+the rise. The wait is counted with the constraint period of 7.299 ns, which
+is slightly shorter than 1/137 MHz (7.2993 ns) and so gives the shorter
+time. From the rise to the first ``RESET`` cycle it takes
+
+``N = ceil(8.0 us / 7.299 ns) = ceil(1,096.04) = 1,097`` periods,
+
+of which 4 are spent in the synchronizers and ``WAIT_GOOD``. ``SETTLE``
+therefore lasts ``SETTLE_CYCLES`` = 1,093 cycles, set in ``demosaic_pkg``,
+and the first ``RESET`` cycle starts at least 1,097 x 7.299 ns = 8.007 us
+after the rise. The latest start adds one period for the position of the
+rise within a cycle and one for each synchronizer that resolves a cycle
+late, which gives 1,100 periods or 8.029 us. The domain reset then lasts 16
+cycles before the clamps open.
+
+The margin is 7 ns. Note that ``pclk`` must not run faster than 137.125 MHz
+(8.0 us / 1,097), which is 0.09% above its nominal frequency, or the wait
+ends before 8.0 us.
+
+``count`` holds 11 bits because the wait counts up to 1,092. It counts from
+0 in ``SETTLE`` and, after the wait, from 0 again in ``RESET``. The wait ends
+at a count of 1,092, and the domain reset ends when ``count[3:0]`` reaches
+15, which is enough because ``count`` never passes 15 in ``RESET``.
+
+A fall of ``pwr_good`` seen in ``SETTLE`` takes the state back to
+``WAIT_GOOD`` and clears ``count``. It sets no ``pwr_fail``, because the
+domain has not been reset or used yet, and the next rise starts the whole
+wait again.
+
+Releases 1.0 and 1.1 have no ``SETTLE``. Their ``WAIT_GOOD`` goes to
+``RESET`` at the edge after ``pwr_good`` is seen high, so the first
+``RESET`` cycle comes 4 to 7 periods after the rise, and ``count`` holds 4
+bits. ``domain_ok`` is set there at the step from ``WAIT_GOOD`` to
+``RESET``.
+
+Revision
+--------
+
+Ring bits 47:45 hold the read-only field ``revision``, which is set from
+``REVISION`` in ``demosaic_pkg`` (1 in release 1.2). The ring register takes
+it at ``ring_rst_n`` and at every ``ring_update``. While ``ring_shift`` is
+high the field shifts through the ring like every other bit, so a value
+written into it lasts only until the next update. Releases 1.0 and 1.1 keep
+these bits reserved and read 0, so firmware can tell release 1.2 from them
+by this field.
 
 Floorplan
 ---------
