@@ -423,7 +423,8 @@ low time.
      - resets the power sequencer's on state only (see `Power sequence`_)
    * - domain reset of ``PD_PYR``
      - 16 ``pclk`` cycles
-     - generated inside the block on every power-up of VDD_PYR
+     - generated inside the block on every power-up of VDD_PYR, at least
+       8.0 us after the rise of ``pwr_good``
 
 At power-on both resets are held low until VDD is stable and both clocks
 run. Video is accepted from the first ``raw_sof`` after the configuration
@@ -441,6 +442,9 @@ regulator and the firmware follow these rules:
 * The regulator may remove VDD_PYR only while ``pwr_req`` is low.
 * The regulator raises ``pwr_good`` only when VDD_PYR is within its
   operating range, and drops it no later than VDD_PYR leaves that range.
+* VDD_PYR must be settled 8.0 us after ``pwr_good`` rises, because the
+  block resets the pyramid after that time. A rail that needs longer must
+  have its ``pwr_good`` delayed by the regulator.
 * ``pwr_good`` is low while VDD_PYR is off, also at power-on.
 * ``pclk`` and ``ring_clk`` run until ``pwr_req`` is low. The sequencer runs
   on ``pclk`` and takes the configuration from the ring through a
@@ -454,8 +458,11 @@ Power-up of the pyramid:
    applied at the next accepted ``raw_sof``, or at once while no frame is in
    progress, and ``pwr_req`` rises.
 #. The regulator brings up VDD_PYR and then raises ``pwr_good``.
-#. The block sees ``pwr_good`` two to three ``pclk`` cycles later, holds
-   the pyramid in reset for 16 cycles and then opens the clamps.
+#. The block sees ``pwr_good`` two to three ``pclk`` cycles later and waits
+   for the rail to settle, so that the domain reset starts 1,097 to 1,100
+   ``pclk`` periods (at least 8.0 us) after the rise. It holds the pyramid
+   in reset for 16 cycles and then opens the clamps. The wait is derived in
+   :doc:`specification` (Power sequencer).
 #. The pyramid processes the first input frame whose ``raw_sof`` arrives
    after the clamps opened, and the output switches to it at that frame's
    output frame start. Status bit ``pyramid_active`` then reads 1.
@@ -474,7 +481,8 @@ A fall of ``pwr_good`` while VDD_PYR is in use, however short, closes the
 clamps and selects the fallback at once and sets the sticky flag
 ``pwr_fail``. One output pixel can be corrupted, and the framing is kept.
 The block then waits for ``pwr_good`` again with ``pwr_req`` high if
-``pyramid_enable`` is still 1.
+``pyramid_enable`` is still 1. A fall during the settle wait sets no
+``pwr_fail`` and only starts the wait again at the next rise.
 
 Standby with the sensor stopped mid-frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,9 +605,9 @@ to read the configuration and status back. The fields are specified in
      - r
      - 0
    * - 47:45
-     - reserved
+     - ``revision``
      - r
-     - 0
+     - 1
 
 Test mode and scan
 ------------------
@@ -753,3 +761,139 @@ the layout's, while the models agreed with the layout within 0.004 ns. The
 off-state models are compared with the netlist in which
 every path through a VDD_PYR cell is cut, because those paths do not exist
 while the domain is off.
+
+Release 1.2
+-----------
+
+Release 1.2 is made as a functional ECO on the routed database of release
+1.1 (tag ``v1.1``, commit ``41a2981``, run V8), so that the ports, the pins,
+the outline and the place of every cell kept from release 1.1 stay as they
+are. ``rtl/`` keeps the RTL of release 1.1, from which ``make final``
+rebuilds the release database. The change is the patch
+``eco/settle_revision.patch``, which ``make eco-rtl`` applies to a copy
+under ``build/demosaic/eco/rtl/``, and ``make eco-synth`` synthesizes that
+copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ports and pins
+     - as listed above
+     - no change
+   * - power sequence
+     - ``RESET`` 4 to 7 ``pclk`` periods after the rise of ``pwr_good``
+     - state ``SETTLE``, ``RESET`` 1,097 to 1,100 periods (at least 8.0 us)
+       after the rise
+   * - ring bits 47:45
+     - reserved, read 0
+     - ``revision``, reads 1
+   * - sequencer register ``count``
+     - 4 bits
+     - 11 bits
+   * - scan
+     - chains as listed above
+     - the always-on ``pclk`` chain that holds the sequencer's registers is
+       8 flip-flops longer
+
+The new behaviour is specified in :doc:`interface` (Register ring, Power
+sequence) and :doc:`specification` (Power sequencer, Revision).
+
+ECO procedure
+~~~~~~~~~~~~~
+
+The database edit will be a make stage in Python on OpenDB. It starts from
+the final database of release 1.1 as ``make final`` builds it and takes the
+steps below.
+
+The changed RTL is synthesized with the release's own synthesis script.
+In the release database the input cones of the changed registers are
+replaced by their cones from the new netlist, with registers matched by
+name. The changed registers are every register of ``u_power_sequencer``,
+``u_register_ring.shift_reg[45]`` and ``shift_reg[44]``. Yosys keeps a
+register with reset value 1 as a flip-flop that stores the inverted value,
+so ``shift_reg[45]`` changes polarity and ``shift_reg[44]``, which reads it,
+changes with it. The new registers ``u_power_sequencer.state[6]`` (the
+one-hot bit of ``SETTLE``) and ``count[10:4]`` become scan flip-flops
+(``sg13g2_sdfrbpq_1``). Gates left without loads are removed, and every
+register keeps its name.
+
+New cells are placed in free sites near their logic, and the fill cells in
+those sites are removed. No existing cell moves.
+
+Each new register is clocked from a leaf of the always-on ``pclk`` tree next
+to the sequencer's registers. A leaf drives at most eight sinks, so one new
+leaf buffer can be needed. The new registers join the always-on ``pclk``
+scan chain next to the sequencer's registers, and every chain stays inside
+one domain.
+
+Only the changed nets lose their wires. They get guides from a global route
+and are then routed in detail, while every other wire stays. The repair
+stage's incremental setup, hold and antenna fixes follow, with the cells
+kept from release 1.1 left untouched. Fill cells and the GDS are then
+written as for the release.
+
+``signoff/demosaic_eco.toml`` signs off the ECO'd design with the same
+locked limits. Its ``[frozen]`` table compares the ports, pins, pin order,
+outline and placement of the ECO'd database with the release database.
+Equivalence is checked against the new synthesis, the RTL check runs against
+the changed RTL, and the gate-level simulation runs the testbench on the
+ECO'd netlist. Every own script of ``make signoff`` runs on the ECO'd design
+as well.
+
+Changed layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Change
+   * - NWell, Activ, GatPoly, pSD, Cont
+     - new cells near the sequencer and the ring register, in sites that
+       held fill cells
+   * - Metal1
+     - new cells and the rerouted nets
+   * - Via1 to Via4, Metal2 to Metal5
+     - the rerouted nets
+   * - TopVia1, TopMetal1, TopMetal2
+     - none
+
+Every standard cell of the kit, fill cells included, draws NWell, Activ,
+GatPoly, pSD and Cont, and a scan flip-flop's NWell differs from a fill
+cell's. Release 1.1 holds no spare cells, so the change needs new base
+layers on the chip. A metal-only change would have needed spare cells
+placed before the base layers were fixed. The chip's fill over the block
+must be made again where the layers changed.
+
+ECO figures
+~~~~~~~~~~~
+
+The ECO has not been run. ``make eco-rtl`` and ``make eco-synth`` exist, and
+the database edit of the procedure above does not yet. The testbench still
+expects release 1.1. It checks that bits 47:45 read 0, and its power-up
+sends the first pyramid frame 100 cycles after ``pwr_req`` rises, before the
+settle wait has ended, so it must change with the RTL before the ECO's
+sign-off. The figures below are placeholders, each named with the run
+report that will give it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Taken from
+   * - cells added, removed and resized
+     - pending
+     - sign-off check ``frozen`` of the ECO's run
+   * - nets routed again
+     - pending
+     - sign-off check ``frozen`` of the ECO's run
+   * - setup and hold slack, every mode and corner
+     - pending
+     - sign-off check ``slack`` of the ECO's run
+   * - length of the chain that takes the new registers
+     - pending
+     - scan stitching log of the ECO's run
