@@ -482,9 +482,10 @@ start earlier, so the sequencer waits in ``SETTLE`` between ``WAIT_GOOD`` and
 The rise of ``pwr_good`` passes ``u_pwr_good_sync`` in two edges and
 ``u_good_sync`` in two more, and the state leaves ``WAIT_GOOD`` at the next
 edge. The first ``SETTLE`` cycle therefore starts at least 4 periods after
-the rise. The wait is counted with the constraint period of 7.299 ns, which
-is slightly shorter than 1/137 MHz (7.2993 ns) and so gives the shorter
-time. From the rise to the first ``RESET`` cycle it takes
+the rise. The count is sized with the constraint period of 7.299 ns, which
+is slightly shorter than 1/137 MHz (7.2993 ns), so a count that covers 8.0
+us at 7.299 ns also covers it at 137 MHz. From the rise to the first
+``RESET`` cycle it takes
 
 ``N = ceil(8.0 us / 7.299 ns) = ceil(1,096.04) = 1,097`` periods,
 
@@ -496,9 +497,9 @@ rise within a cycle and one for each synchronizer that resolves a cycle
 late, which gives 1,100 periods or 8.029 us. The domain reset then lasts 16
 cycles before the clamps open.
 
-The margin is 7 ns. Note that ``pclk`` must not run faster than 137.125 MHz
-(8.0 us / 1,097), which is 0.09% above its nominal frequency, or the wait
-ends before 8.0 us.
+The margin is only 7 ns. ``pclk`` must not run faster than 137.125 MHz (a
+period of 8.0 us / 1,097 = 7.2926 ns), which is 0.09% above its nominal
+frequency, or the wait ends before 8.0 us.
 
 ``count`` holds 11 bits because the wait counts up to 1,092. It counts from
 0 in ``SETTLE`` and, after the wait, from 0 again in ``RESET``. The wait ends
@@ -506,7 +507,7 @@ at a count of 1,092, and the domain reset ends when ``count[3:0]`` reaches
 15, which is enough because ``count`` never passes 15 in ``RESET``.
 
 A fall of ``pwr_good`` seen in ``SETTLE`` takes the state back to
-``WAIT_GOOD`` and clears ``count``. It sets no ``pwr_fail``, because the
+``WAIT_GOOD``, where ``count`` is cleared. It sets no ``pwr_fail``, because the
 domain has not been reset or used yet, and the next rise starts the whole
 wait again.
 
