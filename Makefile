@@ -180,6 +180,9 @@ define run
 	@echo "$(1): `cat $(or $(3),$(basename $@)).time`"
 endef
 
+FLOORPLAN_REPORT ?=
+export FLOORPLAN_REPORT
+
 .PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
 
@@ -313,7 +316,8 @@ $(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.hash
 
 # final database, netlists and GDS
 final: $(BUILD)/final/$(DESIGN).gds
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/8_eco/$(DESIGN).odb flow/final.tcl flow/stream.py
+FINAL_INPUT ?= $(BUILD)/8_eco/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).gds: $(FINAL_INPUT) flow/final.tcl flow/stream.py
 	$(call run,final views,env INPUT=$< STAGE_DIR=$(BUILD)/final $(OPENROAD) -exit -no_init flow/final.tcl,$(BUILD)/final/final)
 	$(call run,gds,klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/final/$(DESIGN).def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd layer_map=$(PLATFORM)/sg13g2.map -rd top=$(DESIGN) \
@@ -347,6 +351,63 @@ $(ECO)/1_synth/inputs.hash: $(ECO)/rtl/patched FORCE
 $(ECO)/1_synth/$(DESIGN).v: $(ECO)/1_synth/inputs.hash
 	$(call run,eco synth,env STAGE_DIR=$(ECO)/1_synth RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
 	@$(PYTHON_EXE) flow/cell_count.py $(ECO)/1_synth/stat.json > $(ECO)/1_synth/cells.txt
+
+# The ECO's database steps, each a session of flow/eco_change.py on the
+# step before: netlist edit, placement of the new cells, their clock, reset
+# and scan connection, routing of the changed nets, repair, fill.
+ECO_REGISTERS := u_power_sequencer.state[*] u_power_sequencer.count[*] u_power_sequencer.request \
+  u_power_sequencer.clock_on u_power_sequencer.force_gates u_power_sequencer.domain_ok u_register_ring.shift_reg[45]
+# registers whose names the new synthesis gives to other functions: the
+# power sequencer's one-hot state bits, encoded afresh for seven states
+ECO_RECODED := u_power_sequencer.state[*]
+export ECO_MAX_FANOUT := 8
+export ECO_TREE_BUFFER := sg13g2_buf_2
+ECO_START := $(BUILD)/final/$(DESIGN).odb
+ECO_STEP = env ECO_DIR=$(ECO) START=$(ECO_START) ECO_NETLIST=$(ECO)/1_synth/$(DESIGN).v ECO_REGISTERS="$(ECO_REGISTERS)" ECO_RECODED="$(ECO_RECODED)" \
+  CHAINS_LOG=$(BUILD)/5_place/chains.log OPENROAD_COMMAND="$(OPENROAD)" RCX_RULES=$(RCX_RULES)
+STAGE_SETTINGS_eco := $(ECO_REGISTERS) $(ECO_RECODED) $(ECO_MAX_FANOUT) $(ECO_TREE_BUFFER) $(SCAN_TWINS) $(STAGE_SETTINGS_route) \
+  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_PASSES) $(ECO_WEAK_BUFFERS)
+
+.PHONY: eco-edit eco-place eco-connect eco-route eco-repair eco-final
+eco-edit: $(ECO)/2_edit/$(DESIGN).odb
+eco-place: $(ECO)/3_place/$(DESIGN).odb
+eco-connect: $(ECO)/4_connect/$(DESIGN).odb
+eco-route: $(ECO)/5_route/$(DESIGN).odb
+eco-repair: $(ECO)/6_repair/$(DESIGN).odb
+eco-final: $(ECO)/final/$(DESIGN).gds
+
+$(ECO)/2_edit/inputs.hash: $(ECO)/1_synth/$(DESIGN).v $(ECO_START) FORCE
+	$(call stamp,flow/eco_change.py $(ECO)/1_synth/$(DESIGN).v $(ECO_START) $(KIT_FILES),$(STAGE_SETTINGS_eco))
+$(ECO)/2_edit/$(DESIGN).odb: $(ECO)/2_edit/inputs.hash
+	$(call run,eco edit,$(ECO_STEP) INPUT=$(ECO_START) OUTPUT=$@ STAGE_DIR=$(dir $@) $(OPENROAD) -exit -no_init -python flow/eco_change.py edit)
+
+$(ECO)/3_place/inputs.hash: $(ECO)/2_edit/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco_change.py flow/common.tcl $(ECO)/2_edit/$(DESIGN).odb,$(STAGE_SETTINGS_eco))
+$(ECO)/3_place/$(DESIGN).odb: $(ECO)/3_place/inputs.hash
+	$(call run,eco place,$(ECO_STEP) INPUT=$(ECO)/2_edit/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(dir $@) $(OPENROAD) -exit -no_init -python flow/eco_change.py place)
+
+$(ECO)/4_connect/inputs.hash: $(ECO)/3_place/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco_change.py $(ECO)/3_place/$(DESIGN).odb $(BUILD)/5_place/chains.log,$(STAGE_SETTINGS_eco))
+$(ECO)/4_connect/$(DESIGN).odb: $(ECO)/4_connect/inputs.hash
+	$(call run,eco connect,$(ECO_STEP) INPUT=$(ECO)/3_place/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(dir $@) $(OPENROAD) -exit -no_init -python flow/eco_change.py connect)
+
+$(ECO)/5_route/inputs.hash: $(ECO)/4_connect/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco_change.py flow/common.tcl $(ECO)/4_connect/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_eco))
+$(ECO)/5_route/$(DESIGN).odb: $(ECO)/5_route/inputs.hash
+	$(call run,eco route,$(ECO_STEP) INPUT=$(ECO)/4_connect/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(dir $@) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python flow/eco_change.py route)
+
+$(ECO)/6_repair/inputs.hash: $(ECO)/5_route/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco_change.py flow/common.tcl flow/antenna.tcl flow/eco_extract.tcl $(SDC) $(ECO)/5_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_eco))
+$(ECO)/6_repair/$(DESIGN).odb: $(ECO)/6_repair/inputs.hash
+	$(call run,eco repair,$(ECO_STEP) INPUT=$(ECO)/5_route/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(dir $@) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python flow/eco_change.py repair)
+	@cat $(ECO)/6_repair/repair.rpt
+
+# the ECO's final database, netlists and GDS come from the release's own
+# final stage, run on the repaired database with the ECO folder as the build
+$(ECO)/final/$(DESIGN).gds: $(ECO)/6_repair/$(DESIGN).odb flow/final.tcl flow/stream.py
+	$(MAKE) --no-print-directory BUILD=$(ECO) FINAL_INPUT=$< $@
 
 # global route, for congestion only
 $(BUILD)/5_place/congestion.rpt: $(BUILD)/5_place/$(DESIGN).odb flow/global_route.tcl
@@ -513,6 +574,30 @@ signoff: final $(VIEW_FILES)
 	-$(MAKE) antenna-strict; echo "antenna_strict $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -v ' 0$$' $(BUILD)/signoff_status.txt > /dev/null
+
+# The ECO's sign-off: the command with the ECO's configuration, then every
+# own script on the ECO's build folder. Its abstract and pin order must
+# equal the release's.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) FINAL_INPUT=$(ECO)/6_repair/$(DESIGN).odb \
+  FLOORPLAN_REPORT=$(CURDIR)/$(BUILD)/2_floorplan/floorplan.rpt
+ECO_STATUS := $(ECO)/signoff_status.txt
+.PHONY: signoff-eco eco-views
+eco-views: eco-final
+	$(ECO_MAKE) views
+signoff-eco: eco-final $(VIEW_FILES)
+	@rm -f $(ECO_STATUS)
+	-signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(ECO_STATUS)
+	-$(ECO_MAKE) views; echo "views $$?" >> $(ECO_STATUS)
+	-cmp $(ECO)/views/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef && cmp $(ECO)/views/$(DESIGN)_pins.txt $(VIEWS)/$(DESIGN)_pins.txt; echo "views_as_release $$?" >> $(ECO_STATUS)
+	-tests/scan/run.sh --fault --chains $(ECO)/4_connect/chains.log $(ECO)/views/$(DESIGN).v; echo "scan_shift $$?" >> $(ECO_STATUS)
+	-tests/fourstate/run.sh --netlist $(ECO)/views/$(DESIGN).v reset offon; echo "fourstate_gate $$?" >> $(ECO_STATUS)
+	-$(ECO_MAKE) check-final; echo "floorplan_check $$?" >> $(ECO_STATUS)
+	-$(ECO_MAKE) clock-report; echo "clock_report $$?" >> $(ECO_STATUS)
+	-$(ECO_MAKE) ir; echo "ir_drop $$?" >> $(ECO_STATUS)
+	-$(ECO_MAKE) ir-faults; echo "ir_drop_faults $$?" >> $(ECO_STATUS)
+	-$(ECO_MAKE) antenna-strict; echo "antenna_strict $$?" >> $(ECO_STATUS)
+	@cat $(ECO_STATUS)
+	@! grep -v ' 0$$' $(ECO_STATUS) > /dev/null
 
 check-final: $(BUILD)/final/$(DESIGN).gds
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -python scripts/check_floorplan.py $(BUILD)/final/$(DESIGN).odb

@@ -33,25 +33,30 @@ diff -ru a/rtl/power_sequencer.sv b/rtl/power_sequencer.sv
    logic pwr_good_seen;
    logic domain_ok;
    logic domain_up;
-@@ -42,6 +43,7 @@
+@@ -42,6 +43,8 @@
    logic powered;
    logic fail;
    logic reset_done;
 +  logic settle_done;
++  logic fell_settling;
    logic arm;
    logic up_next;
  
-@@ -58,7 +60,8 @@
+@@ -58,7 +61,12 @@
  
    assign powered = state == RESET || state == WARM || state == READY || state == ON;
    assign fail = powered && !pwr_good_seen;
 -  assign reset_done = count == 4'(DOMAIN_RESET_CYCLES - 1);
 +  assign reset_done = count[3:0] == 4'(DOMAIN_RESET_CYCLES - 1);
 +  assign settle_done = count == 11'(SETTLE_CYCLES - 1);
++
++  // The synchronizers show a fall two cycles late, so a fall seen in the
++  // first two RESET cycles came during the wait and is no power failure.
++  assign fell_settling = state == RESET && count[3:1] == 3'd0;
  
    always_comb begin
      state_next = state;
-@@ -72,6 +75,15 @@
+@@ -72,6 +80,15 @@
          if (!pyramid_enable) begin
            state_next = OFF;
          end else if (pwr_good_seen) begin
@@ -67,7 +72,7 @@ diff -ru a/rtl/power_sequencer.sv b/rtl/power_sequencer.sv
            state_next = RESET;
          end
        end
-@@ -110,7 +122,7 @@
+@@ -110,7 +127,7 @@
      end
    end
  
@@ -76,7 +81,7 @@ diff -ru a/rtl/power_sequencer.sv b/rtl/power_sequencer.sv
    assign up_next = state_next == WARM || state_next == READY || state_next == ON;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -123,7 +135,7 @@
+@@ -123,15 +140,15 @@
        pwr_fail <= 1'b0;
      end else begin
        state <= state_next;
@@ -85,7 +90,8 @@ diff -ru a/rtl/power_sequencer.sv b/rtl/power_sequencer.sv
        request <= state_next != OFF;
        clock_on <= state_next == RESET || up_next;
        force_gates <= state_next == RESET;
-@@ -131,7 +143,7 @@
+-      pwr_fail <= (pwr_fail & ~status_clear) | fail;
++      pwr_fail <= (pwr_fail & ~status_clear) | (fail & ~fell_settling);
      end
    end
  
