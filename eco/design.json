@@ -68,6 +68,10 @@
     ],
     "seconds": 5,
     "timescale": "1ns/1ps",
+    "defines": {
+      "REVISION": "1",
+      "SETTLE_CYCLES": "1093"
+    },
     "plusargs": [
       "+test=workload",
       "+test=pyramid",

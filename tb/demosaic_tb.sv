@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// release 1.1 unless the design description defines them for the bench
+`ifndef REVISION
+`define REVISION 0
+`endif
+`ifndef SETTLE_CYCLES
+`define SETTLE_CYCLES 0
+`endif
+
 module demosaic_tb;
 
   localparam int D = 53;
@@ -13,13 +21,18 @@ module demosaic_tb;
   localparam real RING_PERIOD = 50.0;
   localparam real RING_PHASE = 14.142136;
 
+  // ring field 47:45, and the cycles that the sequencer waits after the
+  // synchronized pwr_good rise before the domain reset
+  localparam logic [2:0] REVISION = 3'(`REVISION);
+  localparam int SETTLE_CYCLES = `SETTLE_CYCLES;
+
   // inputs change this long after their clock edge, so that a clock derived
   // inside the block never samples them in the edge's own time step
   localparam real INPUT_SKEW = 1.0;
   localparam real RING_SKEW = 5.0;
 
   localparam logic [47:0] RING_RESET_WORD = 48'(1920) | (48'(1080) << 11) | (48'(4) << 25)
-                                          | (48'(4) << 29) | (48'(1) << 43);
+                                          | (48'(4) << 29) | (48'(1) << 43) | (48'(REVISION) << 45);
 
   // output frame sources
   localparam int SRC_PYR = 0;
@@ -476,8 +489,8 @@ module demosaic_tb;
       fail($sformatf("%s: configuration read back %h, written %h", what, readback[32:0], written[32:0]));
     if (readback[33] !== 1'b0)
       fail($sformatf("%s: status_clear reads back 1", what));
-    if (readback[47:45] !== 3'b000)
-      fail($sformatf("%s: reserved bits read %b", what, readback[47:45]));
+    if (readback[47:45] !== REVISION)
+      fail($sformatf("%s: revision reads %b, expected %b", what, readback[47:45], REVISION));
   endfunction
 
   function automatic void check_flags(logic [47:0] readback, int expected, int care, string what);
@@ -701,7 +714,7 @@ module demosaic_tb;
   endtask
 
   task automatic power_up_settle();
-    wait_cycles(POWER_DELAY + 60);
+    wait_cycles(POWER_DELAY + SETTLE_CYCLES + 60);
   endtask
 
   // tests
@@ -785,7 +798,10 @@ module demosaic_tb;
     power_up_settle();
     for (int f = 0; f < FRAMES; f++) begin
       previous_end = frame_out_end;
-      send(f, SOURCE[f], LINE);
+
+      // F3 starts later by the settle wait, so that its power-up can
+      // still open the clamps just before its output frame
+      send(f, SOURCE[f], LINE, f == 3 ? frame_next + SETTLE_CYCLES : 0);
       sof = frame_sof;
       if (f > 0 && ENABLE[f] != ENABLE[f - 1])
         check_pwr_req_change(previous_end, sof, ENABLE[f], $sformatf("pyramid_enable %0d before F%0d", ENABLE[f], f));
@@ -796,7 +812,7 @@ module demosaic_tb;
 
       // F3: clamps open within D cycles before its output frame starts
       if (f == 3) begin
-        wait_until(sof + 2 * LINE + OUT_SHIFT - D - 10);
+        wait_until(sof + 2 * LINE + OUT_SHIFT - D - 10 - SETTLE_CYCLES);
         #(period_ns * 0.37);
         good_allowed = 1'b1;
       end
@@ -1164,7 +1180,7 @@ module demosaic_tb;
     // power-up with pwr_good already high; the next frame is the first on the pyramid
     ring_write(config_word(1, 1'b1));
     wait_pwr_req(1'b1, 40, "power-up with VDD_PYR kept");
-    wait_cycles(60);
+    wait_cycles(SETTLE_CYCLES + 60);
     send(1, SRC_PYR, LINE);
     wait_until(frame_sof + 100);
     ring_write(config_word(2, 1'b0));
@@ -1183,13 +1199,14 @@ module demosaic_tb;
     wait_until(rise_at);
     #(period_ns * 0.47);
     good_allowed = 1'b1;
-    wait_until(frame_sof + 9 * LINE + 40);
+    wait_until(frame_sof + 9 * LINE + 40 + SETTLE_CYCLES);
     #(period_ns * 0.29);
     good_forced_low = 1'b1;
     wait_cycles(200);
     #(period_ns * 0.52);
     good_forced_low = 1'b0;
     ring_write(config_word(3, 1'b1));
+    wait_cycles(SETTLE_CYCLES);
 
     send(3, SRC_PYR, LINE);
     wait_until(frame_sof + 300);
@@ -1199,8 +1216,8 @@ module demosaic_tb;
     check_pwr_fail(1'b0, "status_clear after the fall in WARM", 4);
 
     // a 20 ns fall during the domain reset, which starts inside a line. The
-    // fall comes 11 cycles after the rise, so that it lands in RESET for any
-    // synchronization of 2 to 10 edges.
+    // fall comes 11 cycles after the settle wait that follows the rise, so
+    // that it lands in RESET for any synchronization of 2 to 10 edges.
     ring_write(config_word(4, 1'b0));
     wait_pwr_req(1'b0, 40, "power-down before the domain reset case");
     wait_cycles(POWER_DELAY + 20);
@@ -1212,12 +1229,13 @@ module demosaic_tb;
     wait_until(rise_at);
     #(period_ns * 0.47);
     good_allowed = 1'b1;
-    wait_until(rise_at + 11);
+    wait_until(rise_at + SETTLE_CYCLES + 11);
     #(period_ns * 0.31);
     good_forced_low = 1'b1;
     #(20.0);
     good_forced_low = 1'b0;
     ring_write(config_word(5, 1'b1));
+    wait_cycles(SETTLE_CYCLES);
 
     send(5, SRC_PYR, LINE);
     wait_until(frame_sof + 300);
