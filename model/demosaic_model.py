@@ -536,6 +536,135 @@ def frame_from_lines(lines, width, height, errors=None):
     return frame
 
 
+# power sequence and register ring
+
+PCLK_PERIOD_NS = 7.299
+DOMAIN_RESET_CYCLES = 16
+
+# pclk edges from the pwr_good pin to the state machine: reset_sync then
+# sync_2ff on a rise, sync_2ff alone on a fall
+RISE_EDGES = 4
+FALL_EDGES = 2
+
+RELEASES = {
+    "1.1": {"revision": 0, "settle_cycles": 0},
+    "1.2": {"revision": 1, "settle_cycles": 1093},
+}
+
+OFF, WAIT_GOOD, RESET, WARM, READY, ON, SETTLE = range(7)
+STATE_NAMES = ["OFF", "WAIT_GOOD", "RESET", "WARM", "READY", "ON", "SETTLE"]
+
+
+# periods from the pin's rise to the start of the first RESET cycle. The
+# upper end adds one period for the rise's place in its cycle and one for
+# each synchronizer that resolves a cycle late.
+def reset_delay_range(settle_cycles):
+    least = RISE_EDGES + settle_cycles
+    return least, least + 3
+
+
+def ring_reset_word(revision, width=1920, height=1080, gain=4):
+    return (width | height << 11 | gain << 25 | gain << 29 | 1 << 43 | revision << 45)
+
+
+# One pclk cycle per call. The pin's level is the one it takes in the middle
+# of the cycle, and the outputs are those seen late in the cycle, after a
+# fall there has cleared the select registers. settle_cycles 0 is release
+# 1.1, which goes from WAIT_GOOD to RESET directly.
+class PowerSequencer:
+
+    def __init__(self, settle_cycles):
+        self.settle_cycles = settle_cycles
+        self.reset()
+
+    def reset(self):
+        self.rise_sync = [0, 0]
+        self.good_sync = [0, 0]
+        self.state = OFF
+        self.count = 0
+        self.request = 0
+        self.clock_on = 0
+        self.force_gates = 0
+        self.pwr_fail = 0
+        self.domain_ok = 0
+        self.domain_up = 0
+
+    def next_state(self, enable, seen, frame_start, output_start, output_frame):
+        state = self.state
+        settle_done = self.count == self.settle_cycles - 1
+        reset_done = self.count % 16 == DOMAIN_RESET_CYCLES - 1
+        after_good = SETTLE if self.settle_cycles else RESET
+        following = state
+        if state == OFF:
+            if enable:
+                following = WAIT_GOOD
+        elif state == ON:
+            if not enable and (not output_frame or output_start):
+                following = OFF
+        elif not enable:
+            following = OFF
+        elif state == WAIT_GOOD:
+            if seen:
+                following = after_good
+        elif state == SETTLE:
+            if not seen:
+                following = WAIT_GOOD
+            elif settle_done:
+                following = RESET
+        elif state == RESET:
+            if reset_done:
+                following = WARM
+        elif state == WARM:
+            if frame_start:
+                following = READY
+        elif state == READY:
+            if output_start:
+                following = ON
+        return following
+
+    def cycle(self, good, enable, frame_start=0, output_start=0, output_frame=0, status_clear=0):
+        if not good:
+            self.rise_sync = [0, 0]
+            self.domain_ok = 0
+            self.domain_up = 0
+        select_released = self.rise_sync[1]
+        seen = self.good_sync[1]
+
+        fail = self.state in (RESET, WARM, READY, ON) and not seen
+        following = self.next_state(enable, seen, frame_start, output_start, output_frame)
+        if fail:
+            following = WAIT_GOOD if enable else OFF
+        before_reset = SETTLE if self.settle_cycles else WAIT_GOOD
+        arm = self.state == before_reset and following == RESET
+        up_next = following in (WARM, READY, ON)
+
+        outputs = {
+            "state": self.state,
+            "pwr_req": self.request,
+            "iso": 1 - self.domain_up,
+            "domain_clock_enable": self.clock_on,
+            "domain_rst_n": self.domain_up,
+            "cg_force": self.force_gates,
+            "select_next": int(following == ON and self.domain_ok),
+            "pwr_fail": self.pwr_fail,
+        }
+
+        # clock edge
+        counting = self.state == RESET or (self.state == SETTLE and not self.count == self.settle_cycles - 1)
+        self.count = (self.count + 1) % 2048 if counting else 0
+        self.good_sync = [self.rise_sync[1], self.good_sync[0]]
+        self.rise_sync = [1, self.rise_sync[0]] if good else [0, 0]
+        self.state = following
+        self.request = int(following != OFF)
+        self.clock_on = int(following == RESET or up_next)
+        self.force_gates = int(following == RESET)
+        self.pwr_fail = int((self.pwr_fail and not status_clear) or fail)
+        if select_released:
+            self.domain_up = int(up_next and self.domain_ok)
+            self.domain_ok = int(arm or (self.domain_ok and following not in (OFF, WAIT_GOOD)))
+        return outputs
+
+
 # command line
 
 def selftest():

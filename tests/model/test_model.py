@@ -334,3 +334,77 @@ def test_frame_fill_rules():
     frame = model.frame_from_lines([[y] * 64 for y in range(18)], 64, 16, errors)
     assert errors == {"long_frame"}
     assert frame[15, 0] == 15
+
+
+# power sequence and ring
+
+def power_up(settle_cycles, rise_cycle=20, cycles=None, fall=None, enable_until=None):
+    sequencer = model.PowerSequencer(settle_cycles)
+    states = []
+    failed = 0
+    for cycle in range(cycles or settle_cycles + rise_cycle + 60):
+        good = cycle >= rise_cycle and not (fall and fall[0] <= cycle < fall[1])
+        enable = enable_until is None or cycle < enable_until
+        outputs = sequencer.cycle(int(good), int(enable))
+        states.append(outputs["state"])
+        failed |= outputs["pwr_fail"]
+    return states, failed
+
+
+@pytest.mark.parametrize("release", ["1.1", "1.2"])
+def test_first_reset_cycle_after_the_rise(release):
+    settle = model.RELEASES[release]["settle_cycles"]
+    states, failed = power_up(settle)
+    least, most = model.reset_delay_range(settle)
+
+    # the rise lies in the middle of cycle 20
+    periods = states.index(model.RESET) - 20.5
+    assert least <= periods <= most
+    assert states.index(model.WARM) - states.index(model.RESET) == model.DOMAIN_RESET_CYCLES
+    assert not failed
+    if settle:
+        assert states.count(model.SETTLE) == settle
+
+
+def test_settle_wait_covers_the_rail():
+    least, most = model.reset_delay_range(model.RELEASES["1.2"]["settle_cycles"])
+    assert (least, most) == (1097, 1100)
+    assert least * model.PCLK_PERIOD_NS >= 8000.0
+    assert most * model.PCLK_PERIOD_NS < 8030.0
+    assert model.reset_delay_range(0) == (4, 7)
+
+
+def test_fall_in_the_last_wait_cycle():
+    settle = model.RELEASES["1.2"]["settle_cycles"]
+
+    # seen in the last SETTLE cycle: back to WAIT_GOOD without pwr_fail
+    states, failed = power_up(settle, cycles=settle + 80, fall=(20 + settle + 2, 20 + settle + 40))
+    assert not failed
+    assert model.RESET not in states[:20 + settle + 40]
+    assert states[20 + settle + 5] == model.WAIT_GOOD
+
+    # one cycle later it is seen in the first RESET cycle
+    states, failed = power_up(settle, cycles=settle + 80, fall=(20 + settle + 3, 20 + settle + 40))
+    assert failed
+    assert states.index(model.RESET) == 20 + settle + 5
+
+
+def test_wait_restarts_after_a_fall():
+    settle = model.RELEASES["1.2"]["settle_cycles"]
+    states, failed = power_up(settle, cycles=2 * settle + 200, fall=(500, 520))
+    assert not failed
+    assert states.index(model.RESET) == 520 + settle + 5
+
+
+def test_enable_cleared_in_the_wait():
+    settle = model.RELEASES["1.2"]["settle_cycles"]
+    states, failed = power_up(settle, cycles=settle + 200, enable_until=400)
+    assert states[400] == model.SETTLE
+    assert states[401] == model.OFF
+    assert model.RESET not in states
+    assert not failed
+
+
+def test_ring_reset_word():
+    assert model.ring_reset_word(model.RELEASES["1.1"]["revision"]) == 0x08008821C780
+    assert model.ring_reset_word(model.RELEASES["1.2"]["revision"]) == 0x28008821C780
