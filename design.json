@@ -52,6 +52,7 @@
       "+test=power",
       "+test=power_fail",
       "+test=power_kept",
+      "+test=settle",
       "+test=reset",
       "+test=reset_sweep",
       "+test=ring",

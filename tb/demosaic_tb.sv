@@ -1092,6 +1092,21 @@ module demosaic_tb;
     check_config_readback(readback, word, "write during F0");
     check_status_bit(readback, ST_PWR_REQ, 1'b1, "write during F0");
 
+    // bits 47:45 shift through like any bit, and every update reloads the revision
+    word = config_word(1, 1'b1);
+    word[47:45] = ~REVISION;
+    ring_shift_word(word, unused);
+    ring_shift_word(word, readback);
+    if (readback[47:45] !== ~REVISION)
+      fail($sformatf("bits 47:45 shifted through as %b, shifted in %b", readback[47:45], ~REVISION));
+    ring_pulse_update();
+    word[47:45] = 3'b000;
+    ring_shift_word(word, readback);
+    check_config_readback(readback, word, "revision after a write of its inverse");
+    ring_pulse_update();
+    ring_shift_word(word, readback);
+    check_config_readback(readback, word, "revision after a write of 0");
+
     // F2's size is out of range and gain_l1 above 8
     send(1, SRC_PYR, LINE);
     wait_until(frame_sof + 100);
@@ -1243,6 +1258,134 @@ module demosaic_tb;
     wait_output_end(40);
   endtask
 
+  // pwr_good from the regulator, at chosen points inside a pclk cycle. A rise
+  // lies inside the cycle that its edge starts, so that the sequencer's own
+  // RESET follows in the cycle SETTLE_CYCLES + 5 edges later.
+  task automatic good_rise();
+    @(posedge pclk);
+    #(period_ns * 0.47);
+    good_allowed = 1'b1;
+    good_forced_low = 1'b0;
+  endtask
+
+  // a fall in the cycle `edges` edges after the rise's, held for `length` cycles
+  task automatic good_fall_after_rise(int edges, int length);
+    repeat (edges - 1) @(posedge pclk);
+    @(posedge pclk);
+    #(period_ns * 0.3);
+    good_forced_low = 1'b1;
+    wait_cycles(length);
+  endtask
+
+  task automatic check_settle_status(bit fail_value, string what);
+    logic [47:0] readback;
+    ring_access(config_word(0, 1'b1), readback);
+    check_status_bit(readback, ST_PWR_FAIL, fail_value, what);
+    check_status_bit(readback, ST_PWR_REQ, 1'b1, what);
+    check_status_bit(readback, ST_PYR_ACTIVE, 1'b0, what);
+    check_status_bit(readback, ST_PYR_IDLE, 1'b1, what);
+  endtask
+
+  task automatic test_settle();
+    localparam int LINE = 96;
+    logic [47:0] readback;
+    longint rise_at;
+    watchdog_cycles = 40000 + 6 * SETTLE_CYCLES;
+    for (int f = 1; f < 4; f++)
+      if (field(f, 5) != field(0, 5) || frame_width(f) != frame_width(0) || frame_height(f) != frame_height(0))
+        fail("bench: settle records must share one configuration");
+
+    // power-up with pwr_good held low by the regulator
+    good_allowed = 1'b0;
+    configure(0, 1'b1);
+    wait_cycles(POWER_DELAY + 10);
+    pwr_req_expect = 1;
+
+    // F0's raw_sof arrives before the earliest release of the clamps, 16
+    // cycles after the first RESET cycle, so F0 comes from the fallback
+    good_rise();
+    rise_at = cycle;
+    send(0, SRC_FB, LINE, rise_at + SETTLE_CYCLES + 12);
+    if (SETTLE_CYCLES > 0)
+      check_settle_status(1'b0, "inside the settle wait");
+
+    // the power-up completes: F1 comes from the pyramid
+    send(1, SRC_PYR, LINE);
+    wait_until(frame_out_end - 20);
+    ring_access(config_word(0, 1'b1), readback);
+    check_status_bit(readback, ST_PYR_ACTIVE, 1'b1, "after the power-up");
+    check_status_bit(readback, ST_PWR_FAIL, 1'b0, "after the power-up");
+    wait_output_end();
+
+    // down, then up again with pwr_good held low
+    pwr_req_expect = -1;
+    ring_write(config_word(0, 1'b0));
+    wait_pwr_req(1'b0, 40, "power-down before the fall cases");
+    good_allowed = 1'b0;
+    wait_cycles(POWER_DELAY + 10);
+    ring_write(config_word(0, 1'b1));
+    wait_pwr_req(1'b1, 40, "power-up for the fall cases");
+    wait_cycles(POWER_DELAY + 10);
+    pwr_req_expect = 1;
+
+    // a fall in the middle of the wait, then one that the sequencer sees in
+    // the last wait cycle: neither sets pwr_fail, and the wait restarts at
+    // each rise, so no RESET is reached
+    if (SETTLE_CYCLES > 0) begin
+      good_rise();
+      good_fall_after_rise(SETTLE_CYCLES / 2, 20);
+    end
+    good_rise();
+    good_fall_after_rise(SETTLE_CYCLES + 2, 20);
+    check_settle_status(1'b0, "fall seen in the last wait cycle");
+
+    // the same one cycle later is seen in the first RESET cycle
+    good_rise();
+    good_fall_after_rise(SETTLE_CYCLES + 3, 20);
+    ring_access(config_word(0, 1'b1, 1'b1), readback);
+    check_status_bit(readback, ST_PWR_FAIL, 1'b1, "fall seen in the first RESET cycle");
+    wait_ring(20);
+    check_settle_status(1'b0, "after status_clear");
+
+    // pyramid_enable cleared inside the wait goes to OFF and drops pwr_req
+    // before the wait ends. Release 1.1 has no wait, so there it is cleared
+    // while pwr_good is still low.
+    pwr_req_expect = -1;
+    if (SETTLE_CYCLES > 0) begin
+      good_rise();
+      rise_at = cycle;
+      ring_write(config_word(0, 1'b0));
+      wait_pwr_req(1'b0, 40, "pyramid_enable cleared in the wait");
+      if (cycle >= rise_at + SETTLE_CYCLES + 4)
+        fail($sformatf("pyramid_enable cleared in the wait: pwr_req fell %0d cycles after the rise, after the wait",
+                       cycle - rise_at));
+    end else begin
+      ring_write(config_word(0, 1'b0));
+      wait_pwr_req(1'b0, 40, "pyramid_enable cleared in WAIT_GOOD");
+      good_rise();
+    end
+    wait_cycles(SETTLE_CYCLES + 40);
+    check_power_off(0, "pyramid_enable cleared in the wait");
+    send(2, SRC_FB, LINE);
+    wait_output_end();
+
+    // last power-up: F3's raw_sof arrives after the latest release of the
+    // clamps, three cycles of synchronizer margin after the earliest
+    good_allowed = 1'b0;
+    ring_write(config_word(0, 1'b1));
+    wait_pwr_req(1'b1, 40, "last power-up");
+    wait_cycles(POWER_DELAY + 10);
+    pwr_req_expect = 1;
+    good_rise();
+    rise_at = cycle;
+    send(3, SRC_PYR, LINE, rise_at + SETTLE_CYCLES + 24);
+    wait_output_end();
+    ring_access(config_word(0, 1'b1), readback);
+    check_config_readback(readback, config_word(0, 1'b1), "after the last power-up");
+    check_status_bit(readback, ST_PYR_ACTIVE, 1'b1, "after the last power-up");
+    check_status_bit(readback, ST_PWR_FAIL, 1'b0, "after the last power-up");
+  endtask
+
   // main
 
   initial begin
@@ -1263,6 +1406,7 @@ module demosaic_tb;
       "power": test_power();
       "power_fail": test_power_fail();
       "power_kept": test_power_kept();
+      "settle": test_settle();
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
       "ring": test_ring();

@@ -243,6 +243,13 @@ def case_power_kept():
             for index, source in enumerate(sources)]
 
 
+def case_settle():
+    # the frames next to a power-up carry both images, so that the wrong source is seen
+    sources = ["both", "pyr", "both", "pyr"]
+    return [Frame(natural_chart(64, 16, 100 + index), bayer=1, source=source)
+            for index, source in enumerate(sources)]
+
+
 def case_reset():
     bayers = [0, 0, 1, 1, 1, 2, 2, 0]
     frames = [Frame(natural_chart(128, 16, 50 + index), bayer=bayer) for index, bayer in enumerate(bayers)]
@@ -294,6 +301,7 @@ CASE_BUILDERS = {
     "power": case_power,
     "power_fail": case_power_fail,
     "power_kept": case_power_kept,
+    "settle": case_settle,
     "reset": case_reset,
     "reset_sweep": case_reset_sweep,
     "ring": case_ring,
