@@ -621,10 +621,13 @@ ci-check:
 	python3 -m pytest -q tests/model
 	tests/unit/run_datapath.sh
 	tests/unit/run_pyramid.sh
+	$(MAKE) eco-rtl
+	tests/unit/run_sequencer.sh --fault
 	tests/formal/run.sh --fault
 	tests/fourstate/run.sh reset offon fault
 	tests/standby/run.sh --fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function -j $(THREADS)
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco_function -j $(THREADS)
 	$(MAKE) ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place/$(DESIGN).odb --out $(BUILD)/signoff_early -j $(THREADS)
 	$(MAKE) faults

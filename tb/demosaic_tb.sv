@@ -1310,17 +1310,34 @@ module demosaic_tb;
       check_settle_status(1'b0, "inside the settle wait");
 
     // the power-up completes: F1 comes from the pyramid
-    send(1, SRC_PYR, LINE);
-    wait_until(frame_out_end - 20);
+    send(1, SRC_SWITCH, LINE);
+    wait_until(frame_sof + 2 * LINE + OUT_SHIFT + 10);
     ring_access(config_word(0, 1'b1), readback);
     check_status_bit(readback, ST_PYR_ACTIVE, 1'b1, "after the power-up");
     check_status_bit(readback, ST_PWR_FAIL, 1'b0, "after the power-up");
-    wait_output_end();
 
-    // down, then up again with pwr_good held low
+    // a fall in mid-line of input row 11, and pyramid_enable 0 applied at the
+    // end of the output frame. pwr_good then rises in OFF, which sets nothing
+    // and leaves the clamps closed.
+    wait_until(frame_sof + 11 * LINE + 30);
+    #(period_ns * 0.3);
+    good_forced_low = 1'b1;
+    context_fall[last_context] = cycle;
     pwr_req_expect = -1;
     ring_write(config_word(0, 1'b0));
-    wait_pwr_req(1'b0, 40, "power-down before the fall cases");
+    wait_output_end();
+    wait_pwr_req(1'b0, 40, "power-down after the fall in mid-line");
+    good_rise();
+    wait_cycles(10);
+    ring_access(config_word(0, 1'b0, 1'b1), readback);
+    check_status_bit(readback, ST_PWR_FAIL, 1'b1, "OFF after a fall in mid-line");
+    check_status_bit(readback, ST_PYR_ACTIVE, 1'b0, "OFF after a fall in mid-line");
+    check_status_bit(readback, ST_PYR_IDLE, 1'b1, "OFF after a fall in mid-line");
+    check_status_bit(readback, ST_PWR_REQ, 1'b0, "OFF after a fall in mid-line");
+    wait_ring(20);
+    check_power_off(0, "status_clear in OFF");
+
+    // up again with pwr_good held low
     good_allowed = 1'b0;
     wait_cycles(POWER_DELAY + 10);
     ring_write(config_word(0, 1'b1));

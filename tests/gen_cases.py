@@ -244,8 +244,8 @@ def case_power_kept():
 
 
 def case_settle():
-    # the frames next to a power-up carry both images, so that the wrong source is seen
-    sources = ["both", "pyr", "both", "pyr"]
+    # the frames next to a power-up or a fall carry both images, so that the wrong source is seen
+    sources = ["both", "both", "both", "pyr"]
     return [Frame(natural_chart(64, 16, 100 + index), bayer=1, source=source)
             for index, source in enumerate(sources)]
 
