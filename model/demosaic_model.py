@@ -567,7 +567,7 @@ def ring_reset_word(revision, width=1920, height=1080, gain=4):
     return (width | height << 11 | gain << 25 | gain << 29 | 1 << 43 | revision << 45)
 
 
-# One pclk cycle per call. The pin's level is the one it takes in the middle
+# one pclk cycle per call. The pin's level is the one it takes in the middle
 # of the cycle, and the outputs are those seen late in the cycle, after a
 # fall there has cleared the select registers. settle_cycles 0 is release
 # 1.1, which goes from WAIT_GOOD to RESET directly.
@@ -650,7 +650,7 @@ class PowerSequencer:
         }
 
         # clock edge
-        counting = self.state == RESET or (self.state == SETTLE and not self.count == self.settle_cycles - 1)
+        counting = self.state == RESET or (self.state == SETTLE and self.count != self.settle_cycles - 1)
         self.count = (self.count + 1) % 2048 if counting else 0
         self.good_sync = [self.rise_sync[1], self.good_sync[0]]
         self.rise_sync = [1, self.rise_sync[0]] if good else [0, 0]

@@ -4,6 +4,8 @@ module sequencer_tb;
 
   localparam real PERIOD = 7.299;
   localparam int MAX_CYCLES = 65536;
+
+  // cycles from a mid-cycle rise to the first RESET cycle
   localparam int EXPECTED_DELAY = `SETTLE_CYCLES + 5;
 
   logic clk = 1'b0;
