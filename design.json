@@ -44,6 +44,7 @@
     "data": ["tests/cases"],
     "seconds": 5,
     "timescale": "1ns/1ps",
+    "defines": {"REVISION": "0", "SETTLE_CYCLES": "0"},
     "plusargs": [
       "+test=workload",
       "+test=pyramid",
@@ -51,6 +52,7 @@
       "+test=power",
       "+test=power_fail",
       "+test=power_kept",
+      "+test=settle",
       "+test=reset",
       "+test=reset_sweep",
       "+test=ring",

@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// release 1.1 unless the design description defines them for the bench
+`ifndef REVISION
+`define REVISION 0
+`endif
+`ifndef SETTLE_CYCLES
+`define SETTLE_CYCLES 0
+`endif
+
 module demosaic_tb;
 
   localparam int D = 53;
@@ -13,13 +21,18 @@ module demosaic_tb;
   localparam real RING_PERIOD = 50.0;
   localparam real RING_PHASE = 14.142136;
 
+  // ring field 47:45, and the cycles that the sequencer waits after the
+  // synchronized pwr_good rise before the domain reset
+  localparam logic [2:0] REVISION = 3'(`REVISION);
+  localparam int SETTLE_CYCLES = `SETTLE_CYCLES;
+
   // inputs change this long after their clock edge, so that a clock derived
   // inside the block never samples them in the edge's own time step
   localparam real INPUT_SKEW = 1.0;
   localparam real RING_SKEW = 5.0;
 
   localparam logic [47:0] RING_RESET_WORD = 48'(1920) | (48'(1080) << 11) | (48'(4) << 25)
-                                          | (48'(4) << 29) | (48'(1) << 43);
+                                          | (48'(4) << 29) | (48'(1) << 43) | (48'(REVISION) << 45);
 
   // output frame sources
   localparam int SRC_PYR = 0;
@@ -476,8 +489,8 @@ module demosaic_tb;
       fail($sformatf("%s: configuration read back %h, written %h", what, readback[32:0], written[32:0]));
     if (readback[33] !== 1'b0)
       fail($sformatf("%s: status_clear reads back 1", what));
-    if (readback[47:45] !== 3'b000)
-      fail($sformatf("%s: reserved bits read %b", what, readback[47:45]));
+    if (readback[47:45] !== REVISION)
+      fail($sformatf("%s: revision reads %b, expected %b", what, readback[47:45], REVISION));
   endfunction
 
   function automatic void check_flags(logic [47:0] readback, int expected, int care, string what);
@@ -701,7 +714,7 @@ module demosaic_tb;
   endtask
 
   task automatic power_up_settle();
-    wait_cycles(POWER_DELAY + 60);
+    wait_cycles(POWER_DELAY + SETTLE_CYCLES + 60);
   endtask
 
   // tests
@@ -785,7 +798,10 @@ module demosaic_tb;
     power_up_settle();
     for (int f = 0; f < FRAMES; f++) begin
       previous_end = frame_out_end;
-      send(f, SOURCE[f], LINE);
+
+      // F3 starts later by the settle wait, so that its power-up can
+      // still open the clamps just before its output frame
+      send(f, SOURCE[f], LINE, f == 3 ? frame_next + SETTLE_CYCLES : 0);
       sof = frame_sof;
       if (f > 0 && ENABLE[f] != ENABLE[f - 1])
         check_pwr_req_change(previous_end, sof, ENABLE[f], $sformatf("pyramid_enable %0d before F%0d", ENABLE[f], f));
@@ -796,7 +812,7 @@ module demosaic_tb;
 
       // F3: clamps open within D cycles before its output frame starts
       if (f == 3) begin
-        wait_until(sof + 2 * LINE + OUT_SHIFT - D - 10);
+        wait_until(sof + 2 * LINE + OUT_SHIFT - D - 10 - SETTLE_CYCLES);
         #(period_ns * 0.37);
         good_allowed = 1'b1;
       end
@@ -1076,6 +1092,21 @@ module demosaic_tb;
     check_config_readback(readback, word, "write during F0");
     check_status_bit(readback, ST_PWR_REQ, 1'b1, "write during F0");
 
+    // bits 47:45 shift through like any bit, and every update reloads the revision
+    word = config_word(1, 1'b1);
+    word[47:45] = ~REVISION;
+    ring_shift_word(word, unused);
+    ring_shift_word(word, readback);
+    if (readback[47:45] !== ~REVISION)
+      fail($sformatf("bits 47:45 shifted through as %b, shifted in %b", readback[47:45], ~REVISION));
+    ring_pulse_update();
+    word[47:45] = 3'b000;
+    ring_shift_word(word, readback);
+    check_config_readback(readback, word, "revision after a write of its inverse");
+    ring_pulse_update();
+    ring_shift_word(word, readback);
+    check_config_readback(readback, word, "revision after a write of 0");
+
     // F2's size is out of range and gain_l1 above 8
     send(1, SRC_PYR, LINE);
     wait_until(frame_sof + 100);
@@ -1164,7 +1195,7 @@ module demosaic_tb;
     // power-up with pwr_good already high; the next frame is the first on the pyramid
     ring_write(config_word(1, 1'b1));
     wait_pwr_req(1'b1, 40, "power-up with VDD_PYR kept");
-    wait_cycles(60);
+    wait_cycles(SETTLE_CYCLES + 60);
     send(1, SRC_PYR, LINE);
     wait_until(frame_sof + 100);
     ring_write(config_word(2, 1'b0));
@@ -1183,13 +1214,14 @@ module demosaic_tb;
     wait_until(rise_at);
     #(period_ns * 0.47);
     good_allowed = 1'b1;
-    wait_until(frame_sof + 9 * LINE + 40);
+    wait_until(frame_sof + 9 * LINE + 40 + SETTLE_CYCLES);
     #(period_ns * 0.29);
     good_forced_low = 1'b1;
     wait_cycles(200);
     #(period_ns * 0.52);
     good_forced_low = 1'b0;
     ring_write(config_word(3, 1'b1));
+    wait_cycles(SETTLE_CYCLES);
 
     send(3, SRC_PYR, LINE);
     wait_until(frame_sof + 300);
@@ -1199,8 +1231,8 @@ module demosaic_tb;
     check_pwr_fail(1'b0, "status_clear after the fall in WARM", 4);
 
     // a 20 ns fall during the domain reset, which starts inside a line. The
-    // fall comes 11 cycles after the rise, so that it lands in RESET for any
-    // synchronization of 2 to 10 edges.
+    // fall comes 11 cycles after the settle wait that follows the rise, so
+    // that it lands in RESET for any synchronization of 2 to 10 edges.
     ring_write(config_word(4, 1'b0));
     wait_pwr_req(1'b0, 40, "power-down before the domain reset case");
     wait_cycles(POWER_DELAY + 20);
@@ -1212,17 +1244,163 @@ module demosaic_tb;
     wait_until(rise_at);
     #(period_ns * 0.47);
     good_allowed = 1'b1;
-    wait_until(rise_at + 11);
+    wait_until(rise_at + SETTLE_CYCLES + 11);
     #(period_ns * 0.31);
     good_forced_low = 1'b1;
     #(20.0);
     good_forced_low = 1'b0;
     ring_write(config_word(5, 1'b1));
+    wait_cycles(SETTLE_CYCLES);
 
     send(5, SRC_PYR, LINE);
     wait_until(frame_sof + 300);
     check_pwr_fail(1'b1, "after the fall in RESET", 5);
     wait_output_end(40);
+  endtask
+
+  // pwr_good from the regulator, at chosen points inside a pclk cycle. A rise
+  // lies inside the cycle that its edge starts, so that the sequencer's own
+  // RESET follows in the cycle SETTLE_CYCLES + 5 edges later.
+  task automatic good_rise();
+    @(posedge pclk);
+    #(period_ns * 0.47);
+    good_allowed = 1'b1;
+    good_forced_low = 1'b0;
+  endtask
+
+  // a fall in the cycle `edges` edges after the rise's, held for `length` cycles
+  task automatic good_fall_after_rise(int edges, int length);
+    repeat (edges - 1) @(posedge pclk);
+    @(posedge pclk);
+    #(period_ns * 0.3);
+    good_forced_low = 1'b1;
+    wait_cycles(length);
+  endtask
+
+  task automatic check_settle_status(bit fail_value, string what);
+    logic [47:0] readback;
+    ring_access(config_word(0, 1'b1), readback);
+    check_status_bit(readback, ST_PWR_FAIL, fail_value, what);
+    check_status_bit(readback, ST_PWR_REQ, 1'b1, what);
+    check_status_bit(readback, ST_PYR_ACTIVE, 1'b0, what);
+    check_status_bit(readback, ST_PYR_IDLE, 1'b1, what);
+  endtask
+
+  task automatic test_settle();
+    localparam int LINE = 96;
+    logic [47:0] readback;
+    longint rise_at;
+    watchdog_cycles = 40000 + 6 * SETTLE_CYCLES;
+    for (int f = 1; f < 4; f++)
+      if (field(f, 5) != field(0, 5) || frame_width(f) != frame_width(0) || frame_height(f) != frame_height(0))
+        fail("bench: settle records must share one configuration");
+
+    // power-up with pwr_good held low by the regulator
+    good_allowed = 1'b0;
+    configure(0, 1'b1);
+    wait_cycles(POWER_DELAY + 10);
+    pwr_req_expect = 1;
+
+    // F0's raw_sof arrives before the earliest release of the clamps, 16
+    // cycles after the first RESET cycle, so F0 comes from the fallback
+    good_rise();
+    rise_at = cycle;
+    send(0, SRC_FB, LINE, rise_at + SETTLE_CYCLES + 12);
+    if (SETTLE_CYCLES > 0)
+      check_settle_status(1'b0, "inside the settle wait");
+
+    // the power-up completes: F1 comes from the pyramid
+    send(1, SRC_SWITCH, LINE);
+    wait_until(frame_sof + 2 * LINE + OUT_SHIFT + 10);
+    ring_access(config_word(0, 1'b1), readback);
+    check_status_bit(readback, ST_PYR_ACTIVE, 1'b1, "after the power-up");
+    check_status_bit(readback, ST_PWR_FAIL, 1'b0, "after the power-up");
+
+    // a fall in mid-line of input row 11, and pyramid_enable 0 applied at the
+    // end of the output frame. pwr_good then rises in OFF, which sets nothing
+    // and leaves the clamps closed.
+    wait_until(frame_sof + 11 * LINE + 30);
+    #(period_ns * 0.3);
+    good_forced_low = 1'b1;
+    context_fall[last_context] = cycle;
+    pwr_req_expect = -1;
+    ring_write(config_word(0, 1'b0));
+    wait_output_end();
+    wait_pwr_req(1'b0, 40, "power-down after the fall in mid-line");
+    good_rise();
+    wait_cycles(10);
+    ring_access(config_word(0, 1'b0, 1'b1), readback);
+    check_status_bit(readback, ST_PWR_FAIL, 1'b1, "OFF after a fall in mid-line");
+    check_status_bit(readback, ST_PYR_ACTIVE, 1'b0, "OFF after a fall in mid-line");
+    check_status_bit(readback, ST_PYR_IDLE, 1'b1, "OFF after a fall in mid-line");
+    check_status_bit(readback, ST_PWR_REQ, 1'b0, "OFF after a fall in mid-line");
+    wait_ring(20);
+    check_power_off(0, "status_clear in OFF");
+
+    // up again with pwr_good held low
+    good_allowed = 1'b0;
+    wait_cycles(POWER_DELAY + 10);
+    ring_write(config_word(0, 1'b1));
+    wait_pwr_req(1'b1, 40, "power-up for the fall cases");
+    wait_cycles(POWER_DELAY + 10);
+    pwr_req_expect = 1;
+
+    // a fall in the middle of the wait, then one that the sequencer sees in
+    // the last wait cycle: neither sets pwr_fail, and the wait restarts at
+    // each rise, so no RESET is reached
+    if (SETTLE_CYCLES > 0) begin
+      good_rise();
+      good_fall_after_rise(SETTLE_CYCLES / 2, 20);
+    end
+    good_rise();
+    good_fall_after_rise(SETTLE_CYCLES + 2, 20);
+    check_settle_status(1'b0, "fall seen in the last wait cycle");
+
+    // the same one cycle later is seen in the first RESET cycle
+    good_rise();
+    good_fall_after_rise(SETTLE_CYCLES + 3, 20);
+    ring_access(config_word(0, 1'b1, 1'b1), readback);
+    check_status_bit(readback, ST_PWR_FAIL, 1'b1, "fall seen in the first RESET cycle");
+    wait_ring(20);
+    check_settle_status(1'b0, "after status_clear");
+
+    // pyramid_enable cleared inside the wait goes to OFF and drops pwr_req
+    // before the wait ends. Release 1.1 has no wait, so there it is cleared
+    // while pwr_good is still low.
+    pwr_req_expect = -1;
+    if (SETTLE_CYCLES > 0) begin
+      good_rise();
+      rise_at = cycle;
+      ring_write(config_word(0, 1'b0));
+      wait_pwr_req(1'b0, 40, "pyramid_enable cleared in the wait");
+      if (cycle >= rise_at + SETTLE_CYCLES + 4)
+        fail($sformatf("pyramid_enable cleared in the wait: pwr_req fell %0d cycles after the rise, after the wait",
+                       cycle - rise_at));
+    end else begin
+      ring_write(config_word(0, 1'b0));
+      wait_pwr_req(1'b0, 40, "pyramid_enable cleared in WAIT_GOOD");
+      good_rise();
+    end
+    wait_cycles(SETTLE_CYCLES + 40);
+    check_power_off(0, "pyramid_enable cleared in the wait");
+    send(2, SRC_FB, LINE);
+    wait_output_end();
+
+    // last power-up: F3's raw_sof arrives after the latest release of the
+    // clamps, three cycles of synchronizer margin after the earliest
+    good_allowed = 1'b0;
+    ring_write(config_word(0, 1'b1));
+    wait_pwr_req(1'b1, 40, "last power-up");
+    wait_cycles(POWER_DELAY + 10);
+    pwr_req_expect = 1;
+    good_rise();
+    rise_at = cycle;
+    send(3, SRC_PYR, LINE, rise_at + SETTLE_CYCLES + 24);
+    wait_output_end();
+    ring_access(config_word(0, 1'b1), readback);
+    check_config_readback(readback, config_word(0, 1'b1), "after the last power-up");
+    check_status_bit(readback, ST_PYR_ACTIVE, 1'b1, "after the last power-up");
+    check_status_bit(readback, ST_PWR_FAIL, 1'b0, "after the last power-up");
   endtask
 
   // main
@@ -1245,6 +1423,7 @@ module demosaic_tb;
       "power": test_power();
       "power_fail": test_power_fail();
       "power_kept": test_power_kept();
+      "settle": test_settle();
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
       "ring": test_ring();
