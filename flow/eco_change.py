@@ -810,11 +810,36 @@ def extract(database, spef):
     os.replace(os.path.join(stage_dir, "input.spef"), spef)
 
 
+def antenna_diodes(added):
+    # a diode at each pin that the routes put over the antenna ratio (an SRAM
+    # input with its internal ratio)
+    stage_dir = env["STAGE_DIR"]
+    report = os.path.join(stage_dir, "antenna_all.rpt")
+    listing = os.path.join(stage_dir, "antenna_pins.txt")
+    tcl(f"check_antennas -verbose -report_file {report}")
+    tcl(f"set handle [open {listing} w]; foreach entry [antenna_pins {report}] {{ puts $handle [join $entry] }}; close $handle")
+    pairs = [tuple(line.split()) for line in open(listing) if line.strip()]
+    diode_master = db.findMaster(env["ANTENNA_CELL"])
+    diodes = []
+    for net_name, pin_name in pairs:
+        net = block.findNet(net_name)
+        if net is None:
+            sys.exit(f"eco {step}: net {net_name} of the antenna report not found")
+        name = f"eco_antenna_{len(added) + len(diodes) + 1}"
+        diode = odb.dbInst.create(block, diode_master, name)
+        for iterm in diode.getITerms():
+            if iterm.getMTerm().getSigType() == "SIGNAL":
+                iterm.connect(net)
+        diodes.append(name)
+        note(f"diode {name} for {pin_name} on {net_name}")
+    return diodes
+
+
 def repair():
-    # The repair stage's fixes on the routed ECO: timing, fanout, slew and
-    # capacitance, then antennas. The start database's cells and nets are
-    # untouched, so that only new buffers and diodes are placed, each in
-    # free sites, and only their nets are routed.
+    # The repair stage's fixes on the routed ECO: fanout, slew, capacitance,
+    # setup and hold, and antennas. The start database's cells and the nets
+    # that the ECO did not route are held, so that only new buffers and
+    # diodes are placed, each in free sites, and only their nets are routed.
     stage_dir = env["STAGE_DIR"]
     spef = os.path.join(stage_dir, "routed.spef")
     extract(env["INPUT"], spef)
@@ -830,6 +855,10 @@ def repair():
     margin = float(env["ECO_HOLD_MARGIN"])
     violated = before["func_setup"] < 0 or min(before["func_hold"], before["pyroff_hold"], before["shift_hold"]) < margin \
         or before["slew"] or before["capacitance"] or before["fanout"]
+    previous = signatures(block)
+    previous_places = places(block)
+    new_cells = []
+    resized = []
     if violated:
         held = []
         for inst in block.getInsts():
@@ -841,8 +870,6 @@ def repair():
             if not net.isSpecial() and net.getName() not in routed_before:
                 net.setDoNotTouch(True)
                 nets_held.append(net)
-        previous = signatures(block)
-        previous_places = places(block)
         names_before = {inst.getName() for inst in block.getInsts()}
         tcl("set_dont_use $::env(ECO_WEAK_BUFFERS)")
         tcl(f"repair_design -slew_margin {env['ECO_SLEW_MARGIN']} -cap_margin {env['ECO_CAP_MARGIN']}")
@@ -860,53 +887,38 @@ def repair():
         new_cells = sorted({inst.getName() for inst in block.getInsts()} - names_before)
         for name in new_cells:
             note(f"repair added {name} {block.findInst(name).getMaster().getName()}")
-        changed_start = [inst.getName() for inst in block.getInsts()
-                         if inst.getName() in previous_places and previous_places[inst.getName()] != (inst.getLocation(), inst.getMaster().getName())
-                         and inst.getName() in start_names]
-        if changed_start:
-            sys.exit(f"eco repair: the repair changed start cells: {' '.join(changed_start[:10])}")
+        changed_start = [name for name, place in places(block).items()
+                         if name in start_names and previous_places.get(name) != place]
+        if changed_start or len(start_names - set(places(block))) != len(start_names - set(previous_places)):
+            sys.exit(f"eco repair: the repair changed or removed start cells: {' '.join(changed_start[:10])}")
         resized = [inst.getName() for inst in block.getInsts() if inst.getName() in previous_places and inst.getName() not in start_names
                    and previous_places[inst.getName()][1] != inst.getMaster().getName()]
         for name in resized:
             note(f"repair resized {name} to {block.findInst(name).getMaster().getName()}")
-        if new_cells or resized:
-            place_cells(set(new_cells) | set(resized))
-            tcl("connect_supplies")
-            added += new_cells
-            route_changed(previous, previous_places)
 
-    # antennas of the new routes: a diode at each pin over the ratio, in free
-    # sites, and the net routed again
-    diode_master = db.findMaster(env["ANTENNA_CELL"])
-    for attempt in range(int(env["ECO_ANTENNA_PASSES"])):
-        report = os.path.join(stage_dir, "antenna_all.rpt")
-        tcl(f"check_antennas -verbose -report_file {report}")
-        listing = os.path.join(stage_dir, "antenna_pins.txt")
-        tcl(f"set handle [open {listing} w]; foreach entry [antenna_pins {report}] {{ puts $handle [join $entry] }}; close $handle")
-        pairs = [tuple(line.split()) for line in open(listing) if line.strip()]
-        note(f"antenna pass {attempt + 1}: {len(pairs)} pins over the ratio")
-        if not pairs:
+    # the repair's cells and the diodes for the routes as they stand are
+    # placed and routed together, then each pass checks the new routes
+    diodes = antenna_diodes(added + new_cells)
+    for attempt in range(int(env["ECO_ANTENNA_PASSES"]) + 1):
+        moved = set(new_cells) | set(resized) | set(diodes)
+        if not moved:
             break
+        if attempt == int(env["ECO_ANTENNA_PASSES"]):
+            sys.exit(f"eco repair: pins over the antenna ratio after {attempt} passes")
+        place_cells(moved)
+        tcl("connect_supplies")
+        added += new_cells + diodes
+        route_changed(previous, previous_places)
         previous = signatures(block)
         previous_places = places(block)
-        diodes = []
-        for net_name, pin_name in pairs:
-            net = block.findNet(net_name)
-            diode = odb.dbInst.create(block, diode_master, f"eco_antenna_{len(added) + len(diodes) + 1}")
-            for iterm in diode.getITerms():
-                if iterm.getMTerm().getSigType() == "SIGNAL":
-                    iterm.connect(net)
-            diodes.append(diode.getName())
-            note(f"diode {diode.getName()} for {pin_name} on {net_name}")
-        place_cells(set(diodes))
-        tcl("connect_supplies")
-        added += diodes
-        route_changed(previous, previous_places)
+        new_cells, resized = [], []
+        diodes = antenna_diodes(added)
+        note(f"antenna pass {attempt + 1}: {len(diodes)} pins over the ratio")
 
-    after_spef = os.path.join(stage_dir, "repaired.spef")
-    tcl(f"filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)")
+    tcl("filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)")
     tcl("connect_supplies")
     design.writeDb(env["OUTPUT"])
+    after_spef = os.path.join(stage_dir, "repaired.spef")
     extract(env["OUTPUT"], after_spef)
     for corner, factor in (("slow", env["RC_SLOW_FACTOR"]), ("fast", env["RC_FAST_FACTOR"])):
         tcl(f"scaled_spef {after_spef} {stage_dir}/repaired_{corner}.spef {factor}")

@@ -631,6 +631,9 @@ class PowerSequencer:
         seen = self.good_sync[1]
 
         fail = self.state in (RESET, WARM, READY, ON) and not seen
+        # a fall seen in the first two RESET cycles reached the pin during
+        # the wait, so the change sets no pwr_fail for it
+        fell_settling = self.settle_cycles and self.state == RESET and self.count < FALL_EDGES
         following = self.next_state(enable, seen, frame_start, output_start, output_frame)
         if fail:
             following = WAIT_GOOD if enable else OFF
@@ -658,7 +661,7 @@ class PowerSequencer:
         self.request = int(following != OFF)
         self.clock_on = int(following == RESET or up_next)
         self.force_gates = int(following == RESET)
-        self.pwr_fail = int((self.pwr_fail and not status_clear) or fail)
+        self.pwr_fail = int((self.pwr_fail and not status_clear) or (fail and not fell_settling))
         if select_released:
             self.domain_up = int(up_next and self.domain_ok)
             self.domain_ok = int(arm or (self.domain_ok and following not in (OFF, WAIT_GOOD)))

@@ -1356,11 +1356,18 @@ module demosaic_tb;
     good_fall_after_rise(SETTLE_CYCLES + 2, 20);
     check_settle_status(1'b0, "fall seen in the last wait cycle");
 
-    // the same one cycle later is seen in the first RESET cycle
+    // With the wait, a fall at the pin in the wait's last cycle is seen in
+    // the first two RESET cycles and still sets no pwr_fail. One cycle later
+    // it falls in the first RESET cycle, which sets pwr_fail.
+    if (SETTLE_CYCLES > 0) begin
+      good_rise();
+      good_fall_after_rise(SETTLE_CYCLES + 4, 20);
+      check_settle_status(1'b0, "fall at the pin in the last wait cycle");
+    end
     good_rise();
-    good_fall_after_rise(SETTLE_CYCLES + 3, 20);
+    good_fall_after_rise(SETTLE_CYCLES + (SETTLE_CYCLES > 0 ? 5 : 3), 20);
     ring_access(config_word(0, 1'b1, 1'b1), readback);
-    check_status_bit(readback, ST_PWR_FAIL, 1'b1, "fall seen in the first RESET cycle");
+    check_status_bit(readback, ST_PWR_FAIL, 1'b1, "fall in the first RESET cycle");
     wait_ring(20);
     check_settle_status(1'b0, "after status_clear");
 

@@ -383,10 +383,17 @@ def test_fall_in_the_last_wait_cycle():
     assert model.RESET not in states[:20 + settle + 40]
     assert states[20 + settle + 5] == model.WAIT_GOOD
 
-    # one cycle later it is seen in the first RESET cycle
-    states, failed = power_up(settle, cycles=settle + 80, fall=(20 + settle + 3, 20 + settle + 40))
+    # at the pin in the wait's last cycle it is seen in the first two RESET
+    # cycles, and still sets no pwr_fail
+    for offset in (3, 4):
+        states, failed = power_up(settle, cycles=settle + 80, fall=(20 + settle + offset, 20 + settle + 40))
+        assert not failed
+        assert states.index(model.RESET) == 20 + settle + 5
+        assert states[20 + settle + offset + 4] == model.WAIT_GOOD
+
+    # in the first RESET cycle it sets pwr_fail
+    states, failed = power_up(settle, cycles=settle + 80, fall=(20 + settle + 5, 20 + settle + 40))
     assert failed
-    assert states.index(model.RESET) == 20 + settle + 5
 
 
 def test_wait_restarts_after_a_fall():

@@ -82,14 +82,26 @@ def build(settle_cycles):
     checks.append(("fall seen in the last wait cycle sets no pwr_fail", scenario.trace[-1]["pwr_fail"] == 0))
     checks.append(("no RESET after a fall in the last wait cycle", scenario.first_reset_after(rise) is None))
 
-    # the same one cycle later is seen in the first RESET cycle
+    # With the wait, a fall at the pin in its last cycle is seen in the first
+    # two RESET cycles and sets no pwr_fail; one cycle later it falls in the
+    # first RESET cycle and sets it
+    if wait:
+        for offset in (3, 4):
+            rise = scenario.now
+            scenario.set(good=1)
+            scenario.run(wait + offset)
+            scenario.set(good=0)
+            scenario.run(12)
+            checks.append((f"fall at the pin {offset} cycles after the wait's count sets no pwr_fail", scenario.trace[-1]["pwr_fail"] == 0))
+            checks.append((f"first RESET cycle before the fall at {offset}", scenario.first_reset_after(rise) == rise + wait + 5))
+    late = 5 if wait else 3
     rise = scenario.now
     scenario.set(good=1)
-    scenario.run(wait + 3)
+    scenario.run(wait + late)
     scenario.set(good=0)
     scenario.run(12)
-    checks.append(("fall seen in the first RESET cycle sets pwr_fail", scenario.trace[-1]["pwr_fail"] == 1))
-    checks.append(("first RESET cycle after the second rise", scenario.first_reset_after(rise) == rise + wait + 5))
+    checks.append(("fall in the first RESET cycle sets pwr_fail", scenario.trace[-1]["pwr_fail"] == 1))
+    checks.append(("first RESET cycle after that rise", scenario.first_reset_after(rise) == rise + wait + 5))
     scenario.run(2, status_clear=1)
 
     # full power-up: a frame starts after the clamps opened, its output frame after that
