@@ -181,7 +181,9 @@ define run
 endef
 
 FLOORPLAN_REPORT ?=
-export FLOORPLAN_REPORT
+IR_CONFIG ?= signoff/$(DESIGN).toml
+IR_DESIGN ?= design.json
+export FLOORPLAN_REPORT IR_CONFIG IR_DESIGN
 
 .PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
@@ -579,7 +581,7 @@ signoff: final $(VIEW_FILES)
 # own script on the ECO's build folder. Its abstract and pin order must
 # equal the release's.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) FINAL_INPUT=$(ECO)/6_repair/$(DESIGN).odb \
-  FLOORPLAN_REPORT=$(CURDIR)/$(BUILD)/2_floorplan/floorplan.rpt
+  FLOORPLAN_REPORT=$(CURDIR)/$(BUILD)/2_floorplan/floorplan.rpt IR_CONFIG=signoff/$(DESIGN)_eco.toml IR_DESIGN=eco/design.json
 ECO_STATUS := $(ECO)/signoff_status.txt
 .PHONY: signoff-eco eco-views
 eco-views: eco-final

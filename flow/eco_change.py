@@ -294,9 +294,15 @@ def edit():
     def boundary_net(net):
         # a net that the edit does not copy: a register output, a port, a macro pin
         if net in netlist.inputs:
-            result = block.findNet(net) if block.findBTerm(net) is None else block.findBTerm(net).getNet()
-            if result is None:
+            bterm = block.findBTerm(net)
+            if bterm is None or bterm.getNet() is None:
                 sys.exit(f"eco edit: port {net} has no net in the database")
+            # new loads go behind the port's own buffer, as every other load
+            result = bterm.getNet()
+            port_loads = loads(result)
+            if len(port_loads) == 1 and isinstance(port_loads[0], odb.dbITerm) \
+                    and re.match(r"sg13g2_buf_\d+$", port_loads[0].getInst().getMaster().getName()):
+                result = [iterm for iterm in port_loads[0].getInst().getITerms() if iterm.isOutputSignal()][0].getNet()
             return result
         cell, pin = netlist.drivers[net]
         master = netlist.master(cell)
@@ -494,7 +500,7 @@ def overlap(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def place_cells(new_names):
+def place_cells(new_names, targets=None):
     # Each new cell goes to the free sites nearest the cells that it
     # connects to. Free sites are those that hold only fill; the fill there
     # is removed and no other cell moves.
@@ -528,7 +534,7 @@ def place_cells(new_names):
         points = []
         for iterm in inst.getITerms():
             net = iterm.getNet()
-            if net is None or net.isSpecial() or len(list(net.getITerms())) > 20:
+            if net is None or net.isSpecial() or len(list(net.getITerms())) > 20 or distribution(net):
                 continue
             for other in net.getITerms():
                 cell = other.getInst()
@@ -576,10 +582,13 @@ def place_cells(new_names):
         # with the most placed neighbours
         name = max(sorted(new_names - placed), key=lambda name: (block.findInst(name).getMaster().getWidth() > 10 * site_width_any and len(neighbours(block.findInst(name))) > 0, len(neighbours(block.findInst(name)))))
         inst = block.findInst(name)
-        points = neighbours(inst)
-        if not points:
-            sys.exit(f"eco place: {name} connects to no placed cell")
-        target = (sum(point[0] for point in points) // len(points), sum(point[1] for point in points) // len(points))
+        if targets and name in targets:
+            target = targets[name]
+        else:
+            points = neighbours(inst)
+            if not points:
+                sys.exit(f"eco place: {name} connects to no placed cell")
+            target = (sum(point[0] for point in points) // len(points), sum(point[1] for point in points) // len(points))
         best = spot(inst, target)
         if best is None:
             sys.exit(f"eco place: no free sites for {name}")
@@ -600,9 +609,35 @@ def place_cells(new_names):
     return removed_fill
 
 
+def distribution(net):
+    # a net of a buffer tree, which a new load joins where it lies
+    driver = driver_of(net)
+    if isinstance(driver, odb.dbITerm) and re.match(r"sg13g2_buf_\d+$", driver.getInst().getMaster().getName()):
+        return True
+    return any(isinstance(load, odb.dbITerm) and re.match(r"sg13g2_buf_\d+$", load.getInst().getMaster().getName())
+               for load in loads(net))
+
+
 def place():
     changes = load_changes("edit")
     removed_fill = place_cells(set(changes["added"]))
+
+    # inputs of new cells on a buffer tree move to its nearest net with room
+    moved = 0
+    for name in changes["added"]:
+        inst = block.findInst(name)
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if not iterm.isInputSignal() or net is None or net.isSpecial() or iterm.getMTerm().getName() in ("CLK", "RESET_B", "SET_B", "SCE", "SCD"):
+                continue
+            if not distribution(net):
+                continue
+            iterm.disconnect()
+            chosen = attach(iterm, net, location(inst))
+            if chosen.getId() != net.getId():
+                moved += 1
+                note(f"{name}/{iterm.getMTerm().getName()} from {net.getName()} to {chosen.getName()}")
+    note(f"{moved} inputs moved to nearer nets of their buffer trees")
     tcl("source flow/common.tcl")
     tcl("connect_supplies")
     finish({"added": changes["added"], "removed_fill": sorted(removed_fill)})
@@ -810,6 +845,9 @@ def extract(database, spef):
     os.replace(os.path.join(stage_dir, "input.spef"), spef)
 
 
+diode_targets = {}
+
+
 def antenna_diodes(added):
     # a diode at each pin that the routes put over the antenna ratio (an SRAM
     # input with its internal ratio)
@@ -831,6 +869,12 @@ def antenna_diodes(added):
             if iterm.getMTerm().getSigType() == "SIGNAL":
                 iterm.connect(net)
         diodes.append(name)
+        owner_name, pin = pin_name.rsplit("/", 1)
+        owner = block.findInst(owner_name)
+        if owner is None:
+            sys.exit(f"eco {step}: pin {pin_name} of the antenna report not found")
+        box = owner.findITerm(pin).getBBox()
+        diode_targets[name] = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
         note(f"diode {name} for {pin_name} on {net_name}")
     return diodes
 
@@ -905,7 +949,7 @@ def repair():
             break
         if attempt == int(env["ECO_ANTENNA_PASSES"]):
             sys.exit(f"eco repair: pins over the antenna ratio after {attempt} passes")
-        place_cells(moved)
+        place_cells(moved, diode_targets)
         tcl("connect_supplies")
         added += new_cells + diodes
         route_changed(previous, previous_places)

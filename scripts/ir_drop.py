@@ -46,6 +46,14 @@ def workload(args):
     return 0
 
 
+# the bench's defines of the design description, as Verilator options
+def defines(args):
+    design = json.load(args.design)
+    for name, value in (design["bench"].get("defines") or {}).items():
+        print(f"+define+{name}={value}")
+    return 0
+
+
 # Pin table of the leaf cells right below the scope: instance, pin, time high
 # and toggle count, from Verilator's SAIF. Any line of another form stops it.
 def pins(args):
@@ -167,6 +175,9 @@ def main():
     command.add_argument("config", type=argparse.FileType("rb"))
     command.add_argument("design", type=argparse.FileType("r"))
     command.set_defaults(run=workload)
+    command = commands.add_parser("defines")
+    command.add_argument("design", type=argparse.FileType("r"))
+    command.set_defaults(run=defines)
     command = commands.add_parser("pins")
     command.add_argument("saif")
     command.add_argument("scope")

@@ -19,6 +19,8 @@ netlist=$2
 out=$3
 threads=${THREADS:-2}
 scale=1.25
+config=${IR_CONFIG:-signoff/demosaic.toml}
+design=${IR_DESIGN:-design.json}
 
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=$pdk/sg13g2_sram/verilog
@@ -31,7 +33,7 @@ done
 for name in LIB_TYP MACRO_LIBS_TYP RCX_RULES TECH_LEF TAP_SIZE SDC; do
   [ -n "${!name:-}" ] || { echo "IR FAIL: $name is not set (run through make ir)"; exit 1; }
 done
-for file in "$database" "$netlist" $LIB_TYP $MACRO_LIBS_TYP "$RCX_RULES" "$TECH_LEF" "${macros[@]}" \
+for file in "$database" "$netlist" "$config" "$design" $LIB_TYP $MACRO_LIBS_TYP "$RCX_RULES" "$TECH_LEF" "${macros[@]}" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tests/fourstate/cells.v; do
   [ -f "$file" ] || { echo "IR FAIL: $file not found"; exit 1; }
 done
@@ -43,7 +45,7 @@ session() {
     openroad -exit -no_init -threads "$threads" scripts/ir_drop.tcl > "$3" 2>&1
 }
 
-python3 scripts/ir_drop.py taps signoff/demosaic.toml > "$out/taps.txt" || { cat "$out/taps.txt"; exit 1; }
+python3 scripts/ir_drop.py taps "$config" > "$out/taps.txt" || { cat "$out/taps.txt"; exit 1; }
 
 if [ $fault_mode -eq 1 ]; then
   for file in "$out/pins.tsv" "$out/ir.log"; do
@@ -96,10 +98,11 @@ awk '/^module sg13g2_slgcp_1 /,/^endmodule/' tests/fourstate/cells.v > "$out/clo
 grep -q endmodule "$out/clock_gate.v" || { echo "IR FAIL: no sg13g2_slgcp_1 model in tests/fourstate/cells.v"; exit 1; }
 
 # workload on the netlist, with a SAIF of every cell pin
-plusargs=$(python3 scripts/ir_drop.py workload signoff/demosaic.toml design.json) || { echo "$plusargs"; exit 1; }
+plusargs=$(python3 scripts/ir_drop.py workload "$config" "$design") || { echo "$plusargs"; exit 1; }
+defines=$(python3 scripts/ir_drop.py defines "$design") || { echo "$defines"; exit 1; }
 rm -rf "$out/obj"
 verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
-  --top-module ir_trace -j "$threads" --Mdir "$out/obj" \
+  --top-module ir_trace -j "$threads" --Mdir "$out/obj" $defines \
   "$netlist" "$out/cells.v" "$out/clock_gate.v" "${macros[@]}" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   tb/demosaic_tb.sv scripts/ir_trace.sv > "$out/build.log" 2>&1 || { tail -n 20 "$out/build.log"; echo "IR FAIL: bench build"; exit 1; }
 # shellcheck disable=SC2086
