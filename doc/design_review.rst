@@ -160,3 +160,100 @@ Second reading
        lines at the measured line time, and input resumes at the first
        ``raw_sof`` after the output frame ends
      - bench ``test=framing``
+
+Release 1.2 change
+------------------
+
+The settle wait after ``pwr_good``, the ``revision`` field and the plan that
+makes them an ECO on the release 1.1 database were reviewed at commit 0c13036
+by working cases through the patched RTL, its synthesis and the released
+database. None of the fixes below is in the RTL, the ECO stage or the
+specification yet. Bench runs marked as proposed do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new synthesis recodes the one-hot state in another order.
+       ``state[3]`` is ``SETTLE``, ``state[4]`` ``WAIT_GOOD``, ``state[5]``
+       ``ON`` and the new ``state[6]`` ``WARM``, where release 1.1 had
+       ``WAIT_GOOD``, ``ON`` and ``WARM`` in ``state[3]`` to ``state[5]``.
+       A cone copy by register name leaves ``u_output_select.select_pyramid``
+       with its release cone, which reads ``state[4]`` as ``ON``. In ``ON``
+       that cone gives 0, so the select takes the pyramid for one cycle at
+       the step from ``READY`` and then returns to the fallback for good
+       (the select cone of run V8 evaluated on the new state bits)
+     - serious
+     - the cone copy covers every register whose input cone reads a
+       sequencer register in the new synthesis. Besides the planned set this
+       is ``u_output_select.select_pyramid`` alone. The plan names the new
+       register as ``WARM``
+     - equivalence of the ECO'd netlist with the new synthesis, gate
+       simulation of ``test=power`` and ``test=workload`` on it
+   * - E2
+     - ``[frozen]`` keeps ``placement``, which fails on every start cell that
+       is removed. The plan removes the fill in the sites it takes and the
+       gates of the replaced cones (98 gates feed the 20 replaced registers
+       in the synthesis of run V8, 53 of them outside the select cone).
+       The new synthesis also names ``shift_reg[45]`` with the suffix
+       ``$_DFFE_PN1P_``, where the database has ``$_DFFE_PN0P_``
+     - serious
+     - ``except`` lists the removed fill (``FILLER_*``) and the removed gates
+       as the ECO stage prints them, with the reason. Every register keeps
+       its instance name from the database
+     - ``frozen`` check of the ECO sign-off configuration
+   * - E3
+     - The scan simulation compares each traced chain with the flow's chain
+       log, and ``make signoff`` passes the log of the placement stage. Eight
+       more flip-flops make one always-on ``pclk`` chain 777 long against
+       the 769 in the log of run V8, so the scan check fails on a correct
+       ECO
+     - serious
+     - the ECO stage writes a chain log of its own in the same line format,
+       and the sign-off of the ECO'd design passes it with ``--chains``. The
+       chain table of the integration notes follows it
+     - ``tests/scan/run.sh --fault`` on the ECO'd netlist with that log
+   * - E4
+     - The ECO design description still names the release bench, model and
+       cases. The bench expects bits 47:45 to read 0 and waits only 100
+       cycles after ``pwr_req`` for the pyramid. On the patched RTL
+       ``test=ring`` reads the ring register after reset as
+       ``28008821c780`` against ``08008821c780``, and ``test=power`` finds
+       its first frame from the fallback where the pyramid was expected
+       (Verilator 5.046 build of that bench and the patched RTL at commit
+       0c13036, 21 errors in each run, both runs pass on the release RTL)
+     - serious
+     - a bench, model and cases for release 1.2, named in the ECO design
+       description, with the reset word, the read-back of bits 47:45 and
+       the power-up wait changed
+     - proposed ``test=settle`` (wait against the ``pwr_good`` rise),
+       ``test=settle_fall`` (falls inside the wait and on its last cycle),
+       ``test=settle_disable`` (``pyramid_enable`` cleared inside the wait)
+       and ``test=revision`` (read-back after reset and after an update with
+       1s written to bits 47:45), four-state off-on run with VDD_PYR nets
+       unknown until 8.0 us after the ``pwr_good`` rise
+   * - E5
+     - A ``pwr_good`` fall in the last two ``SETTLE`` cycles (count 1091 or
+       1092, or across the step to ``RESET``) reaches the state machine
+       only after the step. The sequencer enters ``RESET``, runs the domain
+       clock with the inner gates forced for one or two cycles, sees the
+       fall there and sets ``pwr_fail``. The plan states that a fall in
+       ``SETTLE`` sets no ``pwr_fail``, and the ring table defines bit 40 as
+       a fall while VDD_PYR was requested and had been good. A fall at count
+       1090 or earlier restarts the wait without the flag. The clamps stay
+       closed in both cases (simulation of the patched sequencer alone at
+       commit 0c13036)
+     - minor
+     - the specification states that a fall within two cycles of the end of
+       the wait is reported like a fall in ``RESET``, and bit 40 is defined
+       as a fall after the wait. The RTL keeps its behaviour, because a
+       guard on the unsynchronized ``pwr_good_rst_n`` would add a metastable
+       path into the state register
+     - proposed ``test=settle_fall`` with falls at counts 1090, 1091 and 1092,
+       each checked for ``pwr_fail`` and a full new wait
