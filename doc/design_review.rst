@@ -167,8 +167,8 @@ Release 1.2 change
 The settle wait after ``pwr_good``, the ``revision`` field and the plan that
 makes them an ECO on the release 1.1 database were reviewed at commit 0c13036
 by working cases through the patched RTL, its synthesis and the released
-database. None of the fixes below is in the RTL, the ECO stage or the
-specification yet. Bench runs marked as proposed do not exist yet.
+database. The fixes below followed that review; the last column names the
+test or check that shows each one.
 
 .. list-table::
    :header-rows: 1
@@ -190,12 +190,13 @@ specification yet. Bench runs marked as proposed do not exist yet.
        the step from ``READY`` and then returns to the fallback for good
        (the select cone of run V8 evaluated on the new state bits)
      - serious
-     - the cone copy covers every register whose input cone reads a
-       sequencer register in the new synthesis. Besides the planned set this
-       is ``u_output_select.select_pyramid`` alone. The plan names the new
-       register as ``WARM``
-     - equivalence of the ECO'd netlist with the new synthesis, gate
-       simulation of ``test=power`` and ``test=workload`` on it
+     - the netlist edit takes the state bits as renamed (``ECO_RECODED``)
+       and copies the cone of every register that reads a renamed register,
+       found in the new synthesis. It adds
+       ``u_output_select.select_pyramid``, ``domain_up`` and ``pwr_fail`` to
+       the planned set. The new register ``state[6]`` is ``WARM``
+     - sign-off's ``equiv`` of the ECO'd netlist with the new synthesis, and
+       ``gatesim`` of every bench run on it
    * - E2
      - ``[frozen]`` keeps ``placement``, which fails on every start cell that
        is removed. The plan removes the fill in the sites it takes and the
@@ -218,7 +219,8 @@ specification yet. Bench runs marked as proposed do not exist yet.
      - the ECO stage writes a chain log of its own in the same line format,
        and the sign-off of the ECO'd design passes it with ``--chains``. The
        chain table of the integration notes follows it
-     - ``tests/scan/run.sh --fault`` on the ECO'd netlist with that log
+     - ``tests/scan/run.sh --fault`` on the ECO'd netlist with the log that
+       the ECO's connect step writes, in ``make signoff-eco``
    * - E4
      - The ECO design description still names the release bench, model and
        cases. The bench expects bits 47:45 to read 0 and waits only 100
@@ -229,15 +231,16 @@ specification yet. Bench runs marked as proposed do not exist yet.
        (Verilator 5.046 build of that bench and the patched RTL at commit
        0c13036, 21 errors in each run, both runs pass on the release RTL)
      - serious
-     - a bench, model and cases for release 1.2, named in the ECO design
-       description, with the reset word, the read-back of bits 47:45 and
-       the power-up wait changed
-     - proposed ``test=settle`` (wait against the ``pwr_good`` rise),
-       ``test=settle_fall`` (falls inside the wait and on its last cycle),
-       ``test=settle_disable`` (``pyramid_enable`` cleared inside the wait)
-       and ``test=revision`` (read-back after reset and after an update with
-       1s written to bits 47:45), four-state off-on run with VDD_PYR nets
-       unknown until 8.0 us after the ``pwr_good`` rise
+     - the bench and the model take the revision and the settle wait as
+       parameters (bench defines ``REVISION`` and ``SETTLE_CYCLES``, 0 and 0
+       for release 1.1, 1 and 1,093 for the change), so one bench checks
+       both RTLs
+     - ``test=settle`` (frames against the ``pwr_good`` rise, falls inside
+       the wait and on its last cycle, ``pyramid_enable`` cleared inside the
+       wait), ``test=ring`` (revision after reset and after updates with other
+       values written to bits 47:45), ``tests/unit/run_sequencer.sh`` (exact
+       cycles against the model on both RTLs), the four-state ``offon_settle``
+       run with VDD_PYR nets unknown until 8.0 us after each rise
    * - E5
      - A ``pwr_good`` fall in the last two ``SETTLE`` cycles (count 1091 or
        1092, or across the step to ``RESET``) reaches the state machine
@@ -250,10 +253,10 @@ specification yet. Bench runs marked as proposed do not exist yet.
        closed in both cases (simulation of the patched sequencer alone at
        commit 0c13036)
      - minor
-     - the specification states that a fall within two cycles of the end of
-       the wait is reported like a fall in ``RESET``, and bit 40 is defined
-       as a fall after the wait. The RTL keeps its behaviour, because a
-       guard on the unsynchronized ``pwr_good_rst_n`` would add a metastable
-       path into the state register
-     - proposed ``test=settle_fall`` with falls at counts 1090, 1091 and 1092,
-       each checked for ``pwr_fail`` and a full new wait
+     - ``pwr_fail`` is not set for a fall seen while ``state`` is ``RESET``
+       and ``count[3:1]`` is 0, the two cycles in which a fall from the wait
+       arrives. The guard reads registers only, so no path from the
+       unsynchronized pin is added. A fall from the first ``RESET`` cycle on
+       still sets ``pwr_fail``
+     - ``test=settle`` (falls at the pin in the wait's last cycle and one
+       cycle later), ``tests/unit/run_sequencer.sh`` and the model tests

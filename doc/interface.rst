@@ -553,11 +553,12 @@ to ``WAIT_GOOD`` if ``pyramid_enable`` is still 1, else to ``OFF``.
 A fall of ``pwr_good`` in ``OFF``, ``WAIT_GOOD`` or ``SETTLE`` sets no
 ``pwr_fail``. In ``OFF`` and ``WAIT_GOOD`` it has no effect. In ``SETTLE``
 the sequencer goes back to ``WAIT_GOOD``, and the wait starts again from its
-beginning at the next rise. The state that counts is the one in which the
-state machine first sees ``pwr_good`` low, which is from the second rising
-edge of ``pclk`` after the pin falls. A fall of the pin in the last two
-cycles of ``SETTLE`` is therefore seen in ``RESET`` and is handled as a fall
-in ``RESET``.
+beginning at the next rise. The state machine first sees ``pwr_good`` low
+from the second rising edge of ``pclk`` after the pin falls, so a fall of the
+pin in the last two cycles of ``SETTLE`` is seen in the first two ``RESET``
+cycles. Such a fall is still a fall in the wait: it sets no ``pwr_fail``, and
+the sequencer goes back to ``WAIT_GOOD`` from ``RESET``. A fall of the pin
+from the first ``RESET`` cycle on sets ``pwr_fail``.
 
 Requests that meet during a transition:
 
@@ -584,9 +585,13 @@ Requests that meet during a transition:
        beginning, and the first ``RESET`` cycle comes 1,097 to 1,100
        periods after the next rise
    * - ``pwr_good`` falls in the last two cycles of ``SETTLE``
-     - the sequencer enters ``RESET`` and sees the fall there. ``pwr_fail``
-       is set, and the sequencer goes to ``WAIT_GOOD``, or to ``OFF`` if
-       ``pyramid_enable`` is applied as 0
+     - the sequencer enters ``RESET``, sees the fall in one of its first two
+       cycles and goes to ``WAIT_GOOD``, or to ``OFF`` if ``pyramid_enable``
+       is applied as 0, with no ``pwr_fail``. The domain clock runs for one
+       or two cycles with the domain reset asserted and the clamps closed
+   * - ``pwr_good`` falls in the first ``RESET`` cycle
+     - seen in the third ``RESET`` cycle: ``pwr_fail`` is set, as for any
+       fall in ``RESET``
    * - ``pyramid_enable`` applied as 0 in ``SETTLE``, also in its last cycle
        or in the cycle in which the fall of ``pwr_good`` is seen
      - ``OFF`` at the next edge, with ``pwr_req`` low from that edge and no

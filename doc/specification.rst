@@ -509,7 +509,13 @@ at a count of 1,092, and the domain reset ends when ``count[3:0]`` reaches
 A fall of ``pwr_good`` seen in ``SETTLE`` takes the state back to
 ``WAIT_GOOD``, where ``count`` is cleared. It sets no ``pwr_fail``, because the
 domain has not been reset or used yet, and the next rise starts the whole
-wait again.
+wait again. The synchronizer shows a fall at the second edge after the pin
+falls, so a fall in the last two ``SETTLE`` cycles is seen in ``RESET`` at a
+count of 0 or 1. The sequencer takes it as a fall in the wait: ``pwr_fail``
+is not set while ``state`` is ``RESET`` and ``count[3:1]`` is 0. Both terms
+come from registers, so the guard adds no path from the unsynchronized pin.
+A fall from the first ``RESET`` cycle on is seen at a count of 2 or more and
+sets ``pwr_fail``.
 
 Releases 1.0 and 1.1 have no ``SETTLE``. Their ``WAIT_GOOD`` goes to
 ``RESET`` at the edge after ``pwr_good`` is seen high, so the first
