@@ -365,7 +365,7 @@ ECO_RECODED := u_power_sequencer.state[*]
 export ECO_MAX_FANOUT := 8
 export ECO_TREE_BUFFER := sg13g2_buf_2
 ECO_START := $(BUILD)/final/$(DESIGN).odb
-ECO_STEP = env ECO_DIR=$(ECO) START=$(ECO_START) ECO_NETLIST=$(ECO)/1_synth/$(DESIGN).v ECO_REGISTERS="$(ECO_REGISTERS)" ECO_RECODED="$(ECO_RECODED)" \
+ECO_STEP = env ECO_DIR=$(ECO) ECO_CONFIG=signoff/$(DESIGN)_eco.toml START=$(ECO_START) ECO_NETLIST=$(ECO)/1_synth/$(DESIGN).v ECO_REGISTERS="$(ECO_REGISTERS)" ECO_RECODED="$(ECO_RECODED)" \
   CHAINS_LOG=$(BUILD)/5_place/chains.log OPENROAD_COMMAND="$(OPENROAD)" RCX_RULES=$(RCX_RULES)
 STAGE_SETTINGS_eco := $(ECO_REGISTERS) $(ECO_RECODED) $(ECO_MAX_FANOUT) $(ECO_TREE_BUFFER) $(SCAN_TWINS) $(STAGE_SETTINGS_route) \
   $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_PASSES) $(ECO_WEAK_BUFFERS)
@@ -379,7 +379,7 @@ eco-repair: $(ECO)/6_repair/$(DESIGN).odb
 eco-final: $(ECO)/final/$(DESIGN).gds
 
 $(ECO)/2_edit/inputs.hash: $(ECO)/1_synth/$(DESIGN).v $(ECO_START) FORCE
-	$(call stamp,flow/eco_change.py $(ECO)/1_synth/$(DESIGN).v $(ECO_START) $(KIT_FILES),$(STAGE_SETTINGS_eco))
+	$(call stamp,flow/eco_change.py signoff/$(DESIGN)_eco.toml $(ECO)/1_synth/$(DESIGN).v $(ECO_START) $(KIT_FILES),$(STAGE_SETTINGS_eco))
 $(ECO)/2_edit/$(DESIGN).odb: $(ECO)/2_edit/inputs.hash
 	$(call run,eco edit,$(ECO_STEP) INPUT=$(ECO_START) OUTPUT=$@ STAGE_DIR=$(dir $@) $(OPENROAD) -exit -no_init -python flow/eco_change.py edit)
 

@@ -474,6 +474,19 @@ def edit():
 
     added += added_buffers
     removed_start = sorted(name for name in removed if name in start_names)
+
+    # the sign-off configuration lists each removed cell, so a difference
+    # stops the ECO here rather than at the frozen check
+    import tomllib
+    with open(env["ECO_CONFIG"], "rb") as handle:
+        listed = set(tomllib.load(handle).get("frozen", {}).get("except", []))
+    if listed != set(removed_start):
+        for name in sorted(set(removed_start) - listed):
+            note(f"removed but not listed in {env['ECO_CONFIG']}: {name}")
+        for name in sorted(listed - set(removed_start)):
+            note(f"listed in {env['ECO_CONFIG']} but not removed: {name}")
+        finish({"added": sorted(added), "removed": removed_start})
+        sys.exit(f"eco edit: the removed cells differ from the frozen exceptions of {env['ECO_CONFIG']}")
     for name in sorted(added):
         note(f"added {name} {block.findInst(name).getMaster().getName()}")
     for name in removed_start:
@@ -531,16 +544,20 @@ def place_cells(new_names, targets=None):
             (fill if is_fill(inst.getMaster()) else occupied)[box.yMin()].append((box.xMin(), box.xMax(), inst))
 
     def neighbours(inst):
-        points = []
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            if net is None or net.isSpecial() or len(list(net.getITerms())) > 20 or distribution(net):
-                continue
-            for other in net.getITerms():
-                cell = other.getInst()
-                if cell.getName() != inst.getName() and (cell.getName() not in new_names or cell.getName() in placed):
-                    points.append(location(cell))
-        return points
+        # buffer trees count only for a cell that has no other neighbour
+        for skip_trees in (True, False):
+            points = []
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or net.isSpecial() or len(list(net.getITerms())) > 20 or (skip_trees and distribution(net)):
+                    continue
+                for other in net.getITerms():
+                    cell = other.getInst()
+                    if cell.getName() != inst.getName() and (cell.getName() not in new_names or cell.getName() in placed):
+                        points.append(location(cell))
+            if points:
+                return points
+        return []
 
     def spot(inst, target):
         width = inst.getMaster().getWidth()

@@ -20,6 +20,21 @@ gds = "$build/eco/final/demosaic.gds"
 [frozen]
 start = "$build/final/demosaic.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# the power grid's top layers, which the ECO does not touch
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+# the gates that the edit step removed (its report, 2_edit/edit.rpt)
+except = [
+  "_05093_", "_05094_", "_05096_", "_05099_", "_05100_", "_05101_", "_05103_",
+  "_05105_", "_05108_", "_08701_", "_08702_", "_08703_", "_08706_", "_08707_",
+  "_08708_", "_08711_", "_08712_", "_08713_", "_08716_", "_08717_", "_08718_",
+  "_08720_", "_08721_", "_08722_", "_08724_", "_08725_", "_08732_", "_08733_",
+  "_08734_", "_08735_", "_08736_", "_08737_", "_08738_", "_08739_", "_08856_",
+  "_08857_", "_08858_", "_08859_", "_09001_", "_09002_", "_09071_", "_09072_",
+  "_09296_", "_09297_", "_09298_", "_09300_", "_09301_", "_09306_", "_09676_",
+  "_09714_", "_09725_", "_09995_", "_09996_", "_09997_", "_10000_", "_10001_",
+  "_10002_", "_10003_"
+]
+reason = "gates of the release's input cones of the changed registers, left without loads once the new cones drive those registers, and removed"
 
 [power]
 workload = "test=workload"

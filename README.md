@@ -9,7 +9,7 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
 <img src="runs/layout.png" alt="Layout of the block, run V8" width="600">
 
-**Release 1.1** is the tag `v1.1` at commit `41a2981`. Run V8, `make
+**Release 1.1** is commit `41a2981` (tagged `v1.1` where the tag was made; a clone of main holds no tags). Run V8, `make
 signoff THREADS=7 SIGNOFF_JOBS=7` without `--record` in a fresh clone at
 that commit next to the project's checkout (so that `lock` applies), from an
 empty build folder, gave `SIGNOFF PASS demosaic: 30 passed; not applicable:
@@ -22,7 +22,7 @@ in a fresh clone at `8b635ae` (the same flow), wrote `runs/signoff.csv`.
 Later commits change documents and the wording of the row `own.density` in
 `signoff/pending` only.
 
-Against release 1.0 (tag `v1.0`, run V5), release 1.1 changes:
+Against release 1.0 (commit `2c0a698`, run V5), release 1.1 changes:
 
 - SRAM clock taps: each SRAM takes its clock from a tap up its own branch,
   1.0 ns ahead of its domain's registers at the slow corner, so hold repair
@@ -38,7 +38,7 @@ Against release 1.0 (tag `v1.0`, run V5), release 1.1 changes:
   are in the integration notes (`make fill-density`)
 - utilization has one basis in the floorplan report and the floorplan check
 
-**Release 1.0** is the tag `v1.0` at commit `2c0a698`. Run V5, `make
+**Release 1.0** is commit `2c0a698` (tagged `v1.0` where the tag was made). Run V5, `make
 signoff THREADS=7 SIGNOFF_JOBS=7` without `--record` in a fresh clone at that
 commit from an empty build folder, gave `SIGNOFF PASS demosaic: 30 passed`
 with `record` holding it to run V3's figures, and its own scripts passed;
@@ -98,8 +98,8 @@ Closed:
   (`make ir`), clock arrival by tree (`make clock-report`), the ten worst
   paths of each mode (`make worst-paths`), and the kit's antenna deck with
   every diode counted only on its own gate (`make antenna-strict`)
-- release 1.0: tag `v1.0`, run V5 and `signoff run --release` (above)
-- release 1.1: tag `v1.1`, run V8 and `signoff run --release` (above),
+- release 1.0: commit `2c0a698`, run V5 and `signoff run --release` (above)
+- release 1.1: commit `41a2981`, run V8 and `signoff run --release` (above),
   after the record run V7 from an empty build folder at one commit
 - SRAM input antennas at their cause: OpenROAD leaves out the memory's own
   metal, which the LEF states for each input and which the kit's deck on
