@@ -13,6 +13,7 @@ module fourstate_tb;
   localparam int REGULATOR_RISE = 24;
   localparam int REGULATOR_FALL = 4;
   localparam int DROPOUT_CYCLES = 400;
+  localparam real SETTLE_NS = 8000.0;
   localparam int RESTORE_ROW = 24;
   localparam int MAX_REPORTS = 5;
   localparam real TIME_LIMIT_NS = 3.0e6;
@@ -677,6 +678,9 @@ module fourstate_tb;
   string forced_list = "u_pyramid outputs rgb, idle and scan_out";
   string scrambled_list = "the words and read registers of the six SRAMs under u_pyramid";
   string kept_list = "registers inside u_pyramid, which keep their values over an off period";
+
+  wire sequencer_clock_on = dut.u_power_sequencer.clock_on;
+  wire sequencer_domain_up = dut.u_power_sequencer.domain_up;
 `endif
 
   task automatic force_domain();
@@ -697,6 +701,44 @@ module fourstate_tb;
     $display("VDD_PYR on: domain released at %0.3f us", $realtime / 1000.0);
   endtask
 
+  // VDD_PYR settling: with settle_wait set, the domain stays unknown for SETTLE_NS after each pwr_good
+  // rise, and the sequencer must keep the domain clock stopped and its reset asserted until then
+  bit settle_wait = 1'b0;
+  bit settling = 1'b0;
+  realtime rise_time = 0.0;
+  int settled_count = 0;
+
+  task automatic wait_settled();
+    rise_time = $realtime;
+    settling = 1'b1;
+    fork
+      #(SETTLE_NS);
+      @(negedge pwr_req or negedge pwr_good);
+    join_any
+    disable fork;
+    settling = 1'b0;
+    if (pwr_req === 1'b1 && pwr_good === 1'b1)
+      settled_count++;
+    else
+      $display("VDD_PYR off again %0.3f us after the pwr_good rise, before it settled", ($realtime - rise_time) / 1000.0);
+  endtask
+
+  function automatic void sequencer_step(string what);
+    if (!settle_wait)
+      return;
+    if (settling)
+      fail($sformatf("%s %0.3f us after the pwr_good rise, while VDD_PYR settles", what, ($realtime - rise_time) / 1000.0),
+           {what, " while VDD_PYR settles"});
+    else
+      $display("%s %0.3f us after the pwr_good rise", what, ($realtime - rise_time) / 1000.0);
+  endfunction
+
+  always @(posedge sequencer_clock_on)
+    sequencer_step("domain clock started");
+
+  always @(posedge sequencer_domain_up)
+    sequencer_step("domain out of reset");
+
   // the domain is unpowered until the first pwr_good and from every fall of
   // pwr_req or pwr_good, whichever comes first
   initial begin
@@ -704,9 +746,13 @@ module fourstate_tb;
     force_domain();
     forever begin
       @(posedge pwr_good);
-      release_domain();
-      @(negedge pwr_req or negedge pwr_good);
-      force_domain();
+      if (settle_wait)
+        wait_settled();
+      if (pwr_req === 1'b1 && pwr_good === 1'b1) begin
+        release_domain();
+        @(negedge pwr_req or negedge pwr_good);
+        force_domain();
+      end
     end
   end
 
@@ -742,8 +788,12 @@ module fourstate_tb;
     line_time = width + 32;
     power_on_reset();
     configure(1'b1);
-    wait (pwr_good === 1'b1);
+    wait (pwr_good === 1'b1 && !forced);
     repeat (40) @(posedge pclk);
+
+    // a sequencer with a settle wait keeps the domain in reset for about 8 us after pwr_good
+    while (sequencer_domain_up !== 1'b1)
+      @(posedge pclk);
 
     // pwr_good falls while the pyramid is on, with VDD_PYR unknown from the same instant
     fork
@@ -799,6 +849,8 @@ module fourstate_tb;
     if (pyramid_frames != 2 || fallback_frames != 2 || switched_frames != 1)
       fail($sformatf("%0d pyramid, %0d fallback and %0d switched frames, expected 2, 2 and 1",
                      pyramid_frames, fallback_frames, switched_frames));
+    if (settle_wait && settled_count != 3)
+      fail($sformatf("VDD_PYR settled %0d times, 3 expected", settled_count));
   endtask
 
   initial begin
@@ -813,6 +865,10 @@ module fourstate_tb;
       run_reset();
     else if (mode == "offon")
       run_offon();
+    else if (mode == "offon_settle") begin
+      settle_wait = 1'b1;
+      run_offon();
+    end
     else
       fail($sformatf("unknown mode %s", mode));
 

@@ -5,8 +5,13 @@ import re
 import sys
 
 DOMAIN_PREFIX = "u_pyramid/"
+DOMAIN_INSTANCE = "u_pyramid"
 CLAMP_PREFIX = "u_iso_clamp."
 CLAMP_VALUE = {"and": 0, "or": 1}
+TOP = "demosaic"
+
+# sequencer registers that the settle check watches, by bench name
+SEQUENCER_PROBES = {"sequencer_clock_on": "clock_on", "sequencer_domain_up": "domain_up"}
 
 # Icarus evaluates a zero-delay netlist in delta steps, so a flop behind a
 # longer clock path can sample the new Q of a flop on a shorter one. A small
@@ -65,39 +70,74 @@ def delayed_models(args):
     return 0
 
 
-def path_of(name):
-    if re.fullmatch(r"[A-Za-z_]\w*", name):
-        return f"dut.{name}"
-    return f"dut.\\{name} "
+def path_of(path):
+    names = [name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} " for name in path]
+    return "dut." + ".".join(names)
+
+
+def leaf_cells(netlist):
+    # a synthesized netlist keeps u_pyramid as a module of its own, a placed one is flat
+    modules = {name: body for name, _, body in MODULE.findall(netlist)}
+    if TOP not in modules:
+        return None
+
+    def walk(module, path):
+        for cell, name, body in INSTANCE.findall(modules[module]):
+            if cell in KEYWORDS:
+                continue
+            name = name[1:] if name.startswith("\\") else name
+            if cell in modules:
+                yield from walk(cell, path + [name])
+            else:
+                yield cell, path + [name], body
+
+    return list(walk(TOP, []))
+
+
+def in_domain(path):
+    return path[0] == DOMAIN_INSTANCE or path[0].startswith(DOMAIN_PREFIX)
 
 
 def domain_include(args):
     cells = read_models(args.models)
-    netlist = args.netlist.read_text()
+    leaves = leaf_cells(args.netlist.read_text())
+    if leaves is None:
+        print(f"gate_setup: no module {TOP} in {args.netlist}")
+        return 1
     domain = []
     clamps = []
+    registers = {probe: [] for probe in SEQUENCER_PROBES}
     unknown = set()
-    for cell, name, body in INSTANCE.findall(netlist):
-        if cell in KEYWORDS:
-            continue
-        name = name[1:] if name.startswith("\\") else name
+    for cell, path, body in leaves:
+        name = ".".join(path)
         if cell not in cells:
             unknown.add(cell)
             continue
-        if name.startswith(DOMAIN_PREFIX):
-            domain.append((cell, name, set(PIN.findall(body))))
-        elif name.startswith(CLAMP_PREFIX):
+        if in_domain(path):
+            domain.append((cell, path, set(PIN.findall(body))))
+        elif len(path) == 1 and name.startswith(CLAMP_PREFIX):
             kind = re.match(r"sg13g2_(and|or)\d", cell)
             if not kind:
                 print(f"gate_setup: clamp {name} is a {cell}, neither AND nor OR")
                 return 1
-            clamps.append((cell, name, CLAMP_VALUE[kind.group(1)]))
+            clamps.append((cell, path, CLAMP_VALUE[kind.group(1)]))
+        for probe, register in SEQUENCER_PROBES.items():
+            if re.match(rf"u_power_sequencer\.{register}(\$|_reg\b|$)", name) and cells[cell]["state"]:
+                registers[probe].append((cell, path))
     if unknown:
         print(f"gate_setup: no model for {', '.join(sorted(unknown))}")
         return 1
     if not domain or not clamps:
         print(f"gate_setup: {len(domain)} cells under {DOMAIN_PREFIX} and {len(clamps)} clamps in {args.netlist}")
         return 1
+    probes = []
+    for probe, found in registers.items():
+        if len(found) != 1 or ("Q", 1) not in cells[found[0][0]]["outputs"]:
+            names = ", ".join(".".join(path) for _, path in found) or "none"
+            print(f"gate_setup: register u_power_sequencer.{SEQUENCER_PROBES[probe]} with a Q output not found once "
+                  f"in {args.netlist} ({names})")
+            return 1
+        probes.append(f"wire {probe} = {path_of(found[0][1])}.Q;")
 
     forces = []
     releases = []
@@ -106,30 +146,31 @@ def domain_include(args):
     pins = 0
     state = 0
     memories = 0
-    for cell, name, connected in domain:
-        path = path_of(name)
+    for cell, path, connected in domain:
+        target = path_of(path)
         for pin, width in cells[cell]["outputs"]:
             if pin not in connected:
                 continue
-            forces.append(f"    force {path}.{pin} = {width}'bx;")
-            releases.append(f"    release {path}.{pin};")
-            readbacks.append(f"    if ((^{path}.{pin}) !== 1'bx)")
+            forces.append(f"    force {target}.{pin} = {width}'bx;")
+            releases.append(f"    release {target}.{pin};")
+            readbacks.append(f"    if ((^{target}.{pin}) !== 1'bx)")
             readbacks.append("      kept++;")
             pins += 1
         if cells[cell]["state"]:
-            scrambles.append(f"    {path}.notifier = {path}.notifier !== 1'b1;")
+            scrambles.append(f"    {target}.notifier = {target}.notifier !== 1'b1;")
             state += 1
         if cells[cell]["words"]:
-            memory = f"{path}.i_SRAM_1P_behavioral_bm_bist"
+            memory = f"{target}.i_SRAM_1P_behavioral_bm_bist"
             scrambles.append(f"    for (int i = 0; i < {cells[cell]['words']}; i++)")
             scrambles.append(f"      {memory}.memory[i] = 'x;")
             scrambles.append(f"    {memory}.dr_r = 'x;")
             memories += 1
 
     checks = []
-    for cell, name, value in clamps:
-        checks.append(f"    if ({path_of(name)}.X !== 1'b{value})")
-        checks.append(f"      fail($sformatf(\"clamp {name} is %b while VDD_PYR is off\", {path_of(name)}.X),")
+    for cell, path, value in clamps:
+        name = ".".join(path)
+        checks.append(f"    if ({path_of(path)}.X !== 1'b{value})")
+        checks.append(f"      fail($sformatf(\"clamp {name} is %b while VDD_PYR is off\", {path_of(path)}.X),")
         checks.append(f"           \"clamp {name} not at its clamp value\");")
 
     lines = [f"// written by tests/fourstate/gate_setup.py from {args.netlist.name}", ""]
@@ -138,6 +179,8 @@ def domain_include(args):
     lines.append(f"localparam int DOMAIN_STATE = {state};")
     lines.append(f"localparam int DOMAIN_MEMORIES = {memories};")
     lines.append(f"localparam int DOMAIN_CLAMPS = {len(clamps)};")
+    lines.append("")
+    lines += probes
     lines.append("")
     lines += ["task automatic domain_force();", *forces, "endtask", ""]
     lines += ["task automatic domain_release();", *releases, "endtask", ""]

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: tests/fourstate/run.sh [--netlist NETLIST] [reset] [offon] [fault]
+# usage: tests/fourstate/run.sh [--netlist NETLIST | --design DESIGN_JSON] [--out DIR] [--expect-settle-failure]
+#        [reset] [offon] [offon_settle] [fault]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,23 +9,59 @@ sram=$pdk/sg13g2_sram/verilog
 cells=$pdk/sg13g2_stdcell/verilog
 macros=("$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v")
 
+# A design that starts the domain clock or releases the domain reset before
+# VDD_PYR has settled fails offon_settle with this text. With
+# --expect-settle-failure a mode passes only if the bench stops at it.
+settle_error="while VDD_PYR settles"
+
 netlist=
-if [ "${1:-}" = "--netlist" ]; then
-  if [ -z "${2:-}" ]; then
-    echo "FOURSTATE FAIL: --netlist needs a file"
-    exit 1
-  fi
-  netlist=$(cd "$(dirname "$2")" 2>/dev/null && pwd)/$(basename "$2")
-  shift 2
-  if [ ! -f "$netlist" ]; then
-    echo "FOURSTATE FAIL: netlist $netlist not found"
-    exit 1
-  fi
+design_file=design.json
+build=
+expect_settle=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --netlist)
+      if [ -z "${2:-}" ]; then
+        echo "FOURSTATE FAIL: --netlist needs a file"
+        exit 1
+      fi
+      netlist=$(cd "$(dirname "$2")" 2>/dev/null && pwd)/$(basename "$2")
+      shift 2
+      if [ ! -f "$netlist" ]; then
+        echo "FOURSTATE FAIL: netlist $netlist not found"
+        exit 1
+      fi
+      ;;
+    --design)
+      if [ ! -f "${2:-}" ]; then
+        echo "FOURSTATE FAIL: --design needs a design description, ${2:-none} not found"
+        exit 1
+      fi
+      design_file=$2
+      shift 2
+      ;;
+    --out)
+      if [ -z "${2:-}" ]; then
+        echo "FOURSTATE FAIL: --out needs a folder"
+        exit 1
+      fi
+      mkdir -p "$2" && build=$(cd "$2" && pwd) || { echo "FOURSTATE FAIL: cannot make $2"; exit 1; }
+      shift 2
+      ;;
+    --expect-settle-failure) expect_settle=1; shift ;;
+    -*) echo "FOURSTATE FAIL: unknown option $1"; exit 1 ;;
+    *) break ;;
+  esac
+done
+
+if [ -n "$netlist" ] && [ "$design_file" != design.json ]; then
+  echo "FOURSTATE FAIL: --design names RTL, --netlist a netlist; give one of them"
+  exit 1
 fi
 
-if [ -n "$netlist" ]; then
+if [ -z "$build" ] && [ -n "$netlist" ]; then
   build=$root/build/fourstate_gate
-else
+elif [ -z "$build" ]; then
   build=$root/build/fourstate
 fi
 mkdir -p "$build"
@@ -58,8 +95,9 @@ report_compile() {
 compile_rtl() {
   local source=$1
   local out=$2
+  local description=${3:-design.json}
   local files
-  files=$(cd "$source" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || return 1
+  files=$(cd "$source" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$description") || return 1
   mkdir -p "$out"
   (cd "$source" && iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o "$out/fourstate.vvp" \
     $files \
@@ -154,18 +192,44 @@ else
   out=$build/rtl
 fi
 
+# the run must stop at the settle error, and at no other
+expected_failure() {
+  local out=$1
+  local mode=$2
+  check "$out" "$mode" "+stop_at_error=$settle_error" > "$out/$mode.expected"
+  grep -v "^FOURSTATE " "$out/$mode.expected"
+  local stop
+  stop=$(grep "^FOURSTATE FAIL: stopped at the error sought: .*$settle_error" "$out/$mode.log")
+  if [ -n "$stop" ] && [ "$(grep -c "^ERROR " "$out/$mode.log")" -eq 1 ]; then
+    echo "$mode: failed as expected (${stop#*sought: })"
+    return 0
+  fi
+  grep "^FOURSTATE " "$out/$mode.log"
+  echo "FOURSTATE FAIL: $mode did not fail at the error \"$settle_error\" alone"
+  return 1
+}
+
 status=0
 for mode in "${modes[@]}"; do
   case $mode in
-    reset|offon)
+    reset|offon|offon_settle)
       echo "== $mode${netlist:+ on $netlist}"
       if [ -z "${compiled:-}" ]; then
-        compile "$design" "$out" || { status=1; continue; }
+        compile "$design" "$out" "$design_file" || { status=1; continue; }
         compiled=1
       fi
-      check "$out" "$mode" || status=1
+      if [ $expect_settle -eq 1 ]; then
+        expected_failure "$out" "$mode" || status=1
+      else
+        check "$out" "$mode" || status=1
+      fi
       ;;
     fault)
+      if [ $expect_settle -eq 1 ] || [ "$design_file" != design.json ]; then
+        echo "FOURSTATE FAIL: --expect-settle-failure and --design apply to the simulation modes only"
+        status=1
+        continue
+      fi
       if [ -n "$netlist" ]; then
         faults=(tests/faults/fourstate_gate_*.sh)
       else
