@@ -495,6 +495,29 @@ $(VIEWS)/$(DESIGN)_off_%.offstate.checked: $(VIEWS)/$(DESIGN)_off_%.lib $(VIEWS)
 views-faults: views
 	$(VIEW_SESSION) LIBERTY_TOLERANCE=$(LIBERTY_TOLERANCE) flow/views_faults.sh $(VIEWS_INPUT) $(VIEWS) $(VIEWS)/faults $(VIEWS_GDS)
 
+# own gate-level simulations, on the netlist view by default. The ECO's
+# sign-off names its own netlist, chain log and modes.
+SCAN_NETLIST ?= $(VIEWS)/$(DESIGN).v
+SCAN_CHAIN_LOG ?= $(BUILD)/5_place/chains.log
+SCAN_OUT ?= build/scan_sim
+FOURSTATE_NETLIST ?= $(VIEWS)/$(DESIGN).v
+FOURSTATE_MODES ?= reset offon
+FOURSTATE_OUT ?= build/fourstate_gate
+
+.PHONY: scan-shift fourstate-gate fourstate-settle-fault
+scan-shift:
+	tests/scan/run.sh --fault --chains $(SCAN_CHAIN_LOG) --out $(SCAN_OUT) $(SCAN_NETLIST)
+
+fourstate-gate:
+	tests/fourstate/run.sh --netlist $(FOURSTATE_NETLIST) --out $(FOURSTATE_OUT) $(FOURSTATE_MODES)
+
+# Release 1.1's sequencer starts the domain clock 4 to 7 cycles after the
+# pwr_good rise, so offon_settle must stop at that error on its netlist.
+SETTLE_FAULT_NETLIST ?= $(VIEWS)/$(DESIGN).v
+SETTLE_FAULT_OUT ?= build/fourstate_settle_fault
+fourstate-settle-fault:
+	tests/fourstate/run.sh --netlist $(SETTLE_FAULT_NETLIST) --out $(SETTLE_FAULT_OUT) --expect-settle-failure offon_settle
+
 # whole sign-off: the command's checks at every corner and mode, then the
 # project's own scripts on the final netlist and database. Every step runs,
 # and the target fails if any of them failed.
@@ -504,8 +527,8 @@ signoff: final $(VIEW_FILES)
 	@rm -f $(BUILD)/signoff_status.txt
 	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) views; echo "views $$?" >> $(BUILD)/signoff_status.txt
-	-tests/scan/run.sh --fault --chains $(BUILD)/5_place/chains.log $(BUILD)/views/$(DESIGN).v; echo "scan_shift $$?" >> $(BUILD)/signoff_status.txt
-	-tests/fourstate/run.sh --netlist $(BUILD)/views/$(DESIGN).v reset offon; echo "fourstate_gate $$?" >> $(BUILD)/signoff_status.txt
+	-tests/scan/run.sh --fault --chains $(SCAN_CHAIN_LOG) $(SCAN_NETLIST); echo "scan_shift $$?" >> $(BUILD)/signoff_status.txt
+	-tests/fourstate/run.sh --netlist $(FOURSTATE_NETLIST) $(FOURSTATE_MODES); echo "fourstate_gate $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) check-final; echo "floorplan_check $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) clock-report; echo "clock_report $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) ir; echo "ir_drop $$?" >> $(BUILD)/signoff_status.txt
@@ -623,6 +646,9 @@ ci-check:
 	tests/unit/run_pyramid.sh
 	tests/formal/run.sh --fault
 	tests/fourstate/run.sh reset offon fault
+	tests/fourstate/run.sh --expect-settle-failure offon_settle
+	$(MAKE) eco-rtl
+	tests/fourstate/run.sh --design eco/design.json --out build/fourstate_eco reset offon offon_settle
 	tests/standby/run.sh --fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function -j $(THREADS)
 	$(MAKE) ci

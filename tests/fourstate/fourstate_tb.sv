@@ -711,6 +711,10 @@ module fourstate_tb;
   task automatic wait_settled();
     rise_time = $realtime;
     settling = 1'b1;
+    if (sequencer_clock_on !== 1'b0)
+      sequencer_step("domain clock running");
+    if (sequencer_domain_up !== 1'b0)
+      sequencer_step("domain out of reset");
     fork
       #(SETTLE_NS);
       @(negedge pwr_req or negedge pwr_good);

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tests/scan/run.sh [--fault] [--chains CHAINS_LOG] [NETLIST]
+# usage: tests/scan/run.sh [--fault] [--chains CHAINS_LOG] [--out DIR] [NETLIST]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -21,11 +21,17 @@ while [ $# -gt 0 ]; do
       chains=$2
       shift 2
       ;;
+    --out)
+      [ $# -ge 2 ] || { echo "SCAN FAIL: --out needs a folder"; exit 1; }
+      build=$2
+      shift 2
+      ;;
     -*) echo "SCAN FAIL: unknown option $1"; exit 1 ;;
     *) break ;;
   esac
 done
 netlist=${1:-$root/build/demosaic/final/demosaic.v}
+mkdir -p "$build" && build=$(cd "$build" && pwd) || { echo "SCAN FAIL: cannot make $build"; exit 1; }
 
 # tools and inputs
 if ! iverilog -V 2>/dev/null | head -n 1 | grep -q "version 13\."; then

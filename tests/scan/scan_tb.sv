@@ -51,7 +51,7 @@ module scan_tb;
     forever #(PERIOD / 2) ring_clk = ~ring_clk;
   end
 
-  // chain table from the trace
+  // chain table from the trace and the flow's chain log
   int length [CHAINS];
   int clock_select [CHAINS];
   int invert [CHAINS];

@@ -116,10 +116,17 @@ def read_log(path):
     chains = {}
     pattern = re.compile(r"^scan: chain (\d+) (\w+) (\w+) (\d+) flops, ends on (.+)$")
     for line in open(path):
-        match = pattern.match(line.strip())
-        if match:
-            chain, group, clock, length, last = match.groups()
-            chains[int(chain)] = (group, clock, int(length), last.replace("\\", ""))
+        line = line.strip()
+        if not line.startswith("scan: chain"):
+            continue
+        match = pattern.match(line)
+        if match is None:
+            error(f"{path}: cannot read '{line}'")
+            continue
+        chain, group, clock, length, last = match.groups()
+        if int(chain) in chains:
+            error(f"{path} lists chain {chain} twice")
+        chains[int(chain)] = (group, clock, int(length), last.replace("\\", ""))
     return chains
 
 
@@ -217,7 +224,10 @@ def main():
                 error(f"chain {chain} ends on {flops[-1].name}, flow ended it on {log_last}")
         print(f"chain {chain}  {group}  {clock:8}  {length:4} flops  {len(cells):3} path cells  "
               f"{'inverted' if inversions % 2 else 'direct'}  last {flops[-1].name if flops else 'none'}")
-        plusargs += [f"+length{chain}={length}", f"+clock{chain}={CLOCKS.index(clock)}", f"+invert{chain}={inversions % 2}"]
+        # the shift runs at the flow's length, so that it checks the log apart from the trace
+        shift_length = expected[chain][2] if chain in expected else length
+        plusargs += [f"+length{chain}={shift_length}", f"+clock{chain}={CLOCKS.index(clock)}",
+                     f"+invert{chain}={inversions % 2}"]
 
     # every scan flop on exactly one chain
     for group in ("PYR", "AON"):
