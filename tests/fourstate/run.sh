@@ -15,7 +15,7 @@ macros=("$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2
 settle_error="while VDD_PYR settles"
 
 netlist=
-design_file=design.json
+design_file=
 build=
 expect_settle=0
 while [ $# -gt 0 ]; do
@@ -37,7 +37,7 @@ while [ $# -gt 0 ]; do
         echo "FOURSTATE FAIL: --design needs a design description, ${2:-none} not found"
         exit 1
       fi
-      design_file=$2
+      design_file=$(cd "$(dirname "$2")" && pwd)/$(basename "$2")
       shift 2
       ;;
     --out)
@@ -54,7 +54,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-if [ -n "$netlist" ] && [ "$design_file" != design.json ]; then
+if [ -n "$netlist" ] && [ -n "$design_file" ]; then
   echo "FOURSTATE FAIL: --design names RTL, --netlist a netlist; give one of them"
   exit 1
 fi
@@ -215,7 +215,7 @@ for mode in "${modes[@]}"; do
     reset|offon|offon_settle)
       echo "== $mode${netlist:+ on $netlist}"
       if [ -z "${compiled:-}" ]; then
-        compile "$design" "$out" "$design_file" || { status=1; continue; }
+        compile "$design" "$out" "${design_file:-design.json}" || { status=1; continue; }
         compiled=1
       fi
       if [ $expect_settle -eq 1 ]; then
@@ -225,7 +225,7 @@ for mode in "${modes[@]}"; do
       fi
       ;;
     fault)
-      if [ $expect_settle -eq 1 ] || [ "$design_file" != design.json ]; then
+      if [ $expect_settle -eq 1 ] || [ -n "$design_file" ]; then
         echo "FOURSTATE FAIL: --expect-settle-failure and --design apply to the simulation modes only"
         status=1
         continue
