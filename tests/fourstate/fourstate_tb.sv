@@ -14,6 +14,7 @@ module fourstate_tb;
   localparam int REGULATOR_FALL = 4;
   localparam int DROPOUT_CYCLES = 400;
   localparam real SETTLE_NS = 8000.0;
+  localparam int SETTLE_DROPOUT_CYCLES = 50;
   localparam int RESTORE_ROW = 24;
   localparam int MAX_REPORTS = 5;
   localparam real TIME_LIMIT_NS = 3.0e6;
@@ -707,6 +708,7 @@ module fourstate_tb;
   bit settling = 1'b0;
   realtime rise_time = 0.0;
   int settled_count = 0;
+  int unsettled_count = 0;
 
   task automatic wait_settled();
     rise_time = $realtime;
@@ -721,10 +723,12 @@ module fourstate_tb;
     join_any
     disable fork;
     settling = 1'b0;
-    if (pwr_req === 1'b1 && pwr_good === 1'b1)
+    if (pwr_req === 1'b1 && pwr_good === 1'b1) begin
       settled_count++;
-    else
+    end else begin
+      unsettled_count++;
       $display("VDD_PYR off again %0.3f us after the pwr_good rise, before it settled", ($realtime - rise_time) / 1000.0);
+    end
   endtask
 
   function automatic void sequencer_step(string what);
@@ -785,14 +789,33 @@ module fourstate_tb;
     dropout = 1'b0;
   endtask
 
+  // pwr_good falls halfway through the first settle wait, so the wait must start again at the next rise
+  task automatic settle_dropout();
+    wait (settling);
+    #(SETTLE_NS / 2.0);
+    @(posedge pclk);
+    #(PCLK_PERIOD * 0.41);
+    dropout = 1'b1;
+    pwr_good = 1'b0;
+    $display("regulator: pwr_good falls at %0.3f us while VDD_PYR settles", $realtime / 1000.0);
+    repeat (SETTLE_DROPOUT_CYCLES) @(posedge pclk);
+    dropout = 1'b0;
+  endtask
+
   task automatic run_offon();
     load_frames();
     if (!model_frames)
       return;
     line_time = width + 32;
     power_on_reset();
-    configure(1'b1);
+    fork
+      configure(1'b1);
+      if (settle_wait)
+        settle_dropout();
+    join
     wait (pwr_good === 1'b1 && !forced);
+    if (settle_wait)
+      expect_status(ST_PWR_FAIL, 1'b0, "after a pwr_good fall while VDD_PYR settled");
     repeat (40) @(posedge pclk);
 
     // a sequencer with a settle wait keeps the domain in reset for about 8 us after pwr_good
@@ -853,8 +876,9 @@ module fourstate_tb;
     if (pyramid_frames != 2 || fallback_frames != 2 || switched_frames != 1)
       fail($sformatf("%0d pyramid, %0d fallback and %0d switched frames, expected 2, 2 and 1",
                      pyramid_frames, fallback_frames, switched_frames));
-    if (settle_wait && settled_count != 3)
-      fail($sformatf("VDD_PYR settled %0d times, 3 expected", settled_count));
+    if (settle_wait && (settled_count != 3 || unsettled_count != 1))
+      fail($sformatf("VDD_PYR settled %0d times and fell %0d times while settling, 3 and 1 expected", settled_count,
+                     unsettled_count));
   endtask
 
   initial begin
