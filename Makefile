@@ -181,9 +181,10 @@ define run
 endef
 
 FLOORPLAN_REPORT ?=
+CHAIN_LOG ?=
 IR_CONFIG ?= signoff/$(DESIGN).toml
 IR_DESIGN ?= design.json
-export FLOORPLAN_REPORT IR_CONFIG IR_DESIGN
+export FLOORPLAN_REPORT CHAIN_LOG IR_CONFIG IR_DESIGN
 
 .PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
@@ -617,7 +618,7 @@ signoff-eco: eco-final $(VIEW_FILES)
 	-$(ECO_MAKE) scan-shift SCAN_CHAIN_LOG=$(ECO)/4_connect/chains.log SCAN_OUT=$(ECO)/scan_sim; echo "scan_shift $$?" >> $(ECO_STATUS)
 	-$(ECO_MAKE) fourstate-gate FOURSTATE_MODES="reset offon offon_settle" FOURSTATE_OUT=$(ECO)/fourstate_gate; echo "fourstate_gate $$?" >> $(ECO_STATUS)
 	-$(MAKE) --no-print-directory fourstate-settle-fault SETTLE_FAULT_OUT=$(ECO)/fourstate_settle_release; echo "fourstate_settle_fails_on_release $$?" >> $(ECO_STATUS)
-	-$(ECO_MAKE) check-final; echo "floorplan_check $$?" >> $(ECO_STATUS)
+	-$(ECO_MAKE) check-final CHAIN_LOG=$(CURDIR)/$(ECO)/4_connect/chains.log; echo "floorplan_check $$?" >> $(ECO_STATUS)
 	-$(ECO_MAKE) clock-report; echo "clock_report $$?" >> $(ECO_STATUS)
 	-$(ECO_MAKE) ir; echo "ir_drop $$?" >> $(ECO_STATUS)
 	-$(ECO_MAKE) ir-faults; echo "ir_drop_faults $$?" >> $(ECO_STATUS)

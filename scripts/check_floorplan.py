@@ -381,10 +381,25 @@ for chain in range(int(env["SCAN_CHAINS"])):
     chains[chain] = len(walk)
 unchained = len(scan_flops) - len(seen)
 balance = []
-for chain_group in ([0, 1, 2, 3, 4], [5, 6]):
-    lengths = [chains.get(chain, 0) for chain in chain_group]
-    if max(lengths) - min(lengths) > 1:
-        balance.append(f"chains {chain_group[0]}-{chain_group[-1]} lengths {lengths}")
+chain_log = env.get("CHAIN_LOG")
+if chain_log:
+    # An ECO adds its flops to one chain, so its chains must have the
+    # lengths that its own chain log lists, in place of equal lengths.
+    listed = {}
+    for line in open(chain_log):
+        match = re.match(r"scan: chain (\d+) \S+ \S+ (\d+) flops", line)
+        if match:
+            listed[int(match.group(1))] = int(match.group(2))
+    if sorted(listed) != list(range(8)):
+        balance.append(f"chain log {chain_log} lists chains {sorted(listed)}")
+    for chain, length in sorted(listed.items()):
+        if chains.get(chain, 0) != length:
+            balance.append(f"chain {chain} has {chains.get(chain, 0)} flops, {length} in {chain_log}")
+else:
+    for chain_group in ([0, 1, 2, 3, 4], [5, 6]):
+        lengths = [chains.get(chain, 0) for chain in chain_group]
+        if max(lengths) - min(lengths) > 1:
+            balance.append(f"chains {chain_group[0]}-{chain_group[-1]} lengths {lengths}")
 report("scan chains", len(chains) == 8 and not problems and unchained == 0 and not balance,
        "; ".join(problems[:4] + balance) or f"lengths {' '.join(str(chains[c]) for c in sorted(chains))}, {unchained} flops on no chain")
 
