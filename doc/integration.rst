@@ -15,7 +15,7 @@ its SRAM clock taps changed them: clock insertion delays, static drop and
 the read-back of the timing models. The outline, the pins, the LEF and the
 scan chains are the same in runs V3, V5 and V6, and the other layout
 figures come from run V3 (commit ``35b0d4e``; views and own scripts at
-``8dba2da``) unless another commit is named. Release 1.0 (tag ``v1.0``,
+``8dba2da``) unless another commit is named. Release 1.0 (commit ``2c0a698``,
 run V5) has run V3's clock tree.
 
 Outline and origin
@@ -766,7 +766,7 @@ Release 1.2
 -----------
 
 Release 1.2 is made as a functional ECO on the routed database of release
-1.1 (tag ``v1.1``, commit ``41a2981``, run V8), so that the ports, the pins,
+1.1 (commit ``41a2981``, run V8), so that the ports, the pins,
 the outline and the place of every cell kept from release 1.1 stay as they
 are. ``rtl/`` keeps the RTL of release 1.1, from which ``make final``
 rebuilds the release database. The change is the patch
@@ -804,44 +804,79 @@ sequence) and :doc:`specification` (Power sequencer, Revision).
 ECO procedure
 ~~~~~~~~~~~~~
 
-The database edit will be a make stage in Python on OpenDB. It starts from
-the final database of release 1.1 as ``make final`` builds it and takes the
-steps below.
+``make eco-final`` runs the ECO as make stages of ``flow/eco_change.py``, a
+Python script on OpenDB, each a session that saves its database under
+``build/demosaic/eco/``. It starts from the final database of release 1.1 as
+``make final`` builds it.
 
-The changed RTL is synthesized with the release's own synthesis script.
-In the release database the input cones of the changed registers are
-replaced by their cones from the new netlist, with registers matched by
-name. The changed registers are every register of ``u_power_sequencer``,
-``u_register_ring.shift_reg[45]`` and ``shift_reg[44]``. Yosys keeps a
-register with reset value 1 as a flip-flop that stores the inverted value,
-so ``shift_reg[45]`` changes polarity and ``shift_reg[44]``, which reads it,
-changes with it. The new registers ``u_power_sequencer.state[6]`` (the
-one-hot bit of ``SETTLE``) and ``count[10:4]`` become scan flip-flops
-(``sg13g2_sdfrbpq_1``). Gates left without loads are removed, and every
-register keeps its name.
+.. list-table::
+   :header-rows: 1
 
-New cells are placed in free sites near their logic, and the fill cells in
-those sites are removed. No existing cell moves.
+   * - Stage
+     - What it does
+   * - ``1_synth``
+     - the changed RTL through the release's own synthesis script
+   * - ``2_edit``
+     - the input cones of the changed registers replaced by their cones from
+       the new netlist, registers matched by name, and the gates left without
+       loads removed
+   * - ``3_place``
+     - each new cell in the free sites nearest the cells it connects to, the
+       fill there removed
+   * - ``4_connect``
+     - clock, reset, scan enable and scan chain of each new register
+   * - ``5_route``
+     - the nets whose pins changed lose their wires, get guides from a whole
+       global route and are routed in detail among the kept wires
+   * - ``6_repair``
+     - fanout, slew, capacitance, setup, hold and antenna repair with every
+       cell and net of release 1.1 held, then fill
+   * - ``final``
+     - DEF, netlists and GDS by the release's own final stage
 
-Each new register is clocked from a leaf of the always-on ``pclk`` tree next
-to the sequencer's registers. A leaf drives at most eight sinks, so one new
-leaf buffer can be needed. The new registers join the always-on ``pclk``
-scan chain next to the sequencer's registers, and every chain stays inside
-one domain.
+The changed registers are those that ``ECO_REGISTERS`` names (the state,
+count, request, clock enable, gate force and ``domain_ok`` registers of
+``u_power_sequencer``, and ``u_register_ring.shift_reg[45]``) and every
+register that reads a register whose name now stands for another function.
+Synthesis encodes the one-hot state afresh for seven states, so the bits
+``state[0]`` to ``state[6]`` take new states (``state[3]`` is ``SETTLE``
+and the new ``state[6]`` is ``WARM``). Yosys keeps a register with reset
+value 1 as a flip-flop that stores the inverted value, so ``shift_reg[45]``
+changes polarity. The readers that this adds are ``domain_up``, ``pwr_fail``,
+``u_output_select.select_pyramid`` and ``shift_reg[44]``. A net that the new
+netlist names and the change does not touch is taken from the database as
+it is, a database gate of the same kind on the same nets serves as it is,
+and buffers of the new netlist are left to the repair. New loads of an input
+port go behind the port's own buffer, and a new load of a buffer tree joins
+its nearest net with room under the fanout limit of 8. The new registers
+``state[6]`` and ``count[10:4]`` become scan flip-flops
+(``sg13g2_sdfrbpq_1``), keep their names, and every other register keeps
+its instance.
 
-Only the changed nets lose their wires. They get guides from a global route
-and are then routed in detail, while every other wire stays. The repair
-stage's incremental setup, hold and antenna fixes follow, with the cells
-kept from release 1.1 left untouched. Fill cells and the GDS are then
-written as for the release.
+Each new register takes its clock from the nearest leaf of the always-on
+``pclk`` tree that drives fewer than eight sinks, and its reset and scan
+enable from the trees of the sequencer's own registers. The eight new
+registers join the always-on ``pclk`` chain right after
+``u_power_sequencer.clock_on``, nearest first, so that chain holds 777
+flip-flops against 769 in the other always-on ``pclk`` chain. The stage
+writes its own chain log, which the scan shift simulation and the floorplan
+check of the ECO's sign-off read.
 
 ``signoff/demosaic_eco.toml`` signs off the ECO'd design with the same
-locked limits. Its ``[frozen]`` table compares the ports, pins, pin order,
-outline and placement of the ECO'd database with the release database.
-Equivalence is checked against the new synthesis, the RTL check runs against
-the changed RTL, and the gate-level simulation runs the testbench on the
-ECO'd netlist. Every own script of ``make signoff`` runs on the ECO'd design
-as well.
+locked limits. Its ``[frozen]`` table holds the ports, pins, pin order,
+outline and placement of the ECO'd database to the release database, and
+TopVia1 to TopMetal2 unchanged. Its exceptions name each of the 58 gates
+that the edit removes, and the edit stops when the gates it removes differ
+from that list. Fill cells are not counted as cells there. Equivalence is
+checked against the new synthesis, the RTL check runs against the changed
+RTL, and the gate-level simulation runs the testbench with the change's
+defines on the ECO'd netlist. ``make signoff-eco`` runs that configuration
+and every own script of ``make signoff`` on the ECO'd design: the views,
+with the abstract and pin order compared to release 1.1's, the scan shift
+with the ECO's chain log, the four-state runs with the settle wait, the
+floorplan check, the clock report, ``make ir``, its faults and ``make
+antenna-strict``. The four-state settle run is also run on release 1.1's
+netlist, where it must fail.
 
 Changed layers
 ~~~~~~~~~~~~~~

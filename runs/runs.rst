@@ -749,7 +749,7 @@ parasitics (placement estimate before routing, extraction after it).
      - :doc:`clock_tree`
    * - V5, release run: ``make signoff`` without ``--record`` in a fresh
        clone, empty build folder; then ``signoff run --release``
-     - 2c0a698 (tag ``v1.0``)
+     - 2c0a698 (release 1.0)
      - sign-off (``SIGNOFF PASS``, 30 checks with ``record`` against run
        V3; ``--release`` ``SIGNOFF PASS``); own scripts pass
      - +0.294 (sign-off); routed +0.270, global route -0.018
@@ -797,7 +797,7 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
    * - V8, release run: ``make signoff`` without ``--record`` in a fresh
        clone, empty build folder; then ``signoff run --release``
-     - 41a2981 (tag ``v1.1``)
+     - 41a2981 (release 1.1)
      - sign-off (``SIGNOFF PASS``, 30 checks with ``record`` against run
        V7; ``--release`` ``SIGNOFF PASS``); own scripts pass, ``make
        antenna-strict`` 0 markers; 2 h 2 min
