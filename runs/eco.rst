@@ -1,0 +1,101 @@
+Release 1.2 as an ECO
+=====================
+
+Release 1.2 adds the settle wait after ``pwr_good`` and the ``revision``
+field (:doc:`../doc/interface`, Power sequence and Register ring) to release
+1.1 as an ECO on its routed database. ``rtl/`` stays release 1.1's, the
+change is ``eco/settle_revision.patch``, and ``make eco-final`` edits the
+database that ``make final`` builds (:doc:`../doc/integration`, Release
+1.2). Trial EC1 ran the stages in the project's checkout on run V8's
+database, at the commits that led to ``cea8e92``. Run V9 is ``make
+signoff-eco THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in a fresh
+clone at ``cea8e92`` with an empty build folder, which built release 1.1's
+database from the committed files and then the ECO.
+
+What the stages did
+-------------------
+
+In trial EC1 the edit replaced the input cones of 27 registers: 19 of the
+sequencer, 8 of them new, ``u_output_select.select_pyramid`` and
+``shift_reg[44]`` and ``[45]`` of the ring. It added 111 cells (8 scan
+flip-flops and 103 gates), reused 19 gates of the database and removed 58.
+The register set of the first plan left out the readers of the state bits.
+Synthesis encodes the seven states afresh, so the same names stand for
+other states, and the review (:doc:`../doc/design_review`, E1) showed the
+output select falling back to the fallback one cycle after it took the
+pyramid. The edit now copies every register that reads a renamed register,
+and sign-off's ``equiv`` proves all 5,890 registers' next states equal to
+the new synthesis.
+
+The first placement put four gates of the ring's cones 96 to 209 um from
+their targets. They read ``ring_shift`` and ``ring_update``, which the edit
+took from the ports' own nets, ahead of the port buffers, so each gate lay
+halfway between the south ports and the ring registers, and the routes from
+the port pins broke the antenna ratio at the port buffers' inputs. New loads
+of a port now go behind its buffer and join the nearest net of the buffer
+tree once placed. The farthest new cell then lay 41 um from its target, and
+the routed nets broke no antenna ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (trial EC1)
+     - Result
+   * - edit
+     - 111 cells added, 58 removed, 19 reused, 27 register inputs rewired;
+       one new net with 10 loads over the fanout limit of 8
+   * - place
+     - 111 cells in free sites, 313 fill cells removed, farthest 41 um from
+       its target
+   * - connect
+     - clocks from leaves 97, 99, 100 and 101 of the always-on ``pclk``
+       tree, each left with at most 8 sinks; chain 6 grows from 769 to 777
+   * - route
+     - 163 nets to route, 52 of them had wires; 0 global-route overflow,
+       0 router violations, 828 s
+   * - repair
+     - before: setup +0.327 ns, hold +0.051 ns, one fanout miss; one
+       ``sg13g2_buf_4`` added and its two nets routed again; after: setup
+       +0.328 ns, hold +0.050 ns, no fanout, slew or capacitance miss, no
+       pin over the antenna ratio; 65 fill cells put back
+
+Sign-off of trial EC1
+---------------------
+
+``signoff run signoff/demosaic_eco.toml`` on trial EC1's build (``-j 6``)
+passed every check that it ran before its DRC. ``frozen`` passed 10 of 10
+items with its 58 exceptions: ``cells_added`` 111, ``cells_removed`` 58,
+``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 281. Fill cells
+are not counted as cells there.
+
+The own scripts passed on it: the views (abstract and pin order equal to
+run V8's byte for byte), the scan shift with the ECO's chain log (four of
+four faults caught), the four-state runs ``reset``, ``offon`` and
+``offon_settle``, the clock report, ``make ir`` and ``make
+antenna-strict`` (0 markers). The floorplan check first failed on the
+chain lengths (769 and 777 against equal lengths), and now holds each chain
+to the ECO's own chain log.
+
+Wires per layer against the start database, from the final DEFs: Metal2
++1,340 um, Metal3 +1,323 um, Metal4 +107 um, Metal5 +45 um, Via1 +199,
+Via2 +279, Via3 +124, Via4 +10. TopVia1 to TopMetal2 are unchanged
+(``frozen`` layers).
+
+Four-state run on release 1.1
+-----------------------------
+
+The run ``offon_settle`` holds every VDD_PYR net unknown from the fall of
+``pwr_req`` or ``pwr_good`` until 8.0 us after ``pwr_good`` rises. On run
+V8's netlist view it stops, as it must:
+
+.. code-block:: text
+
+   offon_settle: failed as expected (domain clock started 0.034 us after the pwr_good rise, while VDD_PYR settles)
+
+On trial EC1's netlist view the domain clock starts 8.013 us after the rise
+and the run passes.
+
+Run V9 against run V8
+---------------------
+
+Pending run V9.

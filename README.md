@@ -9,6 +9,13 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
 <img src="runs/layout.png" alt="Layout of the block, run V8" width="600">
 
+**Release 1.2**, in progress, adds a settle wait of 1,093 cycles after
+`pwr_good` (the first `RESET` cycle comes at least 8.0 us after its rise)
+and the read-only `revision` field at ring bits 47:45, as an ECO on release
+1.1's routed database (`eco/settle_revision.patch`, `make eco-final`,
+`runs/eco.rst`). It is not released: its record run V9 and release run are
+listed under Open.
+
 **Release 1.1** is commit `41a2981` (tagged `v1.1` where the tag was made; a clone of main holds no tags). Run V8, `make
 signoff THREADS=7 SIGNOFF_JOBS=7` without `--record` in a fresh clone at
 that commit next to the project's checkout (so that `lock` applies), from an
@@ -204,10 +211,12 @@ The test command, which CI runs, is:
 
     make ci-check
 
-It runs the model's tests, the unit benches, the proof of the level-0
-strobes with its faults, the four-state checks and the stalled-frame
-standby runs on the RTL with their faults, `signoff run
---only lock,design,bench,coverage,mutants`, the flow through placement
+It runs the model's tests, the unit benches (the sequencer's on both RTLs),
+the proof of the level-0 strobes with its faults, the four-state checks
+(with the settle run on the changed RTL and its expected failure on
+release 1.1's) and the stalled-frame standby runs on the RTL with their
+faults, `signoff run --only lock,design,bench,coverage,mutants` for release
+1.1's RTL and for the changed RTL, the flow through placement
 (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on the placed database, the floorplan check and its faults, and the scan
@@ -219,6 +228,7 @@ each with its faults.
 | `make final` | routed database, netlists and GDS in `build/demosaic/final` |
 | `make views` | hand-off views and their checks in `build/demosaic/views` (`doc/integration.rst`); `make views-faults` shows each check failing on a bad view |
 | `make signoff` | every stage from an empty build folder, the whole sign-off and the project's own scripts; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make eco-final`, `make signoff-eco` | release 1.2: the patched RTL's synthesis, the ECO's database stages and GDS in `build/demosaic/eco`; its sign-off with `signoff/demosaic_eco.toml` and every own script on the ECO'd design, after release 1.1's database from the same build folder |
 | `make ir`, `make clock-report`, `make worst-paths`, `make hold-classes`, `make antenna-strict` | static drop per rail, clock arrival per tree, ten worst paths per mode, hold buffers by endpoint class, the stricter antenna deck; `make ir-faults` and `make antenna-strict-faults` show those two checks failing on a bad input |
 | `make antenna-compare`, `make fill-density` | OpenROAD's antenna ratio of every SRAM input against the kit deck's on the final GDS; the kit's fill over a copy of the final GDS and the kit's density deck before and after; `make antenna-compare-fault` and `make fill-density-faults` show each failing on a bad input |
 
