@@ -607,7 +607,7 @@ signoff: final $(VIEW_FILES)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) FINAL_INPUT=$(ECO)/6_repair/$(DESIGN).odb \
   FLOORPLAN_REPORT=$(CURDIR)/$(BUILD)/2_floorplan/floorplan.rpt IR_CONFIG=signoff/$(DESIGN)_eco.toml IR_DESIGN=eco/design.json
 ECO_STATUS := $(ECO)/signoff_status.txt
-.PHONY: signoff-eco eco-views
+.PHONY: signoff-eco eco-views register-hold
 eco-views: eco-final
 	$(ECO_MAKE) views
 signoff-eco: eco-final $(VIEW_FILES)
@@ -625,6 +625,13 @@ signoff-eco: eco-final $(VIEW_FILES)
 	-$(ECO_MAKE) antenna-strict; echo "antenna_strict $$?" >> $(ECO_STATUS)
 	@cat $(ECO_STATUS)
 	@! grep -v ' 0$$' $(ECO_STATUS) > /dev/null
+
+# hold slack of the sequencer's state and count registers at the fast
+# corner in func, on the netlist view
+HOLD_REGISTERS ?= u_power_sequencer\.(count|state).*
+register-hold: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_fast.spef $(VIEWS)/$(DESIGN)_func.sdc
+	env NETLIST=$(VIEWS)/$(DESIGN).v SPEF=$(VIEWS)/$(DESIGN)_fast.spef CONSTRAINTS=$(VIEWS)/$(DESIGN)_func.sdc PATTERN='$(HOLD_REGISTERS)' \
+	  $(STA) -no_init -exit scripts/register_hold.tcl
 
 check-final: $(BUILD)/final/$(DESIGN).gds
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -python scripts/check_floorplan.py $(BUILD)/final/$(DESIGN).odb
