@@ -205,10 +205,13 @@ test or check that shows each one.
        The new synthesis also names ``shift_reg[45]`` with the suffix
        ``$_DFFE_PN1P_``, where the database has ``$_DFFE_PN0P_``
      - serious
-     - ``except`` lists the removed fill (``FILLER_*``) and the removed gates
-       as the ECO stage prints them, with the reason. Every register keeps
-       its instance name from the database
-     - ``frozen`` check of the ECO sign-off configuration
+     - ``except`` names each of the 58 gates that the edit removes, with the
+       reason, and the edit stops when the gates it removes differ from that
+       list. Sign-off counts no fill cell as a cell, so the fill removed
+       under new cells needs no entry. Every register keeps its instance
+       from the database, ``shift_reg[45]`` with its ``$_DFFE_PN0P_`` name
+     - ``frozen`` of ``signoff/demosaic_eco.toml`` (trial EC1: 10 of 10
+       items, 58 exceptions used, ``cells_moved`` 0)
    * - E3
      - The scan simulation compares each traced chain with the flow's chain
        log, and ``make signoff`` passes the log of the placement stage. Eight
