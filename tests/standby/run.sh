@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
-# usage: tests/standby/run.sh [--fault]
+# usage: tests/standby/run.sh [--design DESIGN_JSON] [--out DIR] [--fault]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/standby
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=$pdk/sg13g2_sram/verilog
 macros=("$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
@@ -11,15 +10,43 @@ macros=("$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2
 modes=(reset early dropout)
 time_limit=300
 
+design_file=$root/design.json
+build=$root/build/standby
 faults=0
-case "${1:-}" in
-  "") ;;
-  --fault) faults=1 ;;
-  *)
-    echo "STANDBY FAIL: unknown option $1"
-    exit 1
-    ;;
-esac
+while [ $# -gt 0 ]; do
+  case $1 in
+    --design)
+      if [ ! -f "${2:-}" ]; then
+        echo "STANDBY FAIL: --design needs a design description, ${2:-none} not found"
+        exit 1
+      fi
+      design_file=$(cd "$(dirname "$2")" && pwd)/$(basename "$2")
+      shift 2
+      ;;
+    --out)
+      if [ -z "${2:-}" ]; then
+        echo "STANDBY FAIL: --out needs a folder"
+        exit 1
+      fi
+      mkdir -p "$2" && build=$(cd "$2" && pwd) || { echo "STANDBY FAIL: cannot make $2"; exit 1; }
+      shift 2
+      ;;
+    --fault) faults=1; shift ;;
+    *)
+      echo "STANDBY FAIL: unknown option $1"
+      exit 1
+      ;;
+  esac
+done
+
+# The fault patches are written against release 1.1's RTL. Two of them
+# (standby_dropout_fail_lost, standby_reset_request_sync) edit lines of
+# power_sequencer.sv that the settle wait rewrites, so the faults run on
+# design.json alone.
+if [ $faults -eq 1 ] && [ "$design_file" != "$root/design.json" ]; then
+  echo "STANDBY FAIL: --fault runs on release 1.1's RTL (design.json) only, not on $design_file"
+  exit 1
+fi
 
 if ! iverilog -V 2>/dev/null | head -n 1 | grep -q "version 13\."; then
   echo "STANDBY FAIL: Icarus Verilog 13 not found (iverilog -V: $(iverilog -V 2>&1 | head -n 1))"
@@ -38,8 +65,8 @@ for file in "${macros[@]}"; do
   fi
 done
 
-rm -rf "$build"
 mkdir -p "$build"
+rm -rf "$build/rtl" "$build"/standby_*
 cd "$root"
 
 # the four-state simulation's frames: 128 x 32 with pyramid and fallback images from the model
@@ -50,15 +77,28 @@ if ! python3 tests/fourstate/frames.py "$frames" > "$build/frames.log" 2>&1; the
   exit 1
 fi
 
-# compile the design under $1 into $2
+# compile the design that $3 describes, with its files under $1, into $2
 compile() {
   local source=$1
   local out=$2
+  local description=$3
   local files
-  files=$(cd "$source" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || {
-    echo "STANDBY FAIL: no file list in $source/design.json"; return 1; }
+  local defines
+  files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$description") || {
+    echo "STANDBY FAIL: no file list in $description"; return 1; }
+  defines=$(python3 -c 'import json, sys
+defines = json.load(open(sys.argv[1]))["bench"]["defines"]
+print(" ".join(f"-D{name}={value}" for name, value in defines.items()))' "$description") || {
+    echo "STANDBY FAIL: no bench defines in $description"; return 1; }
+  for file in $files; do
+    if [ ! -f "$source/$file" ]; then
+      echo "STANDBY FAIL: $file of $description not found under $source"
+      return 1
+    fi
+  done
   mkdir -p "$out"
-  if ! (cd "$source" && iverilog -g2012 -DFUNCTIONAL -s standby_tb -o "$out/standby.vvp" $files "${macros[@]}" \
+  echo "compile of ${description#$root/}: $defines"
+  if ! (cd "$source" && iverilog -g2012 -DFUNCTIONAL $defines -s standby_tb -o "$out/standby.vvp" $files "${macros[@]}" \
           "$root/tests/fourstate/cells.v" "$root/tests/standby/standby_tb.sv") > "$out/compile.log" 2>&1; then
     grep -v "sorry: constant selects" "$out/compile.log" | tail -n 20
     echo "STANDBY FAIL: compile of $source"
@@ -90,8 +130,8 @@ verdict() {
 
 status=0
 
-# design as it stands: every mode must pass
-compile "$root" "$build/rtl" || exit 1
+# the named design: every mode must pass
+compile "$root" "$build/rtl" "$design_file" || exit 1
 begin=$SECONDS
 for mode in "${modes[@]}"; do
   start "$build/rtl" "$mode"
@@ -133,7 +173,7 @@ if [ $faults -eq 1 ]; then
       status=1
       continue
     fi
-    compile "$copy" "$copy" || { status=1; continue; }
+    compile "$copy" "$copy" "$copy/design.json" || { status=1; continue; }
     echo "$mode" > "$copy/mode"
     echo "$sought" > "$copy/sought"
     start "$copy" "$mode" "+stop_at_error=$sought"

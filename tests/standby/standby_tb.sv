@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// release 1.1 unless the design description defines them for the bench
+`ifndef REVISION
+`define REVISION 0
+`endif
+`ifndef SETTLE_CYCLES
+`define SETTLE_CYCLES 0
+`endif
+
 module standby_tb;
 
   localparam real PCLK_PERIOD = 7.299;
@@ -16,7 +24,14 @@ module standby_tb;
   localparam int LINE_TIME_LIMIT = 4095;
   localparam int REGULATOR_RISE = 24;
   localparam int REGULATOR_FALL = 4;
-  localparam int DOMAIN_START_CYCLES = 60;
+
+  // ring field 47:45, and the sequencer's wait after the synchronized pwr_good rise
+  localparam logic [2:0] REVISION = 3'(`REVISION);
+  localparam int SETTLE_CYCLES = `SETTLE_CYCLES;
+
+  // the first frame after pwr_good rises must start after the clamps open, which
+  // takes the settle wait, the synchronizer, the 16 domain reset cycles and margin
+  localparam int DOMAIN_START_CYCLES = SETTLE_CYCLES + 60;
   localparam int DROPOUT_CYCLES = 1000;
   localparam int RESTART_FRAMES = 18;
   localparam int MAX_REPORTS = 5;
@@ -605,6 +620,8 @@ module standby_tb;
       fail($sformatf("%s: ring readback has unknown bits: %b", when, readback));
     if (readback[32:0] !== word[32:0])
       fail($sformatf("%s: ring readback %h, written %h", when, readback[32:0], word[32:0]));
+    if (readback[47:45] !== REVISION)
+      fail($sformatf("%s: revision reads %0d, expected %0d", when, readback[47:45], REVISION), "revision differs");
     $display("ring %s: flags %b pwr_fail %b pyramid_active %b pwr_req %b pyramid_idle %b config_busy %b at %0.1f us",
              when, readback[39:34], readback[ST_PWR_FAIL], readback[ST_PYRAMID_ACTIVE], readback[ST_PWR_REQ],
              readback[ST_PYRAMID_IDLE], readback[ST_CONFIG_BUSY], $realtime / 1000.0);
