@@ -749,6 +749,7 @@ ci-check:
 	$(MAKE) eco-rtl
 	tests/fourstate/run.sh --design eco/design.json --out build/fourstate_eco reset offon offon_settle
 	tests/standby/run.sh --fault
+	tests/standby/run.sh --design eco/design.json --out build/standby_eco
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function -j $(THREADS)
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco_function -j $(THREADS)
 	$(MAKE) ci
