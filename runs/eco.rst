@@ -63,10 +63,19 @@ Sign-off of trial EC1
 ---------------------
 
 ``signoff run signoff/demosaic_eco.toml`` on trial EC1's build (``-j 6``)
-passed every check that it ran before its DRC. ``frozen`` passed 10 of 10
-items with its 58 exceptions: ``cells_added`` 111, ``cells_removed`` 58,
-``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 281. Fill cells
-are not counted as cells there.
+gave ``SIGNOFF FAIL demosaic_eco: 30 passed; failed: record; not
+applicable: rebuilt, levels, faults``. ``record`` failed because
+``runs/signoff.csv`` held no figure of ``demosaic_eco`` yet, which run V9
+records. ``drc`` passed in 3,264 s. ``frozen`` passed 10 of 10 items with
+its 58 exceptions: ``cells_added`` 112 (the edit's 111 and the repair's
+buffer), ``cells_removed`` 58, ``cells_resized`` 0, ``cells_moved`` 0,
+``nets_rerouted`` 283. Fill cells are not counted as cells there.
+``equiv`` proved 5,890 registers' next states, 41 outputs and 2,924 macro
+inputs equal to the new synthesis with no random compare point.
+
+``make register-hold`` on its netlist view gives the hold slack of the
+sequencer's state and count registers at the fast corner in ``func``:
+0.232 ns (``count[0]``) to 0.358 ns (``state[2]``).
 
 The own scripts passed on it: the views (abstract and pin order equal to
 run V8's byte for byte), the scan shift with the ECO's chain log (four of
