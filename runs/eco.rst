@@ -71,7 +71,9 @@ its 58 exceptions: ``cells_added`` 112 (the edit's 111 and the repair's
 buffer), ``cells_removed`` 58, ``cells_resized`` 0, ``cells_moved`` 0,
 ``nets_rerouted`` 283. Fill cells are not counted as cells there.
 ``equiv`` proved 5,890 registers' next states, 41 outputs and 2,924 macro
-inputs equal to the new synthesis with no random compare point.
+inputs equal to the new synthesis with no random compare point. ``rtl``
+against the changed RTL rests on 20,000 random cycles for 3 of 20,605
+compare points (the kernels' ``blended`` bits), as in release 1.1.
 
 ``make register-hold`` on its netlist view gives the hold slack of the
 sequencer's state and count registers at the fast corner in ``func``:
