@@ -517,7 +517,8 @@ is then completed with zero pixels. The new configuration is applied as
 soon as that frame's output has ended, since no frame is then in progress,
 and ``pwr_req`` falls before the next ``raw_sof`` is accepted.
 
-``tests/standby/run.sh`` checks these cases on the RTL with 128 x 32 frames,
+``tests/standby/run.sh`` checks these cases on release 1.1's RTL and on the
+changed RTL of release 1.2 (``--design eco/design.json``) with 128 x 32 frames,
 with the regulator and VDD_PYR modelled in its testbench. The sensor stops
 after 14 lines of a pyramid frame and ``pyramid_enable`` = 0 is written. The
 stall is then ended in three runs: by a 3-cycle ``rst_n`` pulse, by a

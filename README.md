@@ -163,7 +163,8 @@ Open:
   the scan port budgets (40% of the period) are the project's own choice;
   the `pwr_good` to clamp path is asynchronous and untimed; a stalled input
   frame only ends at `rst_n` or an early `raw_sof`, which
-  `tests/standby/run.sh` checks on the RTL only, at one stall position; the
+  `tests/standby/run.sh` checks on release 1.1's and the changed RTL (its
+  faults on release 1.1's only), at one stall position; the
   scan shift simulation covers shift, not capture; the placement estimates
   use the platform's wire RC scaled by the corner factor
 
@@ -214,7 +215,7 @@ The test command, which CI runs, is:
 It runs the model's tests, the unit benches (the sequencer's on both RTLs),
 the proof of the level-0 strobes with its faults, the four-state checks
 (with the settle run on the changed RTL and its expected failure on
-release 1.1's) and the stalled-frame standby runs on the RTL with their
+release 1.1's) and the stalled-frame standby runs on both RTLs with their
 faults, `signoff run --only lock,design,bench,coverage,mutants` for release
 1.1's RTL and for the changed RTL, the flow through placement
 (which fails on an unconstrained endpoint, a constraint that matches
