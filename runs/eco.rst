@@ -83,7 +83,8 @@ The own scripts passed on it: the views (abstract and pin order equal to
 run V8's byte for byte), the scan shift with the ECO's chain log (four of
 four faults caught), the four-state runs ``reset``, ``offon`` and
 ``offon_settle``, the clock report, ``make ir`` and ``make
-antenna-strict`` (0 markers). The floorplan check first failed on the
+antenna-strict`` (0 markers), each run by hand; ``make ir-faults`` was not
+run on it. The floorplan check first failed on the
 chain lengths (769 and 777 against equal lengths), and now holds each chain
 to the ECO's own chain log.
 

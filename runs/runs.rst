@@ -808,6 +808,19 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers; no DRC marker counted
      - 674,901
      - :doc:`antenna`
+   * - EC1, trial of the ECO stages on run V8's database in the
+       project's checkout, then ``signoff run signoff/demosaic_eco.toml``
+     - working tree from 74d01e9 to 084ef17 (stages), 727b0ca (sign-off)
+     - sign-off of the ECO'd design: 30 passed, ``record`` failed (no
+       ``demosaic_eco`` figures yet); own scripts run one by one pass, the
+       floorplan check after its chain-log fix, ``make ir-faults`` not run
+     - +0.328
+     - 0.000
+     - +0.050
+     - 0 markers
+     - 0 router markers; no DRC marker counted
+     - 675,793
+     - :doc:`eco`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
