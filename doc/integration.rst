@@ -668,7 +668,11 @@ Shift runs at 20 MHz on both clocks, so a load of the longest chain takes
 
 In functional operation ``scan_en`` and ``test_mode`` are held low. The
 outputs ``scan_out[0]`` to ``scan_out[4]`` pass through the domain's clamps
-and read 0 while the pyramid is off. The project's scan simulation shifts
+and read 0 while the pyramid is off. A scan load leaves the sequencer's
+one-hot state in any pattern, and some patterns do not return to ``OFF`` by
+themselves (no state bit set keeps ``pwr_req`` low until a reset, and two
+bits set can open the clamps). ``rst_n`` must therefore be asserted after
+``test_mode`` falls and before functional operation. The project's scan simulation shifts
 every chain of the final netlist. Capture is not simulated.
 
 Views
