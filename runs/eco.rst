@@ -110,4 +110,89 @@ and the run passes.
 Run V9 against run V8
 ---------------------
 
-Pending run V9.
+Run V9 built release 1.1's database in its own clone (the release stage's
+repair ended at setup +0.326 ns, hold +0.051 ns), and the ECO's stages
+then did on it what they did in trial EC1: the same 111 added and 58
+removed cells, the same chain, 163 nets routed in 751 s, and a repair stage
+of 937 s that added a fanout buffer and a wire buffer, resized one new gate
+and routed their six nets again (before: three slew misses and one net
+over the fanout limit; after: none). Two gates of the ring's cones first
+lay 70 and 209 um from their targets, since every net of one of them was
+a buffer-tree net; the repair placed the resized one again 5.8 um from its
+target, and the other stayed 70 um off on the 50 ns ring clock.
+
+The sign-off gave ``SIGNOFF PASS demosaic_eco: 30 passed; not applicable:
+rebuilt, levels, faults, record`` (``lock`` and ``frozen`` applied, ``drc``
+in 3,307 s), and ``--record`` wrote its 15 figures to
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run V8 (release 1.1)
+     - Trial EC1 (ECO on run V8's database)
+     - Run V9 (ECO on its own release 1.1 build)
+   * - setup, slow corner, ``func``
+     - +0.328 ns
+     - +0.328 ns
+     - +0.327 ns
+   * - hold, fast corner
+     - +0.051 ns
+     - +0.050 ns
+     - +0.051 ns
+   * - setup, ``shift``
+     - +6.210 ns
+     - +6.183 ns
+     - +6.193 ns
+   * - placed cells
+     - 34,303
+     - 34,357
+     - 34,343
+   * - cell area
+     - 674,901 um2
+     - 675,793 um2
+     - 675,703 um2
+   * - registers
+     - 5,880
+     - 5,888
+     - 5,888
+   * - power, workload
+     - 74.56 mW
+     - 72.75 mW
+     - 72.74 mW
+   * - static drop VDD, VDD_PYR, VSS
+     - 0.55, 0.54, 1.16%
+     - 0.545, 0.526, 1.142%
+     - 0.544, 0.526, 1.141%
+   * - clock slew at typical
+     - 123.7 ps
+     - 123.7 ps
+     - 137.4 ps
+   * - wire length
+     - 2,352,909 um
+     - 2,355,724 um
+     - 2,358,126 um
+   * - vias
+     - 254,382
+     - 254,994
+     - 255,068
+   * - cells added, removed, resized, moved
+     - n/a
+     - 112, 58, 0, 0
+     - 113, 58, 0, 0
+   * - nets routed again
+     - n/a
+     - 283
+     - 282
+   * - latency, throughput
+     - 4,053 cycles, 1 pixel per cycle
+     - the same
+     - the same
+
+The workload's power falls by 1.8 mW because the pyramid starts 1,093
+cycles later in the workload run, so the window holds fewer of its active
+cycles. Run V9's clock slew comes from its own release 1.1 build: the worst
+pin is ``u_pyramid/u_store_l2.held[0][0]/CLK`` in both V8 and V9, and its
+clock net in run V9 is the same, byte for byte in the DEF, before and after
+the ECO. On run V8's database the ECO left the clock slew at 123.7 ps.
