@@ -821,6 +821,19 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers; no DRC marker counted
      - 675,793
      - :doc:`eco`
+   * - V9, record run of release 1.2: ``make signoff-eco`` with
+       ``--record`` in a fresh clone, empty build folder (release 1.1's
+       database, the ECO, its sign-off and own scripts)
+     - cea8e92
+     - ECO sign-off (``SIGNOFF PASS demosaic_eco``, 30 checks, ``record``
+       written); own scripts: see :doc:`eco`
+     - +0.327 (sign-off)
+     - 0.000
+     - +0.051 (sign-off)
+     - 0 markers
+     - 0 router markers; no DRC marker counted
+     - 675,703
+     - :doc:`eco`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
