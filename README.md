@@ -13,8 +13,17 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 `pwr_good` (the first `RESET` cycle comes at least 8.0 us after its rise)
 and the read-only `revision` field at ring bits 47:45, as an ECO on release
 1.1's routed database (`eco/settle_revision.patch`, `make eco-final`,
-`runs/eco.rst`). It is not released: its record run V9 and release run are
-listed under Open.
+`runs/eco.rst`). Its record run V9, `make signoff-eco THREADS=7
+SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record` in a fresh clone at `cea8e92` from an
+empty build folder, built release 1.1's database, the ECO and its sign-off
+and gave `SIGNOFF PASS demosaic_eco: 30 passed; not applicable: rebuilt,
+levels, faults, record`, with `frozen` and `lock` applying (113 cells
+added, 58 removed, none moved or resized, 282 nets routed again), and
+every own script of `make signoff-eco` passed. Its release run, with
+`record` applying, `--release`, and release 1.1's own `make signoff` at the
+same commit, has not been made, so release 1.2 is not released. Release
+1.1's database is still built by `make final` and signed off by `make
+signoff` from this checkout (`rtl/` and the flow are release 1.1's).
 
 **Release 1.1** is commit `41a2981` (tagged `v1.1` where the tag was made; a clone of main holds no tags). Run V8, `make
 signoff THREADS=7 SIGNOFF_JOBS=7` without `--record` in a fresh clone at
@@ -129,6 +138,15 @@ Closed:
   checks fail on an error that the tool's output capture caught
 
 Open:
+- release 1.2's release run: `make signoff-eco` without `--record` (with
+  `record` holding it to run V9) and release 1.1's `make signoff` in one
+  fresh clone, then `signoff run signoff/demosaic_eco.toml --release`
+- the ECO copies whole cones of the new synthesis for 27 registers (111
+  cells added and 58 removed for 8 new registers), more gates than a hand
+  patch of the sequencer would need; the always-on chains are 769 and 777
+  flip-flops long after it; the settle wait ends 7 ns after 8.0 us at
+  137 MHz, so `pclk` must not run above 137.125 MHz; one gate of the ring's
+  cones lies 70 um from its target in run V9
 - run V7's own `make antenna-strict` stopped on a relative report path in
   the script (fixed at `41a2981`); the fixed script on run V7's GDS, and
   run V8's own scripts, passed
