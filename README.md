@@ -136,6 +136,16 @@ Closed:
   against 935; `runs/clock_tree.rst`)
 - reads of constraints, netlists and the UPF in the flow and the view
   checks fail on an error that the tool's output capture caught
+- release 1.2's change in the interface, the specification and the review
+  table (E1 to E5, one review round); the bench, the model, the sequencer
+  unit test, the standby bench and the four-state runs on both RTLs, with
+  coverage and mutants on the changed RTL at the same bars; the four-state
+  settle run fails on release 1.1's netlist as it must (`runs/eco.rst`)
+- the ECO as make stages in Python on OpenDB (`flow/eco_change.py`):
+  netlist edit, placement in free sites only, clock, reset and scan
+  connection, routing of the changed nets, repair with release 1.1's cells
+  held, fill and GDS; its sign-off configuration with a `[frozen]` table
+  (`signoff/demosaic_eco.toml`); record run V9
 
 Open:
 - release 1.2's release run: `make signoff-eco` without `--record` (with
