@@ -126,6 +126,49 @@ rebuilt, levels, faults, record`` (``lock`` and ``frozen`` applied, ``drc``
 in 3,307 s), and ``--record`` wrote its 15 figures to
 ``runs/signoff.csv``.
 
+Its own scripts (``build/demosaic/eco/signoff_status.txt``):
+
+.. code-block:: text
+
+   signoff 0
+   views 0
+   views_as_release 0
+   scan_shift 0
+   fourstate_gate 0
+   fourstate_settle_fails_on_release 0
+   floorplan_check 0
+   clock_report 0
+   ir_drop 0
+   ir_drop_faults 0
+   antenna_strict 2
+
+``make ir`` on the ECO'd design: VDD 0.54%, VDD_PYR 0.52%, VSS 1.14% at
+72.3 mW, and 0.67%, 0.65%, 1.42% at 1.25 times it. The floorplan check gave
+chain lengths 839, 839, 839, 839, 840, 769, 777 and 146 against the ECO's
+log. ``offon_settle`` on the ECO'd netlist view started the domain clock
+8.013 us after each ``pwr_good`` rise and released the domain reset at
+8.130 us, and restarted the wait after a fall 4.0 us into it.
+
+``make antenna-strict`` failed with 8 markers, two gate polygons at a
+cumulative ratio of 202.2 against 200 on Metal4, Metal5, TopMetal1 and
+TopMetal2:
+
+.. code-block:: text
+
+   gate polygon: (743.305,114.12;743.305,115.12;743.435,115.12;743.435,114.12): cumulative metal ratio 202.2
+   gate polygon: (742.42,115.85;742.42,116.59;742.55,116.59;742.55,115.85): cumulative metal ratio 202.2
+
+Both lie in ``u_line_store_l0.fallback_word[0][20]``, at its clock input on
+``clknet_5_10_0_u_line_store_l0.hold_clk``, far from the ECO. Every net of
+that flip-flop is the same in run V9's release 1.1 database and in its
+ECO'd database (byte for byte in the DEFs), and the same script on run V9's
+release 1.1 GDS gives the same 8 markers. The miss therefore comes from
+run V9's own build of release 1.1, whose repair stage differs from runs V7
+and V8 (0 markers) as builds in different clones do. The flow's antenna
+decisions count a diode that only a higher metal joins, and the stricter
+deck does not. The fix lies in release 1.1's routed antenna passes and was
+not made in this work.
+
 .. list-table::
    :header-rows: 1
 

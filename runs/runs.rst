@@ -826,7 +826,9 @@ parasitics (placement estimate before routing, extraction after it).
        database, the ECO, its sign-off and own scripts)
      - cea8e92
      - ECO sign-off (``SIGNOFF PASS demosaic_eco``, 30 checks, ``record``
-       written); own scripts: see :doc:`eco`
+       written); own scripts pass except ``make antenna-strict`` (8
+       markers, one clock pin at 202.2, already in its own build of
+       release 1.1)
      - +0.327 (sign-off)
      - 0.000
      - +0.051 (sign-off)

@@ -18,8 +18,11 @@ SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record` in a fresh clone at `cea8e92` from an
 empty build folder, built release 1.1's database, the ECO and its sign-off
 and gave `SIGNOFF PASS demosaic_eco: 30 passed; not applicable: rebuilt,
 levels, faults, record`, with `frozen` and `lock` applying (113 cells
-added, 58 removed, none moved or resized, 282 nets routed again), and
-every own script of `make signoff-eco` passed. Its release run, with
+added, 58 removed, none moved or resized, 282 nets routed again). Every own
+script of `make signoff-eco` passed except `make antenna-strict`: one clock
+pin of `u_line_store_l0` at a ratio of 202.2 against 200, which run V9's
+own build of release 1.1 already has and the ECO did not touch
+(`runs/eco.rst`). Its release run, with
 `record` applying, `--release`, and release 1.1's own `make signoff` at the
 same commit, has not been made, so release 1.2 is not released. Release
 1.1's database is still built by `make final` and signed off by `make
@@ -148,6 +151,10 @@ Closed:
   (`signoff/demosaic_eco.toml`); record run V9
 
 Open:
+- `make antenna-strict` on run V9's build of release 1.1 finds one clock
+  pin at 202.2 against 200 (runs V7 and V8: none): the flow's routed
+  antenna passes count a diode that only a higher metal joins, which the
+  stricter deck does not, so a build in another clone can miss it
 - release 1.2's release run: `make signoff-eco` without `--record` (with
   `record` holding it to run V9) and release 1.1's `make signoff` in one
   fresh clone, then `signoff run signoff/demosaic_eco.toml --release`
