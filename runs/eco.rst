@@ -163,11 +163,16 @@ Both lie in ``u_line_store_l0.fallback_word[0][20]``, at its clock input on
 that flip-flop is the same in run V9's release 1.1 database and in its
 ECO'd database (byte for byte in the DEFs), and the same script on run V9's
 release 1.1 GDS gives the same 8 markers. The miss therefore comes from
-run V9's own build of release 1.1, whose repair stage differs from runs V7
-and V8 (0 markers) as builds in different clones do. The flow's antenna
-decisions count a diode that only a higher metal joins, and the stricter
-deck does not. The fix lies in release 1.1's routed antenna passes and was
-not made in this work.
+run V9's own build of release 1.1, whose routes differ from runs V7 and V8
+(0 markers) as builds in different clones do. The net has no diode.
+OpenROAD gives that clock input a cumulative ratio of 44.0 on Metal2, 59.2
+on Metal3 and 67.5 on Metal4 (``check_antennas -net
+clknet_5_10_0_u_line_store_l0.hold_clk -verbose`` on run V9's release 1.1
+database), against the deck's 202.2, so the flow saw nothing to repair.
+The two ratios of a clock input of ``sg13g2_sdfrbpq_1`` disagree by about
+three times, as those of the SRAM inputs did before the flow added their
+internal ratio (:doc:`antenna`). The cause was not found in this work, and
+no fix was made.
 
 .. list-table::
    :header-rows: 1

@@ -152,9 +152,10 @@ Closed:
 
 Open:
 - `make antenna-strict` on run V9's build of release 1.1 finds one clock
-  pin at 202.2 against 200 (runs V7 and V8: none): the flow's routed
-  antenna passes count a diode that only a higher metal joins, which the
-  stricter deck does not, so a build in another clone can miss it
+  input of `sg13g2_sdfrbpq_1` at 202.2 against 200 (runs V7 and V8: none),
+  where OpenROAD gives 67.5, so the flow repaired nothing there; the cause
+  of the disagreement was not found, and a build in another clone can
+  miss the same way
 - release 1.2's release run: `make signoff-eco` without `--record` (with
   `record` holding it to run V9) and release 1.1's `make signoff` in one
   fresh clone, then `signoff run signoff/demosaic_eco.toml --release`
