@@ -895,9 +895,11 @@ Changed layers
      - new cells near the sequencer and the ring register, in sites that
        held fill cells
    * - Metal1
-     - new cells and the rerouted nets
+     - the new cells' own shapes (the flow routes no signal on Metal1)
    * - Via1 to Via4, Metal2 to Metal5
-     - the rerouted nets
+     - the rerouted nets (trial EC1 against run V8's DEF: Metal2 +1,340 um,
+       Metal3 +1,323 um, Metal4 +107 um, Metal5 +45 um, Via1 to Via4 +199,
+       +279, +124, +10)
    * - TopVia1, TopMetal1, TopMetal2
      - none
 
@@ -911,13 +913,9 @@ must be made again where the layers changed.
 ECO figures
 ~~~~~~~~~~~
 
-The ECO has not been run. ``make eco-rtl`` and ``make eco-synth`` exist, and
-the database edit of the procedure above does not yet. The testbench still
-expects release 1.1. It checks that bits 47:45 read 0, and its power-up
-sends the first pyramid frame 100 cycles after ``pwr_req`` rises, before the
-settle wait has ended, so it must change with the RTL before the ECO's
-sign-off. The figures below are placeholders, each named with the run
-report that will give it.
+Run V9 (``make signoff-eco`` with ``--record`` in a fresh clone at
+``cea8e92``, ``runs/eco.rst``) built release 1.1's database and the ECO and
+gave ``SIGNOFF PASS demosaic_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -925,15 +923,24 @@ report that will give it.
    * - Figure
      - Value
      - Taken from
-   * - cells added, removed and resized
-     - pending
-     - sign-off check ``frozen`` of the ECO's run
+   * - cells added, removed, resized, moved
+     - 113, 58, 0, 0
+     - sign-off check ``frozen``
    * - nets routed again
-     - pending
-     - sign-off check ``frozen`` of the ECO's run
-   * - setup and hold slack, every mode and corner
-     - pending
-     - sign-off check ``slack`` of the ECO's run
+     - 282
+     - sign-off check ``frozen``
+   * - setup and hold slack
+     - +0.327 ns (slow corner, ``func`` and ``pyroff``), +0.051 ns (fast
+       corner); ``shift`` +6.193 ns setup
+     - sign-off check ``slack``
+   * - hold of the sequencer's state and count registers
+     - 0.232 to 0.358 ns at the fast corner in ``func`` (trial EC1 on run
+       V8's database)
+     - ``make register-hold``
    * - length of the chain that takes the new registers
-     - pending
-     - scan stitching log of the ECO's run
+     - 777 (chain 6), against 769 in chain 5
+     - the ECO's chain log, the floorplan check
+   * - static drop, workload
+     - VDD 0.54%, VDD_PYR 0.53%, VSS 1.14% at 72.7 mW
+     - sign-off check ``ir``
+
