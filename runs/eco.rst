@@ -110,6 +110,10 @@ and the run passes.
 Run V9 against run V8
 ---------------------
 
+A first attempt of run V9 at ``727b0ca`` was stopped in release 1.1's
+placement stage, once trial EC1's floorplan check had failed on the chain
+lengths, and the run was started again at ``cea8e92``.
+
 Run V9 built release 1.1's database in its own clone (the release stage's
 repair ended at setup +0.326 ns, hold +0.051 ns), and the ECO's stages
 then did on it what they did in trial EC1: the same 111 added and 58

@@ -821,6 +821,20 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers; no DRC marker counted
      - 675,793
      - :doc:`eco`
+   * - V9, first attempt: ``make signoff-eco`` with ``--record`` in a
+       fresh clone, empty build folder
+     - 727b0ca
+     - stopped in release 1.1's placement stage, once trial EC1's
+       floorplan check had failed on the chain lengths (769 and 777 against
+       equal lengths); started again at cea8e92 with the check reading the
+       ECO's chain log
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`eco`
    * - V9, record run of release 1.2: ``make signoff-eco`` with
        ``--record`` in a fresh clone, empty build folder (release 1.1's
        database, the ECO, its sign-off and own scripts)

@@ -68,6 +68,10 @@ setup +0.294 ns, hold +0.036 ns, clock slew 133 ps, 35,409 cells, 75.3 mW,
 
 ## Targets and results
 
+The table is release 1.1's, from run V8 at `41a2981` unless another run is
+named. Release 1.2's figures against run V8 (trial EC1 and run V9 at
+`cea8e92`) are in `runs/eco.rst`.
+
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | throughput | 1 pixel per cycle | 1.000 | sign-off `bench`, `test=workload` |
