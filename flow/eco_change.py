@@ -865,15 +865,89 @@ def extract(database, spef):
 diode_targets = {}
 
 
+def union_area(boxes):
+    # area of overlapping rectangles, on the grid of their own edges
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    ys = sorted({y for box in boxes for y in (box[1], box[3])})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(box[0] <= x0 and x1 <= box[2] and box[1] <= y0 and y1 <= box[3] for box in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def cell_pin_ratios():
+    # The kit's deck counts a cell input's own Metal1 shape with the routed
+    # metal, while OpenROAD's check starts at the first via. A scan input at
+    # 199.75 in OpenROAD read 202.2 in the deck, whose difference was exactly
+    # the pin's Metal1 over its gate area, so that ratio is added here.
+    ratios = {}
+    macro = pin = layer = None
+    shapes, gate = [], 0.0
+    for line in open(env["CELL_LEF"]):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro = words[1]
+        elif words[0] == "PIN" and macro:
+            pin, layer, shapes, gate = words[1], None, [], 0.0
+        elif words[0] == "END" and pin and len(words) > 1 and words[1] == pin:
+            if gate > 0 and shapes:
+                ratios[(macro, pin)] = union_area(shapes) / gate
+            pin = None
+        elif pin and words[0] == "ANTENNAGATEAREA":
+            value = float(words[1])
+            gate = value if gate == 0 else min(gate, value)
+        elif pin and words[0] == "LAYER":
+            layer = words[1]
+        elif pin and words[0] == "RECT" and layer == "Metal1":
+            shapes.append(tuple(float(word) for word in words[1:5]))
+    if not ratios:
+        sys.exit(f"eco {step}: no input gate area in {env['CELL_LEF']}")
+    return ratios
+
+
+def cell_pins_over(report, ratios):
+    # standard cell inputs whose cumulative ratio with their own Metal1 reaches
+    # the required ratio
+    found = []
+    net = pin = master = None
+    cumulative = None
+    pattern_pin = re.compile(r"^\s+Pin:\s+(\S+)\s+\((\S+)\)")
+    for line in open(report):
+        if line.startswith("Net: "):
+            net, pin = line.split()[1], None
+        elif "Pin:" in line:
+            match = pattern_pin.match(line)
+            if not match:
+                sys.exit(f"eco {step}: unread antenna report line: {line.strip()}")
+            pin, master = match.group(1), match.group(2)
+            cumulative = None
+        elif "Cumulative area ratio:" in line:
+            cumulative = float(line.split(":")[1])
+        elif "Required ratio:" in line and "(Cumulative area)" in line and pin and cumulative is not None:
+            required = float(line.split(":")[1].split()[0])
+            extra = ratios.get((master, pin.rsplit("/", 1)[1]))
+            if required > 0 and extra is not None and cumulative + extra >= required and (net, pin) not in found:
+                found.append((net, pin))
+    return found
+
+
 def antenna_diodes(added):
     # a diode at each pin that the routes put over the antenna ratio (an SRAM
-    # input with its internal ratio)
+    # input with its internal ratio, a cell input with its own Metal1)
     stage_dir = env["STAGE_DIR"]
     report = os.path.join(stage_dir, "antenna_all.rpt")
     listing = os.path.join(stage_dir, "antenna_pins.txt")
     tcl(f"check_antennas -verbose -report_file {report}")
     tcl(f"set handle [open {listing} w]; foreach entry [antenna_pins {report}] {{ puts $handle [join $entry] }}; close $handle")
     pairs = [tuple(line.split()) for line in open(listing) if line.strip()]
+    for entry in cell_pins_over(report, cell_pin_ratios()):
+        if entry not in pairs:
+            note(f"cell input {entry[1]} over the ratio with its own Metal1")
+            pairs.append(entry)
     diode_master = db.findMaster(env["ANTENNA_CELL"])
     diodes = []
     for net_name, pin_name in pairs:
