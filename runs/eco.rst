@@ -162,21 +162,33 @@ TopMetal2:
    gate polygon: (743.305,114.12;743.305,115.12;743.435,115.12;743.435,114.12): cumulative metal ratio 202.2
    gate polygon: (742.42,115.85;742.42,116.59;742.55,116.59;742.55,115.85): cumulative metal ratio 202.2
 
-Both lie in ``u_line_store_l0.fallback_word[0][20]``, at its clock input on
-``clknet_5_10_0_u_line_store_l0.hold_clk``, far from the ECO. Every net of
-that flip-flop is the same in run V9's release 1.1 database and in its
-ECO'd database (byte for byte in the DEFs), and the same script on run V9's
-release 1.1 GDS gives the same 8 markers. The miss therefore comes from
-run V9's own build of release 1.1, whose routes differ from runs V7 and V8
-(0 markers) as builds in different clones do. The net has no diode.
-OpenROAD gives that clock input a cumulative ratio of 44.0 on Metal2, 59.2
-on Metal3 and 67.5 on Metal4 (``check_antennas -net
-clknet_5_10_0_u_line_store_l0.hold_clk -verbose`` on run V9's release 1.1
-database), against the deck's 202.2, so the flow saw nothing to repair.
-The two ratios of a clock input of ``sg13g2_sdfrbpq_1`` disagree by about
-three times, as those of the SRAM inputs did before the flow added their
-internal ratio (:doc:`antenna`). The cause was not found in this work, and
-no fix was made.
+Both gate polygons belong to the scan input ``SCD`` of
+``u_line_store_l0.fallback_word[0][20]`` (``sg13g2_sdfrbpq_1``), on
+``net5004`` from the hold buffer ``hold5007`` 540 um to the north, far from
+the ECO. The net is the same in run V9's release 1.1 database and in its
+ECO'd database, and the same script on run V9's release 1.1 GDS gives the
+same 8 markers, so the miss comes from run V9's own build of release 1.1.
+Its databases equal run V8's byte for byte up to the clock tree stage and
+differ from the global route stage on; runs V7 and V8 had no marker.
+A Metal4 segment of 198 um joins the input to the driver only through
+Metal5, and the net has no diode.
+
+OpenROAD reads the same pin at 199.75 on Metal4 (``check_antennas -net
+net5004 -verbose`` on run V9's release 1.1 database), under the limit, so
+the flow's repair of the routed design had nothing to do. The deck adds the
+input's own Metal1 shape inside the cell, 0.554 um2 over a gate of 0.2262
+um2, which is 2.45 of the ratio and exactly the difference (deck: Metal1
+2.45, Metal2 2.87, Metal3 1.12, Metal4 195.76; OpenROAD from Via1 on:
+Metal2 2.87, Metal3 1.12, Metal4 195.76). An earlier reading of this miss
+in this record took the flip-flop's clock input for the marked gate; that
+input reads 67.5 and is not near the limit.
+
+The ECO's repair stage therefore adds each standard cell input's own
+Metal1 ratio, from the cell LEF, to OpenROAD's cumulative ratio, and a pin
+that then reaches the limit gets a diode (``flow/eco_change.py``). On run
+V9's antenna report this selects only the ``SCD`` pin above. Release 1.1's
+own flow is unchanged, so a build of it in another clone can still miss
+the same way.
 
 .. list-table::
    :header-rows: 1

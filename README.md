@@ -155,11 +155,12 @@ Closed:
   (`signoff/demosaic_eco.toml`); record run V9
 
 Open:
-- `make antenna-strict` on run V9's build of release 1.1 finds one clock
+- `make antenna-strict` on run V9's build of release 1.1 finds one scan
   input of `sg13g2_sdfrbpq_1` at 202.2 against 200 (runs V7 and V8: none),
-  where OpenROAD gives 67.5, so the flow repaired nothing there; the cause
-  of the disagreement was not found, and a build in another clone can
-  miss the same way
+  which OpenROAD reads at 199.75 because it leaves out the input's own
+  Metal1 inside the cell; the ECO's repair stage now counts that shape and
+  gives such a pin a diode, but release 1.1's own flow does not, so its
+  build in another clone can miss the same way
 - release 1.2's release run: `make signoff-eco` without `--record` (with
   `record` holding it to run V9) and release 1.1's `make signoff` in one
   fresh clone, then `signoff run signoff/demosaic_eco.toml --release`
