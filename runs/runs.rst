@@ -841,7 +841,7 @@ parasitics (placement estimate before routing, extraction after it).
      - cea8e92
      - ECO sign-off (``SIGNOFF PASS demosaic_eco``, 30 checks, ``record``
        written); own scripts pass except ``make antenna-strict`` (8
-       markers, one clock pin at 202.2, already in its own build of
+       markers, one scan input at 202.2, already in its own build of
        release 1.1)
      - +0.327 (sign-off)
      - 0.000
