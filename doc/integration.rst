@@ -834,8 +834,9 @@ Python script on OpenDB, each a session that saves its database under
      - the nets whose pins changed lose their wires, get guides from a whole
        global route and are routed in detail among the kept wires
    * - ``6_repair``
-     - fanout, slew, capacitance, setup, hold and antenna repair with every
-       cell and net of release 1.1 held, then fill
+     - fanout, slew, capacitance, setup and hold repair with every cell and
+       net of release 1.1 held; then a diode at each input over the antenna
+       ratio on any net, whose net is routed again; then fill
    * - ``final``
      - DEF, netlists and GDS by the release's own final stage
 
@@ -866,6 +867,13 @@ registers join the always-on ``pclk`` chain right after
 flip-flops against 769 in the other always-on ``pclk`` chain. The stage
 writes its own chain log, which the scan shift simulation and the floorplan
 check of the ECO's sign-off read.
+
+The repair judges the antenna ratio of every net, not only the changed
+ones. OpenROAD's check starts at the first via, while the kit's deck also
+counts a cell input's own Metal1 shape inside the cell (2.45 of the ratio
+for the scan input of ``sg13g2_sdfrbpq_1``), so the repair adds that
+shape's ratio, from the cell LEF, to each input's cumulative ratio. A
+release 1.1 net that gets a diode this way is routed again.
 
 ``signoff/demosaic_eco.toml`` signs off the ECO'd design with the same
 locked limits. Its ``[frozen]`` table holds the ports, pins, pin order,
