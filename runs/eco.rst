@@ -190,6 +190,14 @@ V9's antenna report this selects only the ``SCD`` pin above. Release 1.1's
 own flow is unchanged, so a build of it in another clone can still miss
 the same way.
 
+Trial AT ran the changed repair stage (``2665bbf``) on run V9's routed ECO
+database, then the final stage and ``make antenna-strict``, outside the
+make stages. The repair added the same fanout and wire buffers as run V9,
+placed the diode ``eco_antenna_114`` 2.1 um from the ``SCD`` pin, routed 7
+nets with no router violation and left no pin over the ratio (setup
++0.327 ns, hold +0.051 ns in the stage's own timing). The deck then gave
+``antenna: 0 markers`` on the trial's GDS, against 8 on run V9's.
+
 .. list-table::
    :header-rows: 1
 

@@ -850,6 +850,31 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers; no DRC marker counted
      - 675,703
      - :doc:`eco`
+   * - AT, trial of the ECO's repair stage with each cell input's own
+       Metal1 in its antenna ratio, on run V9's routed ECO database, then
+       the final stage and ``make antenna-strict``
+     - 2665bbf (scratch)
+     - repair and GDS; ``make antenna-strict`` 0 markers (run V9: 8)
+     - +0.327 (repair stage)
+     - 0.000
+     - +0.051 (repair stage)
+     - 0 pins over the ratio
+     - 0 router markers; sign-off not run
+     - n/a
+     - :doc:`eco`
+   * - V10, release run of release 1.2, first attempt: ``make -j2 signoff
+       signoff-eco`` in a fresh clone, empty build folder
+     - 8a8afdc
+     - stopped after four minutes in release 1.1's clock tree stage, once
+       the cause of run V9's antenna-strict miss was found and the ECO's
+       repair changed for it; started again at 2665bbf
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`eco`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
