@@ -412,6 +412,14 @@ $(ECO)/6_repair/$(DESIGN).odb: $(ECO)/6_repair/inputs.hash
 $(ECO)/final/$(DESIGN).gds: $(ECO)/6_repair/$(DESIGN).odb flow/final.tcl flow/stream.py
 	$(MAKE) --no-print-directory BUILD=$(ECO) FINAL_INPUT=$< $@
 
+# placement of the ECO's added cells over the release's cells
+.PHONY: eco-picture
+eco-picture: $(ECO)/final/eco.png
+$(ECO)/final/eco.png: $(ECO)/final/$(DESIGN).gds flow/eco_picture.py
+	$(call run,eco picture,klayout -zz -r flow/eco_picture.py -rd def_file=$(ECO)/final/$(DESIGN).def \
+	  -rd lefs="$(CELL_LEF) $(MACRO_LEFS)" -rd changes_files=$(ECO)/6_repair/repair.json -rd output=$@,$(ECO)/final/eco_picture)
+	@grep -q "^eco picture: " $(ECO)/final/eco_picture.log || { tail -5 $(ECO)/final/eco_picture.log; rm -f $@; exit 1; }
+
 # global route, for congestion only
 $(BUILD)/5_place/congestion.rpt: $(BUILD)/5_place/$(DESIGN).odb flow/global_route.tcl
 	$(call run,global route,env INPUT=$< STAGE_DIR=$(BUILD)/5_place \
