@@ -49,6 +49,7 @@ module demosaic_tb;
   localparam int ERR_LONG_FRAME = 5;
   localparam int ERR_EARLY_SOF = 6;
   localparam int ERR_SOF_IN_LINE = 7;
+  localparam int ERR_LATE_LINE = 8;
 
   // status bits of the ring register
   localparam int ST_FLAGS = 34;
@@ -685,6 +686,13 @@ module demosaic_tb;
 
     frame_next = last + 3 * line_time;
     frame_out_end = start + longint'(height + 1) * line_time + OUT_SHIFT + width - 1;
+
+    // a line after the output frame has ended, with no raw_sof before it
+    if (kind == ERR_LATE_LINE) begin
+      at = frame_out_end + 10;
+      put_line(at, frame, 0, 0, width, 1'b0, 1'b1);
+      frame_next = at + width - 1 + 3 * line_time;
+    end
     return c;
   endfunction
 

@@ -28,6 +28,7 @@ ERROR_KIND = {
     "long_frame": 5,
     "early_sof": 6,
     "sof_in_line": 7,
+    "late_line": 8,
 }
 
 # sticky flags in ring status order, from bit 34
@@ -151,6 +152,8 @@ class Frame:
             lines[line] = rows[line] + [0x5A5] * length
         elif kind == "long_frame":
             lines = rows + rows[:length]
+        elif kind == "late_line":
+            lines = rows + rows[:1]
         elif kind == "early_sof":
             lines = rows[:line]
             replaced[line:, :] = True
@@ -287,8 +290,9 @@ def case_framing():
         None,
         {"kind": "gap", "line": 9, "pos": 64, "len": 3},
         None,
+        {"kind": "late_line"},
     ]
-    sources = ["fb"] * 9 + ["pyr", "pyr"]
+    sources = ["fb"] * 9 + ["pyr", "pyr", "fb"]
     return [Frame(natural_chart(128, 16, 80 + index) if index % 2 else dense_chart(128, 16, 80 + index),
                   bayer=index % 4, source=source, error=error)
             for index, (error, source) in enumerate(zip(errors, sources))]
