@@ -533,6 +533,9 @@ module demosaic_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     flush_video();
+    #(INPUT_SKEW);
+    if (rgb_valid || rgb_sof || rgb_eol || rgb_data != '0 || pwr_req !== 1'b0)
+      fail("rst_n not asserted at once: outputs or pwr_req still high before the next edge");
     frame_next = start + edges;
     if (frame >= 0)
       last_context = put_frame(frame, SRC_NONE, start + edges, line_time);
@@ -546,6 +549,9 @@ module demosaic_tb;
     #(RING_PERIOD * 0.37);
     ring_rst_n = 1'b0;
     ring_updates = 0;
+    #(INPUT_SKEW);
+    if (ring_out !== RING_RESET_WORD[0])
+      fail("ring_rst_n not asserted at once: ring_out differs from the reset value before the next edge");
     if (shift_during) begin
       ring_shift = 1'b1;
       ring_in = 1'b1;
@@ -923,6 +929,7 @@ module demosaic_tb;
     logic [47:0] expected;
     logic [47:0] reset_word;
     logic [47:0] word;
+    logic [47:0] unused;
     watchdog_cycles = 45000;
 
     // F0 with two extra lines raises long_frame
@@ -966,6 +973,10 @@ module demosaic_tb;
     // ring_rst_n alone in mid-frame: video keeps its applied configuration.
     // ring_shift is held high from the reset on and must act from the third edge.
     send(6, SRC_PYR, LINE);
+
+    // ring_out is set high first, and the reset must clear it before the next edge
+    wait_until(frame_sof + 2 * LINE);
+    ring_shift_word(~RING_RESET_WORD, unused);
     wait_until(frame_sof + 6 * LINE);
     pulse_ring_rst_n(4, 1'b1);
     word = config_word(7, 1'b1);
