@@ -1150,6 +1150,16 @@ module demosaic_tb;
     check_status_bit(readback, ST_PWR_REQ, 1'b1, "quiet");
     check_status_bit(readback, ST_PYR_IDLE, 1'b1, "quiet");
     check_status_bit(readback, ST_BUSY, 1'b0, "quiet");
+
+    // an update under a shift is ignored, so pwr_req stays high although
+    // bit 24 of the ring register is 0 at that edge
+    pwr_req_expect = 1;
+    ring_shift_word(config_word(3, 1'b0), unused, 10);
+    wait_ring(30);
+    pwr_req_expect = -1;
+    ring_access(config_word(3, 1'b1), readback);
+    check_config_readback(readback, config_word(3, 1'b1), "update under a shift");
+    check_flags(readback, 0, 6'h3f, "update under a shift");
   endtask
 
   function automatic bit has_pyramid(int frame);
