@@ -59,8 +59,10 @@ take 0.79 s on release 1.1's RTL and 0.83 s on the changed RTL, as before.
      - 26 of 30, 17 of 20
 
 Coverage on the new bench: 98.8% of lines and 96.8% of branches on release
-1.1's RTL, 98.6% and 96.5% on the changed RTL. The gate-level runs passed
-on release 1.1's synthesized and final netlists.
+1.1's RTL, 98.6% and 96.5% on the changed RTL. ``signoff run ... --only
+gatesim`` with the new bench passed 22 of 22 items on the synthesized and
+final netlists of release 1.1 and of the ECO'd design as release run V10
+built them (:doc:`eco`), which itself ran the bench of ``2665bbf``.
 
 The review draw now sits exactly on the bar. The survivors left in the
 four draws change nothing at the ports within the interface's rules:
@@ -116,5 +118,3 @@ Two weaknesses stay. Status may lag by three ring cycles, longer than the
 16-cycle ``RESET`` state, so no bench can check ``pyramid_idle`` there. A
 few survivors show only on input that the interface forbids, such as
 internal blanking under 32 cycles, whose pixels the expected images mask.
-The gate-level runs of the new bench on the ECO'd netlist are in
-:doc:`eco`.
