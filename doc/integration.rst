@@ -905,9 +905,9 @@ Changed layers
    * - Metal1
      - the new cells' own shapes (the flow routes no signal on Metal1)
    * - Via1 to Via4, Metal2 to Metal5
-     - the rerouted nets (trial EC1 against run V8's DEF: Metal2 +1,340 um,
-       Metal3 +1,323 um, Metal4 +107 um, Metal5 +45 um, Via1 to Via4 +199,
-       +279, +124, +10)
+     - the rerouted nets (run V10, sign-off's wire lengths of the ECO'd
+       design against its release 1.1 build: Metal2 +1,768 um, Metal3
+       +1,443 um, Metal4 +1,104 um, Metal5 +57 um, 675 vias more)
    * - TopVia1, TopMetal1, TopMetal2
      - none
 
@@ -921,9 +921,11 @@ must be made again where the layers changed.
 ECO figures
 ~~~~~~~~~~~
 
-Run V9 (``make signoff-eco`` with ``--record`` in a fresh clone at
-``cea8e92``, ``runs/eco.rst``) built release 1.1's database and the ECO and
-gave ``SIGNOFF PASS demosaic_eco``.
+Release 1.2 is commit ``2665bbf``. Its release run V10 (``make -j2 signoff
+signoff-eco`` in a fresh clone at that commit, ``runs/eco.rst``) built
+release 1.1's database and the ECO, and gave ``SIGNOFF PASS demosaic_eco``
+with ``record`` holding it to the record run V9, then ``SIGNOFF PASS``
+under ``--release``.
 
 .. list-table::
    :header-rows: 1
@@ -935,20 +937,21 @@ gave ``SIGNOFF PASS demosaic_eco``.
      - 113, 58, 0, 0
      - sign-off check ``frozen``
    * - nets routed again
-     - 282
+     - 275
      - sign-off check ``frozen``
    * - setup and hold slack
-     - +0.327 ns (slow corner, ``func`` and ``pyroff``), +0.051 ns (fast
-       corner); ``shift`` +6.193 ns setup
+     - +0.293 ns (slow corner, ``func`` and ``pyroff``), +0.052 ns (fast
+       corner); ``shift`` +6.198 ns setup
      - sign-off check ``slack``
    * - hold of the sequencer's state and count registers
-     - 0.232 to 0.358 ns at the fast corner in ``func`` (trial EC1 on run
-       V8's database)
+     - 0.232 to 0.358 ns at the fast corner in ``func``
      - ``make register-hold``
    * - length of the chain that takes the new registers
      - 777 (chain 6), against 769 in chain 5
      - the ECO's chain log, the floorplan check
    * - static drop, workload
-     - VDD 0.54%, VDD_PYR 0.53%, VSS 1.14% at 72.7 mW
+     - VDD 0.545%, VDD_PYR 0.526%, VSS 1.141% at 72.7 mW
      - sign-off check ``ir``
-
+   * - domain clock and domain reset after the ``pwr_good`` rise
+     - 8.013 us and 8.130 us
+     - four-state run ``offon_settle`` on the netlist view

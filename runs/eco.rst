@@ -10,7 +10,8 @@ database that ``make final`` builds (:doc:`../doc/integration`, Release
 database, at the commits that led to ``cea8e92``. Run V9 is ``make
 signoff-eco THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in a fresh
 clone at ``cea8e92`` with an empty build folder, which built release 1.1's
-database from the committed files and then the ECO.
+database from the committed files and then the ECO. Run V10 is the
+release run at ``2665bbf``, release 1.2's commit.
 
 What the stages did
 -------------------
@@ -198,6 +199,80 @@ nets with no router violation and left no pin over the ratio (setup
 +0.327 ns, hold +0.051 ns in the stage's own timing). The deck then gave
 ``antenna: 0 markers`` on the trial's GDS, against 8 on run V9's.
 
+Release run V10
+---------------
+
+Run V10 is the release run of release 1.2: ``make -j2 signoff signoff-eco
+THREADS=7 SIGNOFF_JOBS=7`` without ``--record`` in a fresh clone at
+``2665bbf`` with an empty build folder. It built release 1.1's database
+from the committed files, signed it off with ``make signoff``, since the
+bench, the own scripts and the Makefile changed after release 1.1, and then
+ran the ECO and ``make signoff-eco``. A first attempt at ``8a8afdc`` was
+stopped after four minutes, once the cause of run V9's antenna miss was
+found and the repair stage changed for it.
+
+Its release 1.1 database equals run V8's up to the clock tree stage and
+differs from global routing on, as run V9's did. The release stage's repair
+ended at setup +0.294 ns and hold +0.052 ns in one round. The ECO's stages removed the same 58 gates,
+added the same 111 cells and the same chain, routed 163 nets, and the
+repair added a fanout buffer and a wire buffer, resized one new gate and
+routed 6 nets again (before: three slew misses and one net over the fanout
+limit; after: none). No cell input reached the antenna ratio, with or
+without its own Metal1, so the repair added no diode.
+
+.. code-block:: text
+
+   SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS demosaic_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` held release 1.1 to run V7's figures (17 of 17) and the ECO'd
+design to run V9's (17 of 17), and ``lock`` applied to both. ``frozen``
+passed 10 of 10 items: ports, pins, pin order, outline, placement and
+TopVia1 to TopMetal2 unchanged, every exception matched.
+
+Every own script of both targets returned 0 (``signoff_status.txt`` of
+each build folder). On the ECO'd design:
+
+.. code-block:: text
+
+   signoff 0
+   views 0
+   views_as_release 0
+   scan_shift 0
+   fourstate_gate 0
+   fourstate_settle_fails_on_release 0
+   floorplan_check 0
+   clock_report 0
+   register_hold 0
+   ir_drop 0
+   ir_drop_faults 0
+   antenna_strict 0
+
+The floorplan check gave chain lengths 839, 839, 839, 839, 840, 769, 777
+and 146. ``offon_settle`` on the ECO'd netlist view started the domain
+clock 8.013 us and released the domain reset 8.130 us after each
+``pwr_good`` rise, and on release 1.1's netlist view it failed as it must
+(``domain clock started 0.034 us after the pwr_good rise, while VDD_PYR
+settles``). ``make register-hold`` gave 0.232 ns (``count[0]``) to 0.358 ns
+(``state[2]``). ``make ir``: VDD 0.54%, VDD_PYR 0.52%, VSS 1.14% at
+72.3 mW, and 0.67%, 0.65%, 1.42% at 1.25 times it. ``make antenna-strict``
+gave 0 markers on the GDS of release 1.1 and on the ECO'd GDS. The view
+checks passed, with the abstract and pin order equal to release 1.1's byte
+for byte and the models' port slack within 0.0032 ns of the netlist's.
+
+``signoff run signoff/demosaic_eco.toml -D build=build/demosaic --release
+-j 7`` on the same build gave ``SIGNOFF PASS demosaic_eco: 31 passed; not
+applicable: rebuilt, levels, faults`` in 635 s, with ``record`` 17 of 17.
+The whole run took 2 h 43 min, and the release check ran beside the ECO's
+own scripts.
+
+``signoff run --only gatesim`` with the bench of ``87810ce``, which answers
+three survivors of a second mutant draw (:doc:`mutants`), passed 22 of 22
+items on both releases' netlists of this build.
+
+Figures against run V8
+----------------------
+
 .. list-table::
    :header-rows: 1
 
@@ -205,60 +280,90 @@ nets with no router violation and left no pin over the ratio (setup
      - Run V8 (release 1.1)
      - Trial EC1 (ECO on run V8's database)
      - Run V9 (ECO on its own release 1.1 build)
+     - Run V10, release 1.1 as built
+     - Run V10, ECO'd (release 1.2)
    * - setup, slow corner, ``func``
      - +0.328 ns
      - +0.328 ns
      - +0.327 ns
+     - +0.294 ns
+     - +0.293 ns
    * - hold, fast corner
      - +0.051 ns
      - +0.050 ns
      - +0.051 ns
+     - +0.052 ns
+     - +0.052 ns
    * - setup, ``shift``
      - +6.210 ns
      - +6.183 ns
      - +6.193 ns
+     - +6.210 ns
+     - +6.198 ns
    * - placed cells
      - 34,303
      - 34,357
      - 34,343
+     - 34,278
+     - 34,333
    * - cell area
      - 674,901 um2
      - 675,793 um2
      - 675,703 um2
+     - 674,737 um2
+     - 675,657 um2
    * - registers
      - 5,880
      - 5,888
+     - 5,888
+     - 5,880
      - 5,888
    * - power, workload
      - 74.56 mW
      - 72.75 mW
      - 72.74 mW
+     - 74.54 mW
+     - 72.74 mW
    * - static drop VDD, VDD_PYR, VSS
      - 0.55, 0.54, 1.16%
      - 0.545, 0.526, 1.142%
      - 0.544, 0.526, 1.141%
+     - 0.552, 0.542, 1.156%
+     - 0.545, 0.526, 1.141%
    * - clock slew at typical
      - 123.7 ps
      - 123.7 ps
      - 137.4 ps
+     - 131.0 ps
+     - 131.0 ps
    * - wire length
      - 2,352,909 um
      - 2,355,724 um
      - 2,358,126 um
+     - 2,352,959 um
+     - 2,357,330 um
    * - vias
      - 254,382
      - 254,994
      - 255,068
+     - 254,253
+     - 254,928
    * - cells added, removed, resized, moved
      - n/a
      - 112, 58, 0, 0
+     - 113, 58, 0, 0
+     - n/a
      - 113, 58, 0, 0
    * - nets routed again
      - n/a
      - 283
      - 282
+     - n/a
+     - 275
    * - latency, throughput
      - 4,053 cycles, 1 pixel per cycle
+     - the same
+     - the same
      - the same
      - the same
 
@@ -268,3 +373,8 @@ cycles. Run V9's clock slew comes from its own release 1.1 build: the worst
 pin is ``u_pyramid/u_store_l2.held[0][0]/CLK`` in both V8 and V9, and its
 clock net in run V9 is the same, byte for byte in the DEF, before and after
 the ECO. On run V8's database the ECO left the clock slew at 123.7 ps.
+In run V10 the ECO changed neither the clock slew (131.0 ps on the same
+pin) nor, beyond 0.2 ps, the setup slack of its own release 1.1 build
+(+0.294 ns, against run V8's +0.328 ns from the same flow), so the
+differences to run V8 in these two rows come from the build of release 1.1
+and not from the ECO.

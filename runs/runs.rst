@@ -875,6 +875,22 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - :doc:`eco`
+   * - V10, release run of release 1.2: ``make -j2 signoff signoff-eco``
+       without ``--record`` in a fresh clone, empty build folder (release
+       1.1's database and sign-off, the ECO and its sign-off); then
+       ``signoff run signoff/demosaic_eco.toml --release``
+     - 2665bbf (release 1.2)
+     - ``SIGNOFF PASS demosaic`` (30 checks, ``record`` against run V7) and
+       ``SIGNOFF PASS demosaic_eco`` (31 checks, ``frozen``, ``record``
+       against run V9); ``--release`` ``SIGNOFF PASS``; every own script of
+       both passes, ``make antenna-strict`` 0 markers on both GDS; 2 h 43 min
+     - +0.293 (ECO'd, sign-off); release 1.1 build +0.294
+     - 0.000
+     - +0.052 (sign-off)
+     - 0 markers
+     - 0 router markers; no DRC marker counted
+     - 675,657
+     - :doc:`eco`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

@@ -7,26 +7,58 @@ in IHP SG13G2 with 14 SRAMs. The pyramid (downsampling, level-2 chroma, two
 edge-directed corrections and fusion) sits on the switched supply VDD_PYR,
 and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
-<img src="runs/layout.png" alt="Layout of the block, run V8" width="600">
+<img src="runs/layout.png" alt="Layout of release 1.2, run V10" width="600">
 
-**Release 1.2**, in progress, adds a settle wait of 1,093 cycles after
-`pwr_good` (the first `RESET` cycle comes at least 8.0 us after its rise)
-and the read-only `revision` field at ring bits 47:45, as an ECO on release
-1.1's routed database (`eco/settle_revision.patch`, `make eco-final`,
-`runs/eco.rst`). Its record run V9, `make signoff-eco THREADS=7
-SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record` in a fresh clone at `cea8e92` from an
-empty build folder, built release 1.1's database, the ECO and its sign-off
-and gave `SIGNOFF PASS demosaic_eco: 30 passed; not applicable: rebuilt,
-levels, faults, record`, with `frozen` and `lock` applying (113 cells
-added, 58 removed, none moved or resized, 282 nets routed again). Every own
-script of `make signoff-eco` passed except `make antenna-strict`: one clock
-pin of `u_line_store_l0` at a ratio of 202.2 against 200, which run V9's
-own build of release 1.1 already has and the ECO did not touch
-(`runs/eco.rst`). Its release run, with
-`record` applying, `--release`, and release 1.1's own `make signoff` at the
-same commit, has not been made, so release 1.2 is not released. Release
-1.1's database is still built by `make final` and signed off by `make
-signoff` from this checkout (`rtl/` and the flow are release 1.1's).
+**Release 1.2** is commit `2665bbf`. It adds a settle wait of 1,093 cycles
+after `pwr_good`, so that the first `RESET` cycle comes at least 8.0 us
+after its rise, and the read-only `revision` field at ring bits 47:45, which
+reads 1. It is an ECO on release 1.1's routed database
+(`eco/settle_revision.patch`, `make eco-final`, `runs/eco.rst`). Its
+release run V10, `make -j2 signoff signoff-eco THREADS=7 SIGNOFF_JOBS=7`
+without `--record` in a fresh clone at that commit from an empty build
+folder, built release 1.1's database and signed it off, then made the ECO
+and its sign-off:
+
+    SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS demosaic_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+`frozen`, `lock` and `record` applied to the ECO'd design, `record`
+holding it to the record run V9 (`cea8e92`) and release 1.1 to run V7.
+The ECO added 113 cells, removed 58, resized and moved none, and routed 275
+nets again. Every own script of both targets passed, `make antenna-strict`
+among them with 0 markers on both GDS, and the four-state settle run
+failed on release 1.1's netlist as it must. `signoff run
+signoff/demosaic_eco.toml -D build=build/demosaic --release` on the same
+build then gave `SIGNOFF PASS demosaic_eco: 31 passed`. Against release 1.1
+(run V8) the ECO'd design has setup +0.293 ns (+0.328), hold +0.052 ns
+(+0.051), 34,333 cells (34,303), 675,657 um2 (674,901), 72.74 mW (74.56),
+1.14% static drop (1.16%), clock slew 131.0 ps (123.7) and 2,357,330 um of
+wire (2,352,909); the setup and clock slew come from run V10's own build of
+release 1.1 (+0.294 ns, 131.0 ps), which differs from run V8's from global
+routing on (Repeatability). Release 1.2 changes against release 1.1:
+
+- state `SETTLE` of the power sequencer, 1,093 cycles long, with an 11-bit
+  `count`: the first `RESET` cycle comes 1,097 to 1,100 `pclk` periods
+  after the `pwr_good` rise, 8.0 us at up to 137.125 MHz; a `pwr_good`
+  fall in the wait returns to `WAIT_GOOD` without `pwr_fail`
+- the `revision` field, 1 (releases 1.0 and 1.1 read 0)
+- eight more flip-flops on one always-on `pclk` scan chain (777 against
+  769)
+- new cells in the base layers near the sequencer and the ring register,
+  since release 1.1 holds no spare cells; the integration notes give the
+  procedure and the changed layers (`doc/integration.rst`, Release 1.2)
+- the ECO's repair judges every net's antenna ratio with each cell input's
+  own Metal1 counted, as the kit's deck counts it; this answers run V9's
+  miss on a scan input (`runs/eco.rst`), and in run V10 it added no diode
+
+Commits after `2665bbf` change documents and run records, add `make
+eco-picture`, and add three bench checks that answer survivors of a
+second mutant draw (`runs/mutants.rst`); release 1.2's sign-off ran the
+bench of `2665bbf`. CI (`.ci/run` in a fresh clone with an empty HOME)
+passed at `2207ae6`, which holds those bench checks; the commits after it
+change documents, run records and pictures only. Release 1.1's database is still built by `make final`
+and signed off by `make signoff` from this checkout (`rtl/` and the flow
+are release 1.1's); `make signoff-eco` builds and signs off release 1.2.
 
 **Release 1.1** is commit `41a2981` (tagged `v1.1` where the tag was made; a clone of main holds no tags). Run V8, `make
 signoff THREADS=7 SIGNOFF_JOBS=7` without `--record` in a fresh clone at
@@ -35,11 +67,11 @@ empty build folder, gave `SIGNOFF PASS demosaic: 30 passed; not applicable:
 frozen, rebuilt, levels, faults`, with `record` holding it to run V7's
 figures (17 of 17), and every own script of `make signoff` passed, `make
 antenna-strict` among them. `signoff run signoff/demosaic.toml --release` on
-its build then gave `SIGNOFF PASS`. Every figure below comes from run V8
-unless another run is named. Run V7, `make signoff ... SIGNOFF_ARGS=--record`
+its build then gave `SIGNOFF PASS`. Run V10 signed off release 1.1 again
+at `2665bbf`, whose bench, own scripts and Makefile have changed since:
+`SIGNOFF PASS demosaic: 30 passed`, with `record` holding it to run V7's
+figures and every own script passing. Run V7, `make signoff ... SIGNOFF_ARGS=--record`
 in a fresh clone at `8b635ae` (the same flow), wrote `runs/signoff.csv`.
-Later commits change documents and the wording of the row `own.density` in
-`signoff/pending` only.
 
 Against release 1.0 (commit `2c0a698`, run V5), release 1.1 changes:
 
@@ -68,36 +100,36 @@ setup +0.294 ns, hold +0.036 ns, clock slew 133 ps, 35,409 cells, 75.3 mW,
 
 ## Targets and results
 
-The table is release 1.1's, from run V8 at `41a2981` unless another run is
-named. Release 1.2's figures against run V8 (trial EC1 and run V9 at
-`cea8e92`) are in `runs/eco.rst`.
+Release 1.1's figures come from run V8 at `41a2981` and release 1.2's
+from run V10 at `2665bbf`, unless another run is named. `runs/eco.rst`
+compares the two in more detail, with trial EC1 and runs V9 and V10.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| throughput | 1 pixel per cycle | 1.000 | sign-off `bench`, `test=workload` |
-| latency | at most 8,064 cycles (4 line times + 64) | 4,053 cycles | sign-off `bench` |
-| function | bench against the reference model | 14 of 14 bench items on the RTL, 20 of 20 gate-level items | sign-off `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | sign-off `coverage` |
-| mutants | 85% and 70% caught | 90% and 90%, 5 survivors, each unobservable at the ports | sign-off `mutants` |
-| size | about 31,000 instances, ceiling 62,000 | 26,416 logic cells at synthesis (buffers and ties aside), 34,303 placed cells without fill | sign-off `size`, `placement` |
-| die area | at most 2,945,000 um2 (goal) | 2,944,582 um2 (2,426.76 x 1,213.38 um) | sign-off `goals` |
-| utilization | 53% at the floorplan | 52.98% at the floorplan, 57.13% routed, over the core less the keep-out; sign-off gives 56.68% over the whole core | floorplan report and check, sign-off `placement` |
-| L0 channels and seams | channels with no global-route overflow, seams 1.8 um | 58.765 um channels, 0 overflow, 1.8 um seams | floorplan check |
-| setup, all modes and corners | not negative | +0.328 ns, slow corner, `func` and `pyroff` | sign-off `slack` |
-| hold, all modes and corners | not negative | +0.051 ns, fast corner | sign-off `slack` |
-| slew, capacitance, fanout | Liberty's limits and the constraints' 1 ns | met at every corner: worst slew 0.409 ns against 0.595 ns (slow, `A_DIN[2]` of an L0 SRAM), worst SRAM output 53.8 fF against 64 fF, fanout at most 8 | sign-off `electrical` |
-| clock slew at typical | at most 150 ps | 123.7 ps (`u_store_l2.held[0][0]`) | sign-off `clocks` |
-| SRAM clock lead | 1.0 ns before the domain's registers at the slow corner | 1.21 ns (always-on), 0.89 ns (pyramid) slow; 0.52 and 0.38 ns fast | `make clock-report` |
-| hold buffers | fewest that close hold | 79 at the tree stage (3 on SRAM inputs), 225 in all; run V5: 1,013 (935) and 1,334 | `make hold-classes`, final netlist |
-| routing | no router marker, no open or short | 0 markers, 0 opens and shorts, 2,352,909 um, 254,382 vias | sign-off `routing` |
-| antennas | none over the ratio | none over (sign-off); stricter deck with the memories' layout: 0 markers, highest SRAM input ratio 119.0 | sign-off `antenna`, `make antenna-strict`, `make antenna-compare` |
-| static IR drop, workload | 1.6% per rail | sign-off: VDD 0.55%, VDD_PYR 0.54%, VSS 1.16% at 74.6 mW; VDD 0.55%, VDD_PYR 0.54% (VSS 1.15%) at 74.1 mW, taps only | sign-off `ir`, `make ir` |
-| static IR drop, 1.25 x workload | 2% per rail | VDD 0.68%, VDD_PYR 0.67% (VSS 1.44%) at 92.6 mW | `make ir` |
-| DRC and LVS | no marker, every pin on its net | no DRC marker counted (862 rules); LVS passes | sign-off `drc`, `lvs` |
-| scan shift, every chain | each chain shifts | 8 chains (839, 839, 839, 839, 840, 769, 769, 146 flops), no mismatch | `tests/scan/run.sh` |
-| four-state reset and off-on | no unknown control output, clamps hold | pass on the netlist view | `tests/fourstate/run.sh --netlist` |
-| hand-off views | each read back | every check passes; port slack of the models within 0.0031 ns of the netlist's | `make views`, `make views-faults` |
-| density | the kit's density rules | the block holds no fill; after the kit's fill over a copy: Activ 31.42% and Metal1 to Metal5 23.5 to 28.7% below 35%, the rest met (see Open) | `make fill-density` |
+| Target | Limit | Release 1.1 (run V8) | Release 1.2 (run V10) | Source |
+|---|---|---|---|---|
+| throughput | 1 pixel per cycle | 1.000 | 1.000 | sign-off `bench`, `test=workload` |
+| latency | at most 8,064 cycles (4 line times + 64) | 4,053 cycles | 4,053 cycles | sign-off `bench` |
+| function | bench against the reference model | 14 of 14 bench items on the RTL, 20 of 20 gate-level items | 15 of 15 bench items (one run more, `settle`), 22 of 22 gate-level items | sign-off `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | 98.6% lines, 96.5% branches | sign-off `coverage` |
+| mutants | 85% and 70% caught | 90% and 90%, 5 survivors, each unobservable at the ports | 90% and 90%, the same 5 survivors (`runs/mutants.rst`) | sign-off `mutants` |
+| size | about 31,000 instances, ceiling 62,000 | 26,416 logic cells at synthesis (buffers and ties aside), 34,303 placed cells without fill | 26,494 logic cells at synthesis, 34,333 placed cells without fill | sign-off `size`, `placement` |
+| die area | at most 2,945,000 um2 (goal) | 2,944,582 um2 (2,426.76 x 1,213.38 um) | the same | sign-off `goals` |
+| utilization | 53% at the floorplan | 52.98% at the floorplan, 57.13% routed, over the core less the keep-out; sign-off gives 56.68% over the whole core | sign-off gives 56.71% over the whole core | floorplan report and check, sign-off `placement` |
+| L0 channels and seams | channels with no global-route overflow, seams 1.8 um | 58.765 um channels, 0 overflow, 1.8 um seams | the same | floorplan check |
+| setup, all modes and corners | not negative | +0.328 ns, slow corner, `func` and `pyroff` | +0.293 ns, slow corner, `func` and `pyroff` | sign-off `slack` |
+| hold, all modes and corners | not negative | +0.051 ns, fast corner | +0.052 ns, fast corner | sign-off `slack` |
+| slew, capacitance, fanout | Liberty's limits and the constraints' 1 ns | met at every corner: worst slew 0.409 ns against 0.595 ns (slow, `A_DIN[2]` of an L0 SRAM), worst SRAM output 53.8 fF against 64 fF, fanout at most 8 | met at every corner: worst slew 0.409 ns, worst SRAM output 58.5 fF against 64 fF, fanout at most 8 | sign-off `electrical` |
+| clock slew at typical | at most 150 ps | 123.7 ps (`u_store_l2.held[0][0]`) | 131.0 ps (`u_store_l2.held[0][0]`), as run V10's release 1.1 build | sign-off `clocks` |
+| SRAM clock lead | 1.0 ns before the domain's registers at the slow corner | 1.21 ns (always-on), 0.89 ns (pyramid) slow; 0.52 and 0.38 ns fast | 1.21 ns (always-on), 0.89 ns (pyramid) slow; 0.52 and 0.38 ns fast | `make clock-report` |
+| hold buffers | fewest that close hold | 79 at the tree stage (3 on SRAM inputs), 225 in all; run V5: 1,013 (935) and 1,334 | not counted again; the ECO added none | `make hold-classes`, final netlist |
+| routing | no router marker, no open or short | 0 markers, 0 opens and shorts, 2,352,909 um, 254,382 vias | 0 markers, 0 opens and shorts, 2,357,330 um, 254,928 vias | sign-off `routing` |
+| antennas | none over the ratio | none over (sign-off); stricter deck with the memories' layout: 0 markers, highest SRAM input ratio 119.0 | none over (sign-off); stricter deck: 0 markers on the GDS of release 1.1 as run V10 built it and on the ECO'd GDS | sign-off `antenna`, `make antenna-strict`, `make antenna-compare` |
+| static IR drop, workload | 1.6% per rail | sign-off: VDD 0.55%, VDD_PYR 0.54%, VSS 1.16% at 74.6 mW; VDD 0.55%, VDD_PYR 0.54% (VSS 1.15%) at 74.1 mW, taps only | sign-off: VDD 0.545%, VDD_PYR 0.526%, VSS 1.141% at 72.7 mW; `make ir`: VDD 0.54%, VDD_PYR 0.52%, VSS 1.14% at 72.3 mW, taps only | sign-off `ir`, `make ir` |
+| static IR drop, 1.25 x workload | 2% per rail | VDD 0.68%, VDD_PYR 0.67% (VSS 1.44%) at 92.6 mW | VDD 0.67%, VDD_PYR 0.65% (VSS 1.42%) at 90.4 mW | `make ir` |
+| DRC and LVS | no marker, every pin on its net | no DRC marker counted (862 rules); LVS passes | no DRC marker counted (862 rules); LVS passes | sign-off `drc`, `lvs` |
+| scan shift, every chain | each chain shifts | 8 chains (839, 839, 839, 839, 840, 769, 769, 146 flops), no mismatch | 8 chains (839, 839, 839, 839, 840, 769, 777, 146 flops), no mismatch | `tests/scan/run.sh` |
+| four-state reset and off-on | no unknown control output, clamps hold | pass on the netlist view | pass on the netlist view, with `offon_settle`: domain clock 8.013 us and domain reset release 8.130 us after each `pwr_good` rise; `offon_settle` fails on release 1.1's netlist as it must | `tests/fourstate/run.sh --netlist` |
+| hand-off views | each read back | every check passes; port slack of the models within 0.0031 ns of the netlist's | every check passes; LEF and pin order equal release 1.1's; port slack of the models within 0.0032 ns of the netlist's | `make views`, `make views-faults` |
+| density | the kit's density rules | the block holds no fill; after the kit's fill over a copy: Activ 31.42% and Metal1 to Metal5 23.5 to 28.7% below 35%, the rest met (see Open) | not run again | `make fill-density` |
 
 ## Closed and open
 
@@ -153,23 +185,27 @@ Closed:
   connection, routing of the changed nets, repair with release 1.1's cells
   held, fill and GDS; its sign-off configuration with a `[frozen]` table
   (`signoff/demosaic_eco.toml`); record run V9
+- release 1.2: commit `2665bbf`, release run V10 with release 1.1's sign-off
+  at the same commit, and `signoff run --release` (above)
+- run V9's antenna-strict miss at its cause: OpenROAD's ratio starts at the
+  first via and leaves out a cell input's own Metal1 (2.45 of the deck's
+  202.2 on a scan input that OpenROAD read at 199.75); the ECO's repair adds
+  it (trial AT on run V9's routes: a diode, then 0 markers)
+- a second mutant draw (`--seed 2`) reached only 24 of 30 on both RTLs;
+  three new bench checks bring it to 26, and each remaining survivor has
+  its reason (`runs/mutants.rst`)
 
 Open:
-- `make antenna-strict` on run V9's build of release 1.1 finds one scan
-  input of `sg13g2_sdfrbpq_1` at 202.2 against 200 (runs V7 and V8: none),
-  which OpenROAD reads at 199.75 because it leaves out the input's own
-  Metal1 inside the cell; the ECO's repair stage now counts that shape and
-  gives such a pin a diode, but release 1.1's own flow does not, so its
-  build in another clone can miss the same way
-- release 1.2's release run: `make signoff-eco` without `--record` (with
-  `record` holding it to run V9) and release 1.1's `make signoff` in one
-  fresh clone, then `signoff run signoff/demosaic_eco.toml --release`
+- release 1.1's own flow still judges antennas on OpenROAD's ratio without
+  the cell input's own Metal1, so a build of release 1.1 in another clone
+  can miss `make antenna-strict` by a few percent as run V9's did (runs V8
+  and V10: 0 markers); only the ECO's repair counts it
 - the ECO copies whole cones of the new synthesis for 27 registers (111
   cells added and 58 removed for 8 new registers), more gates than a hand
   patch of the sequencer would need; the always-on chains are 769 and 777
   flip-flops long after it; the settle wait ends 7 ns after 8.0 us at
   137 MHz, so `pclk` must not run above 137.125 MHz; one gate of the ring's
-  cones lies 70 um from its target in run V9
+  cones lies 70 um from its target (runs V9 and V10)
 - run V7's own `make antenna-strict` stopped on a relative report path in
   the script (fixed at `41a2981`); the fixed script on run V7's GDS, and
   run V8's own scripts, passed
@@ -195,10 +231,12 @@ Open:
 - equivalence rests on random simulation for 3 or 4 of 20,581 compare
   points (kernel `blended` bits; 3 in run V6, 4 in runs V7 and V8); sign-off notes
   it, and it passes
-- five surviving mutants, each shown unobservable at the ports: the clamp of
-  one RGB bit, a lost reset of `start_wait` in `correct_l0`, the written-line
-  mask of the level-1 middle row, an extra level-0 fallback read, and the
-  domain-up flag during the 16-cycle domain reset
+- five surviving mutants of sign-off's draw on both RTLs, each shown
+  unobservable at the ports: the clamp of one RGB bit, a lost reset of
+  `start_wait` in `correct_l0`, the written-line mask of the level-1 middle
+  row, an extra level-0 fallback read, and the domain-up flag during the
+  16-cycle domain reset; the second draw sits exactly on its bar of 26 of
+  30, and each of its survivors is explained in `runs/mutants.rst`
 - weaknesses found along the way: the UPF is read by OpenROAD's `read_upf`
   and a second pass of the project's own, not by a full power-aware tool;
   the scan port budgets (40% of the period) are the project's own choice;
@@ -271,6 +309,7 @@ each with its faults.
 | `make views` | hand-off views and their checks in `build/demosaic/views` (`doc/integration.rst`); `make views-faults` shows each check failing on a bad view |
 | `make signoff` | every stage from an empty build folder, the whole sign-off and the project's own scripts; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make eco-final`, `make signoff-eco` | release 1.2: the patched RTL's synthesis, the ECO's database stages and GDS in `build/demosaic/eco`; its sign-off with `signoff/demosaic_eco.toml` and every own script on the ECO'd design, after release 1.1's database from the same build folder |
+| `make eco-picture`, `make layout-picture` | the ECO's added cells over the release's cells (`runs/eco.png`), and the final layout (`runs/layout.png`) |
 | `make ir`, `make clock-report`, `make worst-paths`, `make hold-classes`, `make antenna-strict` | static drop per rail, clock arrival per tree, ten worst paths per mode, hold buffers by endpoint class, the stricter antenna deck; `make ir-faults` and `make antenna-strict-faults` show those two checks failing on a bad input |
 | `make antenna-compare`, `make fill-density` | OpenROAD's antenna ratio of every SRAM input against the kit deck's on the final GDS; the kit's fill over a copy of the final GDS and the kit's density deck before and after; `make antenna-compare-fault` and `make fill-density-faults` show each failing on a bad input |
 
