@@ -9,7 +9,7 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
 <img src="runs/layout.png" alt="Layout of release 1.2, run V10" width="600">
 
-**Release 1.2** is commit `2665bbf`. It adds a settle wait of 1,093 cycles
+**Release 1.2** is commit `2665bbf` (tagged `v1.2` where the tag was made). It adds a settle wait of 1,093 cycles
 after `pwr_good`, so that the first `RESET` cycle comes at least 8.0 us
 after its rise, and the read-only `revision` field at ring bits 47:45, which
 reads 1. It is an ECO on release 1.1's routed database
@@ -250,18 +250,21 @@ Open:
 ## Repeatability
 
 The flow repeats byte for byte in one checkout, but two clean runs of the
-same flow inputs in different clones differ after the repair stage's first
-round. Figures that moved between such runs, so that a single run's value
-should be read with this spread:
+same flow inputs in different clones differ from the global route stage
+on: the databases of runs V8, V9 and V10 are equal byte for byte up to the
+clock tree stage, and their global-route databases differ although the
+stage's log is the same. Figures that moved between such runs, so that a
+single run's value should be read with this spread:
 
-| Figure | Runs V3 and V5 (release 1.0 flow) | Runs V7 and V8 (release 1.1 flow) |
+| Figure | Runs V3 and V5 (release 1.0 flow) | Runs V7, V8 and V10 (release 1.1 flow) |
 |---|---|---|
-| setup | +0.285 and +0.294 ns | +0.341 and +0.328 ns |
-| hold | +0.0356 and +0.036 ns | +0.0512 and +0.0512 ns |
-| clock slew at typical | 146 and 133 ps | 123.7 and 123.7 ps |
-| cell area | 683,800 and 683,778 um2 | 674,901 and 674,901 um2 |
-| wire length | | 2,352,961 and 2,352,909 um |
-| compare points on random runs | | 4 and 4 of 20,581 (3 in run V6) |
+| setup | +0.285 and +0.294 ns | +0.341, +0.328 and +0.294 ns |
+| hold | +0.0356 and +0.036 ns | +0.0512, +0.0512 and +0.0516 ns |
+| clock slew at typical | 146 and 133 ps | 123.7, 123.7 and 131.0 ps |
+| cell area | 683,800 and 683,778 um2 | 674,901, 674,901 and 674,737 um2 |
+| wire length | | 2,352,961, 2,352,909 and 2,352,959 um |
+| compare points on random runs | | 4, 4 and 4 of 20,581 (3 in run V6) |
+| `make antenna-strict` | | 0, 0 and 0 markers (run V9's build: 8) |
 
 The die, the floorplan, the synthesized netlist (28,299 cells) and the
 figures of the RTL checks were the same in these runs.
