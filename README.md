@@ -209,9 +209,9 @@ Open:
 - run V7's own `make antenna-strict` stopped on a relative report path in
   the script (fixed at `41a2981`); the fixed script on run V7's GDS, and
   run V8's own scripts, passed
-- the repair stage run from another checkout differs by a few ps and a
-  few cells after its first round, because the global router's net order
-  follows the memory layout, which the checkout's path shifts (see
+- a build in another checkout differs from the global route stage on, by
+  a few ps and a few cells at the end, because the global router's net
+  order follows the memory layout, which the checkout's path shifts (see
   Repeatability)
 - the worst setup path (+0.328 ns in run V8) carries the column select from
   `u_pyramid/position` across the pyramid through wire buffers; a copy of
