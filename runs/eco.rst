@@ -213,12 +213,13 @@ found and the repair stage changed for it.
 
 Its release 1.1 database equals run V8's up to the clock tree stage and
 differs from global routing on, as run V9's did. The release stage's repair
-ended at setup +0.294 ns and hold +0.052 ns in one round. The ECO's stages removed the same 58 gates,
-added the same 111 cells and the same chain, routed 163 nets, and the
-repair added a fanout buffer and a wire buffer, resized one new gate and
-routed 6 nets again (before: three slew misses and one net over the fanout
-limit; after: none). No cell input reached the antenna ratio, with or
-without its own Metal1, so the repair added no diode.
+ended at setup +0.294 ns and hold +0.052 ns in one round. The ECO's stages
+removed the same 58 gates, added the same 111 cells and the same chain,
+routed 163 nets, and the repair added a fanout buffer and a wire buffer,
+resized one new gate and routed 6 nets again (before: three slew misses and
+one net over the fanout limit; after: none). No cell input reached the
+antenna ratio, with or without its own Metal1, so the repair added no
+diode.
 
 .. code-block:: text
 
