@@ -55,8 +55,8 @@ Commits after `2665bbf` change documents and run records, add `make
 eco-picture`, and add three bench checks that answer survivors of a
 second mutant draw (`runs/mutants.rst`); release 1.2's sign-off ran the
 bench of `2665bbf`. CI (`.ci/run` in a fresh clone with an empty HOME)
-passed at `2207ae6`, which holds those bench checks; the commits after it
-change documents, run records and pictures only. Release 1.1's database is still built by `make final`
+passed at `2207ae6`, which holds those bench checks, and at `e78a700`
+(22 min); the commits after it change documents only. Release 1.1's database is still built by `make final`
 and signed off by `make signoff` from this checkout (`rtl/` and the flow
 are release 1.1's); `make signoff-eco` builds and signs off release 1.2.
 
