@@ -891,6 +891,20 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router markers; no DRC marker counted
      - 675,657
      - :doc:`eco`
+   * - MS, mutant review draw: ``signoff run ... --only
+       lock,design,bench,mutants --seed 2`` on release 1.1's and the
+       changed RTL, before and after three new bench checks
+     - 8a8afdc (before), bench of 87810ce (after)
+     - before: 24 of 30 on both RTLs (fails the bar of 26); after: 26 of
+       30, default draws unchanged at 27 of 30 and 18 of 20; ``gatesim``
+       with the new bench 22 of 22 on run V10's netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
