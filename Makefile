@@ -50,8 +50,11 @@ export ABC_DRIVER := sg13g2_buf_4
 export ABC_LOAD_FF := 6
 
 # floorplan
+# release 1.2's outline in um, fixed; the starting utilization that it was
+# sized for stays the floorplan check's target
 export CORE_UTILIZATION := 0.53
-export CORE_MARGIN := 10
+export DIE_SIZE := 2426.76 1213.38
+export CORE_AREA := 10.08 11.34 2416.32 1202.04
 export CHANNEL_MIN := 58.7
 export SRAM_SEAM_GAP := 1.8
 export KEEPOUT_SIZE := 150
@@ -112,6 +115,7 @@ export REBUFFER_CHAIN := 3
 export TIE_REACH := 60
 
 # routing
+export DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 export ANTENNA_MARGIN := 30
 export ANTENNA_ITERATIONS := 3
@@ -150,7 +154,7 @@ export RC_SLOW_FACTOR := 1.12
 export RC_FAST_FACTOR := 0.88
 
 STAGE_SETTINGS_synth := $(DONT_USE_CELLS) $(ABC_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(RTL_FILES)
-STAGE_SETTINGS_floorplan := $(CORE_UTILIZATION) $(CORE_MARGIN) $(CHANNEL_MIN) $(SRAM_SEAM_GAP) $(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) \
+STAGE_SETTINGS_floorplan := $(CORE_UTILIZATION) $(DIE_SIZE) $(CORE_AREA) $(CHANNEL_MIN) $(SRAM_SEAM_GAP) $(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) \
   $(FENCE_WEST_FRACTION) $(FENCE_EAST_STRIP) $(FENCE_SOUTH_CORRIDOR) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(MACRO_HALO_BELOW) $(FENCE_RAIL_OVERLAP) $(FENCE_ROW_GAP) $(ROW_MIN_WIDTH) \
   $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL) $(L0_PREFIX) $(SWITCHED_INSTANCE) $(SCAN_TWINS)
 STAGE_SETTINGS_pdn := $(PDN_STRAP_WIDTH) $(PDN_STRAP_PITCH) $(PDN_STRAP_OFFSET) $(PDN_METAL5_WIDTH) $(PDN_METAL5_PITCH)
@@ -159,7 +163,7 @@ STAGE_SETTINGS_place := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(PLACE_DENSITY) $(R
 STAGE_SETTINGS_cts := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(SRAM_CLOCK_LEAD) $(SRAM_TAP_BUFFER) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) \
   $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS) $(REBUFFER_CHAIN)
 STAGE_SETTINGS_groute := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(ROUTE_MAX_OVERFLOW) $(INCREMENTAL_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(ECO_MAX_DISPLACEMENT) $(SRAM_CLOCK_LEAD) $(SRAM_TAP_BUFFER) $(GROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN)
-STAGE_SETTINGS_route := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(FILL_CELLS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(INCREMENTAL_ITERATIONS) $(ROUTE_MAX_OVERFLOW) $(DROUTE_END_ITER) $(SRAM_PIN_EXIT) $(ROUTING_LAYERS)
+STAGE_SETTINGS_route := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(DECAP_CELLS) $(FILL_CELLS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(INCREMENTAL_ITERATIONS) $(ROUTE_MAX_OVERFLOW) $(DROUTE_END_ITER) $(SRAM_PIN_EXIT) $(ROUTING_LAYERS)
 
 # helper procedures of the placement and routing stages
 PLACE_HELPERS := flow/common.tcl flow/fence.tcl flow/clock_tree.tcl flow/sram_taps.tcl flow/legalise.tcl flow/fanout.tcl flow/antenna.tcl flow/buffer_chains.tcl
@@ -272,7 +276,7 @@ $(BUILD)/7_route/groute.odb: $(BUILD)/7_route/groute.hash
 # detailed routing and fill
 route: $(BUILD)/7_route/$(DESIGN).odb
 $(BUILD)/7_route/inputs.hash: $(BUILD)/7_route/groute.odb FORCE
-	$(call stamp,flow/route.tcl flow/common.tcl $(SDC) $(BUILD)/7_route/groute.odb $(KIT_FILES),$(STAGE_SETTINGS_route))
+	$(call stamp,flow/route.tcl flow/common.tcl flow/antenna.tcl $(SDC) $(BUILD)/7_route/groute.odb $(KIT_FILES),$(STAGE_SETTINGS_route))
 
 $(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
 	$(call run,routing,env INPUT=$(BUILD)/7_route/groute.odb OUTPUT=$@ STAGE_DIR=$(BUILD)/7_route \

@@ -62,21 +62,17 @@ row_height = site.getHeight()
 site_width = site.getWidth()
 grid = tech.getDB().getTech().getManufacturingGrid()
 
-utilization = float(env["CORE_UTILIZATION"])
 keepout = um(float(env["KEEPOUT_SIZE"]))
-margin = um(float(env["CORE_MARGIN"]))
-core_target = (cell_area + macro_area) / utilization + keepout * keepout
 
-# a 2:1 die; the core starts on the site grid and keeps about the margin on every side
-core_lx = -(-margin // site_width) * site_width
-core_ly = -(-margin // row_height) * row_height
-core_height = (-2 * core_lx + math.sqrt(4 * core_lx**2 + 8 * core_target)) / 4
-core_height = int(round(core_height / row_height)) * row_height
-die_height = core_height + 2 * core_ly
-die_width = 2 * die_height
-core_width = snap(die_width - 2 * core_lx, site_width)
-core_ux = core_lx + core_width
-core_uy = core_ly + core_height
+# Release 1.2's outline is kept as fixed figures, so that the chip swaps the
+# block in unchanged. Sized again from the netlist at 53%, a few thousand
+# um2 more cells would add a row and move every pin.
+die_width, die_height = (um(float(value)) for value in env["DIE_SIZE"].split())
+core_lx, core_ly, core_ux, core_uy = (um(float(value)) for value in env["CORE_AREA"].split())
+core_width = core_ux - core_lx
+core_height = core_uy - core_ly
+if die_width != 2 * die_height or core_lx % site_width or core_height % row_height:
+    sys.exit(f"floorplan: die {env['DIE_SIZE']} and core {env['CORE_AREA']} are not a 2:1 die with a core on the site grid")
 
 # level-0 column: four pairs, one channel each
 # The memories' NWell and Metal4 reach their back edges, and their Metal2

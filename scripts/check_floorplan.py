@@ -65,6 +65,12 @@ switched = env["SWITCHED_INSTANCE"] + "/"
 # die shape
 report("die", die.dx() == 2 * die.dy(), f"{um(die.dx()):.2f} x {um(die.dy()):.2f} um, 2:1 wanted")
 
+# outline as fixed in the settings
+outline = [die.dx(), die.dy(), core.xMin(), core.yMin(), core.xMax(), core.yMax()]
+fixed = [int(round(float(value) * dbu)) for value in (env["DIE_SIZE"] + " " + env["CORE_AREA"]).split()]
+report("outline", outline == fixed, f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, core "
+       f"{' '.join(f'{um(value):.2f}' for value in outline[2:])} um, fixed at {env['DIE_SIZE']} and {env['CORE_AREA']}")
+
 # keep-out, placed as the floorplan derives it
 size = int(round(float(env["KEEPOUT_SIZE"]) * dbu))
 keepout_lx = (die.dx() // 3 - size // 2) // grid * grid
