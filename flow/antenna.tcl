@@ -52,13 +52,87 @@ proc macro_pin_ratios {} {
   return $ratios
 }
 
+# The kit's deck counts a cell input's own Metal1 shape with the routed
+# metal, while OpenROAD's check starts at the first via. A scan input at
+# 199.75 in OpenROAD read 202.2 in the deck (run V9), and the difference was
+# exactly the pin's Metal1 over its gate area, so that ratio is added to
+# every cumulative ratio of a standard cell input.
+proc union_area {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set left [lindex $xs $i]
+    set right [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set bottom [lindex $ys $j]
+      set top [lindex $ys [expr {$j + 1}]]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $left && $right <= $x1 && $y0 <= $bottom && $top <= $y1} {
+          set area [expr {$area + ($right - $left) * ($top - $bottom)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+proc cell_pin_ratios {} {
+  if {[info exists ::cell_pin_ratios]} {
+    return $::cell_pin_ratios
+  }
+  set ratios [dict create]
+  set handle [open $::env(CELL_LEF)]
+  set macro ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^MACRO (\S+)} $line -> name]} {
+      set macro $name
+    } elseif {$macro != "" && [regexp {^\s+PIN (\S+)} $line -> name]} {
+      set pin $name
+      set layer ""
+      set shapes {}
+      set gate 0
+    } elseif {$pin != "" && [regexp {^\s+END (\S+)} $line -> name] && $name == $pin} {
+      if {$gate > 0 && $shapes != {}} {
+        dict set ratios "$macro $pin" [expr {[union_area $shapes] / $gate}]
+      }
+      set pin ""
+    } elseif {$pin == ""} {
+      continue
+    } elseif {[regexp {^\s+ANTENNAGATEAREA ([0-9.]+)} $line -> value]} {
+      set gate [expr {$gate == 0 ? $value : min($gate, $value)}]
+    } elseif {[regexp {^\s+LAYER (\S+)} $line -> name]} {
+      set layer $name
+    } elseif {$layer == "Metal1" && [regexp {^\s+RECT ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+      lappend shapes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $handle
+  if {[dict size $ratios] == 0} {
+    error "antenna: no input gate area in $::env(CELL_LEF)"
+  }
+  set ::cell_pin_ratios $ratios
+  return $ratios
+}
+
 # Pins of a check_antennas report: those marked VIOLATED, or with a margin
 # in percent (the report then from check_antennas -verbose, which lists
 # every net), each pin whose partial or cumulative area ratio exceeds its
 # required ratio less the margin. An SRAM input is judged on the verbose
-# report at any margin, with its internal ratio added.
+# report at any margin with its internal ratio added, and a standard cell
+# input with its own Metal1.
 proc antenna_pins {report {margin 0}} {
-  set internal [macro_pin_ratios]
+  set internal [dict merge [cell_pin_ratios] [macro_pin_ratios]]
   set handle [open $report]
   set pins [dict create]
   set net ""
@@ -192,6 +266,8 @@ set ::antenna_diodes 0
 # or near it.
 # Called with the global routes in memory, after an incremental route.
 proc repair_global_antennas {report prefix {jumpers 1}} {
+  # the jumpers are judged on OpenROAD's own ratio, without a cell input's
+  # Metal1; the diodes below count it
   if {$jumpers} {
     repair_antennas -jumper_only -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
   }
