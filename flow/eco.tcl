@@ -23,8 +23,12 @@ proc repair_routed_antennas {stage_dir passes} {
   check_antennas -verbose -report_file $stage_dir/antenna_pass_all.rpt
   set pins [llength [antenna_pins $stage_dir/antenna_pass_all.rpt]]
   for {set pass 1} {$pass <= $passes && $pins > 0} {incr pass} {
+    # the decap cells leave room for the diodes and are placed again, in
+    # the same gaps where nothing moved, before the nets are routed
+    remove_fillers
     set before [instance_names]
     set diodes [insert_antenna_diodes $stage_dir/antenna_pass_all.rpt antenna_routed 0 1]
+    place_decaps
     set rerouted {}
     foreach inst [added_since $before] {
       foreach iterm [$inst getITerms] {
@@ -321,6 +325,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   check_antennas -verbose -report_file $::env(STAGE_DIR)/antenna_routed_all.rpt
   puts "eco: [insert_antenna_diodes $::env(STAGE_DIR)/antenna_routed_all.rpt antenna_eco_routed $::env(ECO_ANTENNA_MARGIN) 1] diodes for the routed antenna ratio"
   file delete $::env(STAGE_DIR)/antenna_routed_all.rpt
+  puts "eco: [place_decaps] decap cells in the fence"
 
   # Only the nets that the repair changed lose their wires and are routed
   # again; every other wire stays, so that the repair's timing holds.
@@ -344,6 +349,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   puts "eco: [repair_routed_antennas $::env(STAGE_DIR) $::env(ECO_ANTENNA_PASSES)] pins over the antenna ratio after the routed antenna passes"
   filler_placement $::env(FILL_CELLS)
   connect_supplies
+  name_fenced_physical
   # extract_parasitics drops the router's patches (min-area markers at
   # sign-off), so the database is written before the extraction
   write_db $::env(OUTPUT)

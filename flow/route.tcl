@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/antenna.tcl
 load_design_corners
 set ::clock_tree_built 1
 read_constraints
@@ -96,6 +97,9 @@ foreach inst [$block getInsts] {
 }
 puts "route: $strips Metal2 obstructions between SRAM pin exits"
 
+# decap before detailed routing
+puts "route: [place_decaps] decap cells in the fence"
+
 # the guides are those of the global route stage, kept in the database
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -output_maze $::env(STAGE_DIR)/maze.log \
   -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
@@ -104,9 +108,10 @@ write_db $::env(STAGE_DIR)/droute.odb
 # Antennas are repaired on the global routes (global route stage); what the
 # detailed routes still break is reported here, and repaired by the
 # routed-design repair stage when that runs.
-check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+puts "route: [antenna_misses $::env(STAGE_DIR)/antenna.rpt] pins over the antenna ratio with each cell input's Metal1"
 
 # fill after routing: the cells carry only the rails
 filler_placement $::env(FILL_CELLS)
 connect_supplies
+puts "route: [name_fenced_physical] fill cells in the fence"
 write_db $::env(OUTPUT)
