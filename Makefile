@@ -568,6 +568,13 @@ $(VIEWS)/$(DESIGN)_off_%.offstate.checked: $(VIEWS)/$(DESIGN)_off_%.lib $(VIEWS)
 	  $(STA) -no_init -exit flow/views_offstate_check.tcl,$(VIEWS)/$(DESIGN)_off_$*_offstate)
 	@touch $@
 
+# the abstract's PIN sections and the pin order against release 1.2's
+.PHONY: views-as-release views-as-release-fault
+views-as-release: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt
+	scripts/views_as_release.sh $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt $(VIEWS)/as_release
+views-as-release-fault: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt
+	scripts/views_as_release.sh --fault $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt $(VIEWS)/as_release_fault
+
 views-faults: views
 	$(VIEW_SESSION) LIBERTY_TOLERANCE=$(LIBERTY_TOLERANCE) flow/views_faults.sh $(VIEWS_INPUT) $(VIEWS) $(VIEWS)/faults $(VIEWS_GDS)
 
