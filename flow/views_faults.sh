@@ -121,6 +121,12 @@ sed 's/-elements {u_pyramid}/-elements {u_pyramid u_output_select}/' "$views/$DE
 expect_failure upf_wrong_member "$work/wrong_member.upf" env INPUT="$database" UPF="$work/wrong_member.upf" \
   openroad -exit -no_init flow/views_upf_check.tcl
 
+# a decap cell of the fence on the always-on rail
+env INPUT="$database" OUTPUT="$work/decap_supply.odb" openroad -exit -no_init tests/faults/decap_supply.tcl > "$work/decap_supply.make.log" 2>&1
+grep -q '^fault: ' "$work/decap_supply.make.log" || rm -f "$work/decap_supply.odb"
+expect_failure upf_decap_supply "$work/decap_supply.odb" env INPUT="$work/decap_supply.odb" UPF="$views/$DESIGN.upf" \
+  openroad -exit -no_init flow/views_upf_check.tcl
+
 # constraints without the setup uncertainty of pclk
 sed '/set_clock_uncertainty -setup .* pclk$/d' "$views/$DESIGN"_func.sdc > "$work/uncertainty.sdc"
 cp "$views/$DESIGN"_func.sdc.slack "$work/uncertainty.sdc.slack"

@@ -84,7 +84,7 @@ if {$group == "NULL" || [$group getRegion] == "NULL"} {
   error "upf check: no fence $::env(FENCE_NAME) in $::env(INPUT)"
 }
 set elements [dict get $domains $::env(FENCE_NAME)]
-set counts [dict create switched 0 added 0 always_on 0]
+set counts [dict create switched 0 added 0 always_on 0 physical 0]
 set matched [dict create]
 set wrong 0
 foreach inst [$block getInsts] {
@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {!$signal} {
-    continue
+    dict incr counts physical
   }
   set name [$inst getName]
   set member 0
@@ -136,7 +136,7 @@ foreach element $elements {
     fail "element $element of $::env(FENCE_NAME) holds no cell"
   }
 }
-puts "upf check: [dict get $counts switched] cells of $::env(FENCE_NAME) ($elements), [dict get $counts added] flow buffers and ties in its fence, [dict get $counts always_on] cells of PD_AON"
+puts "upf check: [dict get $counts switched] cells of $::env(FENCE_NAME) ($elements), [dict get $counts added] flow buffers and ties in its fence, [dict get $counts always_on] cells of PD_AON, decap and fill among them [dict get $counts physical]"
 
 # net that a pin sees through any buffers in front of it
 proc source_net {net} {
