@@ -5,6 +5,7 @@ source flow/sram_taps.tcl
 source flow/legalise.tcl
 source flow/fanout.tcl
 source flow/antenna.tcl
+source flow/decap.tcl
 source flow/buffer_chains.tcl
 load_design_corners
 set ::clock_tree_built 1

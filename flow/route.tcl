@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/antenna.tcl
+source flow/decap.tcl
 load_design_corners
 set ::clock_tree_built 1
 read_constraints
