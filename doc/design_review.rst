@@ -170,6 +170,13 @@ by working cases through the patched RTL, its synthesis and the released
 database. The fixes below followed that review; the last column names the
 test or check that shows each one.
 
+Release 2.0 carries the same change in the RTL, with ``revision`` reading 2,
+and is synthesized and built from it. E1 to E3 concern the netlist edit on
+the released database and were checked by release 1.2's ECO sign-off (run
+V10). They do not arise in release 2.0, whose flow has no functional ECO
+step. E4 and E5 hold for release 2.0 as written, with the bench defines of
+``design.json``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -236,14 +243,15 @@ test or check that shows each one.
      - serious
      - the bench and the model take the revision and the settle wait as
        parameters (bench defines ``REVISION`` and ``SETTLE_CYCLES``, 0 and 0
-       for release 1.1, 1 and 1,093 for the change), so one bench checks
-       both RTLs
+       for release 1.1, 1 and 1,093 for release 1.2, 2 and 1,093 for
+       release 2.0), so one bench checks every release's RTL
      - ``test=settle`` (frames against the ``pwr_good`` rise, falls inside
        the wait and on its last cycle, ``pyramid_enable`` cleared inside the
        wait), ``test=ring`` (revision after reset and after updates with other
        values written to bits 47:45), ``tests/unit/run_sequencer.sh`` (exact
-       cycles against the model on both RTLs), the four-state ``offon_settle``
-       run with VDD_PYR nets unknown until 8.0 us after each rise
+       cycles against the model), the four-state ``offon_settle`` run with
+       VDD_PYR nets unknown until 8.0 us after each rise, on the RTL and in
+       ``make signoff`` on the netlist view
    * - E5
      - A ``pwr_good`` fall in the last two ``SETTLE`` cycles (count 1091 or
        1092, or across the step to ``RESET``) reaches the state machine
@@ -263,3 +271,53 @@ test or check that shows each one.
        still sets ``pwr_fail``
      - ``test=settle`` (falls at the pin in the wait's last cycle and one
        cycle later), ``tests/unit/run_sequencer.sh`` and the model tests
+
+Release 2.0 change
+------------------
+
+Moving the change from the ECO patch into the RTL breaks three checks that
+relied on release 1.1's RTL or on the ECO's own sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - ``--expect-settle-failure offon_settle`` was shown failing on release
+       1.1's RTL and netlist. With the wait in ``rtl/`` no design in the
+       checkout lacks it, so the settle check of the four-state bench is no
+       longer seen to fail on a bad input
+     - serious
+     - a fault patch takes the settle wait out of a copy of ``rtl/``
+       (``WAIT_GOOD`` goes straight to ``RESET``), and ``offon_settle`` must
+       stop on that copy at the settle error and at no other
+     - the settle fault step of ``make ci-check``
+       (``tests/faults/settle_wait_removed.patch``)
+   * - N2
+     - ``standby_dropout_fail_lost`` and ``standby_reset_request_sync`` were
+       written against release 1.1's ``power_sequencer.sv``. On the new RTL
+       both patches fail (hunk 1 of 1), so ``tests/standby/run.sh --fault``
+       fails without running those two faults
+     - minor
+     - both patches are written again on the new RTL with the same bug:
+       ``pwr_fail`` no longer set by a fall, and ``request`` without its
+       asynchronous reset
+     - ``tests/standby/run.sh --fault``, each fault detected at its
+       ``detected by`` text
+   * - N3
+     - ``offon_settle``, the only four-state run that holds the VDD_PYR nets
+       unknown through the settle wait, ran on a netlist only in the ECO's
+       sign-off, and ``make signoff`` ran ``reset`` and ``offon``. Without
+       the ECO's sign-off no netlist run checks that the domain clock and
+       reset stay off for 8.0 us after a rise. The hold report of the
+       sequencer's ``state`` and ``count`` registers ran there alone too
+     - minor
+     - ``make signoff`` runs ``offon_settle`` with the other four-state runs,
+       and ``make register-hold`` on the netlist view
+     - the ``fourstate_gate`` and ``register_hold`` lines of ``make
+       signoff``

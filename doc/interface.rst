@@ -373,9 +373,9 @@ from the third.
    * - 47:45
      - ``revision``
      - r
-     - 1
-     - design revision, 1 in release 1.2 and 0 in releases 1.0 and 1.1.
-       Writes are ignored
+     - 2
+     - design revision, which reads 2 in release 2.0, 1 in release 1.2 and
+       0 in releases 1.0 and 1.1. Writes are ignored
 
 Status bits are synchronized from ``pclk`` to ``ring_clk`` and are captured at
 ``ring_update``, so they lag the ``pclk`` domain by up to three ring clock

@@ -517,6 +517,8 @@ come from registers, so the guard adds no path from the unsynchronized pin.
 A fall from the first ``RESET`` cycle on is seen at a count of 2 or more and
 sets ``pwr_fail``.
 
+The settle wait is part of the RTL from release 2.0 on. Release 1.2 had
+the same wait, added as an ECO on the routed database of release 1.1.
 Releases 1.0 and 1.1 have no ``SETTLE``. Their ``WAIT_GOOD`` goes to
 ``RESET`` at the edge after ``pwr_good`` is seen high, so the first
 ``RESET`` cycle comes 4 to 7 periods after the rise, and ``count`` holds 4
@@ -527,12 +529,27 @@ Revision
 --------
 
 Ring bits 47:45 hold the read-only field ``revision``, which is set from
-``REVISION`` in ``demosaic_pkg`` (1 in release 1.2). The ring register takes
-it at ``ring_rst_n`` and at every ``ring_update``. While ``ring_shift`` is
-high the field shifts through the ring like every other bit, so a value
-written into it lasts only until the next update. Releases 1.0 and 1.1 keep
-these bits reserved and read 0, so firmware can tell release 1.2 from them
+``REVISION`` in ``demosaic_pkg``. The ring register takes it at
+``ring_rst_n`` and at every ``ring_update``. While ``ring_shift`` is high
+the field shifts through the ring like every other bit, so a value written
+into it lasts only until the next update. Firmware tells the releases apart
 by this field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``revision``
+     - Settle wait
+   * - 1.0, 1.1
+     - 0 (bits reserved)
+     - none
+   * - 1.2
+     - 1
+     - 1,093 cycles, added by ECO
+   * - 2.0
+     - 2
+     - 1,093 cycles, in the RTL
 
 Floorplan
 ---------

@@ -282,6 +282,17 @@ every edge after reset. The bench, equivalence, coverage and mutants ran
 again on the changed RTL in runs R, V3, V5, V6, V7 and V8. The die is 2,426.76 x 1,213.38 um
 and the core runs from (10.08, 11.34) to (2,416.32, 1,202.04) um.
 
+A second change is release 2.0's. Its reason is release 1.2's ECO, which
+added a settle wait to the power sequencer because VDD_PYR needs up to
+8.0 us after the `pwr_good` rise before the domain reset, and set the
+read-only `revision` field at ring bits 47:45 to 1. Release 1.2 carried
+that change as a patch to a copy of the RTL and an edit of release 1.1's
+routed database. Release 2.0 is built again from the RTL, so the change
+now stands in `rtl/` (`power_sequencer.sv`, `demosaic_pkg.sv`,
+`register_ring.sv`). State `SETTLE` waits `SETTLE_CYCLES` = 1,093 `pclk`
+cycles after the synchronized rise, and `revision` reads 2 so that
+firmware can tell release 2.0 from release 1.2.
+
 ## Build and test
 
 The project needs Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout,
