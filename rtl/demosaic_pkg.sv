@@ -16,6 +16,12 @@ package demosaic_pkg;
   // power domain reset length
   localparam int DOMAIN_RESET_CYCLES = 16;
 
+  // VDD_PYR settling after pwr_good, counted from the synchronized rise
+  localparam int SETTLE_CYCLES = 1093;
+
+  // read-only ring field at bits 47:45
+  localparam logic [2:0] REVISION = 3'd2;
+
   typedef struct packed {
     logic [3:0] gain_l0;
     logic [3:0] gain_l1;

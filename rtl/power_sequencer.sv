@@ -27,12 +27,13 @@ module power_sequencer
     RESET,
     WARM,
     READY,
-    ON
+    ON,
+    SETTLE
   } state_t;
 
   state_t state;
   state_t state_next;
-  logic [3:0] count;
+  logic [10:0] count;
   logic pwr_good_seen;
   logic domain_ok;
   logic domain_up;
@@ -42,6 +43,8 @@ module power_sequencer
   logic powered;
   logic fail;
   logic reset_done;
+  logic settle_done;
+  logic fell_settling;
   logic arm;
   logic up_next;
 
@@ -58,7 +61,12 @@ module power_sequencer
 
   assign powered = state == RESET || state == WARM || state == READY || state == ON;
   assign fail = powered && !pwr_good_seen;
-  assign reset_done = count == 4'(DOMAIN_RESET_CYCLES - 1);
+  assign reset_done = count[3:0] == 4'(DOMAIN_RESET_CYCLES - 1);
+  assign settle_done = count == 11'(SETTLE_CYCLES - 1);
+
+  // The synchronizers show a fall two cycles late, so a fall seen in the
+  // first two RESET cycles came during the wait and is no power failure.
+  assign fell_settling = state == RESET && count[3:1] == 3'd0;
 
   always_comb begin
     state_next = state;
@@ -72,6 +80,15 @@ module power_sequencer
         if (!pyramid_enable) begin
           state_next = OFF;
         end else if (pwr_good_seen) begin
+          state_next = SETTLE;
+        end
+      end
+      SETTLE: begin
+        if (!pyramid_enable) begin
+          state_next = OFF;
+        end else if (!pwr_good_seen) begin
+          state_next = WAIT_GOOD;
+        end else if (settle_done) begin
           state_next = RESET;
         end
       end
@@ -110,7 +127,7 @@ module power_sequencer
     end
   end
 
-  assign arm = state == WAIT_GOOD && state_next == RESET;
+  assign arm = state == SETTLE && state_next == RESET;
   assign up_next = state_next == WARM || state_next == READY || state_next == ON;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,15 +140,15 @@ module power_sequencer
       pwr_fail <= 1'b0;
     end else begin
       state <= state_next;
-      count <= state == RESET ? count + 4'd1 : 4'd0;
+      count <= state == RESET || (state == SETTLE && !settle_done) ? count + 11'd1 : 11'd0;
       request <= state_next != OFF;
       clock_on <= state_next == RESET || up_next;
       force_gates <= state_next == RESET;
-      pwr_fail <= (pwr_fail & ~status_clear) | fail;
+      pwr_fail <= (pwr_fail & ~status_clear) | (fail & ~fell_settling);
     end
   end
 
-  // domain_ok stays low after a fall until the next WAIT_GOOD to RESET step,
+  // domain_ok stays low after a fall until the next SETTLE to RESET step,
   // so a pulse shorter than the synchronizer delay cannot reopen the clamps
   always_ff @(posedge clk or negedge select_rst_n) begin
     if (!select_rst_n) begin

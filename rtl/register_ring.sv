@@ -58,12 +58,12 @@ module register_ring
   // ring register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift_reg <= {3'b000, 1'b0, 1'b1, 9'd0, 1'b0, GAIN_RESET, GAIN_RESET, 1'b0, 2'd0, HEIGHT_RESET, WIDTH_RESET};
+      shift_reg <= {REVISION, 1'b0, 1'b1, 9'd0, 1'b0, GAIN_RESET, GAIN_RESET, 1'b0, 2'd0, HEIGHT_RESET, WIDTH_RESET};
     end else if (ring_shift) begin
       shift_reg <= {ring_in, shift_reg[RING_BITS-1:1]};
     end else if (update) begin
       // status[9] travels inverted so that its reset value reads as idle
-      shift_reg <= {3'b000, busy, ~status_seen[9], status_seen[8:0], 1'b0, shift_reg[32:0]};
+      shift_reg <= {REVISION, busy, ~status_seen[9], status_seen[8:0], 1'b0, shift_reg[32:0]};
     end
   end
 
