@@ -44,7 +44,7 @@
     "data": ["tests/cases"],
     "seconds": 5,
     "timescale": "1ns/1ps",
-    "defines": {"REVISION": "0", "SETTLE_CYCLES": "0"},
+    "defines": {"REVISION": "2", "SETTLE_CYCLES": "1093"},
     "plusargs": [
       "+test=workload",
       "+test=pyramid",

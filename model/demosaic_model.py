@@ -549,6 +549,7 @@ FALL_EDGES = 2
 RELEASES = {
     "1.1": {"revision": 0, "settle_cycles": 0},
     "1.2": {"revision": 1, "settle_cycles": 1093},
+    "2.0": {"revision": 2, "settle_cycles": 1093},
 }
 
 OFF, WAIT_GOOD, RESET, WARM, READY, ON, SETTLE = range(7)

@@ -351,7 +351,7 @@ def power_up(settle_cycles, rise_cycle=20, cycles=None, fall=None, enable_until=
     return states, failed
 
 
-@pytest.mark.parametrize("release", ["1.1", "1.2"])
+@pytest.mark.parametrize("release", ["1.1", "1.2", "2.0"])
 def test_first_reset_cycle_after_the_rise(release):
     settle = model.RELEASES[release]["settle_cycles"]
     states, failed = power_up(settle)
@@ -367,7 +367,7 @@ def test_first_reset_cycle_after_the_rise(release):
 
 
 def test_settle_wait_covers_the_rail():
-    least, most = model.reset_delay_range(model.RELEASES["1.2"]["settle_cycles"])
+    least, most = model.reset_delay_range(model.RELEASES["2.0"]["settle_cycles"])
     assert (least, most) == (1097, 1100)
     assert least * model.PCLK_PERIOD_NS >= 8000.0
     assert most * model.PCLK_PERIOD_NS < 8030.0
@@ -375,7 +375,7 @@ def test_settle_wait_covers_the_rail():
 
 
 def test_fall_in_the_last_wait_cycle():
-    settle = model.RELEASES["1.2"]["settle_cycles"]
+    settle = model.RELEASES["2.0"]["settle_cycles"]
 
     # seen in the last SETTLE cycle: back to WAIT_GOOD without pwr_fail
     states, failed = power_up(settle, cycles=settle + 80, fall=(20 + settle + 2, 20 + settle + 40))
@@ -397,14 +397,14 @@ def test_fall_in_the_last_wait_cycle():
 
 
 def test_wait_restarts_after_a_fall():
-    settle = model.RELEASES["1.2"]["settle_cycles"]
+    settle = model.RELEASES["2.0"]["settle_cycles"]
     states, failed = power_up(settle, cycles=2 * settle + 200, fall=(500, 520))
     assert not failed
     assert states.index(model.RESET) == 520 + settle + 5
 
 
 def test_enable_cleared_in_the_wait():
-    settle = model.RELEASES["1.2"]["settle_cycles"]
+    settle = model.RELEASES["2.0"]["settle_cycles"]
     states, failed = power_up(settle, cycles=settle + 200, enable_until=400)
     assert states[400] == model.SETTLE
     assert states[401] == model.OFF
@@ -415,3 +415,4 @@ def test_enable_cleared_in_the_wait():
 def test_ring_reset_word():
     assert model.ring_reset_word(model.RELEASES["1.1"]["revision"]) == 0x08008821C780
     assert model.ring_reset_word(model.RELEASES["1.2"]["revision"]) == 0x28008821C780
+    assert model.ring_reset_word(model.RELEASES["2.0"]["revision"]) == 0x48008821C780

@@ -1,11 +1,11 @@
 `timescale 1ns/1ps
 
-// release 1.1 unless the design description defines them for the bench
+// release 2.0 unless the design description defines them for the bench
 `ifndef REVISION
-`define REVISION 0
+`define REVISION 2
 `endif
 `ifndef SETTLE_CYCLES
-`define SETTLE_CYCLES 0
+`define SETTLE_CYCLES 1093
 `endif
 
 module standby_tb;
