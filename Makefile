@@ -332,98 +332,6 @@ $(BUILD)/final/$(DESIGN).gds: $(FINAL_INPUT) flow/final.tcl flow/stream.py
 	  -rd output=$@,$(BUILD)/final/stream)
 	@grep -q "^stream: .* cells$$" $(BUILD)/final/stream.log || { tail -5 $(BUILD)/final/stream.log; rm -f $@; exit 1; }
 
-# functional ECO on the final database: the RTL change is a patch applied
-# to a copy of rtl/, and the database edit starts from the final stage above
-ECO := $(BUILD)/eco
-ECO_PATCH := eco/settle_revision.patch
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))
-
-.PHONY: eco-rtl eco-synth
-eco-rtl: $(ECO)/rtl/patched
-$(ECO)/rtl/inputs.hash: FORCE
-	$(call stamp,$(RTL_FILES) $(ECO_PATCH),)
-
-$(ECO)/rtl/patched: $(ECO)/rtl/inputs.hash
-	@rm -rf $(ECO)/rtl.new
-	@cp -r rtl $(ECO)/rtl.new
-	@patch -s -d $(ECO)/rtl.new -p2 < $(ECO_PATCH)
-	@cp $(ECO)/rtl.new/*.sv $(ECO)/rtl/
-	@rm -rf $(ECO)/rtl.new
-	@touch $@
-
-eco-synth: $(ECO)/1_synth/$(DESIGN).v
-$(ECO)/1_synth/inputs.hash: $(ECO)/rtl/patched FORCE
-	$(call stamp,flow/synth.tcl flow/cell_count.py $(ECO_RTL_FILES) $(LIB_SLOW) $(MACRO_LIBS_SLOW),$(STAGE_SETTINGS_synth))
-
-$(ECO)/1_synth/$(DESIGN).v: $(ECO)/1_synth/inputs.hash
-	$(call run,eco synth,env STAGE_DIR=$(ECO)/1_synth RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
-	@$(PYTHON_EXE) flow/cell_count.py $(ECO)/1_synth/stat.json > $(ECO)/1_synth/cells.txt
-
-# The ECO's database steps, each a session of flow/eco_change.py on the
-# step before: netlist edit, placement of the new cells, their clock, reset
-# and scan connection, routing of the changed nets, repair, fill.
-ECO_REGISTERS := u_power_sequencer.state[*] u_power_sequencer.count[*] u_power_sequencer.request \
-  u_power_sequencer.clock_on u_power_sequencer.force_gates u_power_sequencer.domain_ok u_register_ring.shift_reg[45]
-# registers whose names the new synthesis gives to other functions: the
-# power sequencer's one-hot state bits, encoded afresh for seven states
-ECO_RECODED := u_power_sequencer.state[*]
-export ECO_MAX_FANOUT := 8
-export ECO_TREE_BUFFER := sg13g2_buf_2
-ECO_START := $(BUILD)/final/$(DESIGN).odb
-ECO_STEP = env ECO_DIR=$(ECO) ECO_CONFIG=signoff/$(DESIGN)_eco.toml START=$(ECO_START) ECO_NETLIST=$(ECO)/1_synth/$(DESIGN).v ECO_REGISTERS="$(ECO_REGISTERS)" ECO_RECODED="$(ECO_RECODED)" \
-  CHAINS_LOG=$(BUILD)/5_place/chains.log OPENROAD_COMMAND="$(OPENROAD)" RCX_RULES=$(RCX_RULES)
-STAGE_SETTINGS_eco := $(ECO_REGISTERS) $(ECO_RECODED) $(ECO_MAX_FANOUT) $(ECO_TREE_BUFFER) $(SCAN_TWINS) $(STAGE_SETTINGS_route) \
-  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_PASSES) $(ECO_WEAK_BUFFERS)
-
-.PHONY: eco-edit eco-place eco-connect eco-route eco-repair eco-final
-eco-edit: $(ECO)/2_edit/$(DESIGN).odb
-eco-place: $(ECO)/3_place/$(DESIGN).odb
-eco-connect: $(ECO)/4_connect/$(DESIGN).odb
-eco-route: $(ECO)/5_route/$(DESIGN).odb
-eco-repair: $(ECO)/6_repair/$(DESIGN).odb
-eco-final: $(ECO)/final/$(DESIGN).gds
-
-$(ECO)/2_edit/inputs.hash: $(ECO)/1_synth/$(DESIGN).v $(ECO_START) FORCE
-	$(call stamp,flow/eco_change.py signoff/$(DESIGN)_eco.toml $(ECO)/1_synth/$(DESIGN).v $(ECO_START) $(KIT_FILES),$(STAGE_SETTINGS_eco))
-$(ECO)/2_edit/$(DESIGN).odb: $(ECO)/2_edit/inputs.hash
-	$(call run,eco edit,$(ECO_STEP) INPUT=$(ECO_START) OUTPUT=$@ STAGE_DIR=$(dir $@) $(OPENROAD) -exit -no_init -python flow/eco_change.py edit)
-
-$(ECO)/3_place/inputs.hash: $(ECO)/2_edit/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco_change.py flow/common.tcl $(ECO)/2_edit/$(DESIGN).odb,$(STAGE_SETTINGS_eco))
-$(ECO)/3_place/$(DESIGN).odb: $(ECO)/3_place/inputs.hash
-	$(call run,eco place,$(ECO_STEP) INPUT=$(ECO)/2_edit/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(dir $@) $(OPENROAD) -exit -no_init -python flow/eco_change.py place)
-
-$(ECO)/4_connect/inputs.hash: $(ECO)/3_place/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco_change.py $(ECO)/3_place/$(DESIGN).odb $(BUILD)/5_place/chains.log,$(STAGE_SETTINGS_eco))
-$(ECO)/4_connect/$(DESIGN).odb: $(ECO)/4_connect/inputs.hash
-	$(call run,eco connect,$(ECO_STEP) INPUT=$(ECO)/3_place/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(dir $@) $(OPENROAD) -exit -no_init -python flow/eco_change.py connect)
-
-$(ECO)/5_route/inputs.hash: $(ECO)/4_connect/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco_change.py flow/common.tcl $(ECO)/4_connect/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_eco))
-$(ECO)/5_route/$(DESIGN).odb: $(ECO)/5_route/inputs.hash
-	$(call run,eco route,$(ECO_STEP) INPUT=$(ECO)/4_connect/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(dir $@) \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python flow/eco_change.py route)
-
-$(ECO)/6_repair/inputs.hash: $(ECO)/5_route/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco_change.py flow/common.tcl flow/antenna.tcl flow/eco_extract.tcl $(SDC) $(ECO)/5_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_eco))
-$(ECO)/6_repair/$(DESIGN).odb: $(ECO)/6_repair/inputs.hash
-	$(call run,eco repair,$(ECO_STEP) INPUT=$(ECO)/5_route/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(dir $@) \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python flow/eco_change.py repair)
-	@cat $(ECO)/6_repair/repair.rpt
-
-# the ECO's final database, netlists and GDS come from the release's own
-# final stage, run on the repaired database with the ECO folder as the build
-$(ECO)/final/$(DESIGN).gds: $(ECO)/6_repair/$(DESIGN).odb flow/final.tcl flow/stream.py
-	$(MAKE) --no-print-directory BUILD=$(ECO) FINAL_INPUT=$< $@
-
-# placement of the ECO's added cells over the release's cells
-.PHONY: eco-picture
-eco-picture: $(ECO)/final/eco.png
-$(ECO)/final/eco.png: $(ECO)/final/$(DESIGN).gds flow/eco_picture.py
-	$(call run,eco picture,klayout -zz -r flow/eco_picture.py -rd def_file=$(ECO)/final/$(DESIGN).def \
-	  -rd lefs="$(CELL_LEF) $(MACRO_LEFS)" -rd changes_files=$(ECO)/6_repair/repair.json -rd output=$@,$(ECO)/final/eco_picture)
-	@grep -q "^eco picture: " $(ECO)/final/eco_picture.log || { tail -5 $(ECO)/final/eco_picture.log; rm -f $@; exit 1; }
-
 # global route, for congestion only
 $(BUILD)/5_place/congestion.rpt: $(BUILD)/5_place/$(DESIGN).odb flow/global_route.tcl
 	$(call run,global route,env INPUT=$< STAGE_DIR=$(BUILD)/5_place \
@@ -578,28 +486,20 @@ views-as-release-fault: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt
 views-faults: views
 	$(VIEW_SESSION) LIBERTY_TOLERANCE=$(LIBERTY_TOLERANCE) flow/views_faults.sh $(VIEWS_INPUT) $(VIEWS) $(VIEWS)/faults $(VIEWS_GDS)
 
-# own gate-level simulations, on the netlist view by default. The ECO's
-# sign-off names its own netlist, chain log and modes.
+# own gate-level simulations, on the netlist view by default
 SCAN_NETLIST ?= $(VIEWS)/$(DESIGN).v
 SCAN_CHAIN_LOG ?= $(BUILD)/5_place/chains.log
 SCAN_OUT ?= build/scan_sim
 FOURSTATE_NETLIST ?= $(VIEWS)/$(DESIGN).v
-FOURSTATE_MODES ?= reset offon
+FOURSTATE_MODES ?= reset offon offon_settle
 FOURSTATE_OUT ?= build/fourstate_gate
 
-.PHONY: scan-shift fourstate-gate fourstate-settle-fault
+.PHONY: scan-shift fourstate-gate register-hold
 scan-shift:
 	tests/scan/run.sh --fault --chains $(SCAN_CHAIN_LOG) --out $(SCAN_OUT) $(SCAN_NETLIST)
 
 fourstate-gate:
 	tests/fourstate/run.sh --netlist $(FOURSTATE_NETLIST) --out $(FOURSTATE_OUT) $(FOURSTATE_MODES)
-
-# Release 1.1's sequencer starts the domain clock 4 to 7 cycles after the
-# pwr_good rise, so offon_settle must stop at that error on its netlist.
-SETTLE_FAULT_NETLIST ?= $(VIEWS)/$(DESIGN).v
-SETTLE_FAULT_OUT ?= build/fourstate_settle_fault
-fourstate-settle-fault:
-	tests/fourstate/run.sh --netlist $(SETTLE_FAULT_NETLIST) --out $(SETTLE_FAULT_OUT) --expect-settle-failure offon_settle
 
 # whole sign-off: the command's checks at every corner and mode, then the
 # project's own scripts on the final netlist and database. Every step runs,
@@ -614,37 +514,12 @@ signoff: final $(VIEW_FILES)
 	-tests/fourstate/run.sh --netlist $(FOURSTATE_NETLIST) $(FOURSTATE_MODES); echo "fourstate_gate $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) check-final; echo "floorplan_check $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) clock-report; echo "clock_report $$?" >> $(BUILD)/signoff_status.txt
+	-$(MAKE) register-hold; echo "register_hold $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) ir; echo "ir_drop $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) ir-faults; echo "ir_drop_faults $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) antenna-strict; echo "antenna_strict $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -v ' 0$$' $(BUILD)/signoff_status.txt > /dev/null
-
-# The ECO's sign-off: the command with the ECO's configuration, then every
-# own script on the ECO's build folder. Its abstract and pin order must
-# equal the release's.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) FINAL_INPUT=$(ECO)/6_repair/$(DESIGN).odb \
-  FLOORPLAN_REPORT=$(CURDIR)/$(BUILD)/2_floorplan/floorplan.rpt IR_CONFIG=signoff/$(DESIGN)_eco.toml IR_DESIGN=eco/design.json
-ECO_STATUS := $(ECO)/signoff_status.txt
-.PHONY: signoff-eco eco-views register-hold
-eco-views: eco-final
-	$(ECO_MAKE) views
-signoff-eco: eco-final $(VIEW_FILES)
-	@rm -f $(ECO_STATUS)
-	-signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(ECO_STATUS)
-	-$(ECO_MAKE) views; echo "views $$?" >> $(ECO_STATUS)
-	-cmp $(ECO)/views/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef && cmp $(ECO)/views/$(DESIGN)_pins.txt $(VIEWS)/$(DESIGN)_pins.txt; echo "views_as_release $$?" >> $(ECO_STATUS)
-	-$(ECO_MAKE) scan-shift SCAN_CHAIN_LOG=$(ECO)/4_connect/chains.log SCAN_OUT=$(ECO)/scan_sim; echo "scan_shift $$?" >> $(ECO_STATUS)
-	-$(ECO_MAKE) fourstate-gate FOURSTATE_MODES="reset offon offon_settle" FOURSTATE_OUT=$(ECO)/fourstate_gate; echo "fourstate_gate $$?" >> $(ECO_STATUS)
-	-$(MAKE) --no-print-directory fourstate-settle-fault SETTLE_FAULT_OUT=$(ECO)/fourstate_settle_release; echo "fourstate_settle_fails_on_release $$?" >> $(ECO_STATUS)
-	-$(ECO_MAKE) check-final CHAIN_LOG=$(CURDIR)/$(ECO)/4_connect/chains.log; echo "floorplan_check $$?" >> $(ECO_STATUS)
-	-$(ECO_MAKE) clock-report; echo "clock_report $$?" >> $(ECO_STATUS)
-	-$(ECO_MAKE) register-hold; echo "register_hold $$?" >> $(ECO_STATUS)
-	-$(ECO_MAKE) ir; echo "ir_drop $$?" >> $(ECO_STATUS)
-	-$(ECO_MAKE) ir-faults; echo "ir_drop_faults $$?" >> $(ECO_STATUS)
-	-$(ECO_MAKE) antenna-strict; echo "antenna_strict $$?" >> $(ECO_STATUS)
-	@cat $(ECO_STATUS)
-	@! grep -v ' 0$$' $(ECO_STATUS) > /dev/null
 
 # hold slack of the sequencer's state and count registers at the fast
 # corner in func, on the netlist view
@@ -760,17 +635,11 @@ ci-check:
 	python3 -m pytest -q tests/model
 	tests/unit/run_datapath.sh
 	tests/unit/run_pyramid.sh
-	$(MAKE) eco-rtl
 	tests/unit/run_sequencer.sh --fault
 	tests/formal/run.sh --fault
-	tests/fourstate/run.sh reset offon fault
-	tests/fourstate/run.sh --expect-settle-failure offon_settle
-	$(MAKE) eco-rtl
-	tests/fourstate/run.sh --design eco/design.json --out build/fourstate_eco reset offon offon_settle
+	tests/fourstate/run.sh reset offon offon_settle fault
 	tests/standby/run.sh --fault
-	tests/standby/run.sh --design eco/design.json --out build/standby_eco
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function -j $(THREADS)
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco_function -j $(THREADS)
 	$(MAKE) ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place/$(DESIGN).odb --out $(BUILD)/signoff_early -j $(THREADS)
 	$(MAKE) faults

@@ -43,7 +43,7 @@ run() {
   mkdir -p "$out"
   for file in demosaic_pkg.sv sync_2ff.sv reset_sync.sv power_sequencer.sv; do
     if [ ! -f "$rtl/$file" ]; then
-      echo "$name: SEQUENCER FAIL: $rtl/$file not found (make eco-rtl builds the changed RTL)"
+      echo "$name: SEQUENCER FAIL: $rtl/$file not found"
       return 1
     fi
   done
@@ -70,22 +70,16 @@ run() {
 
 status=0
 
-# release 1.1 and the changed RTL, each against its own settle wait
-for design in design.json eco/design.json; do
-  settle=$(design_settle "$design") || { echo "SEQUENCER FAIL: no bench SETTLE_CYCLES in $design"; exit 1; }
-  rtl=$(design_rtl "$design") || { echo "SEQUENCER FAIL: no power_sequencer.sv in $design"; exit 1; }
-  [ "$design" = design.json ] && name=release || name=eco
-  run "$name" "$rtl" "$settle" || status=1
-done
+settle=$(design_settle design.json) || { echo "SEQUENCER FAIL: no bench SETTLE_CYCLES in design.json"; exit 1; }
+rtl=$(design_rtl design.json) || { echo "SEQUENCER FAIL: no power_sequencer.sv in design.json"; exit 1; }
+run release "$rtl" "$settle" || status=1
 
-# the changed RTL with a wait one cycle short must fail
+# the RTL with a wait one cycle short must fail
 if [ $faults -eq 1 ]; then
-  rtl=$(design_rtl eco/design.json)
-  settle=$(design_settle eco/design.json)
   copy=$build/fault_rtl
   rm -rf "$copy"
   mkdir -p "$copy"
-  cp "$rtl"/*.sv "$copy/" 2>/dev/null || { echo "SEQUENCER FAIL: no changed RTL in $rtl"; exit 1; }
+  cp "$rtl"/*.sv "$copy/" 2>/dev/null || { echo "SEQUENCER FAIL: no RTL in $rtl"; exit 1; }
   sed -i "s/SETTLE_CYCLES = $settle;/SETTLE_CYCLES = $((settle - 1));/" "$copy/demosaic_pkg.sv"
   if ! grep -q "SETTLE_CYCLES = $((settle - 1));" "$copy/demosaic_pkg.sv"; then
     echo "SEQUENCER FAIL: the fault does not apply to $copy/demosaic_pkg.sv"

@@ -184,7 +184,7 @@ Closed:
   netlist edit, placement in free sites only, clock, reset and scan
   connection, routing of the changed nets, repair with release 1.1's cells
   held, fill and GDS; its sign-off configuration with a `[frozen]` table
-  (`signoff/demosaic_eco.toml`); record run V9
+  (`signoff/demosaic_eco.toml`, removed after `2665bbf`); record run V9
 - release 1.2: commit `2665bbf`, release run V10 with release 1.1's sign-off
   at the same commit, and `signoff run --release` (above)
 - run V9's antenna-strict miss at its cause: OpenROAD's ratio starts at the
@@ -322,8 +322,7 @@ each with its faults.
 | `make final` | routed database, netlists and GDS in `build/demosaic/final` |
 | `make views` | hand-off views and their checks in `build/demosaic/views` (`doc/integration.rst`); `make views-faults` shows each check failing on a bad view |
 | `make signoff` | every stage from an empty build folder, the whole sign-off and the project's own scripts; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make eco-final`, `make signoff-eco` | release 1.2: the patched RTL's synthesis, the ECO's database stages and GDS in `build/demosaic/eco`; its sign-off with `signoff/demosaic_eco.toml` and every own script on the ECO'd design, after release 1.1's database from the same build folder |
-| `make eco-picture`, `make layout-picture` | the ECO's added cells over the release's cells (`runs/eco.png`), and the final layout (`runs/layout.png`) |
+| `make layout-picture` | the final layout (`runs/layout.png`) |
 | `make ir`, `make clock-report`, `make worst-paths`, `make hold-classes`, `make antenna-strict` | static drop per rail, clock arrival per tree, ten worst paths per mode, hold buffers by endpoint class, the stricter antenna deck; `make ir-faults` and `make antenna-strict-faults` show those two checks failing on a bad input |
 | `make antenna-compare`, `make fill-density` | OpenROAD's antenna ratio of every SRAM input against the kit deck's on the final GDS; the kit's fill over a copy of the final GDS and the kit's density deck before and after; `make antenna-compare-fault` and `make fill-density-faults` show each failing on a bad input |
 
