@@ -638,6 +638,9 @@ ci-check:
 	tests/unit/run_sequencer.sh --fault
 	tests/formal/run.sh --fault
 	tests/fourstate/run.sh reset offon offon_settle fault
+	rm -rf build/settle_fault && mkdir -p build/settle_fault && cp -r design.json rtl build/settle_fault/
+	patch -s -p1 -d build/settle_fault < tests/faults/settle_wait_removed.patch
+	tests/fourstate/run.sh --design build/settle_fault/design.json --out build/fourstate_settle_fault --expect-settle-failure offon_settle
 	tests/standby/run.sh --fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function -j $(THREADS)
 	$(MAKE) ci

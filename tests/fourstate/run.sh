@@ -184,9 +184,14 @@ fault_detected() {
   fi
 }
 
+# a design description names its files from its own folder, as design.json
+# does from the checkout, so that a patched copy of design.json and rtl/ runs
 if [ -n "$netlist" ]; then
   design=$netlist
   out=$build/netlist
+elif [ -n "$design_file" ]; then
+  design=$(dirname "$design_file")
+  out=$build/rtl
 else
   design=$root
   out=$build/rtl
