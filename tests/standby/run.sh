@@ -39,12 +39,9 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# The fault patches are written against release 1.1's RTL. Two of them
-# (standby_dropout_fail_lost, standby_reset_request_sync) edit lines of
-# power_sequencer.sv that the settle wait rewrites, so the faults run on
-# design.json alone.
+# the fault patches are written against rtl/
 if [ $faults -eq 1 ] && [ "$design_file" != "$root/design.json" ]; then
-  echo "STANDBY FAIL: --fault runs on release 1.1's RTL (design.json) only, not on $design_file"
+  echo "STANDBY FAIL: --fault runs on rtl/ (design.json) only, not on $design_file"
   exit 1
 fi
 
