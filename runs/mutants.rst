@@ -118,3 +118,11 @@ Two weaknesses stay. Status may lag by three ring cycles, longer than the
 16-cycle ``RESET`` state, so no bench can check ``pyramid_idle`` there. A
 few survivors show only on input that the interface forbids, such as
 internal blanking under 32 cycles, whose pixels the expected images mask.
+
+Release 2.0 holds the change in ``rtl/``, with ``revision`` 2. At
+``e0c9a22``, ``signoff run signoff/demosaic.toml --only
+lock,design,bench,coverage,mutants`` caught 27 of 30 and 18 of 20 in the
+default draw, with the five survivors of release 1.2, and coverage reached
+98.6% of lines and 96.5% of branches. The ``--seed 2`` draw caught 26 of 30
+and 17 of 20, and each of its seven survivors has its row in the table
+above. Both draws give the figures of release 1.2's changed RTL.
