@@ -291,7 +291,15 @@ routed database. Release 2.0 is built again from the RTL, so the change
 now stands in `rtl/` (`power_sequencer.sv`, `demosaic_pkg.sv`,
 `register_ring.sv`). State `SETTLE` waits `SETTLE_CYCLES` = 1,093 `pclk`
 cycles after the synchronized rise, and `revision` reads 2 so that
-firmware can tell release 2.0 from release 1.2.
+firmware can tell release 2.0 from release 1.2. The RTL change is commit
+`67b031b`. At `e0c9a22`, `signoff run --only
+lock,design,bench,coverage,mutants` passed 15 of 15 bench items, with
+98.6% of lines and 96.5% of branches covered and 27 of 30 and 18 of 20
+mutants caught (`--seed 2`: 26 of 30 and 17 of 20), as on release 1.2's
+changed RTL (`runs/mutants.rst`). On the placed netlist of the same commit
+the scan shift passed on all eight chains and the four-state `reset`,
+`offon` and `offon_settle` runs passed, with the domain clock starting
+8.013 us after each `pwr_good` rise.
 
 ## Build and test
 
