@@ -510,6 +510,8 @@ signoff: final $(VIEW_FILES)
 	@rm -f $(BUILD)/signoff_status.txt
 	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) views; echo "views $$?" >> $(BUILD)/signoff_status.txt
+	-$(MAKE) views-as-release; echo "views_as_release $$?" >> $(BUILD)/signoff_status.txt
+	-$(MAKE) views-as-release-fault; echo "views_as_release_fault $$?" >> $(BUILD)/signoff_status.txt
 	-tests/scan/run.sh --fault --chains $(SCAN_CHAIN_LOG) $(SCAN_NETLIST); echo "scan_shift $$?" >> $(BUILD)/signoff_status.txt
 	-tests/fourstate/run.sh --netlist $(FOURSTATE_NETLIST) $(FOURSTATE_MODES); echo "fourstate_gate $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) check-final; echo "floorplan_check $$?" >> $(BUILD)/signoff_status.txt
