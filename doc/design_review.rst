@@ -321,3 +321,61 @@ relied on release 1.1's RTL or on the ECO's own sign-off.
        and ``make register-hold`` on the netlist view
      - the ``fourstate_gate`` and ``register_hold`` lines of ``make
        signoff``
+
+Release 2.0 plan
+----------------
+
+The plan for spare cells, decap fill and the base antenna rule was checked
+against the sign-off command's documentation, the flow and the cell
+library. The fixes below followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``[[allow]]`` entries for the spares' constant outputs and unread
+       inputs make ``structure`` fail, because those findings apply to
+       top-level ports only and every entry matches nothing
+     - serious
+     - the spares get no entry
+     - ``structure``, ``equiv``, ``rtl`` and ``gatesim`` of the record run,
+       passing with the spares in
+   * - S2
+     - a ``tool:`` pending row for a spare gives SIGNOFF OPEN, which
+       ``--release`` refuses
+     - serious
+     - no pending row is planned for the spares, since the sign-off
+       command's documentation says they need no entry
+     - ``--release`` of the release run
+   * - S3
+     - decap cells placed with the plain fill after detailed routing bring
+       Metal1 supply bars (``sg13g2_decap_4``: VDD at x = 1.065 to
+       1.405 um) that the router never saw beside its pin access
+     - serious
+     - decap after the last legalisation and before detailed routing, plain
+       fill after routing
+     - sign-off ``routing`` and ``drc`` of the record run
+   * - S4
+     - the floorplan sizes the core from the netlist's cell area at 53% and
+       rounds to a row. About 2,400 um2 more cells add a row, giving
+       2,434.32 x 1,217.16 um (2,962,958 um2) against the die-area goal of
+       2,945,000 um2, and every pin moves
+     - serious
+     - the die and core are release 1.2's fixed figures
+     - the floorplan check (die and core equal to release 1.2), and the
+       LEF's PIN sections byte-equal to release 1.2's
+   * - S5
+     - the UPF places only ``u_pyramid`` in ``PD_PYR``, and its check accepts
+       a fenced cell outside it only as a buffer, inverter, tie, delay or
+       antenna cell. A flat-named switched spare NAND2 or flip-flop fails
+       the check, and the handed-off UPF would put it in ``PD_AON``
+     - serious
+     - switched spares are named under ``u_pyramid/``
+     - ``make views`` with its UPF check, and the supply check of
+       ``make spare-report``

@@ -675,6 +675,181 @@ bits set can open the clamps). ``rst_n`` must therefore be asserted after
 ``test_mode`` falls and before functional operation. The project's scan simulation shifts
 every chain of the final netlist. Capture is not simulated.
 
+Spare cells
+-----------
+
+Release 2.0 is a respin of the base layers on the floorplan of release 1.2.
+Its rows hold clusters of spare cells in both power domains, so that the
+next change can be made in the metal layers alone. A cluster is a fixed set
+of cells placed side by side, with every input tied and every output open.
+Switched clusters stand inside the ``PD_PYR`` fence and run on VDD_PYR, and
+always-on clusters stand outside it on VDD.
+
+Contents
+~~~~~~~~
+
+Every cluster holds the cells below. The reason column names the kind of
+change that each cell is kept for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Kept for
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - one more register bit in either domain, such as a sequencer state bit
+       or a ring register bit. It is the scan flip-flop with reset that the
+       flow uses for every register, so the new bit has a clock leaf and a
+       scan path from the start
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - a new clock-gate enable, in the cell of the ``clock_gate`` wrapper
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - next-state and decode terms in the sequencer or in the line
+       scheduler's control
+   * - ``sg13g2_inv_1``
+     - 2
+     - a changed polarity, or the inverted term of a new condition
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a hold or load path in front of a new register bit, or a changed
+       select
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a counter bit or an equality compare
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a set or clear term added to an existing condition
+   * - ``sg13g2_buf_8``
+     - 1
+     - a buffer for a repair, on a net that the change lengthens or loads
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each, always-on clusters only
+     - a clamp on a new output of the switched domain, clamped to 0 or to 1.
+       They are the cells that ``iso_clamp`` instantiates
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - as needed
+     - the constants on the spare inputs, placed in the cluster
+
+A switched cluster contains 23 inputs tied low and 2 tied high, and an
+always-on cluster 27 and 2. Each tie cell drives at most 8 inputs, which is
+the kit's fanout limit, so a switched cluster takes three ``sg13g2_tielo``
+and one ``sg13g2_tiehi`` and an always-on cluster four and one. From the
+cell widths in the kit's LEF at a row height of 3.78 um, a switched cluster
+covers 297.6 um2 and an always-on cluster 323.0 um2.
+
+Connection
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Connection
+   * - gate inputs, ``sg13g2_slgcp_1`` ``CLK``, ``GATE`` and ``SCE``
+     - tie low
+   * - flip-flop ``D``
+     - tie low
+   * - flip-flop ``RESET_B``
+     - tie high
+   * - flip-flop ``CLK``
+     - the domain's clock net, taken into the clock tree
+   * - flip-flop ``SCD`` and ``SCE``
+     - the scan chain of the domain and clock, and ``scan_en``
+   * - every output
+     - open, except flip-flop ``Q``, which feeds the next scan input
+
+The tie cells of a cluster belong to its domain. Gates and tie cells are
+set dont_touch, so that repair and buffer removal leave them alone. The
+flip-flops are not, because the tree builder stops on a dont_touch
+flip-flop (ODB-0370) and must give each one a leaf.
+
+Always-on flip-flops take the ``pclk`` net. Switched flip-flops take
+``pyramid_clk``, the output of the domain clock gate that clocks every
+register of ``u_pyramid``. The cluster next to the register ring takes
+``ring_clk`` in place of ``pclk``, for one more bit of the ring. Each
+flip-flop is stitched into a chain of its own domain and clock, so every
+chain still lies in one domain and on one clock, and the chain flush tests
+the spare's scan path. A change then connects only ``D``, ``Q`` and, where
+needed, ``RESET_B``.
+
+The spare clock gate has no clock until a change gives it one. A change
+that uses it inside ``PD_PYR`` must OR its enable with ``cg_force``,
+because every clock gate of the switched domain is held open during the
+domain reset, which a gate without that term would block.
+
+Names and domains
+~~~~~~~~~~~~~~~~~
+
+Switched spares and their tie cells are named
+``u_pyramid/spare_<cluster>_<cell>`` and join the fence group. The UPF
+places the instance ``u_pyramid`` in ``PD_PYR``, so these names put the
+spares in that domain. The UPF check accepts a fenced cell outside
+``u_pyramid`` only as a buffer, inverter, tie, delay or antenna cell, and a
+flat-named spare gate or flip-flop would fail it and be handed off in
+``PD_AON``. Always-on spares are named ``spare_aon_<cluster>_<cell>`` at the
+top level.
+
+The spares need no ``[[allow]]`` entry in the sign-off configuration and
+no pending row. The sign-off command's own documentation says that spares
+need no entry, and its constant-output and unread-input findings apply
+only to top-level ports, so an entry for a spare would match nothing and
+fail ``structure``.
+
+Placement
+~~~~~~~~~
+
+Every logic cell, that is every cell other than fill, tap cells and SRAMs,
+must lie within 150 um (Manhattan) of a cluster of its own domain, so that
+a change has a spare of the right supply within a short wire. The step
+places the clusters of each domain by a greedy cover of the placed logic
+cells at 135 um, which leaves 15 um for legalisation to move them. It
+repeatedly takes the candidate site that reaches the most cells not yet
+covered, with ties broken by the lowest coordinates, so the result depends
+only on the placement. Candidate sites lie on a grid inside the domain's
+own region, switched ones inside the fence and always-on ones outside it,
+and never in the keep-out, over an SRAM or in its halo.
+
+Three always-on clusters are added beside the logic that a change is most
+likely to touch: the power sequencer, the register ring (on ``ring_clk``)
+and the clamps (``u_iso_clamp``).
+
+The spares are created after global placement and before the scan chains
+are stitched, as the flow stage ``flow/spares.py``. Detailed placement then
+legalises them with the rest.
+
+Report
+~~~~~~
+
+``make spare-report`` reads the final database (``INPUT`` selects another)
+and prints, per domain, the clusters and spare cells by type, the logic
+cell farthest from a cluster of its own domain with its distance, the
+largest tie-cell fanout, the spare area as a share of the logic's and the
+utilisation with and without the spares. It also counts the decap cells
+(``sg13g2_decap_8`` and ``sg13g2_decap_4``) and their area on each of VDD
+and VDD_PYR, with their leakage from the kit's typical and slow Liberty,
+and names the cluster nearest to the cells of ``u_register_ring``,
+``u_iso_clamp`` and ``u_line_scheduler``.
+
+The report fails on any of these:
+
+- a domain without spares
+- a spare or its tie cell on the wrong supply (its power pin not on VDD for
+  ``PD_AON`` or VDD_PYR for ``PD_PYR``), or on the wrong side of the fence
+  group
+- a spare in the keep-out
+- a tie cell with more than 8 loads
+- a logic cell farther than 150 um from a cluster of its own domain
+- an input that it cannot read
+
+``make spare-report-faults`` plants a bad input of each kind in memory (a
+spare moved into the keep-out, a switched spare's supply pin on VDD, a tie
+with 9 loads, and one domain's spares removed) and fails unless the report
+catches every one.
+
 Views
 -----
 
