@@ -114,6 +114,14 @@ export REBUFFER_CHAIN := 3
 # um from a tie's first load beyond which a load gets a tie of its own
 export TIE_REACH := 60
 
+# spare cells
+# Clusters are chosen at 135 um so that legalisation can move them and the
+# cells around them and still leave every logic cell within the 150 um reach.
+export SPARE_REACH := 150
+export SPARE_COVER := 135
+export SPARE_TIE_FANOUT := 8
+export SPARE_PITCH := 10
+
 # routing
 export DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
@@ -160,6 +168,7 @@ STAGE_SETTINGS_floorplan := $(CORE_UTILIZATION) $(DIE_SIZE) $(CORE_AREA) $(CHANN
 STAGE_SETTINGS_pdn := $(PDN_STRAP_WIDTH) $(PDN_STRAP_PITCH) $(PDN_STRAP_OFFSET) $(PDN_METAL5_WIDTH) $(PDN_METAL5_PITCH)
 STAGE_SETTINGS_scan := $(SCAN_CHAINS) $(SCAN_TWINS)
 STAGE_SETTINGS_place := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(PLACE_DENSITY) $(ROUTING_LAYERS) $(SCAN_CHAINS) $(PORT_BUFFER) $(WEAK_BUFFERS) $(TIE_REACH)
+STAGE_SETTINGS_spares := $(SPARE_REACH) $(SPARE_COVER) $(SPARE_TIE_FANOUT) $(SPARE_PITCH) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(MACRO_HALO_BELOW) $(FENCE_NAME) $(SWITCHED_INSTANCE)
 STAGE_SETTINGS_cts := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(SRAM_CLOCK_LEAD) $(SRAM_TAP_BUFFER) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) \
   $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS) $(REBUFFER_CHAIN)
 STAGE_SETTINGS_groute := $(RC_SLOW_FACTOR) $(RC_FAST_FACTOR) $(ROUTE_MAX_OVERFLOW) $(INCREMENTAL_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_CELL) $(ECO_MAX_DISPLACEMENT) $(SRAM_CLOCK_LEAD) $(SRAM_TAP_BUFFER) $(GROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN)
@@ -190,7 +199,7 @@ IR_CONFIG ?= signoff/$(DESIGN).toml
 IR_DESIGN ?= design.json
 export FLOORPLAN_REPORT CHAIN_LOG IR_CONFIG IR_DESIGN
 
-.PHONY: all synth floorplan pdn scan global place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global spares place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -198,6 +207,7 @@ floorplan: $(BUILD)/2_floorplan/$(DESIGN).odb
 pdn: $(BUILD)/3_pdn/$(DESIGN).odb
 scan: $(BUILD)/4_scan/$(DESIGN).odb
 global: $(BUILD)/5_place/global.odb
+spares: $(BUILD)/5_place/spares.odb
 place: $(BUILD)/5_place/$(DESIGN).odb
 congestion: $(BUILD)/5_place/congestion.rpt
 
@@ -237,12 +247,26 @@ $(BUILD)/4_scan/$(DESIGN).odb: $(BUILD)/4_scan/inputs.hash
 
 # global placement and chains
 $(BUILD)/5_place/global.hash: $(BUILD)/4_scan/$(DESIGN).odb FORCE
-	$(call stamp,flow/global_place.tcl flow/common.tcl flow/scan.py $(SDC) $(BUILD)/4_scan/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_place))
+	$(call stamp,flow/global_place.tcl flow/common.tcl $(SDC) $(BUILD)/4_scan/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_place))
 
-$(BUILD)/5_place/global.odb: $(BUILD)/5_place/global.hash
-	$(call run,global placement,env INPUT=$(BUILD)/4_scan/$(DESIGN).odb OUTPUT=$(BUILD)/5_place/unstitched.odb STAGE_DIR=$(BUILD)/5_place \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/global_place.tcl,$(BUILD)/5_place/unstitched)
-	$(call run,scan chains,env INPUT=$(BUILD)/5_place/unstitched.odb OUTPUT=$@ \
+$(BUILD)/5_place/unstitched.odb: $(BUILD)/5_place/global.hash
+	$(call run,global placement,env INPUT=$(BUILD)/4_scan/$(DESIGN).odb OUTPUT=$@ STAGE_DIR=$(BUILD)/5_place \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/global_place.tcl)
+
+# spare cells, before the chains so that the spare flip-flops are stitched
+$(BUILD)/5_place/spares.hash: $(BUILD)/5_place/unstitched.odb FORCE
+	$(call stamp,flow/spares.py $(BUILD)/5_place/unstitched.odb $(KIT_FILES),$(STAGE_SETTINGS_spares))
+
+$(BUILD)/5_place/spares.odb: $(BUILD)/5_place/spares.hash
+	$(call run,spare cells,env INPUT=$(BUILD)/5_place/unstitched.odb OUTPUT=$@ REPORT=$(BUILD)/5_place/spares.rpt \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python flow/spares.py)
+	@cat $(BUILD)/5_place/spares.rpt
+
+$(BUILD)/5_place/chains.hash: $(BUILD)/5_place/spares.odb FORCE
+	$(call stamp,flow/scan.py $(BUILD)/5_place/spares.odb,$(SCAN_CHAINS))
+
+$(BUILD)/5_place/global.odb: $(BUILD)/5_place/chains.hash
+	$(call run,scan chains,env INPUT=$(BUILD)/5_place/spares.odb OUTPUT=$@ \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python flow/scan.py stitch,$(BUILD)/5_place/chains)
 
 # repair and detailed placement
