@@ -199,7 +199,7 @@ IR_CONFIG ?= signoff/$(DESIGN).toml
 IR_DESIGN ?= design.json
 export FLOORPLAN_REPORT CHAIN_LOG IR_CONFIG IR_DESIGN
 
-.PHONY: all synth floorplan pdn scan global spares place cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global spares place spare-report spare-report-faults cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -622,6 +622,13 @@ fill-density: $(BUILD)/final/$(DESIGN).gds
 	scripts/fill_density.sh $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).def $(BUILD)/fill
 fill-density-faults: $(BUILD)/final/$(DESIGN).gds
 	scripts/fill_density.sh --fault $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).def $(BUILD)/fill_fault
+
+# spare cells of the final database, or of SPARE_INPUT
+SPARE_INPUT ?= $(BUILD)/final/$(DESIGN).odb
+spare-report: $(SPARE_INPUT)
+	env INPUT=$(SPARE_INPUT) $(OPENROAD) -exit -no_init -python scripts/spare_report.py
+spare-report-faults: $(SPARE_INPUT)
+	env INPUT=$(SPARE_INPUT) $(OPENROAD) -exit -no_init -python scripts/spare_report.py --fault
 
 # layout picture of the final GDS
 layout-picture: $(BUILD)/final/layout.png

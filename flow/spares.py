@@ -58,6 +58,8 @@ if None in tie_masters.values():
 fenced = {inst.getName() for inst in fence.getInsts()}
 box = fence.getRegion().getBoundaries()[0]
 core = block.getCoreArea()
+row_height = block.getRows()[0].getSite().getHeight()
+site_width = block.getRows()[0].getSite().getWidth()
 
 
 def is_logic(inst):
@@ -95,12 +97,10 @@ for inst in block.getInsts():
         logic["PYR" if inst.getName() in fenced else "AON"].append(inst)
 
 # areas a cluster may not touch
-row_height = block.getRows()[0].getSite().getHeight()
-site_width = block.getRows()[0].getSite().getWidth()
 halo_x = float(env["MACRO_HALO_X"]) * dbu
 halo_y = float(env["MACRO_HALO_Y"]) * dbu
 halo_below = float(env["MACRO_HALO_BELOW"]) * dbu
-margin = 2 * row_height
+margin = row_height
 blocked = []
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
@@ -110,6 +110,7 @@ channels = []
 for blockage in block.getBlockages():
     bbox = blockage.getBBox()
     (channels if blockage.isSoft() else blocked).append((bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax()))
+
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
@@ -177,40 +178,99 @@ def unit_centre(prefix):
     return numpy.mean(numpy.array(points), axis=0)
 
 
+def distances(site, points):
+    return numpy.abs(points[:, 0] - site[0]) + numpy.abs(points[:, 1] - site[1])
+
+
 def greedy_cover(points, sites, covered):
     # lazy greedy: a stale gain is an upper bound, and equal gains go to the
     # lowest site, so the choice depends on the placement alone
-    reached = []
-    heap = []
-    for index, (x, y) in enumerate(sites):
-        members = numpy.nonzero(numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y) <= cover)[0]
-        reached.append(members)
-        gain = int(numpy.count_nonzero(~covered[members]))
-        if gain > 0:
-            heapq.heappush(heap, (-gain, index))
+    reached = [numpy.nonzero(distances(site, points) <= cover)[0] for site in sites]
+    heap = [(-numpy.count_nonzero(~covered[members]), index) for index, members in enumerate(reached)]
+    heap = [entry for entry in heap if entry[0] < 0]
+    heapq.heapify(heap)
     chosen = []
     while not covered.all() and heap:
         stale, index = heapq.heappop(heap)
-        gain = int(numpy.count_nonzero(~covered[reached[index]]))
+        gain = numpy.count_nonzero(~covered[reached[index]])
         if gain == 0:
             continue
         if gain < -stale:
             heapq.heappush(heap, (-gain, index))
             continue
-        chosen.append(tuple(sites[index]))
+        chosen.append(index)
         covered[reached[index]] = True
-    return chosen
+    return [reached[index] for index in chosen], [index for index in chosen]
 
 
-# Clusters go into the routing channels between SRAMs only for the cells
-# that no site in the open rows reaches.
+# Greedy leaves pairs of clusters that share the ends of a thin channel or
+# strip. Two clusters whose points, those that no other cluster reaches,
+# all lie within reach of one site are replaced by that site, until no pair
+# merges. Pairs are tried in index order, so the result stays deterministic.
+def merge_pairs(points, sites, reached, chosen, fixed):
+    while True:
+        count = fixed.astype(int)
+        for members in reached:
+            count[members] += 1
+        merged = False
+        for first in range(len(chosen)):
+            for second in range(first + 1, len(chosen)):
+                a, b = sites[chosen[first]], sites[chosen[second]]
+                if abs(a[0] - b[0]) + abs(a[1] - b[1]) > 2 * cover:
+                    continue
+                both = numpy.concatenate((reached[first], reached[second]))
+                shared = numpy.zeros(len(points), dtype=int)
+                numpy.add.at(shared, both, 1)
+                alone = numpy.nonzero((shared > 0) & (count == shared))[0]
+                near = numpy.nonzero(distances(((a[0] + b[0]) / 2, (a[1] + b[1]) / 2), sites) <= 2 * cover)[0]
+                if len(alone):
+                    far = numpy.max(numpy.abs(sites[near, None, 0] - points[None, alone, 0])
+                                    + numpy.abs(sites[near, None, 1] - points[None, alone, 1]), axis=1)
+                    near = near[far <= cover]
+                if len(near) == 0:
+                    continue
+                gains = [numpy.count_nonzero(distances(sites[index], points) <= cover) for index in near]
+                site = near[int(numpy.argmax(gains))]
+                members = numpy.nonzero(distances(sites[site], points) <= cover)[0]
+                chosen[first:first + 1] = [site]
+                reached[first:first + 1] = [members]
+                del chosen[second], reached[second]
+                merged = True
+                break
+            if merged:
+                break
+        if not merged:
+            return chosen
+
+
+# Port buffers, tie cells at the SRAM pins and repair buffers come after this
+# step, in the channels and along the core edges too, so the cover also takes
+# points on every row at a 10 um pitch.
+def row_points(domain):
+    points = []
+    for row in block.getRows():
+        bbox = row.getBBox()
+        y = (bbox.yMin() + bbox.yMax()) / 2
+        x = bbox.xMin() + 5 * dbu
+        while x < bbox.xMax():
+            inside = box.xMin() < x < box.xMax() and box.yMin() < y < box.yMax()
+            hidden = any(a[0] <= x <= a[2] and a[1] <= y <= a[3] for a in blocked)
+            if inside == (domain == "PYR") and not hidden:
+                points.append((x, y))
+            x += 10 * dbu
+    return points
+
+
+# Sites in the routing channels between SRAMs compete with the open rows,
+# since the channels hold ties and repair buffers once the stage after this
+# one has run. The extra clusters take the open site nearest their unit.
 clusters = []
 for domain in ("AON", "PYR"):
     open_sites = candidates(domain, 1)
     channel_sites = candidates(domain, 2)
     if len(open_sites) == 0:
         fail(f"no allowed cluster site in {domain}")
-    points = numpy.array([settled(inst, domain) for inst in logic[domain]])
+    points = numpy.array([settled(inst, domain) for inst in logic[domain]] + row_points(domain))
     covered = numpy.zeros(len(points), dtype=bool)
     if domain == "AON":
         for label, prefix, clock in extras:
@@ -218,13 +278,14 @@ for domain in ("AON", "PYR"):
             x, y = open_sites[numpy.argmin(numpy.abs(open_sites[:, 0] - target[0]) + numpy.abs(open_sites[:, 1] - target[1]))]
             covered |= numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y) <= cover
             clusters.append((domain, label, clock, (x, y)))
-    chosen = greedy_cover(points, open_sites, covered)
-    chosen += greedy_cover(points, channel_sites, covered)
+    sites = numpy.concatenate((open_sites, channel_sites))
+    fixed = covered.copy()
+    reached, chosen = greedy_cover(points, sites, covered)
+    chosen = [tuple(sites[index]) for index in merge_pairs(points, sites, reached, chosen, fixed)]
     if not covered.all():
-        first = int(numpy.argmin(covered))
-        x, y = points[first] / dbu
-        fail(f"{numpy.count_nonzero(~covered)} {domain} cells lie beyond {cover / dbu:.0f} um of every allowed "
-             f"cluster site, first {logic[domain][first].getName()} at ({x:.1f}, {y:.1f})")
+        x, y = points[int(numpy.argmin(covered))] / dbu
+        fail(f"{numpy.count_nonzero(~covered)} {domain} cells or row points lie beyond {cover / dbu:.0f} um of every "
+             f"allowed cluster site, first at ({x:.1f}, {y:.1f})")
     clock = "pclk" if domain == "AON" else None
     for number, site in enumerate(chosen):
         clusters.append((domain, str(number), clock, site))
@@ -234,10 +295,9 @@ pclk = block.findBTerm("pclk").getNet()
 ring_clk = block.findBTerm("ring_clk").getNet()
 switched_clocks = {}
 for inst in logic["PYR"]:
-    clock = inst.findITerm("CLK")
-    if clock is not None and clock.getNet() is not None and inst.getMaster().getName().startswith("sg13g2_sdf"):
-        net = clock.getNet()
-        switched_clocks[net.getName()] = switched_clocks.get(net.getName(), 0) + 1
+    pin = inst.findITerm("CLK")
+    if pin is not None and pin.getNet() is not None and inst.getMaster().getName().startswith("sg13g2_sdf"):
+        switched_clocks[pin.getNet().getName()] = switched_clocks.get(pin.getNet().getName(), 0) + 1
 # the domain clock gate's output, which clocks the registers of the switched
 # instance that no inner gate holds
 domain_clock = None
