@@ -152,6 +152,10 @@ proc clock_source_gate {inst} {
     if {[delay_buffer $driver]} {
       set delayed 1
     }
+    # a spare gate's clock input is tied, so no tree lies above it
+    if {[$driver findITerm A] == "NULL"} {
+      return [list "" 0]
+    }
     set net [[$driver findITerm A] getNet]
   }
   return [list "" $delayed]
