@@ -688,7 +688,7 @@ always-on clusters stand outside it on VDD.
 Contents
 ~~~~~~~~
 
-Every cluster holds the cells below. The reason column names the kind of
+Every cluster holds the cells below. The last column names the kind of
 change that each cell is kept for.
 
 .. list-table::
@@ -776,7 +776,9 @@ chain still lies in one domain and on one clock, and the chain flush tests
 the spare's scan path. A change then connects only ``D``, ``Q`` and, where
 needed, ``RESET_B``.
 
-The spare clock gate has no clock until a change gives it one. A change
+The spare clock gate has its clock input tied low until a change connects
+it to a clock net, and the clock tree stage leaves a gate with a tied clock
+out of every tree. A change
 that uses it inside ``PD_PYR`` must OR its enable with ``cg_force``,
 because every clock gate of the switched domain is held open during the
 domain reset, which a gate without that term would block.
@@ -785,7 +787,10 @@ Names and domains
 ~~~~~~~~~~~~~~~~~
 
 Switched spares and their tie cells are named
-``u_pyramid/spare_<cluster>_<cell>`` and join the fence group. The UPF
+``u_pyramid/spare_<cluster>_<cell>`` and join the fence group. The cluster
+is a number, or ``sequencer``, ``ring`` or ``clamp`` for the three extra
+always-on clusters, and the cell is a short role name (``dff0``, ``nand``,
+``lo1``). The UPF
 places the instance ``u_pyramid`` in ``PD_PYR``, so these names put the
 spares in that domain. The UPF check accepts a fenced cell outside
 ``u_pyramid`` only as a buffer, inverter, tie, delay or antenna cell, and a
@@ -802,36 +807,124 @@ fail ``structure``.
 Placement
 ~~~~~~~~~
 
-Every logic cell, that is every cell other than fill, tap cells and SRAMs,
-must lie within 150 um (Manhattan) of a cluster of its own domain, so that
-a change has a spare of the right supply within a short wire. The step
-places the clusters of each domain by a greedy cover of the placed logic
-cells at 135 um, which leaves 15 um for legalisation to move them. It
-repeatedly takes the candidate site that reaches the most cells not yet
-covered, with ties broken by the lowest coordinates, so the result depends
-only on the placement. Candidate sites lie on a grid inside the domain's
-own region, switched ones inside the fence and always-on ones outside it,
-and never in the keep-out, over an SRAM or in its halo.
+Every logic cell, that is every cell with an output other than fill, decap
+and SRAMs, must lie within 150 um (Manhattan) of a cluster of its own domain,
+so that a change has a spare on the right supply within a short wire. The
+distance is taken to the mean position of the cluster's cells.
 
-Three always-on clusters are added beside the logic that a change is most
-likely to touch: the power sequencer, the register ring (on ``ring_clk``)
-and the clamps (``u_iso_clamp``).
+The clusters are placed by the stage ``flow/spares.py``, which runs after
+global placement and before the scan chains are stitched. Detailed placement
+then legalises them with the rest. The stage covers each domain at 135 um,
+which leaves 15 um for legalisation to move the spares and the cells around
+them. Ties, port buffers and repair buffers are only added after it, in the
+L0 and L1 channels, along the core edges and in the south corridor, so the
+stage covers every row of the domain at a 10 um pitch as well as the placed
+cells. A cover of the placed cells alone (commit ``d311257``) left 623 cells
+of the placed database beyond 150 um.
 
-The spares are created after global placement and before the scan chains
-are stitched, as the flow stage ``flow/spares.py``. Detailed placement then
-legalises them with the rest.
+The stage first takes sites by greedy cover: the site that reaches the most
+points not yet covered, with ties broken by the lowest coordinates. Greedy
+cover leaves pairs of clusters that share the ends of a thin channel or
+strip, so any two clusters whose points no other cluster reaches are then
+replaced by one site that reaches them all, until no pair merges. The result
+depends only on the placement. Sites lie on a 10 um grid, switched ones
+inside the fence and always-on ones outside it, and never in the keep-out,
+over an SRAM or in its halo. Sites in the channels between the SRAMs are
+allowed, because ties and repair buffers stand there.
+
+Three always-on clusters are added first, at the site nearest the centre of
+the power sequencer, of the register ring (``u_register_ring``, with its
+flip-flops on ``ring_clk``) and of the clamps (``u_iso_clamp``), because a
+change is most likely to touch them.
+
+The figures below are from trial SP1, a build of commit ``361d5dc`` to
+detailed placement, with ``make spare-report`` on its placed database. A
+second detailed placement of the same global placement without the spare
+stage gives the figures on the right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - With spares
+     - Without spares
+   * - clusters, ``PD_AON`` and ``PD_PYR``
+     - 54 and 57
+     - none
+   * - spare cells with their ties, ``PD_AON`` and ``PD_PYR``
+     - 1,134 and 1,026
+     - none
+   * - spare area, ``PD_AON``
+     - 17,472.7 um2, 9.72% of the domain's logic
+     - none
+   * - spare area, ``PD_PYR``
+     - 16,961.0 um2, 3.85% of the domain's logic
+     - none
+   * - farthest logic cell from a cluster of its domain
+     - 141.1 um (``PD_AON``, a tie on an L0 SRAM's ``A_BM`` pins), 139.8 um
+       (``PD_PYR``)
+     - not measured
+   * - largest tie fanout
+     - 8
+     - not measured
+   * - utilisation over the core less the keep-out
+     - 56.41%
+     - 55.15%
+   * - scan chains 0 to 4, 5 and 6, 7
+     - 862, 822, 148
+     - 839 (840 for chain 4), 769, 146
+   * - setup WNS and TNS at placement
+     - -0.162 ns, -1.169 ns
+     - -0.180 ns, -1.254 ns
+
+The spares take 5.6% of the placed logic's area, above the 1 to 3% that the
+plan expected. That figure holds for a cover of the logic alone, but the
+always-on domain is mostly channels and strips 60 to 100 um wide, along
+which a cluster at mid-width reaches 170 to 210 um. The switched domain is compact
+and stays near the expected share.
+
+Repair may size a spare flip-flop up, because its output drives the next
+scan input. In trial SP1, 9 of the 108 always-on spare flip-flops became
+``sg13g2_sdfrbp_2``. The clock tree stage of the same build (with the
+clock tree script of commit ``8bf0253``) gave every spare flip-flop a leaf
+of its domain's tree.
+
+Changes and clusters
+~~~~~~~~~~~~~~~~~~~~
+
+A change is made in the metal layers only. It clears dont_touch on the
+spares that it uses, since the database refuses to connect a pin of a
+dont_touch cell (ODB-0369), disconnects their inputs from the tie cells and
+connects them to the new nets. The table gives the cluster that serves each
+of three typical changes, as printed by ``make spare-report`` for trial SP1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cluster
+     - Distance from the unit's centre
+   * - one more ring register bit
+     - ``spare_aon_ring``, flip-flops on ``ring_clk``
+     - 10.9 um
+   * - one more clamp on a switched-domain output
+     - ``spare_aon_clamp``
+     - 21.2 um
+   * - a gate in the line scheduler's control
+     - ``spare_aon_31``
+     - 120.8 um
 
 Report
 ~~~~~~
 
-``make spare-report`` reads the final database (``INPUT`` selects another)
-and prints, per domain, the clusters and spare cells by type, the logic
-cell farthest from a cluster of its own domain with its distance, the
+``make spare-report`` reads the final database (``SPARE_INPUT`` selects
+another) and prints, per domain, the clusters and spare cells by type, the
+logic cell farthest from a cluster of its own domain with its distance, the
 largest tie-cell fanout, the spare area as a share of the logic's and the
 utilisation with and without the spares. It also counts the decap cells
 (``sg13g2_decap_8`` and ``sg13g2_decap_4``) and their area on each of VDD
 and VDD_PYR, with their leakage from the kit's typical and slow Liberty,
-and names the cluster nearest to the cells of ``u_register_ring``,
+and names the cluster nearest to the centre of ``u_register_ring``,
 ``u_iso_clamp`` and ``u_line_scheduler``.
 
 The report fails on any of these:
@@ -847,8 +940,10 @@ The report fails on any of these:
 
 ``make spare-report-faults`` plants a bad input of each kind in memory (a
 spare moved into the keep-out, a switched spare's supply pin on VDD, a tie
-with 9 loads, and one domain's spares removed) and fails unless the report
-catches every one.
+with 9 loads, and the always-on spares removed) and fails unless the report
+catches every one. On the global placement of trial SP1, where 199
+always-on cells still stand inside the fence until legalisation moves them
+out, the report fails with 20 always-on cells up to 279.3 um from a cluster.
 
 Views
 -----
