@@ -378,4 +378,6 @@ library. The fixes below followed.
      - serious
      - switched spares are named under ``u_pyramid/``
      - ``make views`` with its UPF check, and the supply check of
-       ``make spare-report``
+       ``make spare-report`` (trial SP1: the UPF check passes on its clock
+       tree database and fails on a copy with one switched spare NAND2
+       named outside ``u_pyramid``)

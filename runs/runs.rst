@@ -905,6 +905,19 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - :doc:`mutants`
+   * - SP1, spare cells of release 2.0: ``make place`` and ``make cts`` in an
+       empty build folder, then ``make spare-report`` on the placed database
+     - 361d5dc (tree stage 8bf0253)
+     - clock tree; 54 always-on and 57 switched clusters, 5.6% of the placed
+       logic's area, farthest logic cell 141.1 um from a cluster of its
+       domain
+     - +0.058 (tree stage); -0.162 at placement
+     - 0.000 (tree stage); -1.169 at placement
+     - +0.025 (tree stage)
+     - n/a
+     - n/a
+     - 1,639,187 with SRAMs (tree stage)
+     - :doc:`spares`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
