@@ -189,7 +189,7 @@ def check(block, libraries):
         power = {corner: sum(number[name] * values[name] for name in decaps) for corner, values in libraries.items()}
         lines.append(f"decap {rail} " + " ".join(f"{name} {number[name]}" for name in decaps)
                      + f" area {decap_area.get(rail, 0) / dbu**2:.1f} um2 leakage "
-                     + " ".join(f"{corner} {power[corner] * 1e6:.4f} uW" for corner in libraries))
+                     + " ".join(f"{corner} {power[corner] * 1e9:.1f} nW" for corner in libraries))
     stray = {key: number for key, number in decap_count.items() if key[0] not in ("VDD", "VDD_PYR")}
     for (rail, name), number in stray.items():
         fail("supply", f"{number} {name} on {rail}")
