@@ -98,6 +98,8 @@ foreach net [$block getNets] {
 puts "channels: $split nets split at the L0 channel mouths"
 
 # constants
+# A spare cluster's ties stay where the spare step put them, beside their
+# loads, so that the cluster is not pulled apart.
 set ties 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -105,6 +107,9 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
+    if {[string match "*spare_*" [[$iterm getInst] getName]]} {
+      continue
+    }
     if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [$master getName]]} {
       incr ties [split_constant $net $master tie $::env(TIE_REACH)]
     }
