@@ -544,6 +544,8 @@ signoff: final $(VIEW_FILES)
 	-$(MAKE) ir; echo "ir_drop $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) ir-faults; echo "ir_drop_faults $$?" >> $(BUILD)/signoff_status.txt
 	-$(MAKE) antenna-strict; echo "antenna_strict $$?" >> $(BUILD)/signoff_status.txt
+	-$(MAKE) spare-report; echo "spare_report $$?" >> $(BUILD)/signoff_status.txt
+	-$(MAKE) spare-report-faults; echo "spare_report_faults $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -v ' 0$$' $(BUILD)/signoff_status.txt > /dev/null
 
