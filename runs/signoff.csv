@@ -14,18 +14,3 @@ demosaic,setup_slack_ns,0.341473
 demosaic,synth_cells,28299
 demosaic,timed_endpoints,38687
 demosaic,wire_length_um,2.35296e+06
-demosaic_eco,bench_latency_cycles,4053
-demosaic_eco,bench_pixels_per_cycle,1
-demosaic_eco,cell_area_um2,675703
-demosaic_eco,core_area_um2,2.86511e+06
-demosaic_eco,die_area_um2,2.94458e+06
-demosaic_eco,excepted_endpoints,326
-demosaic_eco,exceptions,13
-demosaic_eco,hold_slack_ns,0.051279
-demosaic_eco,max_delays_ns,7.299
-demosaic_eco,period_ns,7.299
-demosaic_eco,power_mw,72.7351
-demosaic_eco,setup_slack_ns,0.326581
-demosaic_eco,synth_cells,28377
-demosaic_eco,timed_endpoints,38751
-demosaic_eco,wire_length_um,2.35813e+06
