@@ -327,7 +327,10 @@ Release 2.0 plan
 
 The plan for spare cells, decap fill and the base antenna rule was checked
 against the sign-off command's documentation, the flow and the cell
-library. The fixes below followed.
+library, which gave rows S1 to S5. The plan and the first build of the
+spare step (commit ``d311257``, its placed database) were then read once
+more for faults at limits and mode changes, with the step and the checks
+rerun where a finding needed a figure, which gave rows P1 to P8.
 
 .. list-table::
    :header-rows: 1
@@ -381,3 +384,82 @@ library. The fixes below followed.
        ``make spare-report`` (trial SP1: the UPF check passes on its clock
        tree database and fails on a copy with one switched spare NAND2
        named outside ``u_pyramid``)
+   * - P1
+     - the clock tree stage walks back from every clock gate's ``CLK`` to
+       its source gate. A spare gate's ``CLK`` is tied, the walk reaches
+       ``sg13g2_tielo``, which has no input ``A``, and the stage stops
+       (``invalid command name "NULL"`` on the placed database of the first
+       spare build)
+     - serious
+     - the walk ends at a driver without an input, since no tree lies above
+       a tied clock
+     - the clock tree stage of trial SP1 and of the record run
+   * - P2
+     - the first cover (commit ``d311257``) took only the cells present
+       after global placement. Port buffers, repair buffers, the L0 channel
+       splits and the SRAM ties come later, and 591 always-on and 32
+       switched cells of the placed database lay beyond 150 um, up to
+       1,571.5 um (``output321`` in the east strip), while the stage's own
+       check passed
+     - serious
+     - the cover takes every row of each domain at a 10 um pitch as well as
+       the placed cells, and ``make spare-report`` judges the reach on the
+       final database
+     - ``make spare-report`` of the record run
+   * - P3
+     - a spare AND2 wired as a clamp (``B`` on ``iso_n``) fails the UPF
+       check (``leaves the fence ... without a clamp of the UPF``), because
+       the plan did not say that the instance must join the isolation
+       strategy. The four-state bench finds clamps by the ``u_iso_clamp``
+       prefix and 42 inputs, so a spare clamp is never checked at its clamp
+       value
+     - minor
+     - the integration notes give the steps of a clamp change: enable net,
+       UPF strategy, dont_touch, the bench's clamp list
+     - not run: no change that uses a spare clamp is built in this release
+   * - P4
+     - the tie split of detailed placement moved each spare tie onto its
+       first load, and legalisation then spread the clusters: 326 of 1,397
+       spare cells moved more than 15 um, up to 63.8 um, and a tie stood
+       73.0 um from one of its loads
+     - minor
+     - the spare ties are left out of the tie split. The reach is measured
+       to the mean of the cluster's cells
+     - ``make spare-report`` of the record run (the distance to a spare of
+       each type is not measured)
+   * - P5
+     - ``make spare-report`` and its fault run were described but not in the
+       branch at ``d311257``, so row S5's supply check could not run, and the
+       planned faults held none for the reach and none for an always-on
+       spare on VDD_PYR
+     - serious
+     - the report and its fault run (keep-out, switched spare on VDD, tie of
+       9 loads, a domain without spares); the reach check was seen to fail
+       on the global placement of trial SP1
+     - ``make spare-report-faults`` of the record run. An always-on spare
+       on VDD_PYR is not among the planted faults
+   * - P6
+     - a change that reconnects a dont_touch spare stops (ODB-0369), and
+       release 1.2's ECO repair clears dont_touch on every start cell at its
+       end, so an ECO built the same way leaves the unused spares without it
+     - minor
+     - the integration notes say that a change clears dont_touch on the
+       spares it uses and keeps it on the rest
+     - not run: no ECO on release 2.0 is built
+   * - P7
+     - ``cg_force`` has one load, 545 um (median) to 1,269 um from the
+       switched spare clock gates, and an always-on spare clock gate keeps
+       ``SCE`` tied low, so in shift its registers drop out of the chain
+       while its enable register holds 0
+     - minor
+     - the integration notes give both steps and the distances
+     - not run: no change that uses a spare clock gate is built
+   * - P8
+     - only two spare flip-flops run on ``ring_clk``. A change that adds
+       three ring bits must clock a ``pclk`` spare from ``ring_clk``, and its
+       chain then mixes clocks, which the floorplan check and the chain
+       trace refuse
+     - minor
+     - the integration notes say that such a change moves the spare to
+       chain 7
+     - not run

@@ -914,6 +914,32 @@ of three typical changes, as printed by ``make spare-report`` for trial SP1.
      - ``spare_aon_31``
      - 120.8 um
 
+A change that uses spares must also keep these rules:
+
+- A spare AND2 or OR2 used as a clamp takes the clamp enable on its second
+  input (``iso_n`` for an AND clamp, ``iso`` for an OR clamp), and its
+  instance joins the isolation strategy of the UPF (an OR clamp needs a
+  strategy of its own, since the present one covers ``u_pyramid/idle``
+  alone). The four-state bench finds the clamps by the ``u_iso_clamp``
+  prefix and counts 42 clamp inputs, so its clamp list grows with the
+  change. The nearest always-on AND2 to a point on the fence edge is up to
+  362 um away on the west edge, 1,163 um on the south edge and 1,716 um on
+  the east edge (the placed database of trial SP1), because the always-on
+  clusters cover the always-on logic, which stands at the fence's west
+  edge.
+- A switched clock gate ORs its enable with ``cg_force``. That net has one
+  load, 545 um from a switched spare clock gate at the median and 1,269 um
+  at most (trial SP1), so the new wire takes the cluster's ``sg13g2_buf_8``.
+  An always-on clock gate also moves ``SCE`` from its tie to ``scan_en``, or
+  its registers leave the chain while the enable register holds 0.
+- Two spare flip-flops run on ``ring_clk``. A third ring bit needs a
+  ``pclk`` spare clocked from ``ring_clk`` and moved from its chain to chain
+  7, because every chain lies on one clock.
+- The spares that a change leaves unused keep dont_touch. The ECO repair of
+  release 1.2 (``flow/eco_change.py``) sets every start cell dont_touch and
+  clears it again at the end, which would leave the unused spares without
+  it.
+
 Report
 ~~~~~~
 
