@@ -1063,8 +1063,88 @@ off-state models are compared with the netlist in which
 every path through a VDD_PYR cell is cut, because those paths do not exist
 while the domain is off.
 
+Release 2.0
+-----------
+
+Release 2.0 is built from RTL by ``make final`` on release 1.2's floorplan,
+so that the chip can swap it in unchanged and the next change to it can be
+made in the metal layers alone. ``rtl/`` holds release 1.2's function (the
+settle wait of 1,093 cycles) and the ``revision`` field reads 2. The die and
+the core are release 1.2's figures, fixed in the floorplan settings, and the
+pins, the pin order, the SRAM places, the keep-out, the fence and the power
+grid follow from them as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - die, core, pins and pin order
+     - as listed above
+     - unchanged. The LEF's PIN sections and the pin order are byte-equal
+       to release 1.2's (``make views-as-release``)
+   * - netlist
+     - release 1.1's synthesis with the ECO's cones
+     - synthesized again from ``rtl/``, so the names of gates and nets
+       differ. Registers keep their RTL names
+   * - spare cells
+     - none
+     - clusters in both domains (Spare cells)
+   * - decap cells
+     - none, plain fill only
+     - ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every gap of the rows
+       of both domains that takes one, plain fill in the rest
+   * - timing models, both power states
+     - arcs of release 1.2's layout
+     - arcs of the new layout. Leakage includes the decap and spare cells
+   * - SPEF
+     - release 1.2's layout
+     - the new layout
+   * - LEF obstructions
+     - release 1.2's routing
+     - the new routing, with the same open keep-out
+   * - UPF
+     - ``u_pyramid`` in ``PD_PYR``
+     - unchanged. Switched spares, and decap and fill inside the fence, are
+       named under ``u_pyramid``
+   * - antenna diodes
+     - the ECO's repair counted each cell input's own Metal1
+     - every diode decision of the flow counts it
+
+Decap and fill
+~~~~~~~~~~~~~~
+
+The route stage fills the rows with decap cells after the last legalisation
+and before detailed routing, so that the router sees their Metal1 bars
+beside the pins that it reaches. ``filler_placement`` must close every gap,
+so it is given the plain fill cells as well, and those are taken out again
+and placed only after routing. The routed-design repair stage takes the
+decap cells out for its legalisation and places them again before each of
+its routes. Every decap and fill cell takes the rail of the rows it stands
+in, and those inside the fence are named under ``u_pyramid`` and join the
+fence group, so that the UPF's ``PD_PYR`` element and its check cover them.
+The decap cells carry Activ and GatPoly in the rows, which plain fill does
+not, and their leakage adds to the block's (Fill, and the figures of the
+release runs in ``runs/``).
+
+Antennas
+~~~~~~~~
+
+Every diode decision of the global route stage and of the routed-design
+repair adds each standard cell input's own Metal1 area over its gate area,
+from the cell LEF, to OpenROAD's cumulative ratio, as the kit's deck counts
+it and as release 1.2's ECO repair did. The router's jumper step runs before
+the diodes and is judged on OpenROAD's own ratio.
+
 Release 1.2
 -----------
+
+This section describes commit ``2665bbf``, which builds and signs off
+release 1.2. The ECO's patch, its configuration and its make targets are
+not in later commits, since release 2.0 carries the change in ``rtl/``.
+``flow/eco_change.py`` and ``flow/eco_picture.py`` stay as the base of the
+next ECO.
 
 Release 1.2 is made as a functional ECO on the routed database of release
 1.1 (commit ``41a2981``, run V8), so that the ports, the pins,
