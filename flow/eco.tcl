@@ -24,12 +24,10 @@ proc repair_routed_antennas {stage_dir passes} {
   check_antennas -verbose -report_file $stage_dir/antenna_pass_all.rpt
   set pins [llength [antenna_pins $stage_dir/antenna_pass_all.rpt]]
   for {set pass 1} {$pass <= $passes && $pins > 0} {incr pass} {
-    # the decap cells leave room for the diodes and are placed again, in
-    # the same gaps where nothing moved, before the nets are routed
-    remove_fillers
+    # The diodes go into the gaps that the decap cells left, since the
+    # router stops on a cell removed after its first pass (DRT-0297).
     set before [instance_names]
     set diodes [insert_antenna_diodes $stage_dir/antenna_pass_all.rpt antenna_routed 0 1]
-    place_decaps
     set rerouted {}
     foreach inst [added_since $before] {
       foreach iterm [$inst getITerms] {
