@@ -22,14 +22,15 @@ python=${PYTHON_EXE:-python3}
 threads=${THREADS:-4}
 fill_timeout=${FILL_TIMEOUT:-1800}
 density_timeout=${DENSITY_TIMEOUT:-3600}
-tech=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout
+pdk=${PDK_ROOT:-/opt/pdk}
+tech=$pdk/ihp-sg13g2/libs.tech/klayout
 filler=$tech/tech/scripts/filler.py
 deck=$tech/tech/drc/rule_decks/density.drc
 
 for tool in klayout "$python" timeout /usr/bin/time; do
   command -v "$tool" > /dev/null || { echo "FILL FAIL: $tool not found"; exit 1; }
 done
-for file in "$gds" "$def" "$filler" "$deck" "$tech/tech/macros/sg13g2_filler_ActGatP.lym"; do
+for file in "$gds" "$def" "$filler" "$deck" "$tech/tech/macros/sg13g2_filler_ActGatP.lym" "$tech/tech/macros/sg13g2_filler_Metal.lym"; do
   [ -f "$file" ] || { echo "FILL FAIL: $file not found"; exit 1; }
 done
 rm -rf "$out"
@@ -112,17 +113,42 @@ else:
 layout.write(sys.argv[3])
 PY
 
+# The kit's metal fill takes its fill-to-fill distances from a dialog and
+# keeps 1.5 um (Metal1, Metal2) and 2.0 um (Metal3 to Metal5) in batch mode.
+# A copy of the macro made at run time takes FILL_METAL_DISTANCES instead,
+# 0.6 um on every metal by default. The kit gives the fill-to-fill space as
+# 0.42 um in its filler rules (M1Fil.b to M5Fil.b) and its dialog, and as
+# 0.6 um in its rule values (MFil_b), and 0.6 um meets both. The large square
+# is then 2.6 um, well inside the 5 um of MFil.a2, and an 800 um window with
+# no wiring fills to 66%, under the 75% of MFil.k.
+distances=(${FILL_METAL_DISTANCES:-0.6 0.6 0.6 0.6 0.6})
+[ ${#distances[@]} -eq 5 ] || { echo "FILL FAIL: FILL_METAL_DISTANCES needs five values, Metal1 to Metal5"; exit 1; }
+macros=$out/kit/ihp-sg13g2/libs.tech/klayout/tech/macros
+mkdir -p "$macros"
+cp "$tech/tech/macros/sg13g2_filler_Metal.lym" "$macros/"
+for layer in 1 2 3 4 5; do
+  distance=${distances[layer - 1]}
+  awk -v value="$distance" 'BEGIN { exit !(value ~ /^[0-9]+(\.[0-9]+)?$/ && value >= 0.42 && value <= 3.0) }' \
+    || { echo "FILL FAIL: Metal$layer fill distance $distance is outside 0.42 to 3.0 um"; exit 1; }
+  sed -i "s/'distance_m$layer' => [0-9.]*/'distance_m$layer' => $distance/" "$macros/sg13g2_filler_Metal.lym"
+  [ "$(grep -cF "'distance_m$layer' => $distance" "$macros/sg13g2_filler_Metal.lym")" -eq 1 ] \
+    || { echo "FILL FAIL: the kit's metal fill macro changed, Metal$layer distance not set"; exit 1; }
+done
+echo "metal fill distances: ${distances[*]} um"
+
 export PDK=ihp-sg13g2 KLAYOUT_PATH=$tech
 
 # Each fill step is its own run of the kit's filler on the framed copy, so
 # that the steps run side by side and each is timed on its own. The kit's
 # cell library writes its preprocessed modules to the temporary folder under
-# fixed names, so every step gets a folder of its own to avoid a race.
+# fixed names, so every step gets a folder of its own to avoid a race. The
+# filler finds its macros under PDK_ROOT, which the metal step points at the
+# copy.
 fill_step() {
-  local name=$1
-  shift
+  local name=$1 root=$2
+  shift 2
   mkdir -p "$out/tmp_$name"
-  TMPDIR=$out/tmp_$name /usr/bin/time -f "%e s %M kB" -o "$out/fill_$name.time" timeout -k 30 "$fill_timeout" \
+  PDK_ROOT=$root TMPDIR=$out/tmp_$name /usr/bin/time -f "%e s %M kB" -o "$out/fill_$name.time" timeout -k 30 "$fill_timeout" \
     klayout -n sg13g2 -zz -r "$filler" -rd output_file="$out/fill_$name.gds" "$@" "$out/framed.gds" \
     > "$out/fill_$name.log" 2>&1
   local status=$?
@@ -226,7 +252,7 @@ PY
 
 if [ $fault_mode -eq 1 ]; then
   # fault: the filler without its ring must leave the block unfilled
-  fill_step metal -rd no_activ -rd no_topmetal
+  fill_step metal "$out/kit" -rd no_activ -rd no_topmetal
   measure "$out/fill_metal.gds" metal
   status=$?
   if [ $status -eq 1 ] && grep -q "^Metal1 fill 0.00 " "$out/fill_area.txt"; then
@@ -241,11 +267,11 @@ fi
 before_threads=$(( threads > 3 ? threads - 3 : 1 ))
 density "$out/unfilled.gds" before "$before_threads" &
 density_pid=$!
-fill_step activ -rd no_metal -rd no_topmetal &
+fill_step activ "$pdk" -rd no_metal -rd no_topmetal &
 activ_pid=$!
-fill_step metal -rd no_activ -rd no_topmetal &
+fill_step metal "$out/kit" -rd no_activ -rd no_topmetal &
 metal_pid=$!
-fill_step topmetal -rd no_activ -rd no_metal &
+fill_step topmetal "$pdk" -rd no_activ -rd no_metal &
 topmetal_pid=$!
 wait $activ_pid $metal_pid $topmetal_pid
 
@@ -265,11 +291,12 @@ after_status=$?
 wait $density_pid
 before_status=$?
 
-"$python" - "$out" $measured $before_status $after_status <<'PY'
+"$python" - "$out" $measured $before_status $after_status "${distances[@]}" <<'PY'
 import re
 import sys
 out = sys.argv[1]
-measured, before_status, after_status = map(int, sys.argv[2:])
+measured, before_status, after_status = map(int, sys.argv[2:5])
+distances = sys.argv[5:]
 names = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 failed = measured != 0
 
@@ -327,6 +354,7 @@ for layer in names:
     rows.append(f"{layer:10} {before[layer][1]:9.2f} {after[layer][1]:9.2f} {low:6.2f} {limit} {area}  {result}")
 report = "\n".join(rows)
 report += f"\n\ndensity area {after_total} um2 (the outline)\n"
+report += "metal fill distances " + ", ".join(f"Metal{index} {value} um" for index, value in enumerate(distances, 1)) + "\n"
 if "Activ" in after:
     activ = after["Activ"]
     if activ[1] < activ[2]:
