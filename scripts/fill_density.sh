@@ -37,6 +37,29 @@ rm -rf "$out"
 mkdir -p "$out"
 cp "$gds" "$out/unfilled.gds" || { echo "FILL FAIL: $gds not copied"; exit 1; }
 
+# The kit's metal fill takes its fill-to-fill distances from a dialog and
+# keeps 1.5 um (Metal1, Metal2) and 2.0 um (Metal3 to Metal5) in batch mode.
+# A copy of the macro made at run time takes FILL_METAL_DISTANCES instead,
+# 0.6 um on every metal by default. The kit gives the fill-to-fill space as
+# 0.42 um in its filler rules (M1Fil.b to M5Fil.b) and its dialog, and as
+# 0.6 um in its rule values (MFil_b), and 0.6 um meets both. The large square
+# is then 2.6 um, well inside the 5 um of MFil.a2, and an 800 um window with
+# no wiring fills to 66%, under the 75% of MFil.k.
+distances=(${FILL_METAL_DISTANCES:-0.6 0.6 0.6 0.6 0.6})
+[ ${#distances[@]} -eq 5 ] || { echo "FILL FAIL: FILL_METAL_DISTANCES needs five values, Metal1 to Metal5"; exit 1; }
+macros=$out/kit/ihp-sg13g2/libs.tech/klayout/tech/macros
+mkdir -p "$macros"
+cp "$tech/tech/macros/sg13g2_filler_Metal.lym" "$macros/"
+for layer in 1 2 3 4 5; do
+  distance=${distances[layer - 1]}
+  awk -v value="$distance" 'BEGIN { exit !(value ~ /^[0-9]+(\.[0-9]+)?$/ && value >= 0.42 && value <= 3.0) }' \
+    || { echo "FILL FAIL: Metal$layer fill distance $distance is outside 0.42 to 3.0 um"; exit 1; }
+  sed -i -E "s/^([[:space:]]*'distance_m$layer' => )[0-9]+(\.[0-9]+)?(,?)$/\1$distance\3/" "$macros/sg13g2_filler_Metal.lym"
+  [ "$(grep -cE "^[[:space:]]*'distance_m$layer' => $distance,?$" "$macros/sg13g2_filler_Metal.lym")" -eq 1 ] \
+    || { echo "FILL FAIL: the kit's metal fill macro changed, Metal$layer distance not set"; exit 1; }
+done
+echo "metal fill distances: ${distances[*]} um"
+
 # outline and droop-monitor keep-out
 "$python" - "$def" "${KEEPOUT_LAYERS:-Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4}" "${KEEPOUT_SIZE:-150}" > "$out/outline.txt" <<'PY' || { cat "$out/outline.txt"; echo "FILL FAIL: no outline or keep-out in $1"; exit 1; }
 import re
@@ -112,29 +135,6 @@ else:
     print("fault: no EdgeSeal ring")
 layout.write(sys.argv[3])
 PY
-
-# The kit's metal fill takes its fill-to-fill distances from a dialog and
-# keeps 1.5 um (Metal1, Metal2) and 2.0 um (Metal3 to Metal5) in batch mode.
-# A copy of the macro made at run time takes FILL_METAL_DISTANCES instead,
-# 0.6 um on every metal by default. The kit gives the fill-to-fill space as
-# 0.42 um in its filler rules (M1Fil.b to M5Fil.b) and its dialog, and as
-# 0.6 um in its rule values (MFil_b), and 0.6 um meets both. The large square
-# is then 2.6 um, well inside the 5 um of MFil.a2, and an 800 um window with
-# no wiring fills to 66%, under the 75% of MFil.k.
-distances=(${FILL_METAL_DISTANCES:-0.6 0.6 0.6 0.6 0.6})
-[ ${#distances[@]} -eq 5 ] || { echo "FILL FAIL: FILL_METAL_DISTANCES needs five values, Metal1 to Metal5"; exit 1; }
-macros=$out/kit/ihp-sg13g2/libs.tech/klayout/tech/macros
-mkdir -p "$macros"
-cp "$tech/tech/macros/sg13g2_filler_Metal.lym" "$macros/"
-for layer in 1 2 3 4 5; do
-  distance=${distances[layer - 1]}
-  awk -v value="$distance" 'BEGIN { exit !(value ~ /^[0-9]+(\.[0-9]+)?$/ && value >= 0.42 && value <= 3.0) }' \
-    || { echo "FILL FAIL: Metal$layer fill distance $distance is outside 0.42 to 3.0 um"; exit 1; }
-  sed -i "s/'distance_m$layer' => [0-9.]*/'distance_m$layer' => $distance/" "$macros/sg13g2_filler_Metal.lym"
-  [ "$(grep -cF "'distance_m$layer' => $distance" "$macros/sg13g2_filler_Metal.lym")" -eq 1 ] \
-    || { echo "FILL FAIL: the kit's metal fill macro changed, Metal$layer distance not set"; exit 1; }
-done
-echo "metal fill distances: ${distances[*]} um"
 
 export PDK=ihp-sg13g2 KLAYOUT_PATH=$tech
 
