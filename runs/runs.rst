@@ -918,6 +918,20 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - 1,639,187 with SRAMs (tree stage)
      - :doc:`spares`
+   * - FK and FD, the kit's fill and density deck on a copy of run V10's
+       ECO'd GDS (``scripts/fill_density.sh``), with the kit's metal fill
+       distances (FK) and with 0.6 um (FD)
+     - 6cc7718 (FK), bcab6e3 (FD)
+     - Metal1 to Metal5 at 23.53 to 28.76% in FK. Metal4 at 44.04% and
+       Metal5 at 50.63% in FD, Metal1 to Metal3 at 31.02 to 32.93%, against
+       35 to 60%. Activ 31.42% in both
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - kit's metal fill table 0 markers (FD)
+     - n/a
+     - :doc:`fill_density`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
