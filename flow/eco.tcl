@@ -56,6 +56,56 @@ proc repair_routed_antennas {stage_dir passes} {
   return $pins
 }
 
+# Buffers whose net misses the slew limit on the extracted wires are sized
+# up. repair_design judges a routed net on its own wire estimate, and in run
+# V11 it left a buf_2 of the scan enable tree driving 1,400 um of wire to
+# the spare flip-flops at 1.24 ns against 1.0 ns.
+proc upsize_slew_drivers {stage_dir sizes} {
+  set block [ord::get_db_block]
+  set upsized 0
+  for {set pass 0} {$pass < [llength $sizes]} {incr pass} {
+    set report $stage_dir/slew_violators.rpt
+    report_check_types -max_slew -violators > $report
+    set handle [open $report]
+    set drivers [dict create]
+    while {[gets $handle line] >= 0} {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set slash [string last / $pin_name]
+      if {$slash < 0} {
+        continue
+      }
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst == "NULL"} {
+        error "eco: pin $pin_name of the slew report not found"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] 1
+        }
+      }
+    }
+    close $handle
+    file delete $report
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set index [lsearch $sizes [[$inst getMaster] getName]]
+      if {$index >= 0 && $index < [llength $sizes] - 1 && ![$inst isDoNotTouch]} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+    incr upsized $changed
+  }
+  return $upsized
+}
+
 # Guides for the nets that lost their wires come from a whole global route,
 # which the detailed router follows only for those nets. The incremental
 # global route accepted overflow instead of a detour and guided a hold
@@ -287,6 +337,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   puts "eco: [buffer_macro_outputs $::env(ECO_MACRO_OUTPUT_FRACTION) $::env(ECO_MACRO_OUTPUT_BUFFER) macro_output] SRAM output buffers"
   set_dont_use $::env(ECO_WEAK_BUFFERS)
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  puts "eco: [upsize_slew_drivers $::env(STAGE_DIR) $::env(ECO_BUFFER_SIZES)] buffers sized up for the slew on the extracted wires"
   # Timing is repaired in every round, since the buffers of repair_design
   # change it.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
