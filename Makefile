@@ -528,29 +528,40 @@ scan-shift:
 fourstate-gate:
 	tests/fourstate/run.sh --netlist $(FOURSTATE_NETLIST) --out $(FOURSTATE_OUT) $(FOURSTATE_MODES)
 
-# whole sign-off: the command's checks at every corner and mode, then the
+# whole sign-off: the command's checks at every corner and mode, and the
 # project's own scripts on the final netlist and database. Every step runs,
-# and the target fails if any of them failed.
-# The views' read-back checks run after the sign-off and count as one of
-# the own scripts, so that a failing view does not stop the sign-off.
-signoff: final $(VIEW_FILES)
-	@rm -f $(BUILD)/signoff_status.txt
-	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(BUILD)/signoff_status.txt
-	-$(MAKE) views; echo "views $$?" >> $(BUILD)/signoff_status.txt
-	-$(MAKE) views-as-release; echo "views_as_release $$?" >> $(BUILD)/signoff_status.txt
-	-$(MAKE) views-as-release-fault; echo "views_as_release_fault $$?" >> $(BUILD)/signoff_status.txt
-	-tests/scan/run.sh --fault --chains $(SCAN_CHAIN_LOG) $(SCAN_NETLIST); echo "scan_shift $$?" >> $(BUILD)/signoff_status.txt
-	-tests/fourstate/run.sh --netlist $(FOURSTATE_NETLIST) $(FOURSTATE_MODES); echo "fourstate_gate $$?" >> $(BUILD)/signoff_status.txt
-	-$(MAKE) check-final; echo "floorplan_check $$?" >> $(BUILD)/signoff_status.txt
-	-$(MAKE) clock-report; echo "clock_report $$?" >> $(BUILD)/signoff_status.txt
-	-$(MAKE) register-hold; echo "register_hold $$?" >> $(BUILD)/signoff_status.txt
-	-$(MAKE) ir; echo "ir_drop $$?" >> $(BUILD)/signoff_status.txt
-	-$(MAKE) ir-faults; echo "ir_drop_faults $$?" >> $(BUILD)/signoff_status.txt
-	-$(MAKE) antenna-strict; echo "antenna_strict $$?" >> $(BUILD)/signoff_status.txt
-	-$(MAKE) spare-report; echo "spare_report $$?" >> $(BUILD)/signoff_status.txt
-	-$(MAKE) spare-report-faults; echo "spare_report_faults $$?" >> $(BUILD)/signoff_status.txt
+# and the target fails if any of them failed. The command and the own
+# scripts are two targets, so that make -j2 signoff runs them side by side.
+# The views' read-back checks count as one of the own scripts, so that a
+# failing view does not stop the sign-off.
+SIGNOFF_STATUS := $(BUILD)/signoff_status
+.PHONY: signoff-command signoff-scripts
+signoff: signoff-command signoff-scripts
+	@cat $(SIGNOFF_STATUS)/command.txt $(SIGNOFF_STATUS)/scripts.txt > $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -v ' 0$$' $(BUILD)/signoff_status.txt > /dev/null
+
+signoff-command: final $(VIEW_FILES)
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/command.txt
+	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo "signoff $$?" > $(SIGNOFF_STATUS)/command.txt
+
+signoff-scripts: final $(VIEW_FILES)
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) views; echo "views $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) views-as-release; echo "views_as_release $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) views-as-release-fault; echo "views_as_release_fault $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-tests/scan/run.sh --fault --chains $(SCAN_CHAIN_LOG) $(SCAN_NETLIST); echo "scan_shift $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-tests/fourstate/run.sh --netlist $(FOURSTATE_NETLIST) $(FOURSTATE_MODES); echo "fourstate_gate $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) check-final; echo "floorplan_check $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) clock-report; echo "clock_report $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) register-hold; echo "register_hold $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) ir; echo "ir_drop $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) ir-faults; echo "ir_drop_faults $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) antenna-strict; echo "antenna_strict $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) spare-report; echo "spare_report $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) spare-report-faults; echo "spare_report_faults $$?" >> $(SIGNOFF_STATUS)/scripts.txt
 
 # hold slack of the sequencer's state and count registers at the fast
 # corner in func, on the netlist view
