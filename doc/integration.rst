@@ -877,17 +877,24 @@ stage gives the figures on the right.
      - -0.162 ns, -1.169 ns
      - -0.180 ns, -1.254 ns
 
-The spares take 5.6% of the placed logic's area, above the 1 to 3% that the
-plan expected. That figure holds for a cover of the logic alone, but the
-always-on domain is mostly channels and strips 60 to 100 um wide, along
-which a cluster at mid-width reaches 170 to 210 um. The switched domain is compact
-and stays near the expected share.
+Trial SP1 was then taken through ``make final`` at commit ``8bf0253``. On
+its final database ``make spare-report`` passes with the same clusters, the
+farthest logic cells at 144.4 um (``PD_AON``) and 140.4 um (``PD_PYR``),
+spare areas of 8.77% and 3.57% of the domains' logic, and a utilisation of
+58.42% with the spares and 57.21% without. The router ended with no
+violation, and the UPF check and the floorplan check pass on that database.
 
-Repair may size a spare flip-flop up, because its output drives the next
-scan input. In trial SP1, 9 of the 108 always-on spare flip-flops became
-``sg13g2_sdfrbp_2``. The clock tree stage of the same build (with the
-clock tree script of commit ``8bf0253``) gave every spare flip-flop a leaf
-of its domain's tree.
+The spares take 5.6% of the placed logic's area and 5.1% of the final
+logic's, above the 1 to 3% that the plan expected. That figure holds for a
+cover of the logic alone, but the always-on domain is mostly channels and
+strips 60 to 100 um wide, along which a cluster at mid-width reaches 170 to
+210 um. The switched domain is compact and stays near the expected share.
+
+The clock tree stage gives every spare flip-flop a leaf of its domain's
+tree. Repair may size a spare flip-flop up, because its output drives the
+next scan input. In the final database of trial SP1, 10 of the 108
+always-on and 2 of the 114 switched spare flip-flops are
+``sg13g2_sdfrbp_2``.
 
 Changes and clusters
 ~~~~~~~~~~~~~~~~~~~~
@@ -896,7 +903,8 @@ A change is made in the metal layers only. It clears dont_touch on the
 spares that it uses, since the database refuses to connect a pin of a
 dont_touch cell (ODB-0369), disconnects their inputs from the tie cells and
 connects them to the new nets. The table gives the cluster that serves each
-of three typical changes, as printed by ``make spare-report`` for trial SP1.
+of three typical changes, as printed by ``make spare-report`` on the final
+database of trial SP1.
 
 .. list-table::
    :header-rows: 1
@@ -906,13 +914,13 @@ of three typical changes, as printed by ``make spare-report`` for trial SP1.
      - Distance from the unit's centre
    * - one more ring register bit
      - ``spare_aon_ring``, flip-flops on ``ring_clk``
-     - 10.9 um
+     - 14.1 um
    * - one more clamp on a switched-domain output
      - ``spare_aon_clamp``
-     - 21.2 um
+     - 30.7 um
    * - a gate in the line scheduler's control
      - ``spare_aon_31``
-     - 120.8 um
+     - 121.6 um
 
 A change that uses spares must also keep these rules:
 

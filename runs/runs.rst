@@ -905,17 +905,18 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - :doc:`mutants`
-   * - SP1, spare cells of release 2.0: ``make place`` and ``make cts`` in an
-       empty build folder, then ``make spare-report`` on the placed database
-     - 361d5dc (tree stage 8bf0253)
-     - clock tree; 54 always-on and 57 switched clusters, 5.6% of the placed
-       logic's area, farthest logic cell 141.1 um from a cluster of its
-       domain
-     - +0.058 (tree stage); -0.162 at placement
-     - 0.000 (tree stage); -1.169 at placement
-     - +0.025 (tree stage)
+   * - SP1, spare cells of release 2.0: ``make place``, ``make cts`` and
+       ``make final`` in an empty build folder, ``make spare-report`` on the
+       placed and the final database
+     - 361d5dc (from the tree stage 8bf0253)
+     - final; 54 always-on and 57 switched clusters, 5.1% of the final
+       logic's area, farthest logic cell 144.4 um from a cluster of its
+       domain; no sign-off run
+     - +0.401 (routed repair); -0.162 at placement
+     - 0.000 (routed repair); -1.169 at placement
+     - +0.046 (routed repair)
      - n/a
-     - n/a
+     - 0 router violations
      - 1,639,187 with SRAMs (tree stage)
      - :doc:`spares`
    * - FK and FD, the kit's fill and density deck on a copy of run V10's

@@ -1,9 +1,10 @@
 Spare cells
 ===========
 
-Trial SP1 built release 2.0's spare cells into the flow of release 1.2's
-RTL (commit ``361d5dc``, ``make place THREADS=4`` and ``make cts
-THREADS=4`` in an empty build folder). The spare stage runs between global
+Trial SP1 built release 2.0's spare cells into the flow of release 1.1's
+RTL, which ``make final`` builds for release 1.2 (commit ``361d5dc``,
+``make place THREADS=4`` and ``make cts THREADS=4`` in an empty build
+folder). The spare stage runs between global
 placement and the chain stitch, and ``make spare-report
 SPARE_INPUT=build/demosaic/5_place/demosaic.odb`` judged the placed
 database.
@@ -99,6 +100,42 @@ on a copy in which one switched spare NAND2 is renamed out of
 Repair sized 9 of the 108 always-on spare flip-flops up to
 ``sg13g2_sdfrbp_2``, since each drives the next scan input.
 
+Final database
+--------------
+
+The build was then taken on through ``make final THREADS=4`` at commit
+``8bf0253``. Global route took 465 s (setup -0.223 ns after its repair),
+detailed route 728 s, and the routed repair two rounds of 629 and 579 s, of
+which the first was kept. ``make spare-report`` on the final database::
+
+    spare farthest AON _09130_ 144.4 um from cluster 30
+    spare farthest PYR u_pyramid/_17182_ 140.4 um from cluster 52
+    spare area AON 17476.3 um2, 8.77% of the logic's 199228 um2
+    spare area PYR 16968.3 um2, 3.57% of the logic's 475953 um2
+    spare utilization 58.42% with spares, 57.21% without
+    spare report: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final database of trial SP1
+   * - setup and hold WNS after the routed repair (flow's extraction)
+     - +0.401 ns, +0.046 ns
+   * - flow's slew misses left after the routed repair, at its 30% margin
+     - 11
+   * - router violations, antenna nets
+     - 0, 0
+   * - scan chains (``make scan-shift`` on the final netlist)
+     - every chain 0 mismatches, trace and fault runs pass
+   * - UPF check (``flow/views_upf_check.tcl``), floorplan check
+     - pass, pass
+   * - spare flip-flops sized up by repair
+     - 10 of 108 always-on, 2 of 114 switched
+
 Not run in trial SP1: sign-off (``structure``, ``equiv``, ``rtl``,
-``gatesim``, ``routing``, ``drc``), ``make views`` and the decap figures,
-which need the route stage of release 2.0.
+``gatesim``, ``routing``, ``drc``), ``make views`` beyond its UPF check,
+and the decap figures, which need the route stage of release 2.0. The
+report's decap lines were checked only on a copy with three
+``sg13g2_decap_8`` on VDD and two ``sg13g2_decap_4`` on VDD_PYR added
+(38.1 and 14.5 um2, 2.4 and 0.8 nW at the typical corner).
