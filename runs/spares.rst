@@ -1,10 +1,10 @@
 Spare cells
 ===========
 
-Trial SP1 built release 2.0's spare cells into the flow of release 1.1's
-RTL, which ``make final`` builds for release 1.2 (commit ``361d5dc``,
-``make place THREADS=4`` and ``make cts THREADS=4`` in an empty build
-folder). The spare stage runs between global
+Trial SP1 built release 2.0's spare cells into the flow on the RTL in
+``rtl/``, which is release 1.1's and the base of the release 1.2 ECO
+(commit ``361d5dc``, ``make place THREADS=4`` and ``make cts THREADS=4`` in
+an empty build folder). The spare stage runs between global
 placement and the chain stitch, and ``make spare-report
 SPARE_INPUT=build/demosaic/5_place/demosaic.odb`` judged the placed
 database.
