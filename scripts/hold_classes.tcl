@@ -290,6 +290,11 @@ foreach clock {pclk ring_clk} {
 }
 foreach gate [get_cells -hierarchical * -filter "ref_name == $::env(CLOCK_GATE_CELL)"] {
   set pin [get_pins [get_full_name $gate]/CLK]
+  # spare gates have their clock tied and belong to no tree
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver != "" && [string match "sg13g2_tie*" [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
   lassign [tree_of $pin] above root padding
   set key "pclk [domain [get_full_name $gate]] gate [get_full_name $gate]"
   dict lappend trees $key [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $padding]
