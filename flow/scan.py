@@ -117,6 +117,15 @@ def first_stage(flop, clocks):
     return False
 
 
+def snake(flops, band, downward):
+    flops = sorted(flops, key=lambda inst: (inst.getLocation()[1] // band, inst.getLocation()[0]))
+    walk = []
+    for row in sorted({inst.getLocation()[1] // band for inst in flops}, reverse=downward):
+        members = [inst for inst in flops if inst.getLocation()[1] // band == row]
+        walk += members if row % 2 == 0 else members[::-1]
+    return walk
+
+
 def order(flops, chains):
     # vertical strips of equal count, each walked up and down in bands
     flops = sorted(flops, key=lambda inst: inst.getLocation()[0])
@@ -125,12 +134,13 @@ def order(flops, chains):
     band = 40 * block.getDbUnitsPerMicron()
     ordered = []
     for strip in strips:
-        strip.sort(key=lambda inst: (inst.getLocation()[1] // band, inst.getLocation()[0]))
-        walk = []
-        for row in sorted({inst.getLocation()[1] // band for inst in strip}):
-            members = [inst for inst in strip if inst.getLocation()[1] // band == row]
-            walk += members if row % 2 == 0 else members[::-1]
-        ordered.append(walk)
+        # The spare flip-flops lead each chain, walked down from the scan
+        # input on the north edge. Mixed in among the others, each took two
+        # hold buffers, since the spares' clock branch is not that of the
+        # registers around them (79 hold buffers at the tree stage became 242).
+        spares = [inst for inst in strip if re.match(r"^(.*/)?spare_", inst.getName())]
+        others = [inst for inst in strip if not re.match(r"^(.*/)?spare_", inst.getName())]
+        ordered.append(snake(spares, band, True) + snake(others, band, False))
     return ordered
 
 
