@@ -773,7 +773,8 @@ register of ``u_pyramid``. The cluster next to the register ring takes
 ``ring_clk`` in place of ``pclk``, for one more bit of the ring. Each
 flip-flop is stitched into a chain of its own domain and clock, so every
 chain still lies in one domain and on one clock, and the chain flush tests
-the spare's scan path. A change then connects only ``D``, ``Q`` and, where
+the spare's scan path. The spares of a chain come first after its scan
+input, walked from north to south, and the chain's registers follow. A change then connects only ``D``, ``Q`` and, where
 needed, ``RESET_B``.
 
 The spare clock gate has its clock input tied low until a change connects

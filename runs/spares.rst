@@ -48,6 +48,27 @@ now stops at a driver without one, and the gate joins no tree (commit
 ``8bf0253``). The stage then passed, and every spare flip-flop has a leaf
 (``clkbuf_leaf_*`` on 219 of 222, a branch buffer on the other three).
 
+The tree stage added 242 hold buffers, against 79 on the same placement
+without spares (``make hold-classes``): 207 on scan shift paths and 30 on
+always-on to pyramid paths, against 75 and 1. With the spare flip-flops
+mixed in among the registers of the chains, every spare added two shift
+hops between clock branches. From commit ``37420c5`` the spares lead each
+chain, and the count fell to 195 (162 scan shift, 28 always-on to
+pyramid). The rest follows from the tree itself. The always-on spare
+flip-flops in the east strip and the south corridor stand far from any
+other ungated register, and their leaves arrive up to 3.604 ns at the slow
+corner against a mean of 2.848 ns, so the ungated always-on tree spreads
+over 1.024 ns instead of 0.207 ns. The tree builder then balanced the L0
+column's gated branches 40 to 70 ps earlier than the ungated registers,
+which took the shift hold buffers between them::
+
+    pclk always-on registers (no gate)  972  2.581  2.848  3.604  1.024  (slow min, mean, max, skew)
+        36  scan shift: root -> u_line_store_l0.u_hold_gate.u_cell
+        19  scan shift: root -> u_line_store_l0.u_column_gate.u_cell
+
+Setup at the tree stage is +0.055 ns with the spares and +0.058 ns
+without. These late leaves are not fixed.
+
 Results
 -------
 
