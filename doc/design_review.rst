@@ -381,8 +381,8 @@ rerun where a finding needed a figure, which gave rows P1 to P8.
      - serious
      - switched spares are named under ``u_pyramid/``
      - ``make views`` with its UPF check, and the supply check of
-       ``make spare-report`` (trial SP1: the UPF check passes on its clock
-       tree database and fails on a copy with one switched spare NAND2
+       ``make spare-report`` (trial SP1: both pass on its final database,
+       and the UPF check fails on a copy with one switched spare NAND2
        named outside ``u_pyramid``)
    * - P1
      - the clock tree stage walks back from every clock gate's ``CLK`` to

@@ -878,12 +878,13 @@ stage gives the figures on the right.
      - -0.162 ns, -1.169 ns
      - -0.180 ns, -1.254 ns
 
-Trial SP1 was then taken through ``make final`` at commit ``8bf0253``. On
+Trial SP1 was then taken through ``make final`` at commit ``37420c5``. On
 its final database ``make spare-report`` passes with the same clusters, the
-farthest logic cells at 144.4 um (``PD_AON``) and 140.4 um (``PD_PYR``),
-spare areas of 8.77% and 3.57% of the domains' logic, and a utilisation of
-58.42% with the spares and 57.21% without. The router ended with no
-violation, and the UPF check and the floorplan check pass on that database.
+farthest logic cells at 144.3 um (``PD_AON``, a clamp) and 140.3 um
+(``PD_PYR``), spare areas of 8.80% and 3.57% of the domains' logic, and a
+utilisation of 58.40% with the spares and 57.18% without. The router ended
+with no violation, and ``make views`` with its UPF check and the floorplan
+check pass on that database.
 
 The spares take 5.6% of the placed logic's area and 5.1% of the final
 logic's, above the 1 to 3% that the plan expected. That figure holds for a
@@ -893,8 +894,8 @@ strips 60 to 100 um wide, along which a cluster at mid-width reaches 170 to
 
 The clock tree stage gives every spare flip-flop a leaf of its domain's
 tree. Repair may size a spare flip-flop up, because its output drives the
-next scan input. In the final database of trial SP1, 10 of the 108
-always-on and 2 of the 114 switched spare flip-flops are
+next scan input. In the final database of trial SP1, 19 of the 108
+always-on and 3 of the 114 switched spare flip-flops are
 ``sg13g2_sdfrbp_2``.
 
 Changes and clusters
@@ -915,13 +916,13 @@ database of trial SP1.
      - Distance from the unit's centre
    * - one more ring register bit
      - ``spare_aon_ring``, flip-flops on ``ring_clk``
-     - 14.1 um
+     - 13.5 um
    * - one more clamp on a switched-domain output
      - ``spare_aon_clamp``
-     - 30.7 um
+     - 34.1 um
    * - a gate in the line scheduler's control
      - ``spare_aon_31``
-     - 121.6 um
+     - 121.8 um
 
 A change that uses spares must also keep these rules:
 

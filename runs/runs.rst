@@ -908,13 +908,13 @@ parasitics (placement estimate before routing, extraction after it).
    * - SP1, spare cells of release 2.0: ``make place``, ``make cts`` and
        ``make final`` in an empty build folder, ``make spare-report`` on the
        placed and the final database
-     - 361d5dc (from the tree stage 8bf0253)
-     - final; 54 always-on and 57 switched clusters, 5.1% of the final
-       logic's area, farthest logic cell 144.4 um from a cluster of its
-       domain; no sign-off run
-     - +0.401 (routed repair); -0.162 at placement
+     - 361d5dc (placement), 37420c5 (final)
+     - final and views; 54 always-on and 57 switched clusters, 5.1% of the
+       final logic's area, farthest logic cell 144.3 um from a cluster of
+       its domain; no sign-off run
+     - +0.536 (routed repair); -0.162 at placement
      - 0.000 (routed repair); -1.169 at placement
-     - +0.046 (routed repair)
+     - +0.049 (routed repair)
      - n/a
      - 0 router violations
      - 1,639,187 with SRAMs (tree stage)

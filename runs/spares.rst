@@ -124,39 +124,59 @@ Repair sized 9 of the 108 always-on spare flip-flops up to
 Final database
 --------------
 
-The build was then taken on through ``make final THREADS=4`` at commit
-``8bf0253``. Global route took 465 s (setup -0.223 ns after its repair),
-detailed route 728 s, and the routed repair two rounds of 629 and 579 s, of
-which the first was kept. ``make spare-report`` on the final database::
+The build was taken on through ``make final THREADS=4`` twice: at commit
+``8bf0253``, and again at ``37420c5`` with the spares leading the chains.
+The figures below are from the second. Global route took 869 s (465 s in
+the first), detailed route 716 s, and the routed repair two rounds of 861
+and 615 s, of which the first was kept. ``make spare-report`` on the final
+database::
 
-    spare farthest AON _09130_ 144.4 um from cluster 30
-    spare farthest PYR u_pyramid/_17182_ 140.4 um from cluster 52
-    spare area AON 17476.3 um2, 8.77% of the logic's 199228 um2
-    spare area PYR 16968.3 um2, 3.57% of the logic's 475953 um2
-    spare utilization 58.42% with spares, 57.21% without
+    spare farthest AON u_iso_clamp.clamp_rgb\[11\].u_cell 144.3 um from cluster clamp
+    spare farthest PYR u_pyramid/_17182_ 140.3 um from cluster 2
+    spare area AON 17509.0 um2, 8.80% of the logic's 198974 um2
+    spare area PYR 16971.9 um2, 3.57% of the logic's 475669 um2
+    spare utilization 58.40% with spares, 57.18% without
     spare report: PASS
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Final database of trial SP1
+     - First final (``8bf0253``)
+     - Second final (``37420c5``)
    * - setup and hold WNS after the routed repair (flow's extraction)
      - +0.401 ns, +0.046 ns
+     - +0.536 ns, +0.049 ns
    * - flow's slew misses left after the routed repair, at its 30% margin
      - 11
+     - 10
    * - router violations, antenna nets
      - 0, 0
-   * - scan chains (``make scan-shift`` on the final netlist)
-     - every chain 0 mismatches, trace and fault runs pass
-   * - UPF check (``flow/views_upf_check.tcl``), floorplan check
+     - 0, 0
+   * - farthest logic cell, ``PD_AON`` and ``PD_PYR``
+     - 144.4 um, 140.4 um
+     - 144.3 um, 140.3 um
+   * - spare flip-flops sized up by repair, always-on and switched
+     - 10 of 108, 2 of 114
+     - 19 of 108, 3 of 114
+   * - scan shift of the final netlist (``make scan-shift``)
+     - pass, 0 mismatches
+     - pass, 0 mismatches
+   * - UPF check, floorplan check
      - pass, pass
-   * - spare flip-flops sized up by repair
-     - 10 of 108 always-on, 2 of 114 switched
+     - pass, pass
+   * - ``make views`` and its checks (empty views folder)
+     - pass
+     - pass, Liberty against the netlist within 0.0031 ns
+
+A second ``make views`` over the first one's folder failed its Liberty
+check with 108 port slacks up to 0.223 ns apart, because the views rules
+rebuilt the fast Liberty and every netlist slack but kept the slow Liberty
+of the first final database. Built again in an empty folder, the views of
+the second final pass every check.
 
 Not run in trial SP1: sign-off (``structure``, ``equiv``, ``rtl``,
-``gatesim``, ``routing``, ``drc``), ``make views`` beyond its UPF check,
-and the decap figures, which need the route stage of release 2.0. The
+``gatesim``, ``routing``, ``drc``) and the decap figures, which need the route stage of release 2.0. The
 report's decap lines were checked only on a copy with three
 ``sg13g2_decap_8`` on VDD and two ``sg13g2_decap_4`` on VDD_PYR added
 (38.1 and 14.5 um2, 2.4 and 0.8 nW at the typical corner).
