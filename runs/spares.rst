@@ -4,8 +4,8 @@ Spare cells
 Trial SP1 built release 2.0's spare cells into the flow on the RTL in
 ``rtl/``, which is release 1.1's and the base of the release 1.2 ECO
 (commit ``361d5dc``, ``make place THREADS=4`` and ``make cts THREADS=4`` in
-an empty build folder). The spare stage runs between global
-placement and the chain stitch, and ``make spare-report
+an empty build folder). The spare stage runs between global placement and
+the chain stitch, and ``make spare-report
 SPARE_INPUT=build/demosaic/5_place/demosaic.odb`` judged the placed
 database.
 
@@ -58,9 +58,10 @@ pyramid). The rest follows from the tree itself. The always-on spare
 flip-flops in the east strip and the south corridor stand far from any
 other ungated register, and their leaves arrive up to 3.604 ns at the slow
 corner against a mean of 2.848 ns, so the ungated always-on tree spreads
-over 1.024 ns instead of 0.207 ns. The tree builder then balanced the L0
-column's gated branches 40 to 70 ps earlier than the ungated registers,
-which took the shift hold buffers between them::
+over 1.024 ns instead of 0.207 ns. The L0 column's gated registers now
+arrive 40 to 70 ps before the mean of the ungated ones, where they arrived
+10 to 25 ps after it without spares, and most of the new shift hold
+buffers lie between the two::
 
     pclk always-on registers (no gate)  972  2.581  2.848  3.604  1.024  (slow min, mean, max, skew)
         36  scan shift: root -> u_line_store_l0.u_hold_gate.u_cell
@@ -176,7 +177,7 @@ of the first final database. Built again in an empty folder, the views of
 the second final pass every check.
 
 Not run in trial SP1: sign-off (``structure``, ``equiv``, ``rtl``,
-``gatesim``, ``routing``, ``drc``) and the decap figures, which need the route stage of release 2.0. The
-report's decap lines were checked only on a copy with three
-``sg13g2_decap_8`` on VDD and two ``sg13g2_decap_4`` on VDD_PYR added
-(38.1 and 14.5 um2, 2.4 and 0.8 nW at the typical corner).
+``gatesim``, ``routing``, ``drc``) and the decap figures, which need the
+route stage of release 2.0. The report's decap lines were checked only on
+a copy with three ``sg13g2_decap_8`` on VDD and two ``sg13g2_decap_4`` on
+VDD_PYR added (38.1 and 14.5 um2, 2.4 and 0.8 nW at the typical corner).
