@@ -933,6 +933,48 @@ parasitics (placement estimate before routing, extraction after it).
      - kit's metal fill table 0 markers (FD)
      - n/a
      - :doc:`fill_density`
+   * - T1, trial of the decap and antenna stages: release 1.1's RTL,
+       ``make final`` in a clone with run V10's stages copied in (the
+       floorplan gave run V10's database byte for byte)
+     - a7dc2c3 to 95d4c50
+     - final. The route stage first stopped on DPL-0002 (decap cells alone
+       cannot close every gap), then the repair stage on DRT-0297; each
+       was fixed and the stage run again. 0 markers under
+       ``make antenna-strict``
+     - +0.382 (routed repair)
+     - 0.000
+     - +0.051 (routed repair)
+     - n/a
+     - 0 router violations
+     - n/a
+     - :doc:`release20`
+   * - V11, record run of release 2.0: ``make signoff THREADS=7
+       SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in a fresh clone, empty build
+       folder
+     - 95d4c50
+     - sign-off: ``SIGNOFF FAIL``, 28 passed, failed ``electrical`` (19
+       pins of the scan enable tree at 1.24 ns against 1.0 ns, slow
+       corner). The own scripts were not completed (:doc:`release20`)
+     - +0.430
+     - 0.000
+     - +0.052
+     - n/a
+     - 0 (sign-off ``drc``), 0 router violations
+     - 713,132
+     - :doc:`release20`
+   * - T2, run V11's routed database through the changed repair stage
+       (``make final`` with run V11's stages 1 to 7 copied in), sign-off's
+       timing checks and the own scripts on it
+     - f624f0c
+     - final; ``electrical``, ``slack`` and ``clocks`` of sign-off (see
+       :doc:`release20`)
+     - +0.433 (routed repair)
+     - 0.000
+     - +0.052 (routed repair)
+     - n/a
+     - 0 router violations
+     - n/a
+     - :doc:`release20`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

@@ -1,0 +1,223 @@
+Release 2.0 runs
+================
+
+Release 2.0 is built from ``rtl/`` on release 1.2's floorplan, with spare
+clusters in both domains, decap cells in the rows and each cell input's own
+Metal1 in every antenna decision. Trial T1 tried the decap and antenna
+stages on release 1.1's RTL, record run V11 built the whole release, and
+trial T2 took run V11's routed database through the repair stage that its
+failure asked for. The release run has not been made yet.
+
+Trial T1: decap and antennas
+----------------------------
+
+T1 ran ``make final THREADS=6`` in a clone of ``a7dc2c3`` with run V10's
+stage folders copied in. The floorplan with the fixed die and core gave
+run V10's floorplan database byte for byte, and so did the power grid and
+global placement stages. The route stage first stopped::
+
+    [ERROR DPL-0002] Could not fill gap of 1249 sites (599.52x3.78 um) at (608.64, 11.34) um between ? and clkbuf_0_pclk
+
+``filler_placement`` must close every gap, and the widths of
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` alone cannot. It now gets the
+plain fill cells too, which are taken out again before detailed routing
+and placed after it (``c1cf86e``). Routing then took 1,186 s with 0
+violations (run V10: about the same iterations, 5,448 and 5,521 violations
+after the first pass). The first repair round stopped in its antenna pass::
+
+    [ERROR DRT-0297] inst DECAP_26_2026 not found in db
+
+The pass had taken every decap cell out to make room for its diodes and
+placed them again, but the detailed router keeps the cells of its first
+run in the session. The diodes now go into the gaps that the decap cells
+leave (``95d4c50``), and the round passed: setup +0.382 ns and hold +0.051
+ns, with one diode in the antenna pass. ``make antenna-strict`` on T1's GDS
+found 0 markers, and the UPF check passed on its database and failed on
+the copy with one decap cell of the fence moved to VDD
+(``tests/faults/decap_supply.tcl``).
+
+Record run V11
+--------------
+
+V11 ran ``make signoff THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in
+a fresh clone at ``95d4c50`` with an empty build folder. A first start at
+``2c001bf`` was stopped in global placement once T1 showed the DRT-0297
+stop. The flow took about 1 h 45 min, of which the repair stage took 55
+min in two rounds, and sign-off 27 min more for ``drc``::
+
+    SIGNOFF FAIL demosaic (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``electrical`` failed at the slow corner in all three modes on 19 pins of
+one net of the scan enable tree::
+
+    fanout3457/A        1.000    1.241   -0.241 (VIOLATED)
+    antenna_groute_54/A 1.000    1.241   -0.241 (VIOLATED)
+    fanout3609/X        1.000    1.201   -0.201 (VIOLATED)
+
+The driver, ``fanout3609`` (``sg13g2_buf_2`` at x = 978 um, y = 1,058
+um), fed eight buffers and four diodes up to 1,470 um away, as far as the
+spare flip-flops in the south corridor. The repair stage saw the 19 misses
+but ``repair_design`` found 2 of them on its own wire estimate and left
+them, in both rounds. The stage now sizes up each buffer whose extracted
+net misses the slew limit, through ``ECO_BUFFER_SIZES`` (``f624f0c``).
+
+Every other check passed: ``structure``, ``equiv``, ``rtl``, ``gatesim``
+and ``crossings`` with the spares in (rows S1 and P1 of the review table),
+``routing``, ``antenna``, ``drc`` (0 markers) and ``lvs`` with the decap
+cells before routing (row S3), ``slack``, ``clocks``, ``ir``, ``power``,
+``coverage`` and ``mutants``. The record file that the run wrote was not
+committed, since the run failed.
+
+The own scripts of V11 were not completed. While the sign-off command ran,
+a ``make spare-report`` from another checkout was given V11's build folder.
+Its newer flow files rewrote the stage stamps there, and V11's own ``make
+views`` then began to rebuild the flow from global placement. Both were
+stopped. The final database, GDS and views of V11 had not been rewritten,
+and the own scripts ran on trial T2 instead.
+
+Trial T2: the slew repair
+-------------------------
+
+T2 ran ``make final THREADS=6`` at ``f624f0c`` with V11's stage folders
+copied in. The first repair round sized up two buffers and left no slew,
+capacitance or antenna miss; the second found nothing to repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - V11, first repair round
+     - T2, first repair round
+   * - setup, hold
+     - +0.430 ns, +0.052 ns
+     - +0.433 ns, +0.052 ns
+   * - slew, capacitance, antenna misses after it
+     - 19, 0, 0
+     - 0, 0, 0
+   * - second round
+     - repaired 21 nets, no gain
+     - nothing to repair
+
+Spares, decap and density
+-------------------------
+
+The spare stage of V11 made 58 always-on and 56 switched clusters, with
+18,731.9 um2 (12.68% of the always-on logic) and 16,663.4 um2 (4.06% of the
+switched logic); its farthest cells lay at 134.6 and 135.0 um. The chains
+are 861 or 862 flip-flops long on chains 0 to 4, 830 on chains 5 and 6 and
+148 on chain 7.
+
+``make fill-density`` with the metal fill at 0.6 um ran over a copy of
+V11's GDS (script of ``c42e06a``). The decap cells bring Activ to 37.83%
+and Metal1 to 39.02% before any fill, where release 1.2 had 30.43% and
+26.87%. After the kit's fill only Metal2 and Metal3 stay below 35%, and the
+deck flags 2 local Metal2 windows (M2Fil.h) and the global rules M2.j and
+M3.j, against 18, 15, 15 and 18 windows of Metal2 to Metal5 before fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - V10 alone
+     - V10 after fill, 0.6 um (FD)
+     - V11 alone
+     - V11 after fill, 0.6 um
+     - Limits
+   * - Activ
+     - 30.43%
+     - 31.42%
+     - 37.83%
+     - 38.82%
+     - 35 to 55%
+   * - GatPoly
+     - 19.32%
+     - 19.93%
+     - 24.86%
+     - 25.46%
+     - at least 15%
+   * - Metal1
+     - 26.87%
+     - 32.51%
+     - 39.02%
+     - 41.41%
+     - 35 to 60%
+   * - Metal2
+     - 16.50%
+     - 31.02%
+     - 16.61%
+     - 30.38%
+     - 35 to 60%
+   * - Metal3
+     - 20.72%
+     - 32.93%
+     - 21.06%
+     - 32.18%
+     - 35 to 60%
+   * - Metal4
+     - 18.80%
+     - 44.04%
+     - 18.96%
+     - 43.44%
+     - 35 to 60%
+   * - Metal5
+     - 9.02%
+     - 50.63%
+     - 9.22%
+     - 50.09%
+     - 35 to 60%
+   * - TopMetal1
+     - 17.30%
+     - 33.22%
+     - 17.30%
+     - 33.22%
+     - 25 to 70%
+   * - TopMetal2
+     - 0.00%
+     - 47.02%
+     - 0.00%
+     - 47.02%
+     - 25 to 70%
+
+Against release 1.2
+-------------------
+
+Release 1.2's figures are run V10's sign-off of the ECO'd design. Release
+2.0's come from V11's sign-off, except where T2 is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (V10)
+     - Release 2.0 (V11)
+   * - setup, hold
+     - +0.293 ns, +0.052 ns
+     - +0.430 ns, +0.052 ns (T2's repair: +0.433, +0.052)
+   * - placed cells without fill and decap
+     - 34,333
+     - 36,660, of them 1,998 spare cells and ties
+   * - cell area without fill and decap
+     - 675,657 um2
+     - 713,132 um2
+   * - power at the workload, leakage
+     - 72.74 mW, 0.0115 mW
+     - 74.45 mW, 0.0750 mW
+   * - static drop, worst rail
+     - 1.141%
+     - 0.896%
+   * - clock slew at typical, skew
+     - 131.0 ps, 0.453 ns
+     - 114.0 ps, 0.743 ns
+   * - wire, vias
+     - 2,357,330 um, 254,928
+     - 2,472,079 um, 266,652
+   * - chains 0 to 4, 5, 6, 7
+     - 839, 839, 839, 839, 840, 769, 777, 146
+     - 861 or 862, 830, 830, 148
+   * - densities after the kit's fill below their minimum
+     - Activ and Metal1 to Metal5 with the kit's distances (FK); Activ and
+       Metal1 to Metal3 at 0.6 um (FD)
+     - Metal2 and Metal3 at 0.6 um
+   * - ``make antenna-strict``
+     - 0 markers
+     - not run on V11; T1: 0 markers
