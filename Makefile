@@ -695,6 +695,8 @@ ci-check:
 	$(MAKE) ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place/$(DESIGN).odb --out $(BUILD)/signoff_early -j $(THREADS)
 	$(MAKE) faults
+	$(MAKE) spare-report SPARE_INPUT=$(BUILD)/5_place/$(DESIGN).odb
+	$(MAKE) spare-report-faults SPARE_INPUT=$(BUILD)/5_place/$(DESIGN).odb
 	$(MAKE) placed-netlist
 	tests/scan/run.sh --fault $(BUILD)/5_place/$(DESIGN).v
 	tests/fourstate/run.sh --netlist $(BUILD)/5_place/$(DESIGN).v reset offon fault

@@ -9,56 +9,74 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
 <img src="runs/layout.png" alt="Layout of release 1.2, run V10" width="600">
 
-**Release 1.2** is commit `2665bbf` (tagged `v1.2` where the tag was made). It adds a settle wait of 1,093 cycles
-after `pwr_good`, so that the first `RESET` cycle comes at least 8.0 us
-after its rise, and the read-only `revision` field at ring bits 47:45, which
-reads 1. It is an ECO on release 1.1's routed database
-(`eco/settle_revision.patch`, `make eco-final`, `runs/eco.rst`). Its
-release run V10, `make -j2 signoff signoff-eco THREADS=7 SIGNOFF_JOBS=7`
-without `--record` in a fresh clone at that commit from an empty build
-folder, built release 1.1's database and signed it off, then made the ECO
-and its sign-off:
+**Release 2.0** is being built from this checkout and is not yet released
+or signed off. It is a respin of the base layers from `rtl/` on release
+1.2's floorplan, so that the chip can swap it in unchanged and the next
+change can be made in the metal layers alone. Against release 1.2 it
+changes:
+
+- release 1.2's function in the RTL: the settle wait of 1,093 cycles after
+  the `pwr_good` rise, and the `revision` field at ring bits 47:45, which
+  reads 2 (RTL freeze)
+- the die and core as release 1.2's fixed figures; the floorplan check
+  holds the outline to them, and `make views-as-release` holds the LEF's
+  PIN sections and the pin order byte for byte to release 1.2's
+- spare cells: 58 always-on and 56 switched clusters in record run V11,
+  each with two scan flip-flops with reset, a clock gate, NAND2, NOR2, two
+  inverters, MUX2, XOR2, AOI21, OAI21 and a `buf_8` (always-on clusters
+  also the clamp cells AND2 and OR2), every logic cell within 150 um of a
+  cluster of its own domain (`make spare-report`; integration notes, Spare
+  cells; review rows S1 to S5 and P1 to P8)
+- decap cells (`sg13g2_decap_8` and `_4`) in every gap of the rows of both
+  domains before detailed routing, plain fill after it; Activ reaches 37.83%
+  and Metal1 39.02% of the outline before any fill (run V11)
+- every antenna decision of the flow counts each cell input's own Metal1,
+  as release 1.2's ECO repair did
+- the repair stage sizes up buffers whose extracted net misses the slew
+  limit, and `make -j2 signoff` runs the sign-off command and the own
+  scripts side by side
+- `make fill-density` fills the metals at 0.6 um between fill shapes
+  (`runs/fill_density.rst`)
+- release 1.2's ECO patch, its configuration and `make signoff-eco` are not
+  in this checkout; `flow/eco_change.py` stays as the base of the next ECO
+
+Record run V11 (`make signoff THREADS=7 SIGNOFF_JOBS=7
+SIGNOFF_ARGS=--record` in a fresh clone at `95d4c50`) gave `SIGNOFF FAIL
+demosaic: 28 passed; failed: electrical`. Its only miss was the slew of one
+net of the scan enable tree at the slow corner (1.24 ns against 1.0 ns),
+which the repair stage now sizes up (trial T2 on run V11's routed
+database: no slew miss). `structure`, `equiv`, `rtl`, `gatesim`,
+`crossings`, `drc` and `lvs` passed with the spares and decap cells in
+(`runs/release20.rst`). The record run and the release run of release
+2.0 are still to be made.
+
+| Release | Commit | Rebuilt by, in a clone at that commit | Release run |
+|---|---|---|---|
+| 2.0 | not yet | `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7` | not yet |
+| 1.2 | `2665bbf` | `make -j2 signoff signoff-eco THREADS=7 SIGNOFF_JOBS=7` (release 1.1's database, then the ECO) | V10 |
+| 1.1 | `41a2981` | `make signoff THREADS=7 SIGNOFF_JOBS=7` | V8 |
+| 1.0 | `2c0a698` | `make signoff THREADS=7 SIGNOFF_JOBS=7` | V5 |
+
+Each clone needs the locked limits copied into `signoff/` beside it, as
+this one has them. The tags `v1.0` and `v1.1` were made where the
+releases were made, and a clone of main holds no tags.
+
+**Release 1.2** is commit `2665bbf`. It adds the settle wait and the
+`revision` field, which reads 1, as an ECO on release 1.1's routed
+database. Its release run V10, `make -j2 signoff signoff-eco THREADS=7
+SIGNOFF_JOBS=7` without `--record` in a fresh clone at that commit from an
+empty build folder, built release 1.1's database and signed it off, then
+made the ECO and its sign-off:
 
     SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS demosaic_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-`frozen`, `lock` and `record` applied to the ECO'd design, `record`
-holding it to the record run V9 (`cea8e92`) and release 1.1 to run V7.
-The ECO added 113 cells, removed 58, resized and moved none, and routed 275
-nets again. Every own script of both targets passed, `make antenna-strict`
-among them with 0 markers on both GDS, and the four-state settle run
-failed on release 1.1's netlist as it must. `signoff run
-signoff/demosaic_eco.toml -D build=build/demosaic --release` on the same
-build then gave `SIGNOFF PASS demosaic_eco: 31 passed`. Against release 1.1
-(run V8) the ECO'd design has setup +0.293 ns (+0.328), hold +0.052 ns
-(+0.051), 34,333 cells (34,303), 675,657 um2 (674,901), 72.74 mW (74.56),
-1.14% static drop (1.16%), clock slew 131.0 ps (123.7) and 2,357,330 um of
-wire (2,352,909); the setup and clock slew come from run V10's own build of
-release 1.1 (+0.294 ns, 131.0 ps), which differs from run V8's from global
-routing on (Repeatability). Release 1.2 changes against release 1.1:
-
-- state `SETTLE` of the power sequencer, 1,093 cycles long, with an 11-bit
-  `count`: the first `RESET` cycle comes 1,097 to 1,100 `pclk` periods
-  after the `pwr_good` rise, 8.0 us at up to 137.125 MHz; a `pwr_good`
-  fall in the wait returns to `WAIT_GOOD` without `pwr_fail`
-- the `revision` field, 1 (releases 1.0 and 1.1 read 0)
-- eight more flip-flops on one always-on `pclk` scan chain (777 against
-  769)
-- new cells in the base layers near the sequencer and the ring register,
-  since release 1.1 holds no spare cells; the integration notes give the
-  procedure and the changed layers (`doc/integration.rst`, Release 1.2)
-- the ECO's repair judges every net's antenna ratio with each cell input's
-  own Metal1 counted, as the kit's deck counts it; this answers run V9's
-  miss on a scan input (`runs/eco.rst`), and in run V10 it added no diode
-
-Commits after `2665bbf` change documents and run records, add `make
-eco-picture`, and add three bench checks that answer survivors of a
-second mutant draw (`runs/mutants.rst`); release 1.2's sign-off ran the
-bench of `2665bbf`. CI (`.ci/run` in a fresh clone with an empty HOME)
-passed at `2207ae6`, which holds those bench checks, and at `e78a700`
-(22 min); the commits after it change documents only. Release 1.1's database is still built by `make final`
-and signed off by `make signoff` from this checkout (`rtl/` and the flow
-are release 1.1's); `make signoff-eco` builds and signs off release 1.2.
+`frozen`, `lock` and `record` applied to the ECO'd design. The ECO added
+113 cells, removed 58, resized and moved none, and routed 275 nets again.
+Every own script of both targets passed, `make antenna-strict` among them
+with 0 markers on both GDS. `signoff run signoff/demosaic_eco.toml -D
+build=build/demosaic --release` on the same build then gave `SIGNOFF PASS
+demosaic_eco: 31 passed` (`runs/eco.rst`, integration notes, Release 1.2).
 
 **Release 1.1** is commit `41a2981` (tagged `v1.1` where the tag was made; a clone of main holds no tags). Run V8, `make
 signoff THREADS=7 SIGNOFF_JOBS=7` without `--record` in a fresh clone at
@@ -100,36 +118,31 @@ setup +0.294 ns, hold +0.036 ns, clock slew 133 ps, 35,409 cells, 75.3 mW,
 
 ## Targets and results
 
-Release 1.1's figures come from run V8 at `41a2981` and release 1.2's
-from run V10 at `2665bbf`, unless another run is named. `runs/eco.rst`
-compares the two in more detail, with trial EC1 and runs V9 and V10.
+Release 1.2's figures come from run V10 at `2665bbf`. Release 2.0's come
+from record run V11 at `95d4c50` and trial T2 at `f624f0c`
+(`runs/release20.rst`); V11 failed sign-off on one check, so they are not
+signed off.
 
-| Target | Limit | Release 1.1 (run V8) | Release 1.2 (run V10) | Source |
+| Target | Limit | Release 1.2 (run V10) | Release 2.0 (run V11, trial T2) | Source |
 |---|---|---|---|---|
 | throughput | 1 pixel per cycle | 1.000 | 1.000 | sign-off `bench`, `test=workload` |
 | latency | at most 8,064 cycles (4 line times + 64) | 4,053 cycles | 4,053 cycles | sign-off `bench` |
-| function | bench against the reference model | 14 of 14 bench items on the RTL, 20 of 20 gate-level items | 15 of 15 bench items (one run more, `settle`), 22 of 22 gate-level items | sign-off `bench`, `gatesim` |
+| function | bench against the reference model | 15 of 15 bench items, 22 of 22 gate-level items | 15 of 15 bench items, 22 of 22 gate-level items | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | 98.6% lines, 96.5% branches | sign-off `coverage` |
-| mutants | 85% and 70% caught | 90% and 90%, 5 survivors, each unobservable at the ports | 90% and 90%, the same 5 survivors (`runs/mutants.rst`) | sign-off `mutants` |
-| size | about 31,000 instances, ceiling 62,000 | 26,416 logic cells at synthesis (buffers and ties aside), 34,303 placed cells without fill | 26,494 logic cells at synthesis, 34,333 placed cells without fill | sign-off `size`, `placement` |
-| die area | at most 2,945,000 um2 (goal) | 2,944,582 um2 (2,426.76 x 1,213.38 um) | the same | sign-off `goals` |
-| utilization | 53% at the floorplan | 52.98% at the floorplan, 57.13% routed, over the core less the keep-out; sign-off gives 56.68% over the whole core | sign-off gives 56.71% over the whole core | floorplan report and check, sign-off `placement` |
-| L0 channels and seams | channels with no global-route overflow, seams 1.8 um | 58.765 um channels, 0 overflow, 1.8 um seams | the same | floorplan check |
-| setup, all modes and corners | not negative | +0.328 ns, slow corner, `func` and `pyroff` | +0.293 ns, slow corner, `func` and `pyroff` | sign-off `slack` |
-| hold, all modes and corners | not negative | +0.051 ns, fast corner | +0.052 ns, fast corner | sign-off `slack` |
-| slew, capacitance, fanout | Liberty's limits and the constraints' 1 ns | met at every corner: worst slew 0.409 ns against 0.595 ns (slow, `A_DIN[2]` of an L0 SRAM), worst SRAM output 53.8 fF against 64 fF, fanout at most 8 | met at every corner: worst slew 0.409 ns, worst SRAM output 58.5 fF against 64 fF, fanout at most 8 | sign-off `electrical` |
-| clock slew at typical | at most 150 ps | 123.7 ps (`u_store_l2.held[0][0]`) | 131.0 ps (`u_store_l2.held[0][0]`), as run V10's release 1.1 build | sign-off `clocks` |
-| SRAM clock lead | 1.0 ns before the domain's registers at the slow corner | 1.21 ns (always-on), 0.89 ns (pyramid) slow; 0.52 and 0.38 ns fast | 1.21 ns (always-on), 0.89 ns (pyramid) slow; 0.52 and 0.38 ns fast | `make clock-report` |
-| hold buffers | fewest that close hold | 79 at the tree stage (3 on SRAM inputs), 225 in all; run V5: 1,013 (935) and 1,334 | not counted again; the ECO added none | `make hold-classes`, final netlist |
-| routing | no router marker, no open or short | 0 markers, 0 opens and shorts, 2,352,909 um, 254,382 vias | 0 markers, 0 opens and shorts, 2,357,330 um, 254,928 vias | sign-off `routing` |
-| antennas | none over the ratio | none over (sign-off); stricter deck with the memories' layout: 0 markers, highest SRAM input ratio 119.0 | none over (sign-off); stricter deck: 0 markers on the GDS of release 1.1 as run V10 built it and on the ECO'd GDS | sign-off `antenna`, `make antenna-strict`, `make antenna-compare` |
-| static IR drop, workload | 1.6% per rail | sign-off: VDD 0.55%, VDD_PYR 0.54%, VSS 1.16% at 74.6 mW; VDD 0.55%, VDD_PYR 0.54% (VSS 1.15%) at 74.1 mW, taps only | sign-off: VDD 0.545%, VDD_PYR 0.526%, VSS 1.141% at 72.7 mW; `make ir`: VDD 0.54%, VDD_PYR 0.52%, VSS 1.14% at 72.3 mW, taps only | sign-off `ir`, `make ir` |
-| static IR drop, 1.25 x workload | 2% per rail | VDD 0.68%, VDD_PYR 0.67% (VSS 1.44%) at 92.6 mW | VDD 0.67%, VDD_PYR 0.65% (VSS 1.42%) at 90.4 mW | `make ir` |
-| DRC and LVS | no marker, every pin on its net | no DRC marker counted (862 rules); LVS passes | no DRC marker counted (862 rules); LVS passes | sign-off `drc`, `lvs` |
-| scan shift, every chain | each chain shifts | 8 chains (839, 839, 839, 839, 840, 769, 769, 146 flops), no mismatch | 8 chains (839, 839, 839, 839, 840, 769, 777, 146 flops), no mismatch | `tests/scan/run.sh` |
-| four-state reset and off-on | no unknown control output, clamps hold | pass on the netlist view | pass on the netlist view, with `offon_settle`: domain clock 8.013 us and domain reset release 8.130 us after each `pwr_good` rise; `offon_settle` fails on release 1.1's netlist as it must | `tests/fourstate/run.sh --netlist` |
-| hand-off views | each read back | every check passes; port slack of the models within 0.0031 ns of the netlist's | every check passes; LEF and pin order equal release 1.1's; port slack of the models within 0.0032 ns of the netlist's | `make views`, `make views-faults` |
-| density | the kit's density rules | the block holds no fill; after the kit's fill over a copy: Activ 31.42% and Metal1 to Metal5 23.5 to 28.7% below 35%, the rest met (see Open) | not run again | `make fill-density` |
+| mutants | 85% and 70% caught | 90% and 90%, 5 survivors | 90% and 90%, the same 5 survivors (`runs/mutants.rst`) | sign-off `mutants` |
+| size | about 31,000 instances, ceiling 62,000 | 26,494 logic cells at synthesis, 34,333 placed cells without fill | 26,493 logic cells at synthesis, 36,660 placed cells without fill and decap, of them 1,998 spare cells and ties | sign-off `size`, `placement` |
+| die area | at most 2,945,000 um2 (goal) | 2,944,582 um2 (2,426.76 x 1,213.38 um) | the same, fixed | sign-off `goals`, floorplan check |
+| utilization | 53% at the floorplan | 56.71% over the whole core | 53.03% at the floorplan without spares; 58.02% over the whole core | floorplan report, sign-off `placement` |
+| setup, all modes and corners | not negative | +0.293 ns | +0.430 ns | sign-off `slack` |
+| hold, all modes and corners | not negative | +0.052 ns | +0.052 ns | sign-off `slack` |
+| slew, capacitance, fanout | Liberty's limits and the constraints' 1 ns | met | V11: 19 pins of one scan enable net at 1.24 ns, slow corner; T2: no miss in the repair stage's extraction | sign-off `electrical` |
+| clock slew at typical | at most 150 ps | 131.0 ps | 114.0 ps | sign-off `clocks` |
+| routing | no router marker, no open or short | 0 markers, 2,357,330 um, 254,928 vias | 0 markers, 2,472,079 um, 266,652 vias | sign-off `routing` |
+| antennas | none over the ratio | none over; stricter deck 0 markers | none over; stricter deck 0 markers on trial T1, not run on V11 | sign-off `antenna`, `make antenna-strict` |
+| static IR drop, workload | 1.6% per rail | worst 1.141% at 72.7 mW | worst 0.896% at 74.5 mW | sign-off `ir` |
+| DRC and LVS | no marker, every pin on its net | pass | pass, with the decap cells placed before routing | sign-off `drc`, `lvs` |
+| scan chains | each chain shifts | 839 x 4, 840, 769, 777, 146 flops, no mismatch | 861 or 862 x 5, 830 x 2, 148 flops | `tests/scan/run.sh` |
+| density after the kit's fill | the kit's density rules | Activ and Metal1 to Metal3 short at 0.6 um metal fill | Metal2 30.38% and Metal3 32.18% short of 35%, the rest met | `make fill-density` |
 
 ## Closed and open
 
@@ -195,11 +208,40 @@ Closed:
   three new bench checks bring it to 26, and each remaining survivor has
   its reason (`runs/mutants.rst`)
 
+- release 2.0's function: release 1.2's change in `rtl/` with `revision`
+  2, in the interface, the specification and the review table first; the
+  bench, the model and the four-state, standby and sequencer tests on it,
+  coverage and mutants at release 1.2's figures; the settle check's failing
+  case kept as a patch on a copy of `rtl/` (`tests/faults`)
+- release 2.0's outline fixed at release 1.2's, with the floorplan check
+  and `make views-as-release` holding it and the pins
+- spare clusters in both domains, their plan in the integration notes, one
+  review round (rows P1 to P8), `make spare-report` and its faults
+- decap cells in the rows before routing, named under `u_pyramid` in the
+  fence, with the UPF check judging decap and fill cells (run V11: `drc`
+  and `lvs` pass)
+- each cell input's own Metal1 in every antenna decision of the flow
+  (trial T1: 0 markers under `make antenna-strict`)
+
 Open:
-- release 1.1's own flow still judges antennas on OpenROAD's ratio without
-  the cell input's own Metal1, so a build of release 1.1 in another clone
-  can miss `make antenna-strict` by a few percent as run V9's did (runs V8
-  and V10: 0 markers); only the ECO's repair counts it
+- release 2.0 is not signed off: record run V11 failed `electrical` on one
+  net of the scan enable tree; the fix (trial T2) has not yet been through
+  a whole sign-off, and the record and release runs are still to be made.
+  V11's own scripts did not complete (`runs/release20.rst`)
+- the open row on antennas closes when the record and release runs of
+  release 2.0 show 0 markers under `make antenna-strict`; release 1.1's
+  flow, as `41a2981` and `2665bbf` build it, still judges without the cell
+  input's own Metal1 (run V9's build: 8 markers)
+- the spares take about 5% of the logic's area, not the 1 to 3% that the
+  plan expected, because every row of the thin always-on strips and
+  channels must lie within 150 um of a cluster; the reach is measured to
+  the mean of a cluster's cells, not to each spare type; the always-on
+  spare flip-flops in the east strip and corridor arrive late on the
+  `pclk` tree, so the tree stage adds 195 hold buffers against 79 without
+  spares (trial SP1, `runs/spares.rst`)
+- the steps of a change that uses a spare clamp, clock gate or third ring
+  bit are written down but not built (review rows P3, P6 to P8), and the
+  spare report's faults plant no always-on spare on VDD_PYR
 - the ECO copies whole cones of the new synthesis for 27 registers (111
   cells added and 58 removed for 8 new registers), more gates than a hand
   patch of the sequencer would need; the always-on chains are 769 and 777
@@ -216,13 +258,12 @@ Open:
 - the worst setup path (+0.328 ns in run V8) carries the column select from
   `u_pyramid/position` across the pyramid through wire buffers; a copy of
   the register beside the level-1 columns would be an RTL change
-- density: the block holds no fill, and even after the kit's fill over a
-  copy of run V8's GDS Activ reaches 31.42% and Metal1 to Metal5 23.5 to
-  28.7% against 35%. The fill finds no Activ room in the rows or inside
-  the SRAMs, and denser metal fill was not tried; GatPoly, TopMetal1 and
-  TopMetal2 meet their limits. The local-density rules of Metal1 to Metal5
-  still flag 2 to 15 windows each after fill. Sign-off does not run the
-  density rules (row `own.density` in `signoff/pending`)
+- density: after the kit's fill at 0.6 um over a copy of run V11's GDS,
+  Metal2 (30.38%) and Metal3 (32.18%) stay below 35%, and the deck flags 2
+  local Metal2 windows; Activ (38.82%), GatPoly and Metal1 (41.41%) now meet
+  theirs with the decap cells. The chip's fill must use 0.6 um to reach the
+  figures of Metal4 and Metal5, and sign-off does not run the density rules
+  (row `own.density` in `signoff/pending`)
 - the kit deck's raw well report holds 1,164 NW.b1 markers on the array
   well stripes inside the six L0 SRAMs whose back edge faces another SRAM
   (runs V3 and V6); sign-off leaves them out as inside a black box, and the kit
@@ -237,13 +278,15 @@ Open:
   row, an extra level-0 fallback read, and the domain-up flag during the
   16-cycle domain reset; the second draw sits exactly on its bar of 26 of
   30, and each of its survivors is explained in `runs/mutants.rst`
+- `make views` over a views folder of an older build rebuilt the fast
+  Liberty but kept the slow one, whose check then failed (trial SP1); an
+  empty views folder passes
 - weaknesses found along the way: the UPF is read by OpenROAD's `read_upf`
   and a second pass of the project's own, not by a full power-aware tool;
   the scan port budgets (40% of the period) are the project's own choice;
   the `pwr_good` to clamp path is asynchronous and untimed; a stalled input
   frame only ends at `rst_n` or an early `raw_sof`, which
-  `tests/standby/run.sh` checks on release 1.1's and the changed RTL (its
-  faults on release 1.1's only), at one stall position; the
+  `tests/standby/run.sh` checks at one stall position; the
   scan shift simulation covers shift, not capture; the placement estimates
   use the platform's wire RC scaled by the corner factor
 
@@ -313,15 +356,15 @@ The test command, which CI runs, is:
 
     make ci-check
 
-It runs the model's tests, the unit benches (the sequencer's on both RTLs),
-the proof of the level-0 strobes with its faults, the four-state checks
-(with the settle run on the changed RTL and its expected failure on
-release 1.1's) and the stalled-frame standby runs on both RTLs with their
-faults, `signoff run --only lock,design,bench,coverage,mutants` for release
-1.1's RTL and for the changed RTL, the flow through placement
-(which fails on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply), `signoff run --early`
-on the placed database, the floorplan check and its faults, and the scan
+It runs the model's tests, the unit benches, the proof of the level-0
+strobes with its faults, the four-state checks with their faults (the
+settle run among them, and its expected failure on a copy of `rtl/`
+without the settle wait), the stalled-frame standby runs with their
+faults, `signoff run --only lock,design,bench,coverage,mutants`, the flow
+through placement (which fails on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply), `signoff
+run --early` on the placed database, the floorplan check and its faults,
+the spare report on the placed database and its faults, and the scan
 shift simulation and gate-level four-state checks on the placed netlist,
 each with its faults.
 
@@ -329,7 +372,8 @@ each with its faults.
 |---|---|
 | `make final` | routed database, netlists and GDS in `build/demosaic/final` |
 | `make views` | hand-off views and their checks in `build/demosaic/views` (`doc/integration.rst`); `make views-faults` shows each check failing on a bad view |
-| `make signoff` | every stage from an empty build folder, the whole sign-off and the project's own scripts; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make -j2 signoff` | every stage from an empty build folder, then the whole sign-off and the project's own scripts side by side; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make spare-report`, `make views-as-release` | spare cells by type and domain, their reach, ties and area, and the decap cells per rail with their leakage; the abstract's PIN sections and the pin order against release 1.2's; `make spare-report-faults` and `make views-as-release-fault` show each failing on a bad input |
 | `make layout-picture` | the final layout (`runs/layout.png`) |
 | `make ir`, `make clock-report`, `make worst-paths`, `make hold-classes`, `make antenna-strict` | static drop per rail, clock arrival per tree, ten worst paths per mode, hold buffers by endpoint class, the stricter antenna deck; `make ir-faults` and `make antenna-strict-faults` show those two checks failing on a bad input |
 | `make antenna-compare`, `make fill-density` | OpenROAD's antenna ratio of every SRAM input against the kit deck's on the final GDS; the kit's fill over a copy of the final GDS and the kit's density deck before and after; `make antenna-compare-fault` and `make fill-density-faults` show each failing on a bad input |
