@@ -240,7 +240,12 @@ Two places need the chip's attention:
 ``make fill-density`` runs the kit's filler from the PDK over a copy of the
 final GDS inside an EdgeSeal ring drawn just outside the outline, merges the
 fill back without the ring, and runs the kit's density deck on the outline
-before and after. On run V8's GDS, the release run of 1.1:
+before and after. The kit's filler keeps 1.5 to 2.0 um between metal fill
+shapes in batch mode, so the script runs its metal step on a run-time copy
+with 0.6 um on Metal1 to Metal5, the larger of the kit's two fill-to-fill
+minimums (``runs/fill_density.rst``). The chip's fill must use the same
+spacing to reach the figures below. On a copy of record run V11's GDS,
+whose rows hold decap cells:
 
 .. list-table::
    :header-rows: 1
@@ -252,46 +257,46 @@ before and after. On run V8's GDS, the release run of 1.1:
      - Of it in the keep-out (um2)
      - Limits
    * - Activ
-     - 30.42%
-     - 31.42%
+     - 37.83%
+     - 38.82%
      - 29,305
      - 9,549
      - 35 to 55%
    * - GatPoly
-     - 19.33%
-     - 19.93%
+     - 24.86%
+     - 25.46%
      - 17,745
      - 5,782
      - at least 15%
    * - Metal1
-     - 26.86%
-     - 28.23%
-     - 40,432
-     - 10,604
+     - 39.02%
+     - 41.41%
+     - 70,503
+     - 14,663
      - 35 to 60%
    * - Metal2
-     - 16.49%
-     - 23.53%
-     - 207,372
-     - 10,710
+     - 16.61%
+     - 30.38%
+     - 405,563
+     - 14,672
      - 35 to 60%
    * - Metal3
-     - 20.71%
-     - 25.63%
-     - 144,999
-     - 9,460
+     - 21.06%
+     - 32.18%
+     - 327,279
+     - 14,525
      - 35 to 60%
    * - Metal4
-     - 18.79%
-     - 28.73%
-     - 292,537
-     - 9,524
+     - 18.96%
+     - 43.44%
+     - 720,871
+     - 14,645
      - 35 to 60%
    * - Metal5
-     - 9.03%
-     - 26.90%
-     - 526,191
-     - 6,064
+     - 9.22%
+     - 50.09%
+     - 1,203,282
+     - 11,299
      - 35 to 60%
    * - TopMetal1
      - 17.30%
@@ -306,22 +311,14 @@ before and after. On run V8's GDS, the release run of 1.1:
      - 10,618
      - 25 to 70%
 
-GatPoly, TopMetal1 and TopMetal2 reach their limits. Activ cannot reach its
-minimum inside the block with the kit's fill: it ends at 31.42%, about
-105,400 um2 short. The SRAM outlines cover 32.3% of the block and hold Activ
-at 36.8% already, and the fill finds no room in the standard-cell rows,
-which cover 62.5% of the block at 27.4% Activ. The kit's fill squares do not
-fit between the N-well edges of the 3.78 um rows, which is the fill rules'
-reading, not a measured cause. Only the core margin and the keep-out take
-Activ fill (19,756 and 9,549 um2). Metal1 to Metal5 also stay below 35%
-with the kit's own fill spacings, and denser settings were not tried. The
-chip must therefore make up Activ and Metal1 to Metal5 density around the
-block, or the block's rows would need cells that carry Activ in place of
-plain filler cells. The deck's marker file after fill also flags the local
-metal density in 2, 15, 15, 12 and 5 windows on Metal1 to Metal5 (rules
-M1Fil.h to M5Fil.h, against 3, 18, 15, 15 and 18 before), and the global
-rules AFil.g and M1.j to M5.j; TM1.c and TM2.c pass after fill. A full
-DRC of the filled copy was not run.
+The decap cells carry the Activ, GatPoly and Metal1 of the rows, which
+release 1.2's plain fill did not (Activ 30.43% and Metal1 26.87% of the
+outline before fill on run V10's GDS). Metal2 and Metal3 stay below 35%:
+the routed layers leave the kit's fill too little room at its spacing. The
+deck's marker file after fill flags 2 local Metal2 windows (M2Fil.h) and
+the global rules M2.j and M3.j, against 18, 15, 15 and 18 local windows of
+Metal2 to Metal5 before fill. The chip must make up Metal2 and Metal3
+density around the block. A full DRC of the filled copy was not run.
 
 Clocks
 ------
