@@ -889,6 +889,15 @@ cover of the logic alone, but the always-on domain is mostly channels and
 strips 60 to 100 um wide, along which a cluster at mid-width reaches 170 to
 210 um. The switched domain is compact and stays near the expected share.
 
+On release 2.0's RTL (record run V11, commit ``95d4c50``) the stage made 58
+always-on and 56 switched clusters, 1,998 spare cells and ties with
+18,731.9 um2 (12.68% of the always-on logic) and 16,663.4 um2 (4.06% of the
+switched logic), about 5% of the logic's area. Its farthest cells lay at
+134.6 and 135.0 um, and the chains are 861 or 862 flip-flops long on
+chains 0 to 4, 830 on chains 5 and 6 and 148 on chain 7. The utilization
+over the whole core is 58.02% with the spares, against 56.71% for release
+1.2 without them.
+
 The clock tree stage gives every spare flip-flop a leaf of its domain's
 tree. Repair may size a spare flip-flop up, because its output drives the
 next scan input. In the final database of trial SP1, 19 of the 108
