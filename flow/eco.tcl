@@ -76,9 +76,15 @@ proc upsize_slew_drivers {stage_dir sizes} {
       if {$slash < 0} {
         continue
       }
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      # the report prints bus brackets without the database's escapes
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
       if {$inst == "NULL"} {
-        error "eco: pin $pin_name of the slew report not found"
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst == "NULL"} {
+        puts "eco: pin $pin_name of the slew report not found, left to repair_design"
+        continue
       }
       set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
       foreach iterm [$net getITerms] {
