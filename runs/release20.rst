@@ -98,6 +98,68 @@ capacitance or antenna miss; the second found nothing to repair.
      - repaired 21 nets, no gain
      - nothing to repair
 
+On T2's final database the own scripts of ``make signoff`` passed, run one
+by one with the routed stages held (``make -o``): ``make views`` with every
+read-back check, ``make views-as-release`` (85 PIN sections and the pin
+order equal to release 1.2's), the scan shift on all eight chains with its
+four faults detected, the four-state ``reset``, ``offon`` and
+``offon_settle`` runs (domain clock 8.013 us after each ``pwr_good``
+rise), the floorplan check (outline equal to the fixed figures, chains
+861, 862, 861, 862, 862, 830, 830 and 148), the clock report, the hold
+report of the sequencer (0.230 ns at least), ``make ir``, ``make
+spare-report`` and its faults. ``make antenna-strict`` had not finished
+when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop at the workload (74.0 mW)
+     - Drop at 1.25 times it
+   * - VDD
+     - 0.52%
+     - 0.65%
+   * - VDD_PYR
+     - 0.51%
+     - 0.64%
+   * - VSS
+     - 0.89%
+     - 1.12%
+
+The spare report on T2's final database::
+
+    spare farthest AON tie_302 141.6 um from cluster 40
+    spare area AON 18771.8 um2, 9.40% of the logic's 199756 um2
+    spare farthest PYR u_pyramid/wire4521 139.2 um from cluster 46
+    spare area PYR 16667.1 um2, 3.50% of the logic's 476461 um2
+    spare tie fanout max 8
+    spare utilization 58.48% with spares, 57.23% without
+    decap VDD sg13g2_decap_8 39089 sg13g2_decap_4 2707 area 516107.9 um2 leakage typ 31998.0 nW slow 7979.3 nW
+    decap VDD_PYR sg13g2_decap_8 35964 sg13g2_decap_4 6558 area 504366.9 um2 leakage typ 31048.9 nW slow 7742.6 nW
+
+The spares take 5.2% of the logic's area. The decap cells cover 1,020,475
+um2 and add 63.0 uW of leakage at the typical corner and 15.7 uW at the
+slow one, whose Liberty gives the decap cells a quarter of the typical
+leakage. Repair sized 12 of the 228 spare flip-flops up to
+``sg13g2_sdfrbp_2``.
+
+Record run V12
+--------------
+
+V12 ran ``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``
+in a fresh clone at ``d86e2f4``, with the slew step and the spares leading
+each chain. Its first repair round stopped::
+
+    Error: eco.tcl, 422 eco: pin u_pyramid/u_store_l1.level1_address[0][11]$_DFF_P_/Q of the slew report not found
+
+The slew report prints bus brackets without the escapes that the database
+keeps in its instance names, so the lookup failed, the round failed and
+the stage kept the unrepaired routed database (hold -0.035 ns). The run was
+stopped in its views. The step now looks the name up with the escapes too,
+and names a pin that it still cannot find instead of stopping the round
+(``4bf0b2a``). Trial T2 had no such pin among its violators. Trial T3 takes
+V12's routed database through the changed stage.
+
 Spares, decap and density
 -------------------------
 

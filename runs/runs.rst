@@ -975,6 +975,19 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router violations
      - n/a
      - :doc:`release20`
+   * - V12, second record run of release 2.0: ``make -j2 signoff
+       THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in a fresh clone,
+       empty build folder
+     - d86e2f4
+     - routed; the first repair round stopped on a pin name of the slew
+       report, the stage kept the routed database, and the run was stopped
+     - +0.389 (routed)
+     - 0.000
+     - -0.035 (routed)
+     - n/a
+     - 0 router violations
+     - n/a
+     - :doc:`release20`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
