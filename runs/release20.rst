@@ -283,3 +283,10 @@ Release 1.2's figures are run V10's sign-off of the ECO'd design. Release
    * - ``make antenna-strict``
      - 0 markers
      - not run on V11; T1: 0 markers
+
+Layout
+------
+
+``runs/layout_t2.png`` is trial T2's GDS, drawn by ``flow/layout_picture.py``
+as ``make layout-picture`` draws it. ``runs/layout.png`` stays release 1.2's
+until release 2.0 is released.
