@@ -107,8 +107,7 @@ four faults detected, the four-state ``reset``, ``offon`` and
 rise), the floorplan check (outline equal to the fixed figures, chains
 861, 862, 861, 862, 862, 830, 830 and 148), the clock report, the hold
 report of the sequencer (0.230 ns at least), ``make ir``, ``make
-spare-report`` and its faults. ``make antenna-strict`` had not finished
-when this record was written.
+spare-report`` and its faults, and ``make antenna-strict`` with 0 markers.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +281,7 @@ Release 1.2's figures are run V10's sign-off of the ECO'd design. Release
      - Metal2 and Metal3 at 0.6 um
    * - ``make antenna-strict``
      - 0 markers
-     - not run on V11; T1: 0 markers
+     - 0 markers on T2 (and on T1); not run on V11
 
 Layout
 ------
