@@ -45,10 +45,15 @@ SIGNOFF_ARGS=--record` in a fresh clone at `95d4c50`) gave `SIGNOFF FAIL
 demosaic: 28 passed; failed: electrical`. Its only miss was the slew of one
 net of the scan enable tree at the slow corner (1.24 ns against 1.0 ns),
 which the repair stage now sizes up (trial T2 on run V11's routed
-database: no slew miss). `structure`, `equiv`, `rtl`, `gatesim`,
-`crossings`, `drc` and `lvs` passed with the spares and decap cells in
-(`runs/release20.rst`). The record run and the release run of release
-2.0 are still to be made.
+database: no slew miss, and sign-off's `electrical`, `slack` and `clocks`
+pass on it). `structure`, `equiv`, `rtl`, `gatesim`, `crossings`, `drc` and
+`lvs` passed in V11 with the spares and decap cells in. Every own script of
+`make signoff` passed on T2's final database, `make antenna-strict` with 0
+markers and `make views-as-release` with the PIN sections and pin order
+equal to release 1.2's. A second record run, V12 at `d86e2f4`, stopped in
+its repair stage on a pin name of the slew report, which `4bf0b2a` fixes
+(`runs/release20.rst`). The record run and the release run of release 2.0
+are still to be made.
 
 | Release | Commit | Rebuilt by, in a clone at that commit | Release run |
 |---|---|---|---|
@@ -138,10 +143,12 @@ signed off.
 | slew, capacitance, fanout | Liberty's limits and the constraints' 1 ns | met | V11: 19 pins of one scan enable net at 1.24 ns, slow corner; T2: no miss in the repair stage's extraction | sign-off `electrical` |
 | clock slew at typical | at most 150 ps | 131.0 ps | 114.0 ps | sign-off `clocks` |
 | routing | no router marker, no open or short | 0 markers, 2,357,330 um, 254,928 vias | 0 markers, 2,472,079 um, 266,652 vias | sign-off `routing` |
-| antennas | none over the ratio | none over; stricter deck 0 markers | none over; stricter deck 0 markers on trial T1, not run on V11 | sign-off `antenna`, `make antenna-strict` |
+| antennas | none over the ratio | none over; stricter deck 0 markers | none over; stricter deck 0 markers on trials T1 and T2 | sign-off `antenna`, `make antenna-strict` |
 | static IR drop, workload | 1.6% per rail | worst 1.141% at 72.7 mW | worst 0.896% at 74.5 mW | sign-off `ir` |
 | DRC and LVS | no marker, every pin on its net | pass | pass, with the decap cells placed before routing | sign-off `drc`, `lvs` |
-| scan chains | each chain shifts | 839 x 4, 840, 769, 777, 146 flops, no mismatch | 861 or 862 x 5, 830 x 2, 148 flops | `tests/scan/run.sh` |
+| scan chains | each chain shifts | 839 x 4, 840, 769, 777, 146 flops, no mismatch | 861, 862, 861, 862, 862, 830, 830, 148 flops, no mismatch (T2) | `tests/scan/run.sh` |
+| static IR drop, 1.25 x workload | 2% per rail | VDD 0.67%, VDD_PYR 0.65% (VSS 1.42%) | VDD 0.65%, VDD_PYR 0.64% (VSS 1.12%) at 92.5 mW (T2) | `make ir` |
+| four-state reset, off-on, settle | no unknown control output, clamps hold | pass; domain clock 8.013 us after each rise | pass on T2's netlist view; domain clock 8.013 us after each rise | `tests/fourstate/run.sh --netlist` |
 | density after the kit's fill | the kit's density rules | Activ and Metal1 to Metal3 short at 0.6 um metal fill | Metal2 30.38% and Metal3 32.18% short of 35%, the rest met | `make fill-density` |
 
 ## Closed and open
