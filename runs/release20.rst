@@ -156,8 +156,20 @@ keeps in its instance names, so the lookup failed, the round failed and
 the stage kept the unrepaired routed database (hold -0.035 ns). The run was
 stopped in its views. The step now looks the name up with the escapes too,
 and names a pin that it still cannot find instead of stopping the round
-(``4bf0b2a``). Trial T2 had no such pin among its violators. Trial T3 takes
-V12's routed database through the changed stage.
+(``4bf0b2a``). Trial T2 had no such pin among its violators.
+
+Trial T3 took V12's routed database through the changed stage
+(``make final THREADS=8`` at ``4bf0b2a`` with V12's stages 1 to 7 copied
+in). Its first round sized up two buffers and ran 42 min::
+
+    input: setup 0.389 ns, hold -0.035 ns, 35 slew, 32 capacitance, 21 antenna
+    repaired: setup 0.548 ns, hold 0.047 ns, 3 slew, 0 capacitance, 0 antenna
+
+Three slew misses were left, and the second round had not finished when
+this record was written, so T3 reached no final database and no sign-off.
+The step sizes up only buffers, through ``ECO_BUFFER_SIZES``, and leaves a
+miss whose driver is a flip-flop or a gate to ``repair_design``, which
+judges routed nets on its own estimate.
 
 Spares, decap and density
 -------------------------

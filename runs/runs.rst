@@ -988,6 +988,18 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router violations
      - n/a
      - :doc:`release20`
+   * - T3, run V12's routed database through the repair stage of
+       ``4bf0b2a`` (``make final`` with V12's stages 1 to 7 copied in)
+     - 4bf0b2a
+     - first repair round: 3 slew misses left, 0 capacitance and antenna;
+       the second round had not finished when the record was written
+     - +0.548 (first round)
+     - 0.000
+     - +0.047 (first round)
+     - n/a
+     - 0 router violations
+     - n/a
+     - :doc:`release20`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
