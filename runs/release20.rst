@@ -165,8 +165,14 @@ in). Its first round sized up two buffers and ran 42 min::
     input: setup 0.389 ns, hold -0.035 ns, 35 slew, 32 capacitance, 21 antenna
     repaired: setup 0.548 ns, hold 0.047 ns, 3 slew, 0 capacitance, 0 antenna
 
-Three slew misses were left, and the second round had not finished when
-this record was written, so T3 reached no final database and no sign-off.
+Three slew misses were left, read on the round's own extraction::
+
+    u_pyramid/wire1232/A   1.000   1.036   -0.036 (VIOLATED)
+    fanout2737/A           1.000   1.023   -0.023 (VIOLATED)
+    fanout2736/A           1.000   1.012   -0.012 (VIOLATED)
+
+The second round had not finished when this record was written, so T3
+reached no final database and no sign-off.
 The step sizes up only buffers, through ``ECO_BUFFER_SIZES``, and leaves a
 miss whose driver is a flip-flop or a gate to ``repair_design``, which
 judges routed nets on its own estimate.
