@@ -948,6 +948,17 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router violations
      - n/a
      - :doc:`release20`
+   * - V11, first start: the same command in a fresh clone
+     - 2c001bf
+     - global placement; stopped once trial T1 showed the repair stage's
+       DRT-0297 stop, and started again at 95d4c50
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release20`
    * - V11, record run of release 2.0: ``make signoff THREADS=7
        SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in a fresh clone, empty build
        folder

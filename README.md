@@ -235,7 +235,9 @@ Closed:
 Open:
 - release 2.0 is not signed off: record run V11 failed `electrical` on one
   net of the scan enable tree; the fix (trial T2) has not yet been through
-  a whole sign-off, and the record and release runs are still to be made.
+  a whole sign-off, and on run V12's routed database (trial T3) its first
+  round still left 3 pins at 1.012 to 1.036 ns (row `demosaic:electrical`
+  in `signoff/pending`); the record and release runs are still to be made.
   V11's own scripts did not complete (`runs/release20.rst`)
 - the open row on antennas closes when the record and release runs of
   release 2.0 show 0 markers under `make antenna-strict`; release 1.1's
