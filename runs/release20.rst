@@ -171,7 +171,11 @@ Three slew misses were left, read on the round's own extraction::
     fanout2737/A           1.000   1.023   -0.023 (VIOLATED)
     fanout2736/A           1.000   1.012   -0.012 (VIOLATED)
 
-The second round had not finished when this record was written, so T3
+The second round repaired again and left one slew miss::
+
+    repaired: setup 0.547 ns, hold 0.050 ns, 1 slew, 0 capacitance, 0 antenna
+
+A third round had not finished when this record was written, so T3
 reached no final database and no sign-off.
 The step sizes up only buffers, through ``ECO_BUFFER_SIZES``, and leaves a
 miss whose driver is a flip-flop or a gate to ``repair_design``, which

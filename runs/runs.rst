@@ -1002,8 +1002,8 @@ parasitics (placement estimate before routing, extraction after it).
    * - T3, run V12's routed database through the repair stage of
        ``4bf0b2a`` (``make final`` with V12's stages 1 to 7 copied in)
      - 4bf0b2a
-     - first repair round: 3 slew misses left, 0 capacitance and antenna;
-       the second round had not finished when the record was written
+     - repair rounds: 3 slew misses left after the first, 1 after the
+       second; the third had not finished when the record was written
      - +0.548 (first round)
      - 0.000
      - +0.047 (first round)

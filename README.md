@@ -53,8 +53,8 @@ markers and `make views-as-release` with the PIN sections and pin order
 equal to release 1.2's. A second record run, V12 at `d86e2f4`, stopped in
 its repair stage on a pin name of the slew report, which `4bf0b2a` fixes.
 Trial T3 took V12's routed database through that stage: its first round
-left 3 slew misses (setup +0.548 ns, hold +0.047 ns), and its second round
-had not finished at this commit (`runs/release20.rst`). The record run and
+left 3 slew misses (setup +0.548 ns, hold +0.047 ns), its second 1 (setup
++0.547 ns, hold +0.050 ns), and its third had not finished at this commit (`runs/release20.rst`). The record run and
 the release run of release 2.0 are still to be made.
 
 | Release | Commit | Rebuilt by, in a clone at that commit | Release run |
