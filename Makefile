@@ -156,6 +156,8 @@ export ECO_MACRO_OUTPUT_BUFFER := sg13g2_buf_4
 # buffer sizes, weakest first, through which a buffer whose extracted net
 # misses the slew limit is sized up
 export ECO_BUFFER_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# buffer put at the output of a driver that cannot be sized up
+export ECO_SLEW_SPLIT_BUFFER := sg13g2_buf_8
 # passes of diodes and new routes for the nets that a round's routes put over
 # the antenna ratio
 export ECO_ANTENNA_PASSES := 3
@@ -312,7 +314,7 @@ $(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
 # timing repair on the routed design
 eco: $(BUILD)/8_eco/$(DESIGN).odb
 $(BUILD)/8_eco/inputs.hash: $(BUILD)/7_route/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_extract.tcl flow/eco_gain.py flow/decap.tcl $(PLACE_HELPERS) $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_WEAK_BUFFERS) $(ECO_MACRO_OUTPUT_FRACTION) $(ECO_MACRO_OUTPUT_BUFFER) $(ECO_BUFFER_SIZES))
+	$(call stamp,flow/eco.tcl flow/eco_extract.tcl flow/eco_gain.py flow/decap.tcl $(PLACE_HELPERS) $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_WEAK_BUFFERS) $(ECO_MACRO_OUTPUT_FRACTION) $(ECO_MACRO_OUTPUT_BUFFER) $(ECO_BUFFER_SIZES) $(ECO_SLEW_SPLIT_BUFFER))
 
 # The repair runs in rounds, each a session of its own on the design of the
 # round before. A round repairs on the extracted wires, legalises only new

@@ -60,9 +60,15 @@ proc repair_routed_antennas {stage_dir passes} {
 # up. repair_design judges a routed net on its own wire estimate, and in run
 # V11 it left a buf_2 of the scan enable tree driving 1,400 um of wire to
 # the spare flip-flops at 1.24 ns against 1.0 ns.
-proc upsize_slew_drivers {stage_dir sizes} {
+# A driver that cannot be sized up (a flip-flop, a gate, or a buffer already
+# of the largest size) gets a buffer of split_buffer at its output pin, which
+# then drives the whole net: trial T3's second round left a scan flip-flop's
+# Q driving about 300 fF of wire to a repair buffer at 1.04 ns.
+proc upsize_slew_drivers {stage_dir sizes split_buffer} {
   set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set upsized 0
+  set split [dict create]
   for {set pass 0} {$pass < [llength $sizes]} {incr pass} {
     set report $stage_dir/slew_violators.rpt
     report_check_types -max_slew -violators > $report
@@ -89,7 +95,7 @@ proc upsize_slew_drivers {stage_dir sizes} {
       set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-          dict set drivers [[$iterm getInst] getName] 1
+          dict set drivers [[$iterm getInst] getName] $iterm
         }
       }
     }
@@ -98,11 +104,47 @@ proc upsize_slew_drivers {stage_dir sizes} {
     set changed 0
     foreach name [dict keys $drivers] {
       set inst [$block findInst $name]
+      if {[$inst isDoNotTouch]} {
+        puts "eco: driver $name of a slew miss is dont_touch, left as it is"
+        continue
+      }
       set index [lsearch $sizes [[$inst getMaster] getName]]
-      if {$index >= 0 && $index < [llength $sizes] - 1 && ![$inst isDoNotTouch]} {
+      if {$index >= 0 && $index < [llength $sizes] - 1} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
         incr changed
+        continue
       }
+      set driver [dict get $drivers $name]
+      set net [$driver getNet]
+      # a net is split once: the pass's report still reads the old wires
+      if {[dict exists $split [$net getName]] || [$net getSigType] != "SIGNAL"} {
+        continue
+      }
+      set clock_load 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] == "CLOCK" || [[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+          set clock_load 1
+        }
+      }
+      if {$clock_load || [llength [get_nets -quiet [$net getName]]] != 1} {
+        puts "eco: net [$net getName] of a slew miss drives a clock pin or a macro, or is not found, left to repair_design"
+        continue
+      }
+      dict set split [$net getName] 1
+      lassign [pin_location $driver] x y
+      set existing [instance_names]
+      insert_buffer -buffer_cell $split_buffer -net [get_nets [$net getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name slew_split -net_name slew_split_wire
+      # a buffer behind a switched driver is named in the switched instance,
+      # as the repair commands name theirs, so that the UPF element holds it
+      foreach added [added_since $existing] {
+        if {[string match "$::env(SWITCHED_INSTANCE)/*" $name]} {
+          $added rename "$::env(SWITCHED_INSTANCE)/[$added getName]"
+        }
+        puts "eco: [$added getName] ($split_buffer) splits net [$net getName] at driver $name"
+      }
+      incr changed
     }
     if {$changed == 0} {
       break
@@ -343,7 +385,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   puts "eco: [buffer_macro_outputs $::env(ECO_MACRO_OUTPUT_FRACTION) $::env(ECO_MACRO_OUTPUT_BUFFER) macro_output] SRAM output buffers"
   set_dont_use $::env(ECO_WEAK_BUFFERS)
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  puts "eco: [upsize_slew_drivers $::env(STAGE_DIR) $::env(ECO_BUFFER_SIZES)] buffers sized up for the slew on the extracted wires"
+  puts "eco: [upsize_slew_drivers $::env(STAGE_DIR) $::env(ECO_BUFFER_SIZES) $::env(ECO_SLEW_SPLIT_BUFFER)] drivers sized up or split for the slew on the extracted wires"
   # Timing is repaired in every round, since the buffers of repair_design
   # change it.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
