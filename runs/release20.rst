@@ -175,11 +175,30 @@ The second round repaired again and left one slew miss::
 
     repaired: setup 0.547 ns, hold 0.050 ns, 1 slew, 0 capacitance, 0 antenna
 
-A third round had not finished when this record was written, so T3
-reached no final database and no sign-off.
-The step sizes up only buffers, through ``ECO_BUFFER_SIZES``, and leaves a
-miss whose driver is a flip-flop or a gate to ``repair_design``, which
-judges routed nets on its own estimate.
+A third round had not finished when T3 was stopped, so T3 reached no
+final database and no sign-off. The step sized up only buffers, through
+``ECO_BUFFER_SIZES``, and left a miss whose driver is a flip-flop or a gate
+to ``repair_design``, which judges routed nets on its own estimate. The pin
+left after the second round is the input of a repair buffer,
+``u_pyramid/wire1232`` (``sg13g2_buf_8``), whose net is driven by the scan
+flip-flop ``u_pyramid/u_store_l1.level1_address[0][11]`` (``sg13g2_sdfrbpq_2``)
+through about 300 fF of wire, read on the second round's extraction with
+``report_check_types -max_slew``: 1.04 ns against 1.0 ns at the slow
+corner. A driver that cannot be sized up now gets a buffer of
+``ECO_SLEW_SPLIT_BUFFER`` (``sg13g2_buf_8``) at its output pin, which then
+drives the whole net, named in the switched instance when the driver is
+(``7916c3d``).
+
+Trial T4 ran one repair round of ``7916c3d`` (``flow/eco.tcl`` with the
+Makefile's settings, 4 threads) on T3's second-round database::
+
+    eco: u_pyramid/slew_split5372 (sg13g2_buf_8) splits net u_pyramid/u_store_l1.g_level1\[0\].u_line.addr\[3\] at driver u_pyramid/u_store_l1.level1_address\[0\]\[11\]$_DFF_P_
+    eco: 5 nets routed again
+    eco: 0 slew and 0 capacitance misses after the repair
+    setup 0.547 ns, hold 0.050 ns, shift hold 0.050 ns, 0 antenna
+
+T4 checks only the new step on one database; the whole flow at
+``7916c3d`` is the next record run's.
 
 Spares, decap and density
 -------------------------

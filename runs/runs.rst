@@ -1011,6 +1011,18 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router violations
      - n/a
      - :doc:`release20`
+   * - T4, one repair round of ``7916c3d`` on T3's second-round database
+       (``flow/eco.tcl`` alone, 4 threads)
+     - 7916c3d
+     - one flip-flop's net split by a ``sg13g2_buf_8``; 0 slew, 0
+       capacitance, 0 antenna misses on the round's extraction
+     - +0.547
+     - 0.000
+     - +0.050
+     - n/a
+     - 0 router violations
+     - n/a
+     - :doc:`release20`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

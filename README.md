@@ -33,7 +33,8 @@ changes:
 - every antenna decision of the flow counts each cell input's own Metal1,
   as release 1.2's ECO repair did
 - the repair stage sizes up buffers whose extracted net misses the slew
-  limit, and `make -j2 signoff` runs the sign-off command and the own
+  limit, and puts a buffer at the pin of a driver that cannot be sized up;
+  `make -j2 signoff` runs the sign-off command and the own
   scripts side by side
 - `make fill-density` fills the metals at 0.6 um between fill shapes
   (`runs/fill_density.rst`)
@@ -54,8 +55,12 @@ equal to release 1.2's. A second record run, V12 at `d86e2f4`, stopped in
 its repair stage on a pin name of the slew report, which `4bf0b2a` fixes.
 Trial T3 took V12's routed database through that stage: its first round
 left 3 slew misses (setup +0.548 ns, hold +0.047 ns), its second 1 (setup
-+0.547 ns, hold +0.050 ns), and its third had not finished at this commit (`runs/release20.rst`). The record run and
-the release run of release 2.0 are still to be made.
++0.547 ns, hold +0.050 ns): a scan flip-flop driving about 300 fF at 1.04
+ns, which no buffer size could reach. A driver that cannot be sized up now
+gets a buffer at its pin (`7916c3d`), and trial T4, one round of that
+stage on T3's second-round database, left no slew, capacitance or antenna
+miss (setup +0.547 ns, hold +0.050 ns; `runs/release20.rst`). The record
+run and the release run of release 2.0 are still to be made.
 
 | Release | Commit | Rebuilt by, in a clone at that commit | Release run |
 |---|---|---|---|
