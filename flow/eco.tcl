@@ -103,6 +103,12 @@ proc upsize_slew_drivers {stage_dir sizes split_buffer} {
     file delete $report
     set changed 0
     foreach name [dict keys $drivers] {
+      # OpenSTA keeps a split driver's old wires on its pin until the next
+      # extraction, so a split driver and its new buffer are not judged
+      # again in this call (record run V13 split one driver four times)
+      if {[dict exists $split $name]} {
+        continue
+      }
       set inst [$block findInst $name]
       if {[$inst isDoNotTouch]} {
         puts "eco: driver $name of a slew miss is dont_touch, left as it is"
@@ -116,8 +122,7 @@ proc upsize_slew_drivers {stage_dir sizes split_buffer} {
       }
       set driver [dict get $drivers $name]
       set net [$driver getNet]
-      # a net is split once: the pass's report still reads the old wires
-      if {[dict exists $split [$net getName]] || [$net getSigType] != "SIGNAL"} {
+      if {[$net getSigType] != "SIGNAL"} {
         continue
       }
       set clock_load 0
@@ -130,18 +135,20 @@ proc upsize_slew_drivers {stage_dir sizes split_buffer} {
         puts "eco: net [$net getName] of a slew miss drives a clock pin or a macro, or is not found, left to repair_design"
         continue
       }
-      dict set split [$net getName] 1
+      dict set split $name 1
       lassign [pin_location $driver] x y
       set existing [instance_names]
       insert_buffer -buffer_cell $split_buffer -net [get_nets [$net getName]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name slew_split -net_name slew_split_wire
       # a buffer behind a switched driver is named in the switched instance,
-      # as the repair commands name theirs, so that the UPF element holds it
+      # as the repair commands name theirs, so that the UPF element holds it;
+      # insert_buffer gives some of them that prefix itself
       foreach added [added_since $existing] {
-        if {[string match "$::env(SWITCHED_INSTANCE)/*" $name]} {
+        if {[string match "$::env(SWITCHED_INSTANCE)/*" $name] && ![string match "$::env(SWITCHED_INSTANCE)/*" [$added getName]]} {
           $added rename "$::env(SWITCHED_INSTANCE)/[$added getName]"
         }
+        dict set split [$added getName] 1
         puts "eco: [$added getName] ($split_buffer) splits net [$net getName] at driver $name"
       }
       incr changed
