@@ -314,7 +314,7 @@ $(BUILD)/7_route/$(DESIGN).odb: $(BUILD)/7_route/inputs.hash
 # timing repair on the routed design
 eco: $(BUILD)/8_eco/$(DESIGN).odb
 $(BUILD)/8_eco/inputs.hash: $(BUILD)/7_route/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_extract.tcl flow/eco_gain.py flow/decap.tcl $(PLACE_HELPERS) $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_WEAK_BUFFERS) $(ECO_MACRO_OUTPUT_FRACTION) $(ECO_MACRO_OUTPUT_BUFFER) $(ECO_BUFFER_SIZES) $(ECO_SLEW_SPLIT_BUFFER))
+	$(call stamp,flow/eco.tcl flow/eco_extract.tcl flow/eco_gain.py flow/spef_opens.py flow/decap.tcl $(PLACE_HELPERS) $(SDC) $(BUILD)/7_route/$(DESIGN).odb $(KIT_FILES),$(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_WEAK_BUFFERS) $(ECO_MACRO_OUTPUT_FRACTION) $(ECO_MACRO_OUTPUT_BUFFER) $(ECO_BUFFER_SIZES) $(ECO_SLEW_SPLIT_BUFFER))
 
 # The repair runs in rounds, each a session of its own on the design of the
 # round before. A round repairs on the extracted wires, legalises only new

@@ -336,6 +336,15 @@ proc read_extraction {spef} {
 exec [info nameofexecutable] -exit -no_init flow/eco_extract.tcl >@ stdout 2>@ stderr
 read_extraction $::env(STAGE_DIR)/input.spef
 slack_report $::env(STAGE_DIR)/routed.rpt
+
+# Nets whose extracted resistor network leaves a pin unjoined, which
+# sign-off's parasitics check fails, lose their wires and are routed again
+# (record run V13: one spare tie net from the route stage).
+proc open_nets {spef} {
+  set names [exec python3 flow/spef_opens.py $spef]
+  return [lsearch -all -inline -not -exact [split $names "\n"] {}]
+}
+set opens [open_nets $::env(STAGE_DIR)/input.spef]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -348,7 +357,7 @@ proc shift_hold {} {
 }
 
 # figures by which the Makefile judges whether a round gained
-proc write_figures {file antenna_nets} {
+proc write_figures {file antenna_nets open_count} {
   set handle [open $file w]
   puts $handle "setup [sta::worst_slack -max]"
   puts $handle "hold [sta::worst_slack -min]"
@@ -356,6 +365,7 @@ proc write_figures {file antenna_nets} {
   puts $handle "slew [sta::max_slew_violation_count]"
   puts $handle "capacitance [sta::max_capacitance_violation_count]"
   puts $handle "antenna $antenna_nets"
+  puts $handle "open $open_count"
   close $handle
 }
 
@@ -375,9 +385,10 @@ puts "eco: $slew_misses slew and $cap_misses capacitance misses"
 # antennas that the detailed routes break
 set antenna_nets [antenna_misses $::env(STAGE_DIR)/antenna_routed.rpt]
 puts "eco: $antenna_nets pins over the antenna ratio"
-write_figures $::env(STAGE_DIR)/input_figures $antenna_nets
+puts "eco: [llength $opens] nets with open parasitics[expr {[llength $opens] > 0 ? ": [join $opens]" : ""}]"
+write_figures $::env(STAGE_DIR)/input_figures $antenna_nets [llength $opens]
 
-if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misses > 0 || $antenna_nets > 0} {
+if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misses > 0 || $antenna_nets > 0 || [llength $opens] > 0} {
   set before [instance_names]
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -435,6 +446,11 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   # Only the nets that the repair changed lose their wires and are routed
   # again; every other wire stays, so that the repair's timing holds.
   set rerouted [changed_nets $signatures $masters]
+  foreach name $opens {
+    if {[[ord::get_db_block] findNet $name] != "NULL" && [lsearch -exact $rerouted $name] < 0} {
+      lappend rerouted $name
+    }
+  }
   foreach name $rerouted {
     set wire [[[ord::get_db_block] findNet $name] getWire]
     if {$wire != "NULL"} {
@@ -464,7 +480,9 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses > 0 || $cap_misse
   report_worst_slack -max
   report_worst_slack -min
   puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after the repair"
-  write_figures $::env(STAGE_DIR)/figures $antenna_nets
+  set opens [open_nets $::env(STAGE_DIR)/routed.spef]
+  puts "eco: [llength $opens] nets with open parasitics after the repair[expr {[llength $opens] > 0 ? ": [join $opens]" : ""}]"
+  write_figures $::env(STAGE_DIR)/figures $antenna_nets [llength $opens]
   set verdict repaired
 } else {
   # the routed database as it was read, since the extraction above dropped
