@@ -200,6 +200,60 @@ Makefile's settings, 4 threads) on T3's second-round database::
 T4 checks only the new step on one database; the whole flow at
 ``7916c3d`` is the next record run's.
 
+Record run V13
+--------------
+
+V13 ran ``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``
+in a fresh clone at ``7916c3d`` with an empty build folder. The floorplan,
+power grid, scan, placement and clock tree stages gave the same databases
+as V12 byte for byte. The global route stage wrote the same log as
+V12's, but the detailed router read 332,167 route guides from it against
+V12's 332,175, so the routed designs differ. The flow took about 1 h 25
+min and sign-off 25 min more; the repair
+stage took 57 min in three rounds::
+
+    eco round 1: input: setup 0.437 ns, hold -0.033 ns, 31 slew, 35 capacitance, 16 antenna
+                 repaired: setup 0.531 ns, hold 0.051 ns, 11 slew, 0 capacitance, 0 antenna
+    eco round 2: repaired: setup 0.541 ns, hold 0.049 ns, 0 slew, 0 capacitance, 0 antenna
+    eco round 3: nothing to repair
+
+The first round split one driver, ``u_pyramid/_31992_``, four times over:
+OpenSTA keeps a split driver's old wires on its pin until the next
+extraction, so each pass of the step saw the same miss again and put
+another ``sg13g2_buf_8`` in series, and the buffers that ``insert_buffer``
+already named in the switched instance got the prefix twice
+(``u_pyramid/u_pyramid/slew_split5203``). The step now takes each driver
+once a call and keeps a name that has the prefix (``8c94b54``); on V13's
+routed database it then split six drivers once each, with single
+prefixes. The 11 misses after round 1 lay on two ``sg13g2_buf_2`` drivers
+that the round's own routes had lengthened, and round 2 sized them up.
+
+Sign-off gave ``SIGNOFF FAIL demosaic (not signed off): 27 passed; failed:
+parasitics, electrical``. ``electrical`` failed only on the pending row
+``demosaic:electrical``, under which nothing failed, and the row is gone
+(``57e7123``). ``parasitics`` failed at all three corners on one net::
+
+    fail slow_1p08V_125C: 1 of 35814 loaded nets have no or partial parasitics (unrouted or open?): spare_aon_2_lo1_net
+
+The net is the tie-low net of always-on spare cluster 2. Its routed wires
+join all nine pins, and ``lvs`` passed, but the extraction leaves the
+Metal2 jog between two Via1 cuts 0.48 um apart at the mux's ``A1`` pin
+unjoined to the rest of the net's resistor network, in sign-off's SPEF and
+in the repair stage's own extraction of the route stage's database alike.
+The repair stage now finds such nets in its extraction
+(``flow/spef_opens.py``), removes their wires and routes them again, and
+counts them among the misses of a round (``57e7123``). Trial T5 ran one
+round of ``57e7123`` (``flow/eco.tcl``, 4 threads) on V13's repaired
+database: the net was routed again with five others, and the round left
+0 nets with open parasitics, 0 slew, capacitance and antenna misses,
+setup +0.540 ns and hold +0.052 ns.
+
+Every other check passed, ``drc`` with 0 markers and ``lvs``; the main
+figures were setup +0.541 ns, hold +0.049 ns, 36,759 placed cells, 714,781
+um2 of cells, 74.52 mW with 0.0749 mW of leakage, worst static drop 0.89%,
+2,490,856 um of wire and 267,283 vias. The record file that V13 wrote was
+not committed, since the run failed.
+
 Spares, decap and density
 -------------------------
 

@@ -1023,6 +1023,32 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router violations
      - n/a
      - :doc:`release20`
+   * - V13, third record run of release 2.0: ``make -j2 signoff
+       THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in a fresh clone,
+       empty build folder
+     - 7916c3d
+     - sign-off: ``SIGNOFF FAIL``, 27 passed; failed ``parasitics`` (one
+       spare tie net with an unjoined extracted jog) and ``electrical``
+       (only its pending row, with nothing failing under it)
+     - +0.541
+     - 0.000
+     - +0.049
+     - n/a
+     - 0 (sign-off ``drc``), 0 router violations
+     - 714,781
+     - :doc:`release20`
+   * - T5, one repair round of ``57e7123`` on V13's repaired database
+       (``flow/eco.tcl`` alone, 4 threads)
+     - 57e7123
+     - the net with open parasitics routed again; 0 open, slew,
+       capacitance and antenna misses on the round's extraction
+     - +0.540
+     - 0.000
+     - +0.052
+     - n/a
+     - 0 router violations
+     - n/a
+     - :doc:`release20`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

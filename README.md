@@ -59,8 +59,19 @@ left 3 slew misses (setup +0.548 ns, hold +0.047 ns), its second 1 (setup
 ns, which no buffer size could reach. A driver that cannot be sized up now
 gets a buffer at its pin (`7916c3d`), and trial T4, one round of that
 stage on T3's second-round database, left no slew, capacitance or antenna
-miss (setup +0.547 ns, hold +0.050 ns; `runs/release20.rst`). The record
-run and the release run of release 2.0 are still to be made.
+miss (setup +0.547 ns, hold +0.050 ns; `runs/release20.rst`).
+
+Record run V13 at `7916c3d` gave `SIGNOFF FAIL demosaic: 27 passed;
+failed: parasitics, electrical`. `electrical` failed only on its pending
+row, under which nothing failed any more, and the row is gone.
+`parasitics` failed on one spare tie net whose extracted resistor network
+left a 0.48 um Metal2 jog unjoined (the routed wires join all its pins, and
+`lvs` passed). The repair stage now routes such nets again (`57e7123`),
+and trial T5, one round of it on V13's repaired database, left none.
+V13 also split one driver four times in series for one slew miss, which
+`8c94b54` fixes. `drc`, `lvs`, `slack` (setup +0.541 ns, hold +0.049 ns)
+and every other check passed. The record run and the release run of
+release 2.0 are still to be made.
 
 | Release | Commit | Rebuilt by, in a clone at that commit | Release run |
 |---|---|---|---|
