@@ -251,8 +251,13 @@ setup +0.540 ns and hold +0.052 ns.
 Every other check passed, ``drc`` with 0 markers and ``lvs``; the main
 figures were setup +0.541 ns, hold +0.049 ns, 36,759 placed cells, 714,781
 um2 of cells, 74.52 mW with 0.0749 mW of leakage, worst static drop 0.89%,
-2,490,856 um of wire and 267,283 vias. The record file that V13 wrote was
-not committed, since the run failed.
+2,490,856 um of wire and 267,283 vias. Every own script of ``make -j2
+signoff`` passed on V13's build, among them ``make views-as-release`` (85
+PIN sections and the pin order equal to release 1.2's), the scan shift
+(chains of 861, 862, 861, 862, 862, 830, 830 and 148 flip-flops), the
+four-state runs, ``make spare-report`` with its four faults caught, and
+``make antenna-strict`` with 0 markers. The record file that V13 wrote was
+not committed, since the sign-off failed.
 
 Spares, decap and density
 -------------------------
