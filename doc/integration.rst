@@ -320,6 +320,12 @@ the global rules M2.j and M3.j, against 18, 15, 15 and 18 local windows of
 Metal2 to Metal5 before fill. The chip must make up Metal2 and Metal3
 density around the block. A full DRC of the filled copy was not run.
 
+On a copy of record run V14's GDS (commit ``57e7123``) every layer lies
+within 0.3 points of the table: Activ 38.83%, GatPoly 25.45%, Metal1
+41.41%, Metal2 30.38%, Metal3 32.12%, Metal4 43.34%, Metal5 49.83%,
+TopMetal1 33.22% and TopMetal2 47.02% after fill, with the same marker
+windows.
+
 Clocks
 ------
 
@@ -897,6 +903,17 @@ switched logic), about 5% of the logic's area. Its farthest cells lay at
 chains 0 to 4, 830 on chains 5 and 6 and 148 on chain 7. The utilization
 over the whole core is 58.02% with the spares, against 56.71% for release
 1.2 without them.
+
+On the final database of record run V14 (commit ``57e7123``), after the
+tree and the repairs, ``make spare-report`` gave 58 always-on and 56
+switched clusters with 18,808.1 um2 (9.40% of the always-on logic's
+200,141 um2) and 16,670.7 um2 (3.49% of the switched logic's 477,213 um2),
+5.2% in all; the farthest logic cells lay 141.6 um (``tie_302``) and 138.7
+um (``u_pyramid/wire4835``) from a cluster of their domain, the largest
+tie fanout was 8, and the utilization over the core less the keep-out was
+58.53% with the spares and 57.29% without them. Repair had sized 21 of the
+116 always-on and 2 of the 112 switched spare flip-flops up to
+``sg13g2_sdfrbp_2``.
 
 The clock tree stage gives every spare flip-flop a leaf of its domain's
 tree. Repair may size a spare flip-flop up, because its output drives the

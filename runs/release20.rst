@@ -6,7 +6,9 @@ clusters in both domains, decap cells in the rows and each cell input's own
 Metal1 in every antenna decision. Trial T1 tried the decap and antenna
 stages on release 1.1's RTL, record run V11 built the whole release, and
 trial T2 took run V11's routed database through the repair stage that its
-failure asked for. The release run has not been made yet.
+failure asked for. Record runs V12 and V13 and trials T3 to T5 found and
+fixed three more faults of the repair stage, and record run V14 passed
+sign-off with every own script. The release run has not been made yet.
 
 Trial T1: decap and antennas
 ----------------------------
@@ -259,6 +261,71 @@ four-state runs, ``make spare-report`` with its four faults caught, and
 ``make antenna-strict`` with 0 markers. The record file that V13 wrote was
 not committed, since the sign-off failed.
 
+Record run V14
+--------------
+
+V14 ran ``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``
+in a fresh clone at ``57e7123`` with an empty build folder, in 2 h 11 min
+in all. Its routed database read the same guides and gave the
+same repair input as V13's. The repair stage took 51 min in three rounds::
+
+    eco round 1: input: setup 0.437 ns, hold -0.033 ns, 31 slew, 35 capacitance, 16 antenna, 1 open
+                 repaired: setup 0.531 ns, hold 0.050 ns, 11 slew, 0 capacitance, 0 antenna, 0 open
+    eco round 2: repaired: setup 0.541 ns, hold 0.049 ns, 0 slew, 0 capacitance, 0 antenna, 0 open
+    eco round 3: nothing to repair
+
+Round 1 split two drivers once each, sized up two buffers and routed the
+spare tie net with open parasitics again, among 586 nets. Round 2 sized up
+the two buffers whose nets round 1's routes had lengthened. Sign-off::
+
+    SIGNOFF PASS demosaic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``structure``, ``equiv``, ``rtl``, ``gatesim`` and ``crossings`` passed
+with the spares in, ``parasitics`` and ``electrical`` at every corner,
+``drc`` with 0 markers and ``lvs``. Its figures: setup +0.541 ns, hold
++0.049 ns, 36,756 placed cells, 714,710 um2 of cells, 74.51 mW with 0.0749
+mW of leakage, worst static drop 0.89%, clock slew 109.3 ps, 2,490,878 um
+of wire and 267,297 vias. ``runs/signoff.csv`` holds its record
+(``8ab3783``).
+
+Every own script of ``make -j2 signoff`` passed on V14's build (the status
+file lists each with exit 0): ``make views`` with every read-back check,
+``make views-as-release`` (85 PIN sections and the pin order equal to
+release 1.2's) and its fault, the scan shift on all eight chains with its
+faults detected, the four-state ``reset``, ``offon`` and ``offon_settle``
+runs on the netlist view, the floorplan check (outline equal to the fixed
+figures; chains of 861, 862, 861, 862, 862, 830, 830 and 148), the clock
+report, ``make register-hold`` (0.226 ns at ``count[0]`` to 0.354 ns at
+``state[2]``), ``make ir`` and its faults, ``make antenna-strict`` with 0
+markers, and ``make spare-report`` with its four faults caught.
+``make ir`` gave::
+
+    VDD         1.00x      74.08    30.30     7.69    0.64     1.60  met
+    VDD_PYR     1.00x      74.08    43.70     5.88    0.49     1.60  met
+    VSS         1.00x      74.08    74.00    10.60    0.89     1.60  met
+    VDD         1.25x      92.60    37.88     9.62    0.80     2.00  met
+    VDD_PYR     1.25x      92.60    54.62     7.35    0.61     2.00  met
+    VSS         1.25x      92.60    92.50    13.30    1.11     2.00  met
+
+The spare report on V14's final database::
+
+    spare clusters AON 58
+    spare farthest AON tie_302 141.6 um from cluster 40
+    spare area AON 18808.1 um2, 9.40% of the logic's 200141 um2
+    spare clusters PYR 56
+    spare farthest PYR wire4835 138.7 um from cluster 46
+    spare area PYR 16670.7 um2, 3.49% of the logic's 477213 um2
+    spare tie fanout max 8
+    spare utilization 58.53% with spares, 57.29% without
+    decap VDD sg13g2_decap_8 39032 sg13g2_decap_4 2709 area 515398.5 um2 leakage typ 31953.7 nW slow 7968.3 nW
+    decap VDD_PYR sg13g2_decap_8 35892 sg13g2_decap_4 6592 area 503699.2 um2 leakage typ 31005.4 nW slow 7731.8 nW
+
+The spares take 35,478.8 um2, 5.2% of the logic's 677,354 um2, in 1,998
+cells and ties. The decap cells cover 1,019,098 um2 and add 63.0 uW of
+leakage at the typical corner and 15.7 uW at the slow one.
+
+The release run of release 2.0 has not been made yet.
+
 Spares, decap and density
 -------------------------
 
@@ -269,11 +336,14 @@ are 861 or 862 flip-flops long on chains 0 to 4, 830 on chains 5 and 6 and
 148 on chain 7.
 
 ``make fill-density`` with the metal fill at 0.6 um ran over a copy of
-V11's GDS (script of ``c42e06a``). The decap cells bring Activ to 37.83%
-and Metal1 to 39.02% before any fill, where release 1.2 had 30.43% and
-26.87%. After the kit's fill only Metal2 and Metal3 stay below 35%, and the
-deck flags 2 local Metal2 windows (M2Fil.h) and the global rules M2.j and
-M3.j, against 18, 15, 15 and 18 windows of Metal2 to Metal5 before fill.
+V11's GDS (script of ``c42e06a``), and ``scripts/fill_density.sh`` of
+``57e7123`` over a copy of record run V14's GDS (4 threads, 33 min). The
+decap cells bring Activ to 37.84% and Metal1 to 39.02% before any fill in
+V14, where release 1.2 had 30.43% and 26.87%. After the kit's fill only
+Metal2 (30.38%) and Metal3 (32.12%) stay below 35% in V14, and the deck
+flags 2 local Metal2 windows (M2Fil.h) and the global rules M2.j and M3.j,
+against 18, 15, 15 and 18 windows of Metal2 to Metal5 and the global rules
+of Metal2 to TopMetal2 before fill; V11 gave the same windows.
 
 .. list-table::
    :header-rows: 1
@@ -283,22 +353,30 @@ M3.j, against 18, 15, 15 and 18 windows of Metal2 to Metal5 before fill.
      - V10 after fill, 0.6 um (FD)
      - V11 alone
      - V11 after fill, 0.6 um
+     - V14 alone
+     - V14 after fill, 0.6 um
      - Limits
    * - Activ
      - 30.43%
      - 31.42%
      - 37.83%
      - 38.82%
+     - 37.84%
+     - 38.83%
      - 35 to 55%
    * - GatPoly
      - 19.32%
      - 19.93%
      - 24.86%
      - 25.46%
+     - 24.85%
+     - 25.45%
      - at least 15%
    * - Metal1
      - 26.87%
      - 32.51%
+     - 39.02%
+     - 41.41%
      - 39.02%
      - 41.41%
      - 35 to 60%
@@ -307,26 +385,36 @@ M3.j, against 18, 15, 15 and 18 windows of Metal2 to Metal5 before fill.
      - 31.02%
      - 16.61%
      - 30.38%
+     - 16.61%
+     - 30.38%
      - 35 to 60%
    * - Metal3
      - 20.72%
      - 32.93%
      - 21.06%
      - 32.18%
+     - 21.11%
+     - 32.12%
      - 35 to 60%
    * - Metal4
      - 18.80%
      - 44.04%
      - 18.96%
      - 43.44%
+     - 18.97%
+     - 43.34%
      - 35 to 60%
    * - Metal5
      - 9.02%
      - 50.63%
      - 9.22%
      - 50.09%
+     - 9.29%
+     - 49.83%
      - 35 to 60%
    * - TopMetal1
+     - 17.30%
+     - 33.22%
      - 17.30%
      - 33.22%
      - 17.30%
@@ -337,55 +425,75 @@ M3.j, against 18, 15, 15 and 18 windows of Metal2 to Metal5 before fill.
      - 47.02%
      - 0.00%
      - 47.02%
+     - 0.00%
+     - 47.02%
      - 25 to 70%
 
 Against release 1.2
 -------------------
 
-Release 1.2's figures are run V10's sign-off of the ECO'd design. Release
-2.0's come from V11's sign-off, except where T2 is named.
+Release 1.2's figures are run V10's sign-off of the ECO'd design and its
+own scripts (``runs/eco.rst``). Release 2.0's come from record run V14 at
+``57e7123``, which passed sign-off; its release run is still to be made.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2 (V10)
-     - Release 2.0 (V11)
-   * - setup, hold
+     - Release 2.0 (record run V14)
+   * - setup, hold (all modes and corners)
      - +0.293 ns, +0.052 ns
-     - +0.430 ns, +0.052 ns (T2's repair: +0.433, +0.052)
+     - +0.541 ns, +0.049 ns
+   * - logic cells at synthesis
+     - 26,494
+     - 26,493
    * - placed cells without fill and decap
      - 34,333
-     - 36,660, of them 1,998 spare cells and ties
+     - 36,756, of them 1,998 spare cells and ties
+   * - spare cells, area
+     - none
+     - 1,998 in 58 always-on and 56 switched clusters, 35,479 um2 (5.2% of
+       the logic's area; 9.40% always-on, 3.49% switched)
+   * - decap cells
+     - none
+     - 84,225 (74,924 ``decap_8``, 9,301 ``decap_4``), 1,019,098 um2
    * - cell area without fill and decap
      - 675,657 um2
-     - 713,132 um2
+     - 714,710 um2
+   * - utilization, placed
+     - 56.71% over the whole core (sign-off)
+     - 58.07% over the whole core (sign-off); 58.53% with spares and
+       57.29% without, over the core less the keep-out (spare report)
    * - power at the workload, leakage
      - 72.74 mW, 0.0115 mW
-     - 74.45 mW, 0.0750 mW
-   * - static drop, worst rail
-     - 1.141%
-     - 0.896%
+     - 74.51 mW, 0.0749 mW (the decap cells 0.063 mW at typical)
+   * - static drop at 1x, worst rail (VDD, VDD_PYR, VSS)
+     - 0.54%, 0.52%, 1.14% at 72.3 mW
+     - 0.64%, 0.49%, 0.89% at 74.1 mW
+   * - static drop at 1.25x
+     - 0.67%, 0.65%, 1.42%
+     - 0.80%, 0.61%, 1.11%
    * - clock slew at typical, skew
      - 131.0 ps, 0.453 ns
-     - 114.0 ps, 0.743 ns
+     - 109.3 ps, 0.788 ns
    * - wire, vias
      - 2,357,330 um, 254,928
-     - 2,472,079 um, 266,652
+     - 2,490,878 um, 267,297
    * - chains 0 to 4, 5, 6, 7
      - 839, 839, 839, 839, 840, 769, 777, 146
-     - 861 or 862, 830, 830, 148
+     - 861, 862, 861, 862, 862, 830, 830, 148
    * - densities after the kit's fill below their minimum
      - Activ and Metal1 to Metal5 with the kit's distances (FK); Activ and
        Metal1 to Metal3 at 0.6 um (FD)
-     - Metal2 and Metal3 at 0.6 um
+     - Metal2 (30.38%) and Metal3 (32.12%) at 0.6 um
    * - ``make antenna-strict``
      - 0 markers
-     - 0 markers on T2 (and on T1); not run on V11
+     - 0 markers (and on V13, T1 and T2)
 
 Layout
 ------
 
-``runs/layout_t2.png`` is trial T2's GDS, drawn by ``flow/layout_picture.py``
+``runs/layout_v14.png`` is record run V14's GDS, drawn by ``flow/layout_picture.py``
 as ``make layout-picture`` draws it. ``runs/layout.png`` stays release 1.2's
 until release 2.0 is released.

@@ -1049,6 +1049,20 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 router violations
      - n/a
      - :doc:`release20`
+   * - V14, fourth record run of release 2.0: ``make -j2 signoff
+       THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in a fresh clone,
+       empty build folder
+     - 57e7123
+     - sign-off: ``SIGNOFF PASS``, 29 passed; every own script passed,
+       ``make antenna-strict`` with 0 markers; its record is
+       ``runs/signoff.csv`` of ``8ab3783``
+     - +0.541
+     - 0.000
+     - +0.049
+     - n/a
+     - 0 (sign-off ``drc``), 0 router violations
+     - 714,710
+     - :doc:`release20`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

@@ -9,11 +9,12 @@ and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
 <img src="runs/layout.png" alt="Layout of release 1.2, run V10" width="600">
 
-**Release 2.0** is being built from this checkout and is not yet released
-or signed off. It is a respin of the base layers from `rtl/` on release
-1.2's floorplan, so that the chip can swap it in unchanged and the next
-change can be made in the metal layers alone. Against release 1.2 it
-changes:
+(Release 1.2, run V10. Release 2.0's record run V14 is `runs/layout_v14.png`.)
+
+**Release 2.0** is being built from this checkout and is not yet released.
+It is a respin of the base layers from `rtl/` on release 1.2's floorplan,
+so that the chip can swap it in unchanged and the next change can be made
+in the metal layers alone. Against release 1.2 it changes:
 
 - release 1.2's function in the RTL: the settle wait of 1,093 cycles after
   the `pwr_good` rise, and the `revision` field at ring bits 47:45, which
@@ -21,57 +22,52 @@ changes:
 - the die and core as release 1.2's fixed figures; the floorplan check
   holds the outline to them, and `make views-as-release` holds the LEF's
   PIN sections and the pin order byte for byte to release 1.2's
-- spare cells: 58 always-on and 56 switched clusters in record run V11,
+- spare cells: 58 always-on and 56 switched clusters (record run V14),
   each with two scan flip-flops with reset, a clock gate, NAND2, NOR2, two
   inverters, MUX2, XOR2, AOI21, OAI21 and a `buf_8` (always-on clusters
   also the clamp cells AND2 and OR2), every logic cell within 150 um of a
   cluster of its own domain (`make spare-report`; integration notes, Spare
   cells; review rows S1 to S5 and P1 to P8)
 - decap cells (`sg13g2_decap_8` and `_4`) in every gap of the rows of both
-  domains before detailed routing, plain fill after it; Activ reaches 37.83%
-  and Metal1 39.02% of the outline before any fill (run V11)
+  domains before detailed routing, plain fill after it; Activ reaches 37.84%
+  and Metal1 39.02% of the outline before any fill (run V14)
 - every antenna decision of the flow counts each cell input's own Metal1,
   as release 1.2's ECO repair did
-- the repair stage sizes up buffers whose extracted net misses the slew
-  limit, and puts a buffer at the pin of a driver that cannot be sized up;
-  `make -j2 signoff` runs the sign-off command and the own
-  scripts side by side
+- the repair stage on the routed design judges slew on its own extraction:
+  it sizes up a buffer whose net misses the limit, puts a buffer at the pin
+  of a driver that cannot be sized up, and routes again a net whose
+  extracted resistor network leaves a pin unjoined; `make -j2 signoff` runs
+  the sign-off command and the own scripts side by side
 - `make fill-density` fills the metals at 0.6 um between fill shapes
   (`runs/fill_density.rst`)
 - release 1.2's ECO patch, its configuration and `make signoff-eco` are not
   in this checkout; `flow/eco_change.py` stays as the base of the next ECO
 
-Record run V11 (`make signoff THREADS=7 SIGNOFF_JOBS=7
-SIGNOFF_ARGS=--record` in a fresh clone at `95d4c50`) gave `SIGNOFF FAIL
-demosaic: 28 passed; failed: electrical`. Its only miss was the slew of one
-net of the scan enable tree at the slow corner (1.24 ns against 1.0 ns),
-which the repair stage now sizes up (trial T2 on run V11's routed
-database: no slew miss, and sign-off's `electrical`, `slack` and `clocks`
-pass on it). `structure`, `equiv`, `rtl`, `gatesim`, `crossings`, `drc` and
-`lvs` passed in V11 with the spares and decap cells in. Every own script of
-`make signoff` passed on T2's final database, `make antenna-strict` with 0
-markers and `make views-as-release` with the PIN sections and pin order
-equal to release 1.2's. A second record run, V12 at `d86e2f4`, stopped in
-its repair stage on a pin name of the slew report, which `4bf0b2a` fixes.
-Trial T3 took V12's routed database through that stage: its first round
-left 3 slew misses (setup +0.548 ns, hold +0.047 ns), its second 1 (setup
-+0.547 ns, hold +0.050 ns): a scan flip-flop driving about 300 fF at 1.04
-ns, which no buffer size could reach. A driver that cannot be sized up now
-gets a buffer at its pin (`7916c3d`), and trial T4, one round of that
-stage on T3's second-round database, left no slew, capacitance or antenna
-miss (setup +0.547 ns, hold +0.050 ns; `runs/release20.rst`).
+Record run V14, `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7
+SIGNOFF_ARGS=--record` in a fresh clone at `57e7123` from an empty build
+folder, gave
 
-Record run V13 at `7916c3d` gave `SIGNOFF FAIL demosaic: 27 passed;
-failed: parasitics, electrical`. `electrical` failed only on its pending
-row, under which nothing failed any more, and the row is gone.
-`parasitics` failed on one spare tie net whose extracted resistor network
-left a 0.48 um Metal2 jog unjoined (the routed wires join all its pins, and
-`lvs` passed). The repair stage now routes such nets again (`57e7123`),
-and trial T5, one round of it on V13's repaired database, left none.
-V13 also split one driver four times in series for one slew miss, which
-`8c94b54` fixes. `drc`, `lvs`, `slack` (setup +0.541 ns, hold +0.049 ns)
-and every other check passed. The record run and the release run of
-release 2.0 are still to be made.
+    SIGNOFF PASS demosaic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every own script of `make -j2 signoff` passed on its build, among them
+`make spare-report`, `make views-as-release` and `make antenna-strict` with
+0 markers. Its record is `runs/signoff.csv` (`8ab3783`). The figures below
+are V14's. The release run of release 2.0, and `signoff run --release` on
+its build, are still to be made; the four record runs before V14 and what
+each fixed are in `runs/release20.rst`:
+
+- V11 (`95d4c50`): `electrical` failed on one net of the scan enable tree
+  at 1.24 ns, which the repair stage's own estimate had not seen; the
+  stage now sizes up buffers on its extraction (`f624f0c`)
+- V12 (`d86e2f4`): the repair stage stopped on an escaped pin name
+  (`4bf0b2a`)
+- trial T3 on V12's routed database: a scan flip-flop drove 300 fF at
+  1.04 ns; a driver that cannot be sized up now gets a buffer at its pin
+  (`7916c3d`)
+- V13 (`7916c3d`): `parasitics` failed on one spare tie net whose
+  extraction left a 0.48 um Metal2 jog unjoined (its wires join every pin,
+  and `lvs` passed), and the slew step put four buffers in series on one
+  driver; both are fixed (`57e7123`, `8c94b54`)
 
 | Release | Commit | Rebuilt by, in a clone at that commit | Release run |
 |---|---|---|---|
@@ -142,32 +138,31 @@ setup +0.294 ns, hold +0.036 ns, clock slew 133 ps, 35,409 cells, 75.3 mW,
 ## Targets and results
 
 Release 1.2's figures come from run V10 at `2665bbf`. Release 2.0's come
-from record run V11 at `95d4c50` and trial T2 at `f624f0c`
-(`runs/release20.rst`); V11 failed sign-off on one check, so they are not
-signed off.
+from record run V14 at `57e7123` (`runs/release20.rst`), which passed
+sign-off; the release run is still to be made.
 
-| Target | Limit | Release 1.2 (run V10) | Release 2.0 (run V11, trial T2) | Source |
+| Target | Limit | Release 1.2 (run V10) | Release 2.0 (record run V14) | Source |
 |---|---|---|---|---|
 | throughput | 1 pixel per cycle | 1.000 | 1.000 | sign-off `bench`, `test=workload` |
 | latency | at most 8,064 cycles (4 line times + 64) | 4,053 cycles | 4,053 cycles | sign-off `bench` |
 | function | bench against the reference model | 15 of 15 bench items, 22 of 22 gate-level items | 15 of 15 bench items, 22 of 22 gate-level items | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | 98.6% lines, 96.5% branches | sign-off `coverage` |
 | mutants | 85% and 70% caught | 90% and 90%, 5 survivors | 90% and 90%, the same 5 survivors (`runs/mutants.rst`) | sign-off `mutants` |
-| size | about 31,000 instances, ceiling 62,000 | 26,494 logic cells at synthesis, 34,333 placed cells without fill | 26,493 logic cells at synthesis, 36,660 placed cells without fill and decap, of them 1,998 spare cells and ties | sign-off `size`, `placement` |
+| size | about 31,000 instances, ceiling 62,000 | 26,494 logic cells at synthesis, 34,333 placed cells without fill | 26,493 logic cells at synthesis, 36,756 placed cells without fill and decap, of them 1,998 spare cells and ties | sign-off `size`, `placement` |
 | die area | at most 2,945,000 um2 (goal) | 2,944,582 um2 (2,426.76 x 1,213.38 um) | the same, fixed | sign-off `goals`, floorplan check |
-| utilization | 53% at the floorplan | 56.71% over the whole core | 53.03% at the floorplan without spares; 58.02% over the whole core | floorplan report, sign-off `placement` |
-| setup, all modes and corners | not negative | +0.293 ns | +0.430 ns | sign-off `slack` |
-| hold, all modes and corners | not negative | +0.052 ns | +0.052 ns | sign-off `slack` |
-| slew, capacitance, fanout | Liberty's limits and the constraints' 1 ns | met | V11: 19 pins of one scan enable net at 1.24 ns, slow corner; T2: no miss in the repair stage's extraction | sign-off `electrical` |
-| clock slew at typical | at most 150 ps | 131.0 ps | 114.0 ps | sign-off `clocks` |
-| routing | no router marker, no open or short | 0 markers, 2,357,330 um, 254,928 vias | 0 markers, 2,472,079 um, 266,652 vias | sign-off `routing` |
-| antennas | none over the ratio | none over; stricter deck 0 markers | none over; stricter deck 0 markers on trials T1 and T2 | sign-off `antenna`, `make antenna-strict` |
-| static IR drop, workload | 1.6% per rail | worst 1.141% at 72.7 mW | worst 0.896% at 74.5 mW | sign-off `ir` |
+| utilization | 53% at the floorplan | 56.71% over the whole core | 53.03% at the floorplan without spares; 58.07% over the whole core | floorplan report, sign-off `placement` |
+| setup, all modes and corners | not negative | +0.293 ns | +0.541 ns | sign-off `slack` |
+| hold, all modes and corners | not negative | +0.052 ns | +0.049 ns | sign-off `slack` |
+| slew, capacitance, fanout | Liberty's limits and the constraints' 1 ns | met | met | sign-off `electrical` |
+| clock slew at typical | at most 150 ps | 131.0 ps | 109.3 ps | sign-off `clocks` |
+| routing | no router marker, no open or short | 0 markers, 2,357,330 um, 254,928 vias | 0 markers, 2,490,878 um, 267,297 vias | sign-off `routing` |
+| antennas | none over the ratio | none over; stricter deck 0 markers | none over; stricter deck 0 markers (V13, V14) | sign-off `antenna`, `make antenna-strict` |
+| static IR drop, workload | 1.6% per rail | worst 1.141% at 72.7 mW | worst 0.89% at 74.5 mW | sign-off `ir` |
 | DRC and LVS | no marker, every pin on its net | pass | pass, with the decap cells placed before routing | sign-off `drc`, `lvs` |
-| scan chains | each chain shifts | 839 x 4, 840, 769, 777, 146 flops, no mismatch | 861, 862, 861, 862, 862, 830, 830, 148 flops, no mismatch (T2) | `tests/scan/run.sh` |
-| static IR drop, 1.25 x workload | 2% per rail | VDD 0.67%, VDD_PYR 0.65% (VSS 1.42%) | VDD 0.65%, VDD_PYR 0.64% (VSS 1.12%) at 92.5 mW (T2) | `make ir` |
-| four-state reset, off-on, settle | no unknown control output, clamps hold | pass; domain clock 8.013 us after each rise | pass on T2's netlist view; domain clock 8.013 us after each rise | `tests/fourstate/run.sh --netlist` |
-| density after the kit's fill | the kit's density rules | Activ and Metal1 to Metal3 short at 0.6 um metal fill | Metal2 30.38% and Metal3 32.18% short of 35%, the rest met | `make fill-density` |
+| scan chains | each chain shifts | 839 x 4, 840, 769, 777, 146 flops, no mismatch | 861, 862, 861, 862, 862, 830, 830, 148 flops, no mismatch | `tests/scan/run.sh` |
+| static IR drop, 1.25 x workload | 2% per rail | VDD 0.67%, VDD_PYR 0.65% (VSS 1.42%) | VDD 0.80%, VDD_PYR 0.61% (VSS 1.11%) at 92.6 mW | `make ir` |
+| four-state reset, off-on, settle | no unknown control output, clamps hold | pass; domain clock 8.013 us after each rise | pass on the netlist view; domain clock 8.013 us after each rise | `tests/fourstate/run.sh --netlist` |
+| density after the kit's fill | the kit's density rules | Activ and Metal1 to Metal3 short at 0.6 um metal fill | Metal2 30.38% and Metal3 32.12% short of 35%, the rest met | `make fill-density` |
 
 ## Closed and open
 
@@ -243,22 +238,41 @@ Closed:
 - spare clusters in both domains, their plan in the integration notes, one
   review round (rows P1 to P8), `make spare-report` and its faults
 - decap cells in the rows before routing, named under `u_pyramid` in the
-  fence, with the UPF check judging decap and fill cells (run V11: `drc`
-  and `lvs` pass)
+  fence, with the UPF check judging decap and fill cells (runs V11, V13
+  and V14: `drc` and `lvs` pass)
 - each cell input's own Metal1 in every antenna decision of the flow
-  (trial T1: 0 markers under `make antenna-strict`)
+  (trial T1 and record runs V13 and V14: 0 markers under `make
+  antenna-strict`)
+- release 2.0's record run V14 at `57e7123`: `SIGNOFF PASS` with every own
+  script passing; its record is `runs/signoff.csv`
 
 Open:
-- release 2.0 is not signed off: record run V11 failed `electrical` on one
-  net of the scan enable tree; the fix (trial T2) has not yet been through
-  a whole sign-off, and on run V12's routed database (trial T3) its first
-  round still left 3 pins at 1.012 to 1.036 ns (row `demosaic:electrical`
-  in `signoff/pending`); the record and release runs are still to be made.
-  V11's own scripts did not complete (`runs/release20.rst`)
-- the open row on antennas closes when the record and release runs of
-  release 2.0 show 0 markers under `make antenna-strict`; release 1.1's
-  flow, as `41a2981` and `2665bbf` build it, still judges without the cell
-  input's own Metal1 (run V9's build: 8 markers)
+- release 2.0 is not released: its release run (`make -j2 signoff
+  THREADS=7 SIGNOFF_JOBS=7` without `--record` in a fresh clone from an
+  empty build folder, held to V14's record) and `signoff run
+  signoff/demosaic.toml --release` on its build are still to be made
+- the open row on antennas closes when the release run of release 2.0
+  shows 0 markers under `make antenna-strict`, as record runs V13 and V14
+  did; release 1.1's flow, as `41a2981` and `2665bbf` build it, still
+  judges without the cell input's own Metal1 (run V9's build: 8 markers)
+- the repair stage's first round on the routed design leaves a few slew
+  misses on buffers whose nets its own routes lengthen, and a second round
+  sizes them up (V13, V14: 11 misses after round 1, 0 after round 2); one
+  tie net of the route stage came out with an extracted open that only the
+  repair stage mends (V13, V14); a split driver keeps its old wires in
+  OpenSTA until the next extraction, so the step judges it once a call
+- 3,436 cells of the fence in record run V14 carry flat names: buffers,
+  inverters, ties, delay cells and antenna diodes that the flow's repair
+  and tree steps added on switched nets. They run on VDD_PYR and belong to
+  the fence group, and the UPF check accepts only those cell kinds there,
+  but the UPF's `PD_PYR` names `u_pyramid` alone, so a tool that assigns
+  domains by name puts them in `PD_AON`. Decap, fill and the spares are
+  named under `u_pyramid`; these cells are not (seen by a query of V14's
+  final database, not changed)
+- the global route stage of V12 and V13 wrote the same log but gave 8
+  route guides more in V12, so two clones at nearly the same flow gave
+  different routed designs (V13 and V14, in clones of the same path length,
+  gave the same)
 - the spares take about 5% of the logic's area, not the 1 to 3% that the
   plan expected, because every row of the thin always-on strips and
   channels must lie within 150 um of a cluster; the reach is measured to
@@ -285,9 +299,9 @@ Open:
 - the worst setup path (+0.328 ns in run V8) carries the column select from
   `u_pyramid/position` across the pyramid through wire buffers; a copy of
   the register beside the level-1 columns would be an RTL change
-- density: after the kit's fill at 0.6 um over a copy of run V11's GDS,
-  Metal2 (30.38%) and Metal3 (32.18%) stay below 35%, and the deck flags 2
-  local Metal2 windows; Activ (38.82%), GatPoly and Metal1 (41.41%) now meet
+- density: after the kit's fill at 0.6 um over a copy of run V14's GDS,
+  Metal2 (30.38%) and Metal3 (32.12%) stay below 35%, and the deck flags 2
+  local Metal2 windows; Activ (38.83%), GatPoly and Metal1 (41.41%) now meet
   theirs with the decap cells. The chip's fill must use 0.6 um to reach the
   figures of Metal4 and Metal5, and sign-off does not run the density rules
   (row `own.density` in `signoff/pending`)
