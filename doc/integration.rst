@@ -800,7 +800,9 @@ spares in that domain. The UPF check accepts a fenced cell outside
 ``u_pyramid`` only as a buffer, inverter, tie, delay or antenna cell, and a
 flat-named spare gate or flip-flop would fail it and be handed off in
 ``PD_AON``. Always-on spares are named ``spare_aon_<cluster>_<cell>`` at the
-top level.
+top level. The final stage names every other cell of the fence under
+``u_pyramid`` too, so that the flow's own buffers, ties and diodes on
+VDD_PYR also fall in ``PD_PYR`` by name.
 
 The spares need no ``[[allow]]`` entry in the sign-off configuration and
 no pending row. The sign-off command's own documentation says that spares
@@ -1139,8 +1141,11 @@ grid follow from them as before.
      - the new routing, with the same open keep-out
    * - UPF
      - ``u_pyramid`` in ``PD_PYR``
-     - unchanged. Switched spares, and decap and fill inside the fence, are
-       named under ``u_pyramid``
+     - unchanged. Every cell of the fence is named under ``u_pyramid``:
+       the switched spares, the decap and fill there, and the buffers,
+       inverters, ties, delay cells and diodes that the flow adds on
+       switched nets (release 1.2 left many of those under flat names, and
+       the UPF check accepted them by cell kind)
    * - antenna diodes
      - the ECO's repair counted each cell input's own Metal1
      - every diode decision of the flow counts it

@@ -324,6 +324,29 @@ The spares take 35,478.8 um2, 5.2% of the logic's 677,354 um2, in 1,998
 cells and ties. The decap cells cover 1,019,098 um2 and add 63.0 uW of
 leakage at the typical corner and 15.7 uW at the slow one.
 
+Trial T6: fence names
+---------------------
+
+A query of V14's final database found 3,436 cells of the fence group under
+flat names: buffers, inverters, ties, delay cells and antenna diodes that
+the repair, tree and antenna steps had added on switched nets. They run on
+VDD_PYR, and the UPF check accepted them by cell kind, but the UPF's
+``PD_PYR`` names ``u_pyramid`` alone, so a tool that assigns domains by
+name would put them in ``PD_AON``. The final stage now names every cell of
+the fence under ``u_pyramid`` (``9348f3c``).
+
+T6 ran ``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7 -o
+build/demosaic/8_eco/demosaic.odb`` at ``9348f3c`` in a fresh clone with
+V14's stages 1 to 8 copied in, so only the final stage, the views and the
+checks ran again::
+
+    final: 3436 cells of the fence named in u_pyramid
+    upf check: 91765 cells of PD_PYR (u_pyramid), 0 flow buffers and ties in its fence, 63444 cells of PD_AON, decap and fill among them 118439
+    SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` held T6 to V14's figures (17 of 17 items). T6 is a trial on
+V14's database, not a release run.
+
 The release run of release 2.0 has not been made yet.
 
 Spares, decap and density

@@ -1063,6 +1063,19 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 (sign-off ``drc``), 0 router violations
      - 714,710
      - :doc:`release20`
+   * - T6, V14's stages 1 to 8 through the final stage of ``9348f3c``
+       (every cell of the fence named under ``u_pyramid``) and ``make -j2
+       signoff``
+     - 9348f3c
+     - sign-off: ``SIGNOFF PASS``, 30 passed, ``record`` held to V14's
+       figures
+     - +0.541
+     - 0.000
+     - +0.049
+     - n/a
+     - 0 (sign-off ``drc``), 0 router violations
+     - 714,710
+     - :doc:`release20`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

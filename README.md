@@ -68,6 +68,10 @@ each fixed are in `runs/release20.rst`:
   extraction left a 0.48 um Metal2 jog unjoined (its wires join every pin,
   and `lvs` passed), and the slew step put four buffers in series on one
   driver; both are fixed (`57e7123`, `8c94b54`)
+- after V14, the final stage names every cell of the fence under
+  `u_pyramid` (`9348f3c`); trial T6 took V14's stages 1 to 8 through it
+  and `make -j2 signoff`: `SIGNOFF PASS demosaic: 30 passed`, with
+  `record` holding it to V14's figures
 
 | Release | Commit | Rebuilt by, in a clone at that commit | Release run |
 |---|---|---|---|
@@ -245,6 +249,9 @@ Closed:
   antenna-strict`)
 - release 2.0's record run V14 at `57e7123`: `SIGNOFF PASS` with every own
   script passing; its record is `runs/signoff.csv`
+- every cell of the fence named under `u_pyramid` by the final stage
+  (`9348f3c`; trial T6: the UPF check finds all 91,765 fence cells in
+  `PD_PYR` by name)
 
 Open:
 - release 2.0 is not released: its release run (`make -j2 signoff
@@ -261,14 +268,12 @@ Open:
   tie net of the route stage came out with an extracted open that only the
   repair stage mends (V13, V14); a split driver keeps its old wires in
   OpenSTA until the next extraction, so the step judges it once a call
-- 3,436 cells of the fence in record run V14 carry flat names: buffers,
-  inverters, ties, delay cells and antenna diodes that the flow's repair
-  and tree steps added on switched nets. They run on VDD_PYR and belong to
-  the fence group, and the UPF check accepts only those cell kinds there,
-  but the UPF's `PD_PYR` names `u_pyramid` alone, so a tool that assigns
-  domains by name puts them in `PD_AON`. Decap, fill and the spares are
-  named under `u_pyramid`; these cells are not (seen by a query of V14's
-  final database, not changed)
+- record run V14's final database held 3,436 cells of the fence under
+  flat names (the flow's buffers, ties and diodes on switched nets), which
+  a tool that assigns domains by name puts in `PD_AON`; the final stage
+  now names them under `u_pyramid` (`9348f3c`), shown so far only by trial
+  T6 on V14's database (`SIGNOFF PASS`, 30 passed, held to V14's record),
+  so the release run is the first whole build with it
 - the global route stage of V12 and V13 wrote the same log but gave 8
   route guides more in V12, so two clones at nearly the same flow gave
   different routed designs (V13 and V14, in clones of the same path length,
