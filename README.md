@@ -53,8 +53,8 @@ and every own script of `make -j2 signoff` passed on its build, among them
 `make spare-report`, `make views-as-release` and `make antenna-strict` with
 0 markers. Its record is `runs/signoff.csv` (`8ab3783`). The figures below
 are V14's. The release run of release 2.0, and `signoff run --release` on
-its build, are still to be made; the four record runs before V14 and what
-each fixed are in `runs/release20.rst`:
+its build, are still to be made. The three record runs before V14, the
+trials between them and what each fixed are in `runs/release20.rst`:
 
 - V11 (`95d4c50`): `electrical` failed on one net of the scan enable tree
   at 1.24 ns, which the repair stage's own estimate had not seen; the
