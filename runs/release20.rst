@@ -344,8 +344,10 @@ checks ran again::
     upf check: 91765 cells of PD_PYR (u_pyramid), 0 flow buffers and ties in its fence, 63444 cells of PD_AON, decap and fill among them 118439
     SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``record`` held T6 to V14's figures (17 of 17 items). T6 is a trial on
-V14's database, not a release run.
+``record`` held T6 to V14's figures (17 of 17 items). Every own script of
+``make -j2 signoff`` passed on T6's build, ``make spare-report`` with its
+faults and ``make antenna-strict`` with 0 markers among them. T6 is a
+trial on V14's database, not a release run.
 
 The release run of release 2.0 has not been made yet.
 
