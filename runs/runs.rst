@@ -1076,6 +1076,21 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 (sign-off ``drc``), 0 router violations
      - 714,710
      - :doc:`release20`
+   * - FD14, the kit's fill at 0.6 um and its density deck on a copy of
+       record run V14's GDS (``scripts/fill_density.sh``, 4 threads); the
+       figures of row ``own.density`` in ``signoff/pending``
+     - 57e7123
+     - Metal2 30.38% and Metal3 32.12% after fill, against 35%; 2 local
+       Metal2 windows, M2.j and M3.j flagged. Activ 38.83%, Metal1 41.41%,
+       Metal4 43.34%, Metal5 49.83% met (V11's GDS at ``c42e06a``: Metal3
+       32.18%, the same windows)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release20`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
