@@ -10,7 +10,10 @@ on the north edge. The behaviour at the ports is specified in
 :doc:`interface`, and the image processing, floorplan and grid in
 :doc:`specification`.
 
-Figures taken from a layout come from run V6 (commit ``6c0afec``) where
+Release 2.0's own layout figures (clock arrival, static drop, power,
+spares, decap and density) are those of its release run V15 (commit
+``16f9823``), in Release 2.0 below; the sections before it give release
+1.1's. Figures taken from a layout come from run V6 (commit ``6c0afec``) where
 its SRAM clock taps changed them: clock insertion delays, static drop and
 the read-back of the timing models. The outline, the pins, the LEF and the
 scan chains are the same in runs V3, V5 and V6, and the other layout
@@ -324,7 +327,9 @@ On a copy of record run V14's GDS (commit ``57e7123``) every layer lies
 within 0.3 points of the table: Activ 38.83%, GatPoly 25.45%, Metal1
 41.41%, Metal2 30.38%, Metal3 32.12%, Metal4 43.34%, Metal5 49.83%,
 TopMetal1 33.22% and TopMetal2 47.02% after fill, with the same marker
-windows.
+windows. On a copy of release run V15's GDS (commit ``16f9823``, release
+2.0) Metal2 reaches 30.40% and Metal3 32.07%, the other layers as in V14,
+with the same marker windows.
 
 Clocks
 ------
@@ -915,7 +920,9 @@ um (``u_pyramid/wire4835``) from a cluster of their domain, the largest
 tie fanout was 8, and the utilization over the core less the keep-out was
 58.53% with the spares and 57.29% without them. Repair had sized 21 of the
 116 always-on and 2 of the 112 switched spare flip-flops up to
-``sg13g2_sdfrbp_2``.
+``sg13g2_sdfrbp_2``. Release run V15 (commit ``16f9823``, release 2.0)
+gave the same clusters, areas, farthest cells, tie fanout and sized
+flip-flops, and 58.54% and 57.29%.
 
 The clock tree stage gives every spare flip-flop a leaf of its domain's
 tree. Repair may size a spare flip-flop up, because its output drives the
@@ -1149,6 +1156,60 @@ grid follow from them as before.
    * - antenna diodes
      - the ECO's repair counted each cell input's own Metal1
      - every diode decision of the flow counts it
+
+Figures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release run V15's final database (commit ``16f9823``): ``make
+clock-report`` on the extracted parasitics of each corner, ``make ir``, and
+sign-off's ``power`` and ``slack``. The chip balances its tree to these
+arrivals, as to release 1.1's in Clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Slow corner, mean (min to max), ns
+     - Fast corner, mean (min to max), ns
+   * - ``pclk``, always-on registers, spare flip-flops among them
+     - 1,660
+     - 2.596 (2.408 to 3.127)
+     - 1.131 (1.063 to 1.411)
+   * - ``pclk``, registers of ``PD_PYR``, spare flip-flops among them
+     - 4,308
+     - 2.489 (2.304 to 2.805)
+     - 1.064 (0.996 to 1.197)
+   * - ``pclk``, ``raw_*`` input registers
+     - 15
+     - 2.631 (2.599 to 2.650)
+     - 1.133 (1.125 to 1.140)
+   * - ``pclk``, ``rgb_*`` output registers
+     - 39
+     - 2.652 (2.466 to 2.731)
+     - 1.141 (1.064 to 1.179)
+   * - ``pclk``, level-0 SRAMs
+     - 8
+     - 1.494 (1.393 to 1.579)
+     - 0.671 (0.616 to 0.711)
+   * - ``pclk``, SRAMs of ``PD_PYR``
+     - 6
+     - 1.647 (1.398 to 1.784)
+     - 0.714 (0.622 to 0.764)
+   * - ``ring_clk``, ring registers
+     - 148
+     - 0.709 (0.678 to 0.726)
+     - 0.367 (0.341 to 0.382)
+
+The always-on spread (2.408 to 3.127 ns slow) is wider than release
+1.1's; trial SP1 traced such late arrivals to the spare flip-flops in the
+east strip and the corridor (Spare cells), and V15's were not traced to
+their cells. Power at the workload is 74.51
+mW with 0.0749 mW of leakage at the typical corner, of which the decap
+cells take 0.063 mW. Static drop at the workload (74.1 mW in ``make ir``)
+is 0.64% on VDD, 0.49% on VDD_PYR and 0.89% on VSS, and at 1.25 times it
+(92.6 mW) 0.80%, 0.61% and 1.11%. Setup slack over all modes and corners
+is +0.519 ns and hold slack +0.050 ns.
 
 Decap and fill
 ~~~~~~~~~~~~~~

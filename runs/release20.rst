@@ -8,7 +8,10 @@ stages on release 1.1's RTL, record run V11 built the whole release, and
 trial T2 took run V11's routed database through the repair stage that its
 failure asked for. Record runs V12 and V13 and trials T3 to T5 found and
 fixed three more faults of the repair stage, and record run V14 passed
-sign-off with every own script. The release run has not been made yet.
+sign-off with every own script. Trial T6 took V14's database through the
+final stage that names the fence's cells, and release run V15 built
+release 2.0 at ``16f9823`` and passed sign-off, its own scripts and
+``signoff run --release``.
 
 Trial T1: decap and antennas
 ----------------------------
@@ -349,7 +352,92 @@ checks ran again::
 faults and ``make antenna-strict`` with 0 markers among them. T6 is a
 trial on V14's database, not a release run.
 
-The release run of release 2.0 has not been made yet.
+Release run V15
+---------------
+
+V15 ran ``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7`` without
+``--record`` in a fresh clone at ``16f9823`` (a path of the same length as
+V14's) with the locked limits copied in and an empty build folder, in 2 h
+44 min in all (the layout picture and ``scripts/fill_density.sh`` ran
+beside its last 40 min). Stages 1 to 6 gave V14's databases byte for byte,
+and the global route stage the same report, but 332,173 route guides
+against V14's 332,167, so its routed design differs from V14's (README,
+Repeatability). The repair stage took three rounds::
+
+    eco round 1: input: setup 0.395 ns, hold -0.035 ns, 35 slew, 32 capacitance, 21 antenna, 1 open
+                 repaired: setup 0.512 ns, hold 0.049 ns, 1 slew, 0 capacitance, 0 antenna, 0 open
+    eco round 2: repaired: setup 0.519 ns, hold 0.050 ns, 0 slew, 0 capacitance, 0 antenna, 0 open
+    eco round 3: nothing to repair
+
+Round 1 put 63 buffers on SRAM outputs, sized up or split 5 drivers for
+the slew on the extracted wires, added 182 diodes and 18 more in its
+antenna pass, and routed 584 nets again, among them the spare tie net
+``spare_aon_2_lo1_net`` with open parasitics (as in V13 and V14). Round 2
+added 2 SRAM output buffers, sized up 1 driver and 14 diodes, and routed 41
+nets again. The final stage named 3,449 cells of the fence under
+``u_pyramid``, and the UPF check of ``make views`` found::
+
+    upf check: 91782 cells of PD_PYR (u_pyramid), 0 flow buffers and ties in its fence, 63450 cells of PD_AON, decap and fill among them 118425
+
+Sign-off::
+
+    SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` held V15 to V14's figures (17 of 17 items). Its figures: setup
++0.519 ns (``u_config_sync.settings[3]`` to ``u_line_store_l0.left[0][14]``,
+as in V14), hold +0.050 ns, 36,793 placed cells, 714,937 um2 of cells,
+58.08% utilization over the whole core, 74.51 mW with 0.0749 mW of leakage,
+worst static drop 0.89%, clock slew 108.9 ps, clock skew 0.783 ns, 2,490,840
+um of wire and 267,337 vias; equivalence left 1 of 20,605 compare points
+to 20,000 random cycles.
+
+Every own script of ``make -j2 signoff`` passed on V15's build (its status
+file lists each with exit 0): ``make views`` with every read-back check,
+``make views-as-release`` (85 PIN sections and the pin order equal to
+release 1.2's) and its fault, the scan shift on all eight chains with its
+faults detected, the four-state ``reset``, ``offon`` and ``offon_settle``
+runs on the netlist view (domain clock 8.013 us and domain reset 8.130 us
+after each ``pwr_good`` rise), the floorplan check (outline equal to the
+fixed figures; chains of 861, 862, 861, 862, 862, 830, 830 and 148), the
+clock report, ``make register-hold`` (0.226 ns at ``count[0]`` to 0.354 ns
+at ``state[2]``), ``make ir`` and its faults, ``make antenna-strict`` with
+0 markers, and ``make spare-report`` with its four faults caught. ``make
+ir`` gave::
+
+    VDD         1.00x      74.08    30.30     7.69    0.64     1.60  met
+    VDD_PYR     1.00x      74.08    43.70     5.88    0.49     1.60  met
+    VSS         1.00x      74.08    74.00    10.70    0.89     1.60  met
+    VDD         1.25x      92.59    37.88     9.61    0.80     2.00  met
+    VDD_PYR     1.25x      92.59    54.62     7.35    0.61     2.00  met
+    VSS         1.25x      92.59    92.50    13.30    1.11     2.00  met
+
+The spare report on V15's final database::
+
+    spare clusters AON 58
+    spare farthest AON tie_302 141.6 um from cluster 40
+    spare area AON 18808.1 um2, 9.40% of the logic's 200175 um2
+    spare clusters PYR 56
+    spare farthest PYR u_pyramid/wire4835 138.7 um from cluster 46
+    spare area PYR 16670.7 um2, 3.49% of the logic's 477209 um2
+    spare tie fanout max 8
+    spare utilization 58.54% with spares, 57.29% without
+    decap VDD sg13g2_decap_8 39024 sg13g2_decap_4 2703 area 515253.3 um2 leakage typ 31945.0 nW slow 7966.1 nW
+    decap VDD_PYR sg13g2_decap_8 35882 sg13g2_decap_4 6595 area 503594.0 um2 leakage typ 30998.7 nW slow 7730.1 nW
+
+The spares take 35,478.8 um2, 5.2% of the logic's 677,384 um2, in 1,998
+cells and ties. The decap cells (84,204) cover 1,018,847 um2 and add 62.9
+uW of leakage at the typical corner and 15.7 uW at the slow one.
+
+Release check
+~~~~~~~~~~~~~
+
+``signoff run signoff/demosaic.toml -D build=build/demosaic --release -j
+7`` on V15's build, after the run::
+
+    SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` held it to V14's figures (17 of 17 items). ``drc`` notes that
+the kit's extra rules were not run, as for a release of over 10,000 cells.
 
 Spares, decap and density
 -------------------------
@@ -369,6 +457,9 @@ Metal2 (30.38%) and Metal3 (32.12%) stay below 35% in V14, and the deck
 flags 2 local Metal2 windows (M2Fil.h) and the global rules M2.j and M3.j,
 against 18, 15, 15 and 18 windows of Metal2 to Metal5 and the global rules
 of Metal2 to TopMetal2 before fill; V11 gave the same windows.
+``scripts/fill_density.sh`` of ``16f9823`` over a copy of release run V15's
+GDS (4 threads, run FD15) gave the same windows and rules, with Metal2 at
+30.40% and Metal3 at 32.07% after fill.
 
 .. list-table::
    :header-rows: 1
@@ -380,12 +471,16 @@ of Metal2 to TopMetal2 before fill; V11 gave the same windows.
      - V11 after fill, 0.6 um
      - V14 alone
      - V14 after fill, 0.6 um
+     - V15 alone
+     - V15 after fill, 0.6 um (FD15)
      - Limits
    * - Activ
      - 30.43%
      - 31.42%
      - 37.83%
      - 38.82%
+     - 37.84%
+     - 38.83%
      - 37.84%
      - 38.83%
      - 35 to 55%
@@ -396,10 +491,14 @@ of Metal2 to TopMetal2 before fill; V11 gave the same windows.
      - 25.46%
      - 24.85%
      - 25.45%
+     - 24.85%
+     - 25.45%
      - at least 15%
    * - Metal1
      - 26.87%
      - 32.51%
+     - 39.02%
+     - 41.41%
      - 39.02%
      - 41.41%
      - 39.02%
@@ -412,6 +511,8 @@ of Metal2 to TopMetal2 before fill; V11 gave the same windows.
      - 30.38%
      - 16.61%
      - 30.38%
+     - 16.62%
+     - 30.40%
      - 35 to 60%
    * - Metal3
      - 20.72%
@@ -420,6 +521,8 @@ of Metal2 to TopMetal2 before fill; V11 gave the same windows.
      - 32.18%
      - 21.11%
      - 32.12%
+     - 21.08%
+     - 32.07%
      - 35 to 60%
    * - Metal4
      - 18.80%
@@ -427,6 +530,8 @@ of Metal2 to TopMetal2 before fill; V11 gave the same windows.
      - 18.96%
      - 43.44%
      - 18.97%
+     - 43.34%
+     - 18.96%
      - 43.34%
      - 35 to 60%
    * - Metal5
@@ -436,8 +541,12 @@ of Metal2 to TopMetal2 before fill; V11 gave the same windows.
      - 50.09%
      - 9.29%
      - 49.83%
+     - 9.31%
+     - 49.83%
      - 35 to 60%
    * - TopMetal1
+     - 17.30%
+     - 33.22%
      - 17.30%
      - 33.22%
      - 17.30%
@@ -452,43 +561,45 @@ of Metal2 to TopMetal2 before fill; V11 gave the same windows.
      - 47.02%
      - 0.00%
      - 47.02%
+     - 0.00%
+     - 47.02%
      - 25 to 70%
 
 Against release 1.2
 -------------------
 
 Release 1.2's figures are run V10's sign-off of the ECO'd design and its
-own scripts (``runs/eco.rst``). Release 2.0's come from record run V14 at
-``57e7123``, which passed sign-off; its release run is still to be made.
+own scripts (``runs/eco.rst``). Release 2.0's come from its release run
+V15 at ``16f9823``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2 (V10)
-     - Release 2.0 (record run V14)
+     - Release 2.0 (release run V15)
    * - setup, hold (all modes and corners)
      - +0.293 ns, +0.052 ns
-     - +0.541 ns, +0.049 ns
+     - +0.519 ns, +0.050 ns
    * - logic cells at synthesis
      - 26,494
      - 26,493
    * - placed cells without fill and decap
      - 34,333
-     - 36,756, of them 1,998 spare cells and ties
+     - 36,793, of them 1,998 spare cells and ties
    * - spare cells, area
      - none
      - 1,998 in 58 always-on and 56 switched clusters, 35,479 um2 (5.2% of
        the logic's area; 9.40% always-on, 3.49% switched)
    * - decap cells
      - none
-     - 84,225 (74,924 ``decap_8``, 9,301 ``decap_4``), 1,019,098 um2
+     - 84,204 (74,906 ``decap_8``, 9,298 ``decap_4``), 1,018,847 um2
    * - cell area without fill and decap
      - 675,657 um2
-     - 714,710 um2
+     - 714,937 um2
    * - utilization, placed
      - 56.71% over the whole core (sign-off)
-     - 58.07% over the whole core (sign-off); 58.53% with spares and
+     - 58.08% over the whole core (sign-off); 58.54% with spares and
        57.29% without, over the core less the keep-out (spare report)
    * - power at the workload, leakage
      - 72.74 mW, 0.0115 mW
@@ -501,24 +612,24 @@ own scripts (``runs/eco.rst``). Release 2.0's come from record run V14 at
      - 0.80%, 0.61%, 1.11%
    * - clock slew at typical, skew
      - 131.0 ps, 0.453 ns
-     - 109.3 ps, 0.788 ns
+     - 108.9 ps, 0.783 ns
    * - wire, vias
      - 2,357,330 um, 254,928
-     - 2,490,878 um, 267,297
+     - 2,490,840 um, 267,337
    * - chains 0 to 4, 5, 6, 7
      - 839, 839, 839, 839, 840, 769, 777, 146
      - 861, 862, 861, 862, 862, 830, 830, 148
    * - densities after the kit's fill below their minimum
      - Activ and Metal1 to Metal5 with the kit's distances (FK); Activ and
        Metal1 to Metal3 at 0.6 um (FD)
-     - Metal2 (30.38%) and Metal3 (32.12%) at 0.6 um
+     - Metal2 (30.40%) and Metal3 (32.07%) at 0.6 um
    * - ``make antenna-strict``
      - 0 markers
-     - 0 markers (and on V13, T1 and T2)
+     - 0 markers (and on V13, V14, T1 and T2)
 
 Layout
 ------
 
-``runs/layout_v14.png`` is record run V14's GDS, drawn by ``flow/layout_picture.py``
-as ``make layout-picture`` draws it. ``runs/layout.png`` stays release 1.2's
-until release 2.0 is released.
+``runs/layout.png`` is release run V15's GDS, drawn by
+``flow/layout_picture.py`` as ``make layout-picture`` draws it.
+``runs/layout_r12.png`` is release 1.2's (run V10).

@@ -1091,6 +1091,46 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - :doc:`release20`
+   * - V15, release run of release 2.0: ``make -j2 signoff THREADS=7
+       SIGNOFF_JOBS=7`` without ``--record`` in a fresh clone, empty build
+       folder
+     - 16f9823
+     - sign-off: ``SIGNOFF PASS``, 30 passed, ``record`` held to V14's
+       figures (17 of 17); every own script passed, ``make
+       antenna-strict`` with 0 markers
+     - +0.519
+     - 0.000
+     - +0.050
+     - n/a
+     - 0 (sign-off ``drc``), 0 router violations
+     - 714,937
+     - :doc:`release20`
+   * - V15 release check: ``signoff run signoff/demosaic.toml -D
+       build=build/demosaic --release -j 7`` on V15's build
+     - 16f9823
+     - sign-off: ``SIGNOFF PASS``, 30 passed, ``record`` held to V14's
+       figures
+     - +0.519
+     - 0.000
+     - +0.050
+     - n/a
+     - 0 (sign-off ``drc``)
+     - 714,937
+     - :doc:`release20`
+   * - FD15, the kit's fill at 0.6 um and its density deck on a copy of
+       release run V15's GDS (``scripts/fill_density.sh``, 4 threads); the
+       figures of row ``own.density`` in ``signoff/pending``
+     - 16f9823
+     - Metal2 30.40% and Metal3 32.07% after fill, against 35%; 2 local
+       Metal2 windows, M2.j and M3.j flagged. Activ 38.83%, Metal1 41.41%,
+       Metal4 43.34%, Metal5 49.83% met
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release20`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

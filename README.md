@@ -7,14 +7,16 @@ in IHP SG13G2 with 14 SRAMs. The pyramid (downsampling, level-2 chroma, two
 edge-directed corrections and fusion) sits on the switched supply VDD_PYR,
 and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
-<img src="runs/layout.png" alt="Layout of release 1.2, run V10" width="600">
+<img src="runs/layout.png" alt="Layout of release 2.0, release run V15" width="600">
 
-(Release 1.2, run V10. Release 2.0's record run V14 is `runs/layout_v14.png`.)
+(Release 2.0, release run V15. Release 1.2's layout, run V10, is
+`runs/layout_r12.png`.)
 
-**Release 2.0** is being built from this checkout and is not yet released.
-It is a respin of the base layers from `rtl/` on release 1.2's floorplan,
-so that the chip can swap it in unchanged and the next change can be made
-in the metal layers alone. Against release 1.2 it changes:
+**Release 2.0** is commit `16f9823` (tagged `v2.0` where the tag was made;
+a clone of main holds no tags). Later commits change documents only. It is
+a respin of the base layers from `rtl/` on release 1.2's floorplan, so that
+the chip can swap it in unchanged and the next change can be made in the
+metal layers alone. Against release 1.2 it changes:
 
 - release 1.2's function in the RTL: the settle wait of 1,093 cycles after
   the `pwr_good` rise, and the `revision` field at ring bits 47:45, which
@@ -22,7 +24,7 @@ in the metal layers alone. Against release 1.2 it changes:
 - the die and core as release 1.2's fixed figures; the floorplan check
   holds the outline to them, and `make views-as-release` holds the LEF's
   PIN sections and the pin order byte for byte to release 1.2's
-- spare cells: 58 always-on and 56 switched clusters (record run V14),
+- spare cells: 58 always-on and 56 switched clusters (release run V15),
   each with two scan flip-flops with reset, a clock gate, NAND2, NOR2, two
   inverters, MUX2, XOR2, AOI21, OAI21 and a `buf_8` (always-on clusters
   also the clamp cells AND2 and OR2), every logic cell within 150 um of a
@@ -30,9 +32,11 @@ in the metal layers alone. Against release 1.2 it changes:
   cells; review rows S1 to S5 and P1 to P8)
 - decap cells (`sg13g2_decap_8` and `_4`) in every gap of the rows of both
   domains before detailed routing, plain fill after it; Activ reaches 37.84%
-  and Metal1 39.02% of the outline before any fill (run V14)
+  and Metal1 39.02% of the outline before any fill (release run V15)
 - every antenna decision of the flow counts each cell input's own Metal1,
   as release 1.2's ECO repair did
+- every cell of the fence is named under `u_pyramid`, so that the UPF's
+  `PD_PYR` element covers the flow's buffers, ties and diodes on VDD_PYR
 - the repair stage on the routed design judges slew on its own extraction:
   it sizes up a buffer whose net misses the limit, puts a buffer at the pin
   of a driver that cannot be sized up, and routes again a net whose
@@ -43,18 +47,24 @@ in the metal layers alone. Against release 1.2 it changes:
 - release 1.2's ECO patch, its configuration and `make signoff-eco` are not
   in this checkout; `flow/eco_change.py` stays as the base of the next ECO
 
-Record run V14, `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7
-SIGNOFF_ARGS=--record` in a fresh clone at `57e7123` from an empty build
-folder, gave
+Release run V15, `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7` without
+`--record` in a fresh clone at `16f9823` from an empty build folder (2 h 44
+min), gave
 
-    SIGNOFF PASS demosaic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-and every own script of `make -j2 signoff` passed on its build, among them
-`make spare-report`, `make views-as-release` and `make antenna-strict` with
-0 markers. Its record is `runs/signoff.csv` (`8ab3783`). The figures below
-are V14's. The release run of release 2.0, and `signoff run --release` on
-its build, are still to be made. The three record runs before V14, the
-trials between them and what each fixed are in `runs/release20.rst`:
+with `record` holding it to record run V14's figures (17 of 17 items), and
+every own script of `make -j2 signoff` passed on its build, among them
+`make spare-report` with its faults, `make views-as-release` and `make
+antenna-strict` with 0 markers. `signoff run signoff/demosaic.toml -D
+build=build/demosaic --release` on the same build then gave
+
+    SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures below are V15's (`runs/release20.rst`). Record run V14 at
+`57e7123` wrote `runs/signoff.csv` (`8ab3783`). The three record runs before
+V14, the trials between them and what each fixed are in
+`runs/release20.rst`:
 
 - V11 (`95d4c50`): `electrical` failed on one net of the scan enable tree
   at 1.24 ns, which the repair stage's own estimate had not seen; the
@@ -69,20 +79,20 @@ trials between them and what each fixed are in `runs/release20.rst`:
   and `lvs` passed), and the slew step put four buffers in series on one
   driver; both are fixed (`57e7123`, `8c94b54`)
 - after V14, the final stage names every cell of the fence under
-  `u_pyramid` (`9348f3c`); trial T6 took V14's stages 1 to 8 through it
-  and `make -j2 signoff`: `SIGNOFF PASS demosaic: 30 passed`, with
-  `record` holding it to V14's figures
+  `u_pyramid` (`9348f3c`); trial T6 took V14's stages 1 to 8 through it,
+  and release run V15 is the first whole build with it (3,449 cells
+  renamed; the UPF check finds all 91,782 fence cells in `PD_PYR`)
 
 | Release | Commit | Rebuilt by, in a clone at that commit | Release run |
 |---|---|---|---|
-| 2.0 | not yet | `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7` | not yet |
+| 2.0 | `16f9823` | `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7` | V15 |
 | 1.2 | `2665bbf` | `make -j2 signoff signoff-eco THREADS=7 SIGNOFF_JOBS=7` (release 1.1's database, then the ECO) | V10 |
 | 1.1 | `41a2981` | `make signoff THREADS=7 SIGNOFF_JOBS=7` | V8 |
 | 1.0 | `2c0a698` | `make signoff THREADS=7 SIGNOFF_JOBS=7` | V5 |
 
 Each clone needs the locked limits copied into `signoff/` beside it, as
-this one has them. The tags `v1.0` and `v1.1` were made where the
-releases were made, and a clone of main holds no tags.
+this one has them. The tags `v1.0`, `v1.1`, `v1.2` and `v2.0` were made
+where the releases were made, and a clone of main holds no tags.
 
 **Release 1.2** is commit `2665bbf`. It adds the settle wait and the
 `revision` field, which reads 1, as an ECO on release 1.1's routed
@@ -142,31 +152,30 @@ setup +0.294 ns, hold +0.036 ns, clock slew 133 ps, 35,409 cells, 75.3 mW,
 ## Targets and results
 
 Release 1.2's figures come from run V10 at `2665bbf`. Release 2.0's come
-from record run V14 at `57e7123` (`runs/release20.rst`), which passed
-sign-off; the release run is still to be made.
+from its release run V15 at `16f9823` (`runs/release20.rst`).
 
-| Target | Limit | Release 1.2 (run V10) | Release 2.0 (record run V14) | Source |
+| Target | Limit | Release 1.2 (run V10) | Release 2.0 (release run V15) | Source |
 |---|---|---|---|---|
 | throughput | 1 pixel per cycle | 1.000 | 1.000 | sign-off `bench`, `test=workload` |
 | latency | at most 8,064 cycles (4 line times + 64) | 4,053 cycles | 4,053 cycles | sign-off `bench` |
 | function | bench against the reference model | 15 of 15 bench items, 22 of 22 gate-level items | 15 of 15 bench items, 22 of 22 gate-level items | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | 98.6% lines, 96.5% branches | sign-off `coverage` |
 | mutants | 85% and 70% caught | 90% and 90%, 5 survivors | 90% and 90%, the same 5 survivors (`runs/mutants.rst`) | sign-off `mutants` |
-| size | about 31,000 instances, ceiling 62,000 | 26,494 logic cells at synthesis, 34,333 placed cells without fill | 26,493 logic cells at synthesis, 36,756 placed cells without fill and decap, of them 1,998 spare cells and ties | sign-off `size`, `placement` |
+| size | about 31,000 instances, ceiling 62,000 | 26,494 logic cells at synthesis, 34,333 placed cells without fill | 26,493 logic cells at synthesis, 36,793 placed cells without fill and decap, of them 1,998 spare cells and ties | sign-off `size`, `placement` |
 | die area | at most 2,945,000 um2 (goal) | 2,944,582 um2 (2,426.76 x 1,213.38 um) | the same, fixed | sign-off `goals`, floorplan check |
-| utilization | 53% at the floorplan | 56.71% over the whole core | 53.03% at the floorplan without spares; 58.07% over the whole core | floorplan report, sign-off `placement` |
-| setup, all modes and corners | not negative | +0.293 ns | +0.541 ns | sign-off `slack` |
-| hold, all modes and corners | not negative | +0.052 ns | +0.049 ns | sign-off `slack` |
+| utilization | 53% at the floorplan | 56.71% over the whole core | 53.03% at the floorplan without spares; 58.08% over the whole core | floorplan report, sign-off `placement` |
+| setup, all modes and corners | not negative | +0.293 ns | +0.519 ns | sign-off `slack` |
+| hold, all modes and corners | not negative | +0.052 ns | +0.050 ns | sign-off `slack` |
 | slew, capacitance, fanout | Liberty's limits and the constraints' 1 ns | met | met | sign-off `electrical` |
-| clock slew at typical | at most 150 ps | 131.0 ps | 109.3 ps | sign-off `clocks` |
-| routing | no router marker, no open or short | 0 markers, 2,357,330 um, 254,928 vias | 0 markers, 2,490,878 um, 267,297 vias | sign-off `routing` |
-| antennas | none over the ratio | none over; stricter deck 0 markers | none over; stricter deck 0 markers (V13, V14) | sign-off `antenna`, `make antenna-strict` |
+| clock slew at typical | at most 150 ps | 131.0 ps | 108.9 ps | sign-off `clocks` |
+| routing | no router marker, no open or short | 0 markers, 2,357,330 um, 254,928 vias | 0 markers, 2,490,840 um, 267,337 vias | sign-off `routing` |
+| antennas | none over the ratio | none over; stricter deck 0 markers | none over; stricter deck 0 markers (V13, V14, V15) | sign-off `antenna`, `make antenna-strict` |
 | static IR drop, workload | 1.6% per rail | worst 1.141% at 72.7 mW | worst 0.89% at 74.5 mW | sign-off `ir` |
 | DRC and LVS | no marker, every pin on its net | pass | pass, with the decap cells placed before routing | sign-off `drc`, `lvs` |
 | scan chains | each chain shifts | 839 x 4, 840, 769, 777, 146 flops, no mismatch | 861, 862, 861, 862, 862, 830, 830, 148 flops, no mismatch | `tests/scan/run.sh` |
 | static IR drop, 1.25 x workload | 2% per rail | VDD 0.67%, VDD_PYR 0.65% (VSS 1.42%) | VDD 0.80%, VDD_PYR 0.61% (VSS 1.11%) at 92.6 mW | `make ir` |
 | four-state reset, off-on, settle | no unknown control output, clamps hold | pass; domain clock 8.013 us after each rise | pass on the netlist view; domain clock 8.013 us after each rise | `tests/fourstate/run.sh --netlist` |
-| density after the kit's fill | the kit's density rules | Activ and Metal1 to Metal3 short at 0.6 um metal fill | Metal2 30.38% and Metal3 32.12% short of 35%, the rest met | `make fill-density` |
+| density after the kit's fill | the kit's density rules | Activ and Metal1 to Metal3 short at 0.6 um metal fill | Metal2 30.40% and Metal3 32.07% short of 35%, the rest met | `make fill-density` |
 
 ## Closed and open
 
@@ -242,42 +251,42 @@ Closed:
 - spare clusters in both domains, their plan in the integration notes, one
   review round (rows P1 to P8), `make spare-report` and its faults
 - decap cells in the rows before routing, named under `u_pyramid` in the
-  fence, with the UPF check judging decap and fill cells (runs V11, V13
-  and V14: `drc` and `lvs` pass)
-- each cell input's own Metal1 in every antenna decision of the flow
-  (trial T1 and record runs V13 and V14: 0 markers under `make
-  antenna-strict`)
+  fence, with the UPF check judging decap and fill cells (runs V11, V13,
+  V14 and V15: `drc` and `lvs` pass)
 - release 2.0's record run V14 at `57e7123`: `SIGNOFF PASS` with every own
   script passing; its record is `runs/signoff.csv`
 - every cell of the fence named under `u_pyramid` by the final stage
-  (`9348f3c`; trial T6: the UPF check finds all 91,765 fence cells in
-  `PD_PYR` by name)
+  (`9348f3c`; trial T6 and release run V15: the UPF check finds all fence
+  cells, 91,782 in V15, in `PD_PYR` by name)
+- release 2.0: commit `16f9823`, release run V15 held to V14's record, and
+  `signoff run --release` on its build (above)
+- each cell input's own Metal1 in every antenna decision of the flow, with
+  0 markers under `make antenna-strict` on the GDS of trial T1, record runs
+  V13 and V14 and release run V15 (release 1.2's open row on antennas is
+  closed for release 2.0)
 
 Open:
-- release 2.0 is not released: its release run (`make -j2 signoff
-  THREADS=7 SIGNOFF_JOBS=7` without `--record` in a fresh clone from an
-  empty build folder, held to V14's record) and `signoff run
-  signoff/demosaic.toml --release` on its build are still to be made
-- the open row on antennas closes when the release run of release 2.0
-  shows 0 markers under `make antenna-strict`, as record runs V13 and V14
-  did; release 1.1's flow, as `41a2981` and `2665bbf` build it, still
-  judges without the cell input's own Metal1 (run V9's build: 8 markers)
+- release 1.1's flow, as `41a2981` and `2665bbf` build it, still judges
+  antennas without the cell input's own Metal1 (run V9's build: 8 markers);
+  only release 2.0's flow counts it
 - the repair stage's first round on the routed design leaves a few slew
   misses on buffers whose nets its own routes lengthen, and a second round
-  sizes them up (V13, V14: 11 misses after round 1, 0 after round 2); one
-  tie net of the route stage came out with an extracted open that only the
-  repair stage mends (V13, V14); a split driver keeps its old wires in
+  sizes them up (V13, V14: 11 misses after round 1, V15: 1; 0 after round
+  2); one tie net of the route stage came out with an extracted open that
+  only the repair stage mends (V13, V14, V15); a split driver keeps its old wires in
   OpenSTA until the next extraction, so the step judges it once a call
-- record run V14's final database held 3,436 cells of the fence under
-  flat names (the flow's buffers, ties and diodes on switched nets), which
-  a tool that assigns domains by name puts in `PD_AON`; the final stage
-  now names them under `u_pyramid` (`9348f3c`), shown so far only by trial
-  T6 on V14's database (`SIGNOFF PASS`, 30 passed, held to V14's record),
-  so the release run is the first whole build with it
+- the flow's buffers, ties and diodes on switched nets get their names
+  under `u_pyramid` only in the final stage (3,449 in V15), so the
+  databases before it hold them under flat names
 - the global route stage of V12 and V13 wrote the same log but gave 8
-  route guides more in V12, so two clones at nearly the same flow gave
-  different routed designs (V13 and V14, in clones of the same path length,
-  gave the same)
+  route guides more in V12. V13 and V14, in clones of the same path length,
+  gave the same routed design; release run V15, in a clone of the same
+  path length, read stages 1 to 6 byte-equal to V14's and the same global
+  route report, but 6 route guides more, so its routed design differs
+  (setup +0.519 ns against +0.541 ns). V13 and V14 were started with
+  `SIGNOFF_ARGS=--record` and V15 without it; the environment's size moves
+  the stack under address randomisation off, which is the likely cause,
+  but it is not shown (see Repeatability)
 - the spares take about 5% of the logic's area, not the 1 to 3% that the
   plan expected, because every row of the thin always-on strips and
   channels must lie within 150 um of a cluster; the reach is measured to
@@ -298,15 +307,19 @@ Open:
   the script (fixed at `41a2981`); the fixed script on run V7's GDS, and
   run V8's own scripts, passed
 - a build in another checkout differs from the global route stage on, by
-  a few ps and a few cells at the end, because the global router's net
-  order follows the memory layout, which the checkout's path shifts (see
+  a few ps to some tens of ps and a few cells at the end, because the
+  global router's net order follows the memory layout, which the
+  checkout's path and probably the environment's size shift (see
   Repeatability)
 - the worst setup path (+0.328 ns in run V8) carries the column select from
   `u_pyramid/position` across the pyramid through wire buffers; a copy of
-  the register beside the level-1 columns would be an RTL change
-- density: after the kit's fill at 0.6 um over a copy of run V14's GDS,
-  Metal2 (30.38%) and Metal3 (32.12%) stay below 35%, and the deck flags 2
-  local Metal2 windows; Activ (38.83%), GatPoly and Metal1 (41.41%) now meet
+  the register beside the level-1 columns would be an RTL change. In
+  release 2.0 (V14 and V15) the worst path runs from
+  `u_config_sync.settings[3]` to `u_line_store_l0.left[0][14]` (+0.541 and
+  +0.519 ns)
+- density: after the kit's fill at 0.6 um over a copy of release run V15's
+  GDS, Metal2 (30.40%) and Metal3 (32.07%) stay below 35%, and the deck
+  flags 2 local Metal2 windows; Activ (38.83%), GatPoly and Metal1 (41.41%) now meet
   theirs with the decap cells. The chip's fill must use 0.6 um to reach the
   figures of Metal4 and Metal5, and sign-off does not run the density rules
   (row `own.density` in `signoff/pending`)
@@ -316,8 +329,9 @@ Open:
   deck on the block's own GDS with the memories' full layout finds none
   (`runs/closure.rst`)
 - equivalence rests on random simulation for 3 or 4 of 20,581 compare
-  points (kernel `blended` bits; 3 in run V6, 4 in runs V7 and V8); sign-off notes
-  it, and it passes
+  points (kernel `blended` bits; 3 in run V6, 4 in runs V7 and V8), and in
+  release 2.0 for 2 (V14) and 1 (V15) of 20,605; sign-off notes it, and it
+  passes
 - five surviving mutants of sign-off's draw on both RTLs, each shown
   unobservable at the ports: the clamp of one RGB bit, a lost reset of
   `start_wait` in `correct_l0`, the written-line mask of the level-1 middle
@@ -345,18 +359,23 @@ clock tree stage, and their global-route databases differ although the
 stage's log is the same. Figures that moved between such runs, so that a
 single run's value should be read with this spread:
 
-| Figure | Runs V3 and V5 (release 1.0 flow) | Runs V7, V8 and V10 (release 1.1 flow) |
-|---|---|---|
-| setup | +0.285 and +0.294 ns | +0.341, +0.328 and +0.294 ns |
-| hold | +0.0356 and +0.036 ns | +0.0512, +0.0512 and +0.0516 ns |
-| clock slew at typical | 146 and 133 ps | 123.7, 123.7 and 131.0 ps |
-| cell area | 683,800 and 683,778 um2 | 674,901, 674,901 and 674,737 um2 |
-| wire length | | 2,352,961, 2,352,909 and 2,352,959 um |
-| compare points on random runs | | 4, 4 and 4 of 20,581 (3 in run V6) |
-| `make antenna-strict` | | 0, 0 and 0 markers (run V9's build: 8) |
+| Figure | Runs V3 and V5 (release 1.0 flow) | Runs V7, V8 and V10 (release 1.1 flow) | Runs V14 and V15 (release 2.0 flow) |
+|---|---|---|---|
+| setup | +0.285 and +0.294 ns | +0.341, +0.328 and +0.294 ns | +0.541 and +0.519 ns |
+| hold | +0.0356 and +0.036 ns | +0.0512, +0.0512 and +0.0516 ns | +0.0495 and +0.0497 ns |
+| clock slew at typical | 146 and 133 ps | 123.7, 123.7 and 131.0 ps | 109.3 and 108.9 ps |
+| cell area | 683,800 and 683,778 um2 | 674,901, 674,901 and 674,737 um2 | 714,710 and 714,937 um2 |
+| wire length | | 2,352,961, 2,352,909 and 2,352,959 um | 2,490,878 and 2,490,840 um |
+| compare points on random runs | | 4, 4 and 4 of 20,581 (3 in run V6) | 2 and 1 of 20,605 |
+| `make antenna-strict` | | 0, 0 and 0 markers (run V9's build: 8) | 0 and 0 markers |
 
-The die, the floorplan, the synthesized netlist (28,299 cells) and the
-figures of the RTL checks were the same in these runs.
+The die, the floorplan, the synthesized netlist (28,299 cells; 28,376 in
+release 2.0) and the figures of the RTL checks were the same in these
+runs. In release 2.0's flow, V14 and V15 (clones at `57e7123` and
+`16f9823`, whose flows differ only in the final stage's naming) gave
+byte-equal databases up to the clock tree stage and the same global route
+report, and different global-route databases (332,167 and 332,173 route
+guides).
 
 ## RTL freeze
 
@@ -420,7 +439,7 @@ each with its faults.
 | `make views` | hand-off views and their checks in `build/demosaic/views` (`doc/integration.rst`); `make views-faults` shows each check failing on a bad view |
 | `make -j2 signoff` | every stage from an empty build folder, then the whole sign-off and the project's own scripts side by side; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make spare-report`, `make views-as-release` | spare cells by type and domain, their reach, ties and area, and the decap cells per rail with their leakage; the abstract's PIN sections and the pin order against release 1.2's; `make spare-report-faults` and `make views-as-release-fault` show each failing on a bad input |
-| `make layout-picture` | the final layout (`runs/layout.png`) |
+| `make layout-picture` | the final layout (`runs/layout.png` is release run V15's) |
 | `make ir`, `make clock-report`, `make worst-paths`, `make hold-classes`, `make antenna-strict` | static drop per rail, clock arrival per tree, ten worst paths per mode, hold buffers by endpoint class, the stricter antenna deck; `make ir-faults` and `make antenna-strict-faults` show those two checks failing on a bad input |
 | `make antenna-compare`, `make fill-density` | OpenROAD's antenna ratio of every SRAM input against the kit deck's on the final GDS; the kit's fill over a copy of the final GDS and the kit's density deck before and after; `make antenna-compare-fault` and `make fill-density-faults` show each failing on a bad input |
 
