@@ -439,6 +439,27 @@ Release check
 ``record`` held it to V14's figures (17 of 17 items). ``drc`` notes that
 the kit's extra rules were not run, as for a release of over 10,000 cells.
 
+Trial GR: why V15's routing differs from V14's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+GR cloned ``16f9823`` into a third checkout whose path has V15's length,
+linked ``build`` to a folder whose path has V15's length, copied V15's
+stages 1 to 6 in, and ran the global route stage alone, twice:
+
+- ``make -j2 groute THREADS=7 SIGNOFF_JOBS=7``, as V15 was started: the
+  global-route database equals V15's byte for byte
+- ``make -j2 groute THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``, as
+  V14 was started: the global-route database equals V14's byte for byte
+
+Make passes its command line to OpenROAD in the environment, the stage
+runs with address randomisation off, and the global router's result
+follows the memory layout that the environment's size shifts. V15's
+routed design is therefore not V14's although its inputs are, and a build
+repeats V15's layout only from V15's command line in paths of V15's
+lengths. The flow does not run its tools in a fixed environment; doing so
+would change the routed design of the next build and was not made after
+the release.
+
 Spares, decap and density
 -------------------------
 

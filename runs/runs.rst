@@ -1117,6 +1117,19 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 (sign-off ``drc``)
      - 714,937
      - :doc:`release20`
+   * - GR, the global route stage alone on V15's stages 1 to 6 in a third
+       clone of V15's path lengths, started with V15's and with V14's make
+       command line
+     - 16f9823
+     - global-route database equal byte for byte to V15's with V15's
+       command line, and to V14's with ``SIGNOFF_ARGS=--record`` added
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release20`
    * - FD15, the kit's fill at 0.6 um and its density deck on a copy of
        release run V15's GDS (``scripts/fill_density.sh``, 4 threads); the
        figures of row ``own.density`` in ``signoff/pending``

@@ -284,9 +284,15 @@ Open:
   path length, read stages 1 to 6 byte-equal to V14's and the same global
   route report, but 6 route guides more, so its routed design differs
   (setup +0.519 ns against +0.541 ns). V13 and V14 were started with
-  `SIGNOFF_ARGS=--record` and V15 without it; the environment's size moves
-  the stack under address randomisation off, which is the likely cause,
-  but it is not shown (see Repeatability)
+  `SIGNOFF_ARGS=--record` and V15 without it. Trial GR in a third clone
+  of the same path length, on V15's stages 1 to 6, gave V15's global-route
+  database byte for byte from `make -j2 groute THREADS=7 SIGNOFF_JOBS=7`
+  and V14's byte for byte with `SIGNOFF_ARGS=--record` added: make's
+  command line reaches OpenROAD in its environment, whose size moves the
+  stack under address randomisation off, and the global router's result
+  follows it. A build repeats a release only from the same command line in
+  paths of the same length; the flow does not yet run its tools in a fixed
+  environment (see Repeatability)
 - the spares take about 5% of the logic's area, not the 1 to 3% that the
   plan expected, because every row of the thin always-on strips and
   channels must lie within 150 um of a cluster; the reach is measured to
@@ -308,9 +314,8 @@ Open:
   run V8's own scripts, passed
 - a build in another checkout differs from the global route stage on, by
   a few ps to some tens of ps and a few cells at the end, because the
-  global router's net order follows the memory layout, which the
-  checkout's path and probably the environment's size shift (see
-  Repeatability)
+  global router's result follows the memory layout, which the checkout's
+  path and make's command line shift (see Repeatability)
 - the worst setup path (+0.328 ns in run V8) carries the column select from
   `u_pyramid/position` across the pyramid through wire buffers; a copy of
   the register beside the level-1 columns would be an RTL change. In
@@ -375,7 +380,16 @@ runs. In release 2.0's flow, V14 and V15 (clones at `57e7123` and
 `16f9823`, whose flows differ only in the final stage's naming) gave
 byte-equal databases up to the clock tree stage and the same global route
 report, and different global-route databases (332,167 and 332,173 route
-guides).
+guides). Trial GR, in a third clone of the same path length at `16f9823`
+with V15's stages 1 to 6 copied in, ran the global route stage twice:
+`make -j2 groute THREADS=7 SIGNOFF_JOBS=7` gave V15's global-route
+database byte for byte, and the same with `SIGNOFF_ARGS=--record` added
+(as V14 was started) gave V14's byte for byte. To repeat a release's
+layout, run its command line as the release table gives it, in a checkout
+and build folder whose paths have the same lengths as the release run's
+(V15: a checkout path of 11 characters, with `build` linked to a folder
+whose path has 36);
+any other build is a rebuild with figures within the spread above.
 
 ## RTL freeze
 
