@@ -61,6 +61,14 @@ build=build/demosaic --release` on the same build then gave
 
     SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Open for release 2.0 (Closed and open): Metal2 and Metal3 stay below the
+kit's density minimum after the kit's fill (row `own.density` in
+`signoff/pending`), the steps of a change that uses a spare clamp, clock
+gate or third ring bit are written down but not built, the spares take
+about 5% of the logic's area against the 1 to 3% planned, and a build
+repeats V15's layout only from V15's command line in paths of its lengths
+(Repeatability).
+
 The figures below are V15's (`runs/release20.rst`). Record run V14 at
 `57e7123` wrote `runs/signoff.csv` (`8ab3783`). The three record runs before
 V14, the trials between them and what each fixed are in
