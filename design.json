@@ -56,7 +56,8 @@
       "+test=reset",
       "+test=reset_sweep",
       "+test=ring",
-      "+test=framing"
+      "+test=framing",
+      "+test=zero_lines"
     ]
   },
   "spec": "doc/specification.rst",

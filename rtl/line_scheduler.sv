@@ -51,6 +51,7 @@ module line_scheduler
   logic zero_line;
   logic [11:0] line_timer;
   logic [11:0] period;
+  logic [11:0] least_period;
   logic next_1;
   logic next_2;
   logic next_3;
@@ -75,10 +76,17 @@ module line_scheduler
   assign line_ready = ~line_valid | (line_x >= width - 11'd2);
   assign lines_complete = timer_mode;
 
-  // line timer
-  assign timer_start = (timer_mode | frame_abort) & (line_timer >= period) & (~line_valid | line_last);
+  // line timer. A timed line starts no earlier than width + 32 cycles after
+  // the line before, since the first line of a frame is not measured and
+  // the period can still hold a narrower frame's value.
+  assign timer_start = (timer_mode | frame_abort) & (line_timer >= period) & (line_timer >= least_period)
+                     & (~line_valid | line_last);
   assign start = line_start | timer_start;
   assign y_next = frame_start ? 11'd0 : line_y + 11'd1;
+
+  always_ff @(posedge clk) begin
+    least_period <= {1'b0, width} + 12'd31;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

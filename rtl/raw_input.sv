@@ -49,6 +49,7 @@ module raw_input (
   logic open;
   logic deliver;
   logic start;
+  logic receiving;
   logic raise_gap;
   logic raise_short;
   logic raise_long;
@@ -77,6 +78,9 @@ module raw_input (
   assign frame_accept = in_sof & settings_valid & ~output_frame & ~open;
   assign at_last = count == width - 11'd1;
 
+  // a line that has fewer than width pixels and no raw_eol yet
+  assign receiving = line_state == LINE || line_state == GAPPED;
+
   always_comb begin
     frame_next = frame_state;
     line_next = line_state;
@@ -99,10 +103,11 @@ module raw_input (
       start = 1'b1;
       count_next = 11'd1;
       line_next = line_state_t'(in_eol ? WAIT : LINE);
-      raise_short = in_eol;
+      raise_short = in_eol | receiving;
     end else if (in_sof) begin
       // early sof discards the new frame; a late one is dropped silently
       raise_early = open && frame_state == ACTIVE;
+      raise_short = receiving;
       frame_next = frame_state_t'(open ? ABORTED : IDLE);
       line_next = WAIT;
     end else if (frame_state == IDLE || frame_state == ABORTED) begin

@@ -50,6 +50,8 @@ module demosaic_tb;
   localparam int ERR_EARLY_SOF = 6;
   localparam int ERR_SOF_IN_LINE = 7;
   localparam int ERR_LATE_LINE = 8;
+  localparam int ERR_SOF_IN_GAP = 9;
+  localparam int ERR_OPEN_LAST_LINE = 10;
 
   // status bits of the ring register
   localparam int ST_FLAGS = 34;
@@ -505,6 +507,11 @@ module demosaic_tb;
       fail($sformatf("%s: status bit %0d is %b, expected %b", what, bit_index, readback[bit_index], value));
   endfunction
 
+  // the block's measured line time, kept across frames; its line timer
+  // saturates at 4,095, so 4,096 cycles at most
+  localparam int LINE_TIMER_SPAN = 4096;
+  longint measured_line = LINE_TIMER_SPAN;
+
   // frame timing of the last scheduled frame
   longint frame_sof;
   longint frame_next;
@@ -533,6 +540,7 @@ module demosaic_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     flush_video();
+    measured_line = LINE_TIMER_SPAN;
     #(INPUT_SKEW);
     if (rgb_valid || rgb_sof || rgb_eol || rgb_data != '0 || pwr_req !== 1'b0)
       fail("rst_n not asserted at once: outputs or pwr_req still high before the next edge");
@@ -568,6 +576,7 @@ module demosaic_tb;
     ring_rst_n = 1'b0;
     ring_updates = 0;
     flush_video();
+    measured_line = LINE_TIMER_SPAN;
     fork
       begin
         #(3.0 * period_ns);
@@ -636,6 +645,10 @@ module demosaic_tb;
     int c;
     longint at;
     longint last;
+    longint sof_at;
+    int received;
+    longint spacing;
+    longint line_at [$];
 
     width = frame_width(frame);
     height = frame_height(frame);
@@ -646,6 +659,8 @@ module demosaic_tb;
     length2 = field(frame, 12);
     c = mode == SRC_NONE ? -1 : new_context(frame, mode, start, line_time);
     frame_sof = start;
+    sof_at = -1;
+    received = height;
 
     for (int y = 0; y < height; y++) begin
       at = start + longint'(y) * line_time;
@@ -666,12 +681,28 @@ module demosaic_tb;
           put_beat(at + width + x, 1'b0, x == length - 1, 12'h5a5);
         last = at + width + length - 1;
       end else if (y == error_line && kind == ERR_EARLY_SOF) begin
+        sof_at = at;
+        received = y;
         last = put_discarded(at, frame, y, length, line_time);
         break;
       end else if (y == error_line && kind == ERR_SOF_IN_LINE) begin
         put_line(at, frame, y, 0, position, y == 0, 1'b0);
-        last = put_discarded(at + position, frame, y, length, line_time);
+        sof_at = at + position;
+        received = y + 1;
+        last = put_discarded(sof_at, frame, y, length, line_time);
         break;
+      end else if (y == error_line && kind == ERR_SOF_IN_GAP) begin
+        put_line(at, frame, y, 0, position, y == 0, 1'b0);
+        put_line(at + position + length, frame, y, position, length2, 1'b0, 1'b0);
+        sof_at = at + position + length + length2;
+        received = y + 1;
+        last = put_discarded(sof_at, frame, y, 1, line_time);
+        break;
+      end else if (y == error_line && kind == ERR_OPEN_LAST_LINE) begin
+        // no raw_eol: the next frame's raw_sof ends this line
+        put_line(at, frame, y, 0, position, y == 0, 1'b0);
+        put_line(at + position + length, frame, y, position, length2, 1'b0, 1'b0);
+        last = at + position + length + length2 - 1;
       end else begin
         put_line(at, frame, y, 0, width, y == 0, 1'b1);
         last = at + width - 1;
@@ -685,13 +716,29 @@ module demosaic_tb;
         last = at + width - 1;
       end
 
-    // every output row leaves D after its input row c + 2, the last two on the line timer
+    // internal lines: the received ones at their input time, then the missing
+    // lines and the two below the frame on the line timer. The first timed
+    // line waits for an early raw_sof, and none starts less than width + 32
+    // cycles after the line before.
+    if (received >= 2)
+      measured_line = line_time < LINE_TIMER_SPAN ? line_time : LINE_TIMER_SPAN;
+    spacing = measured_line > width + 32 ? measured_line : width + 32;
+    for (int y = 0; y < received; y++)
+      line_at.push_back(start + longint'(y) * line_time);
+    for (int y = received; y < height + 2; y++) begin
+      at = line_at[y - 1] + spacing;
+      if (y == received && sof_at > at)
+        at = sof_at;
+      line_at.push_back(at);
+    end
+
+    // every output row leaves D after its internal line c + 2
     if (c >= 0)
       for (int row = 0; row < height; row++)
-        expect_row(start + longint'(row + 2) * line_time + OUT_SHIFT, c, row);
+        expect_row(line_at[row + 2] + OUT_SHIFT, c, row);
 
     frame_next = last + 3 * line_time;
-    frame_out_end = start + longint'(height + 1) * line_time + OUT_SHIFT + width - 1;
+    frame_out_end = line_at[height + 1] + OUT_SHIFT + width - 1;
 
     // a line after the output frame has ended, with no raw_sof before it
     if (kind == ERR_LATE_LINE) begin
@@ -1166,19 +1213,28 @@ module demosaic_tb;
     return field(frame, 1) >= 0;
   endfunction
 
+  // zero_lines: a narrow frame at width + 32 cycles a line, then wide ones at
+  // width + 40, so that the wide frames' missing lines find the narrow
+  // frame's line time still measured
+  function automatic int framing_line_time(int frame);
+    if (test_name != "zero_lines")
+      return 176;
+    return frame == 0 ? frame_width(frame) + 32 : frame_width(frame) + 40;
+  endfunction
+
   task automatic test_framing();
-    localparam int LINE = 176;
     int count;
     logic [47:0] readback;
     watchdog_cycles = 70000;
     count = int'(index_mem[0]);
     configure(0, has_pyramid(0));
     for (int f = 0; f < count; f++) begin
-      send(f, has_pyramid(f) ? SRC_PYR : SRC_FB, LINE);
+      send(f, has_pyramid(f) ? SRC_PYR : SRC_FB, framing_line_time(f));
 
       // a second raw_sof after the fill but before the output frame ends is discarded too
       if (field(f, 8) == ERR_EARLY_SOF)
-        void'(put_discarded(frame_sof + longint'(frame_height(f)) * LINE + 10, f, 0, 1, LINE));
+        void'(put_discarded(frame_sof + longint'(frame_height(f)) * framing_line_time(f) + 10, f, 0, 1,
+                            framing_line_time(f)));
       wait_output_end(20);
 
       // flags of this frame, cleared by the same access
@@ -1464,6 +1520,7 @@ module demosaic_tb;
       "reset_sweep": test_reset_sweep();
       "ring": test_ring();
       "framing": test_framing();
+      "zero_lines": test_framing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -29,6 +29,8 @@ ERROR_KIND = {
     "early_sof": 6,
     "sof_in_line": 7,
     "late_line": 8,
+    "sof_in_gap": 9,
+    "open_last_line": 10,
 }
 
 # sticky flags in ring status order, from bit 34
@@ -160,6 +162,12 @@ class Frame:
         elif kind == "sof_in_line":
             lines = rows[:line] + [rows[line][:pos]]
             replaced[line:, :] = True
+        elif kind == "sof_in_gap":
+            lines = rows[:line] + [rows[line][:pos] + [None] * length + rows[line][pos:pos + length2]]
+            replaced[line:, :] = True
+        elif kind == "open_last_line":
+            lines = rows[:line] + [rows[line][:pos] + [None] * length + rows[line][pos:pos + length2]]
+            replaced[line, pos:] = True
         return lines, replaced
 
 
@@ -291,11 +299,26 @@ def case_framing():
         {"kind": "gap", "line": 9, "pos": 64, "len": 3},
         None,
         {"kind": "late_line"},
+        {"kind": "sof_in_gap", "line": 4, "pos": 20, "len": 5, "len2": 40},
+        {"kind": "open_last_line", "line": 15, "pos": 70, "len": 8, "len2": 30},
+        None,
     ]
-    sources = ["fb"] * 9 + ["pyr", "pyr", "fb"]
+    sources = ["fb"] * 9 + ["pyr", "pyr", "fb", "fb", "fb", "fb"]
     return [Frame(natural_chart(128, 16, 80 + index) if index % 2 else dense_chart(128, 16, 80 + index),
                   bayer=index % 4, source=source, error=error)
             for index, (error, source) in enumerate(zip(errors, sources))]
+
+
+# a narrow frame, then wide ones whose missing lines are timed from the
+# narrow frame's line time
+def case_zero_lines():
+    return [
+        Frame(dense_chart(64, 16, 90), bayer=0, source="fb"),
+        Frame(natural_chart(304, 16, 91), bayer=1, source="fb", error={"kind": "early_sof", "line": 1, "len": 1}),
+        Frame(dense_chart(304, 16, 92), bayer=2, source="fb",
+              error={"kind": "sof_in_line", "line": 0, "pos": 200, "len": 1}),
+        Frame(natural_chart(304, 16, 93), bayer=3, source="fb"),
+    ]
 
 
 CASE_BUILDERS = {
@@ -310,6 +333,7 @@ CASE_BUILDERS = {
     "reset_sweep": case_reset_sweep,
     "ring": case_ring,
     "framing": case_framing,
+    "zero_lines": case_zero_lines,
 }
 
 
@@ -328,20 +352,24 @@ def build_case(name, frames, command):
     fb_words = []
     index = [len(frames)]
     pyramid_state = model.new_pyramid_state()
+    carried = set()
 
     for frame in frames:
         lines, replaced = frame.received()
-        errors = set()
+        errors = set(carried)
+        carried = set()
         if frame.error:
             internal = model.frame_from_lines(lines, frame.width, frame.height, errors)
         else:
             internal = frame.raw
         cfg = frame.cfg()
 
-        # flags that the spec leaves open for this error are not judged
+        # a last line still open at the end of its frame is ended by the next raw_sof
+        if frame.error.get("kind") == "open_last_line":
+            errors.discard("short_line")
+            carried.add("short_line")
+
         care = set(FLAG_BIT)
-        if frame.error.get("kind") == "sof_in_line":
-            care.discard("short_line")
         if frame.ring_size:
             errors.add("bad_size")
 
