@@ -687,6 +687,7 @@ ci-check:
 	tests/unit/run_datapath.sh
 	tests/unit/run_pyramid.sh
 	tests/unit/run_sequencer.sh --fault
+	tests/unit/run_ring_reset.sh --fault
 	tests/formal/run.sh --fault
 	tests/fourstate/run.sh reset offon offon_settle fault
 	rm -rf build/settle_fault && mkdir -p build/settle_fault && cp -r design.json rtl build/settle_fault/

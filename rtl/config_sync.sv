@@ -25,6 +25,7 @@ module config_sync
   logic transfer_ok;
   logic capture;
   logic complete;
+  logic confirm;
   logic accepted;
   logic apply;
   config_t received;
@@ -48,7 +49,11 @@ module config_sync
 
   assign capture = request_seen & ~ack;
   assign complete = ~request_seen & ack;
-  assign accepted = complete & transfer_ok & ready_seen;
+
+  // The ring reset clears request and ready together, but the two
+  // synchronizers can see the falls one edge apart. A completion is therefore
+  // accepted only if ready is still seen in the cycle after it.
+  assign accepted = confirm & ready_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,6 +61,7 @@ module config_sync
       reload <= 1'b1;
       ready_last <= 1'b0;
       transfer_ok <= 1'b0;
+      confirm <= 1'b0;
       pending_valid <= 1'b0;
     end else begin
       if (capture) begin
@@ -75,7 +81,8 @@ module config_sync
       end else if (!ready_seen) begin
         transfer_ok <= 1'b0;
       end
-      if (complete) begin
+      confirm <= complete & transfer_ok & ready_seen;
+      if (confirm) begin
         pending_valid <= accepted;
       end else if (capture | apply) begin
         pending_valid <= 1'b0;
