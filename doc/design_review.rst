@@ -157,9 +157,11 @@ Second reading
        output size impossible to meet together
      - serious
      - the new frame is discarded, the current frame is completed with zero
-       lines at the measured line time, and input resumes at the first
-       ``raw_sof`` after the output frame ends
-     - bench ``test=framing``
+       lines at the measured line time but never less than ``width`` + 32
+       cycles apart, and input resumes at the first ``raw_sof`` after the
+       output frame ends
+     - bench ``test=framing``, ``test=zero_lines`` (a width increase after
+       a narrow frame)
 
 Release 1.2 change
 ------------------

@@ -409,7 +409,8 @@ Resets
 Both are asserted asynchronously and released through a two-stage
 synchronizer, so a release takes effect on the second rising edge of the
 domain's clock after the pin rises. The clock must run during the minimum
-low time.
+low time, and ``pclk`` also while ``ring_rst_n`` is low, because the ``pclk``
+side sees a ring reset only on its own edges.
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +617,7 @@ to read the configuration and status back. The fields are specified in
    * - 47:45
      - ``revision``
      - r
-     - 1
+     - 2
 
 Test mode and scan
 ------------------

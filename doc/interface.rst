@@ -147,7 +147,7 @@ each line. ``raw_valid`` stays high from the first pixel of a line to its
 ``raw_eol``. A line starts with the first valid pixel after the previous
 ``raw_eol``.
 
-The input must respect these minimums:
+The input must respect these minimums, also after a framing error:
 
 .. list-table::
    :header-rows: 1
@@ -162,10 +162,12 @@ The input must respect these minimums:
      - ``width`` + 32 cycles
 
 The block measures the line time as the interval between the first pixels of
-the two most recent lines, saturating at 4,095 cycles. The measured value is
-kept across frames and is 4,095 after ``rst_n``. It is used for the two output
-lines that are produced during vertical blanking and for the lines that an
-early ``raw_sof`` leaves missing.
+the two most recent accepted lines of a frame, saturating at 4,096 cycles. The
+measured value is kept across frames and is 4,096 after ``rst_n``. It times
+the lines that an early ``raw_sof`` leaves missing (`Framing errors`_) and the
+two output lines that are produced during vertical blanking. Each of these
+two starts one measured line time after the line before, but never less than
+``width`` + 32 cycles after it.
 
 After ``rst_n`` the block ignores the input until a configuration has been
 received from the ring and applied (see `Configuration transfer`_). It then
@@ -205,18 +207,25 @@ sticky flag in the ring's status field.
      - ``raw_sof`` before all ``height`` lines of the current frame were
        received, including ``raw_sof`` inside a line
      - the new input frame is discarded. The current frame is completed with
-       its missing lines filled with zero pixels, at the measured line time,
-       and the block resumes at the first ``raw_sof`` after the output frame
-       has ended
+       its missing lines filled with zero pixels. The first starts one
+       measured line time after the first pixel of the last line received,
+       or at the early ``raw_sof`` if that is later, and each next one a
+       measured line time after the one before, but never less than
+       ``width`` + 32 cycles after the line before. The block resumes at the
+       first ``raw_sof`` after the output frame has ended
    * - ``long_frame``
      - a line starts after ``height`` lines and before the next ``raw_sof``
      - the extra lines are ignored
 
 A ``gap`` and a ``short_line`` in the same line set both flags, because both
-line flags count the valid pixels up to ``raw_eol``. A ``raw_sof`` inside a
-line ends that line as a short line without a ``gap`` flag. A line that starts
-while the previous line is still being filled is ignored up to its
-``raw_eol`` and raises no flag of its own. Output pixels
+line flags count the valid pixels up to ``raw_eol``. A ``raw_sof`` before the
+``raw_eol`` of a line with fewer than ``width`` valid pixels, a gapped one
+included, ends that line as a short line and raises no ``gap`` flag of its
+own. One in the ignored tail of a long line, or of a line dropped during a
+fill, raises no line flag. A line that starts while the previous line is
+still being filled is ignored up to its ``raw_eol`` and raises no flag of its
+own. Any other line that starts less than ``width`` + 32 cycles after the
+first pixel of the line before is forbidden. Output pixels
 that come from replaced input pixels are not checked against any image
 content, but their framing is exact.
 
@@ -231,7 +240,7 @@ line times plus 64 cycles.
 ``rgb_valid`` is high for ``width`` consecutive cycles for each output line.
 ``rgb_sof`` is high with pixel ``(0, 0)`` and ``rgb_eol`` with the last pixel
 of each line. The last two output rows of a frame are produced during
-vertical blanking, each one measured line time after the previous one. While
+vertical blanking, timed as `Video input`_ gives. While
 ``rgb_valid`` is low, ``rgb_data`` is zero and the framing outputs are low.
 
 The source of the pixels is the pyramid or the bilinear fallback. The output
@@ -342,14 +351,15 @@ from the third.
      - ``bad_size``
      - r
      - 0
-     - sticky, a configuration with a size outside the legal range was
-       received. It is applied with the size rounded down to a multiple of 8
-       and limited to the legal range
+     - sticky, a configuration with a size that is not a multiple of 8 or
+       lies outside its range was received. It is applied with the size
+       rounded down to a multiple of 8 and limited to the legal range
    * - 40
      - ``pwr_fail``
      - r
      - 0
-     - sticky, ``pwr_good`` fell while VDD_PYR was requested and had been good
+     - sticky, a fall of ``pwr_good`` that the sequencer sees in ``RESET``,
+       ``WARM``, ``READY`` or ``ON`` (`Power sequence`_)
    * - 41
      - ``pyramid_active``
      - r
@@ -405,14 +415,18 @@ and a reset never starts a transfer by itself.
 #. The ring side sees the acknowledge high and drops the request. A
    configuration that changed in the meantime starts a new transfer once the
    acknowledge is seen low again.
-#. The ``pclk`` side sees the request low and drops the acknowledge. Only now
-   is the pending configuration valid.
+#. The ``pclk`` side sees the request low and drops the acknowledge. In the
+   next cycle the pending configuration becomes valid, and its
+   ``status_clear`` acts, if the ring side is still seen out of reset.
 
 The ``pclk`` side requests a reload after its own reset and after every
-release of ``ring_rst_n``, which it sees through a ``sync_2ff`` of a ring
-domain register that is low during the ring reset. A pending configuration
-whose transfer saw the ring reset is discarded, and the reload that follows
-brings the ring's reset values.
+release of ``ring_rst_n`` during which ``pclk`` ran, which it sees through a
+``sync_2ff`` of a ring domain register that is low during the ring reset. A
+pending configuration whose transfer saw the ring reset is discarded, and the
+reload that follows brings the ring's reset values. The ring reset clears
+the request and that register together, and their two synchronizers can see
+the falls one edge apart, so the check of step 5 comes one cycle after the
+request is seen low.
 
 A valid pending configuration is applied at the next accepted ``raw_sof``, or
 at once while no input frame and no output frame is in progress. A
@@ -511,8 +525,9 @@ its operating range. The power sequencer runs on ``pclk``.
      - open
      - running
      - released
-     - the first accepted ``raw_sof`` after the clamps opened arrives: to
-       ``READY``. ``pyramid_enable`` applied as 0: to ``OFF``
+     - the first accepted ``raw_sof`` sampled at the ports no earlier than
+       one edge before the clamps open arrives: to ``READY``.
+       ``pyramid_enable`` applied as 0: to ``OFF``
    * - ``READY``
      - 1
      - open
@@ -546,8 +561,9 @@ A fall of ``pwr_good`` in ``RESET``, ``WARM``, ``READY`` or ``ON``, however
 short, closes the clamps, asserts the domain reset and moves the select to the
 fallback at once, through a ``reset_sync`` whose output is asserted
 asynchronously, and sets ``pwr_fail``. The state machine itself sees the fall
-two to three cycles later. The output register can take one corrupted pixel when the fall
-lands close to a clock edge, and the framing is kept. The sequencer then goes
+two to three cycles later. A fall that it has not yet seen when it moves to
+``OFF`` sets no ``pwr_fail``. The output register can take one corrupted
+pixel when the fall lands close to a clock edge, and the framing is kept. The sequencer then goes
 to ``WAIT_GOOD`` if ``pyramid_enable`` is still 1, else to ``OFF``.
 
 A fall of ``pwr_good`` in ``OFF``, ``WAIT_GOOD`` or ``SETTLE`` sets no

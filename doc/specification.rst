@@ -158,11 +158,11 @@ measure of color from which every color difference below is built.
 Color differences are stored halved, as ``cdr = (R - G) / 2`` and
 ``cdb = (B - G) / 2``, rounded and saturated to 12 bits signed, because a full
 range difference needs 13 bits and the color-difference line must fit its two
-memories. Note that the halving loses the lowest bit. On a flat
-field with an odd difference, the colors rebuilt at a site are one code off
-(B - G = 95 gives G = 3999 at a blue site of value 4094), and a difference of
-4095 saturates to 2047 and rebuilds as 4094. The model and the testbench
-expect exactly these values.
+memories. Note that the halving loses the lowest bit. On a flat field with
+an odd difference, the colors rebuilt at a site are one code off (B - G = 95
+gives G = 3998 instead of 3999 at a blue site of value 4094), and a
+difference of 4095 saturates to 2047 and rebuilds as 4094. The model and the
+testbench expect exactly these values.
 
 Level-2 chroma
 --------------
@@ -413,7 +413,10 @@ A raw pixel is registered at the ports, enters the internal line one edge
 later and reaches the level-0 column stream at the third edge. The column
 stream carries, for each internal line ``y = 0 .. H + 1``, ``W`` consecutive
 columns of the five mirrored rows ``y - 4`` to ``y``, followed by at least 32
-idle cycles. The pyramid gives pixel ``(y - 2, x)`` exactly 48 edges after
+idle cycles. Lines ``H`` and ``H + 1``, and the lines that an early
+``raw_sof`` leaves missing, are started by the line timer no less than
+``W + 32`` cycles after the line before, so the idle cycles hold for them
+too. The pyramid gives pixel ``(y - 2, x)`` exactly 48 edges after
 column ``x`` and the fallback reads its rows a second time from the level-0
 memories so that its pixel arrives on the same edge. The clamps and the
 output select follow, and the output register is loaded 53 edges after the
