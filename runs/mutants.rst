@@ -95,6 +95,11 @@ four draws change nothing at the ports within the interface's rules:
      - the ring ignores updates for two edges after ``ring_rst_n``, by which
        time the synchronizer holds its input; the only stale value is the
        sticky ``pwr_fail``, which is set anyway
+   * - ``u_config_sync.u_ready_sync.q`` never reset (default draw at
+       ``61089c3``)
+     - ``pclk`` runs during the minimum low time of ``rst_n``, so the first
+       edge in reset loads the first stage's reset value, and every reader
+       of ``ready_seen`` is held in the same reset
    * - ``~ack_seen`` stuck at 1 in the ring's ``start``
      - the next transfer starts up to two ring cycles early, while its
        request is held for at least one ring cycle, so ``pclk`` still takes
@@ -126,3 +131,15 @@ default draw, with the five survivors of release 1.2, and coverage reached
 98.6% of lines and 96.5% of branches. The ``--seed 2`` draw caught 26 of 30
 and 17 of 20, and each of its seven survivors has its row in the table
 above. Both draws give the figures of release 1.2's changed RTL.
+
+The three mends after release 2.0 (``raw_input``, ``line_scheduler``,
+``config_sync``) and their bench checks moved the default draw. At
+``61089c3``, ``signoff run signoff/demosaic.toml --only
+lock,design,bench,coverage,mutants`` passed 16 of 16 bench items and caught
+26 of 30 and 18 of 20, with coverage at 98.6% of lines and 96.5% of
+branches. Its survivors are release 1.2's five (clamp bit 26,
+``start_wait``, ``middle_word``, and in the control draw
+``fallback_mask[1]`` and ``domain_up``) and ``u_ready_sync.q`` never reset, which
+took the place of a mutant that the bench caught. The ``--seed 2`` draw
+caught 26 of 30 and 17 of 20 with the survivors of the table above, as on
+release 2.0's RTL.

@@ -1144,6 +1144,34 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - :doc:`release20`
+   * - bench of ``0a9d1eb`` (runs ``framing`` and ``zero_lines``) built from
+       release 2.0's RTL, and ``tests/unit/run_ring_reset.sh --fault``
+     - 8a52bff (RTL)
+     - ``framing`` fails on its three new flag checks, ``zero_lines`` with
+       2,121 errors (rows cut without ``rgb_eol``); the ring reset sweep
+       applies the cut transfer in 0, 5 and 20 of 73 phases at 0, 0.5 and
+       2.0 ns of ``ready`` delay
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`rtl_mends`
+   * - function checks of the mended RTL: ``signoff run --only
+       lock,design,bench,coverage,mutants`` (and ``--only mutants --seed
+       2``)
+     - 61089c3
+     - 16 of 16 bench items, 98.6% lines, 96.5% branches, mutants 26 of 30
+       and 18 of 20 (``--seed 2``: 26 of 30, 17 of 20); the ring reset
+       sweep 0 of 73 phases at every delay
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`rtl_mends`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
