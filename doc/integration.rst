@@ -1212,6 +1212,23 @@ is 0.64% on VDD, 0.49% on VDD_PYR and 0.89% on VSS, and at 1.25 times it
 (92.6 mW) 0.80%, 0.61% and 1.11%. Setup slack over all modes and corners
 is +0.519 ns and hold slack +0.050 ns.
 
+Mended RTL
+~~~~~~~~~~
+
+Commit ``61089c3`` is release 2.0 with three mends of its RTL: a
+``raw_sof`` that ends a line still waiting for its ``raw_eol`` sets
+``short_line``, the timed lines of a frame start no less than ``width`` +
+32 cycles apart, and a configuration transfer that saw a ring reset is
+always discarded (interface, Video input, Framing errors and Configuration
+transfer). Its ports, pin order, LEF PIN sections and UPF are release 2.0's,
+and ``revision`` still reads 2. Its netlist, timing models, SPEF and LEF
+obstructions come from its own build on the same floorplan. That build
+(record run V16) is not signed off: one ``sg13g2_nor3_2`` against the
+keep-out's west edge reaches 5 nm into the keep-out with its Metal1, which
+the abstract leaves open, so a monitor placed there could break the Metal1
+spacing rule. Until a new layout keeps every cell clear of that edge, the
+views and figures above are release 2.0's, of the unmended RTL.
+
 Decap and fill
 ~~~~~~~~~~~~~~
 

@@ -651,6 +651,6 @@ V15 at ``16f9823``.
 Layout
 ------
 
-``runs/layout.png`` is release run V15's GDS, drawn by
+``runs/layout_r20.png`` is release run V15's GDS, drawn by
 ``flow/layout_picture.py`` as ``make layout-picture`` draws it.
 ``runs/layout_r12.png`` is release 1.2's (run V10).

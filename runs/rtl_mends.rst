@@ -100,3 +100,75 @@ mutants (``--seed 2``: 26 of 30 and 17 of 20). The new survivor of the
 default draw is explained in :doc:`mutants`. The model's tests, the
 sequencer unit bench, the four-state runs and the standby bench passed on
 the mended RTL, each with its faults.
+
+Record run V16
+--------------
+
+V16 ran ``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``
+in a fresh clone at ``61089c3`` (a path of the same length as V15's) with
+the locked limits copied in and an empty build folder, from 09:29 on.
+The tree stage gave setup +0.017 ns and hold +0.016 ns at the slow corner
+on its estimate, the global route stage setup +0.045 ns and hold -0.156 ns
+at the fast corner after its repair, and detailed routing took 2,537 s
+with 0 violations. The repair stage took three rounds::
+
+    eco round 1: input: setup 0.396 ns, hold -0.040 ns, 26 slew, 21 capacitance, 11 antenna, 0 open
+                 repaired: setup 0.435 ns, hold 0.045 ns, 0 slew, 0 capacitance, 1 antenna, 0 open
+    eco round 2: repaired: setup 0.440 ns, hold 0.051 ns, 0 slew, 0 capacitance, 0 antenna, 0 open
+    eco round 3: nothing to repair
+
+Round 1 put 49 buffers on SRAM outputs, sized up or split 3 drivers, added
+131 diodes and routed 587 nets again, and took 8,280 s, of which its three
+antenna passes took about 25 min each. They left one pin over the ratio,
+``fanout3437/A`` on the long fanout net ``net3650`` (Metal2 492 against
+200), with three diodes within 20 um of it. Round 2 added 4 SRAM output
+buffers and 5 diodes, routed 31 nets again, and its antenna passes cleared
+that pin (4,278 s). The final stage named 3,469 cells of the fence under
+``u_pyramid``.
+
+When this was written, ``signoff`` had passed every check that had
+ended, and ``drc`` was still running::
+
+    PASS  slack        57 of 57 items passed, 551 s
+    PASS  electrical   28 of 28 items passed, 546 s
+    PASS  lvs          11 of 11 items passed, 1542 s
+    PASS  gatesim      24 of 24 items passed, 1574 s
+    PASS  routing      6 of 6 items passed, 1984 s
+    PASS  ir           3 of 3 items passed, 2105 s
+    PASS  mutants      2 of 2 items passed, 2381 s
+
+Own scripts
+~~~~~~~~~~~
+
+``make views`` failed in its check of the abstract against the layout::
+
+    lef gds: 326 pin shapes of 85 pins found in the layout
+    FAIL Metal1: 1 layout shapes outside the obstructions and pins, first at (733.92,608.36;733.925,608.8)
+    lef gds: Metal1 holes 1, layout shapes in them 1
+
+The one Metal1 hole of the abstract is the keep-out, whose west edge lies
+at x = 733.92 um. The shape belongs to an ``sg13g2_nor3_2`` placed from
+729.60 to 733.92 um against that edge. In the kit's layout of that cell the
+lower Metal1 shape runs from x = 0 to 4.325 um, 5 nm past the 4.32 um
+outline of its LEF, so the cell's Metal1 enters the keep-out although the
+cell itself does not. Release run V15's GDS passed the same check. The
+requirements allow nothing below Metal5 in the keep-out, so the check is
+right, and a monitor placed in the keep-out by the chip could break the
+Metal1 spacing rule to it. The fix belongs in placement (a blockage a site
+wider than the keep-out), and needs a new run. ``make views`` stopped
+there, so the view checks after it (the netlist, Liberty, off-state, UPF,
+SPEF and SDC checks) did not run inside V16. ``make -k views`` in V16's
+clone, run beside its sign-off, ran them on V16's views, and each passed:
+the netlist check, the four timing model checks, both off-state checks
+with the four-state run of the netlist view, the UPF check, both SPEF
+checks and the SDC check of each mode. The UPF check found::
+
+    upf check: 91965 cells of PD_PYR (u_pyramid), 0 flow buffers and ties in its fence, 63348 cells of PD_AON, decap and fill among them 118345
+
+Of the other own scripts, ``make views-as-release`` (85 PIN sections and
+the pin order equal to release 1.2's) and its fault, the scan shift on all
+eight chains (862, 863, 863, 863, 863, 834, 834 and 148 flip-flops) with
+its faults, the four-state runs on the netlist view, the floorplan check,
+the clock report and the register-hold check had passed when this was
+written; ``make ir``, ``make antenna-strict`` and ``make spare-report``
+had not yet ended.

@@ -1172,6 +1172,20 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - :doc:`rtl_mends`
+   * - V16, record run of the mended RTL: ``make -j2 signoff THREADS=7
+       SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in a fresh clone, empty build
+       folder
+     - 61089c3
+     - sign-off: every check that had ended passed, ``drc`` still
+       running when recorded; own script ``make views`` fails: one
+       Metal1 shape of an ``sg13g2_nor3_2`` 5 nm inside the keep-out
+     - +0.440 (repair stage)
+     - 0.000
+     - +0.051 (repair stage)
+     - n/a
+     - 0 router violations
+     - n/a
+     - :doc:`rtl_mends`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

@@ -7,16 +7,58 @@ in IHP SG13G2 with 14 SRAMs. The pyramid (downsampling, level-2 chroma, two
 edge-directed corrections and fusion) sits on the switched supply VDD_PYR,
 and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
-<img src="runs/layout.png" alt="Layout of release 2.0, release run V15" width="600">
+<img src="runs/layout.png" alt="Layout of the mended RTL, record run V16 at 61089c3 (not signed off)" width="600">
 
-(Release 2.0, release run V15. Release 1.2's layout, run V10, is
+(Commit `61089c3`, record run V16, not signed off. Release 2.0's layout,
+release run V15, is `runs/layout_r20.png`, and release 1.2's, run V10,
 `runs/layout_r12.png`.)
 
+**Main** (commit `61089c3` and later) is release 2.0 with three mends of
+its RTL on input that the interface allows (`runs/rtl_mends.rst`):
+
+- a `raw_sof` before the `raw_eol` of a line with fewer than `width`
+  pixels, a gapped line included, sets `short_line` (release 2.0 set only
+  `early_sof`)
+- the lines that an early `raw_sof` leaves missing, and the two vblank
+  rows, start no less than `width` + 32 cycles apart, so a frame completed
+  after a width increase keeps its row length and `rgb_eol` (release 2.0
+  cut such rows to 300 cycles)
+- a configuration transfer that saw a ring reset is discarded whichever of
+  the two synchronizers sees the reset first (release 2.0 could apply it
+  and clear the sticky flags)
+
+Each mend has a check that fails on release 2.0's RTL: the bench's
+`framing` run, its new `zero_lines` run, and `tests/unit/run_ring_reset.sh`
+with its fault. The `revision` field still reads 2.
+
+**The mended design is not signed off.** Record run V16, `make -j2 signoff
+THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record` in a fresh clone at
+`61089c3` from an empty build folder, laid it out again on release 2.0's
+floorplan (setup +0.440 ns and hold +0.051 ns after the repair stage, the
+layout above). Its `signoff` run had passed every check that had ended,
+with `drc` still running, when this was written. One own check fails:
+`make views` stops at the abstract's check against the layout, which finds one Metal1 shape 5 nm
+inside the keep-out. The kit's `sg13g2_nor3_2` draws its lower Metal1
+shape to x = 4.325 um in a cell 4.32 um wide, and placement put one such
+cell against the keep-out's west edge (x = 733.92 um), so its Metal1
+reaches 733.925 um where the abstract leaves the keep-out open (row
+`own.keepout` in `signoff/pending`). The view checks after that one, run
+afterwards on V16's build with `make -k views`, passed. The signed-off layout and views stay release 2.0's, whose
+RTL has the three faults.
+
+Open for main (Closed and open): the keep-out shape above, Metal2 and
+Metal3 below the kit's density minimum after the kit's fill (row
+`own.density`), the steps of a change that uses a spare clamp, clock gate
+or third ring bit written down but not built, the spares at about 5% of the
+logic's area against the 1 to 3% planned, and a build that repeats a
+layout only from its run's command line in paths of its lengths
+(Repeatability).
+
 **Release 2.0** is commit `16f9823` (tagged `v2.0` where the tag was made;
-a clone of main holds no tags). Later commits change documents only. It is
-a respin of the base layers from `rtl/` on release 1.2's floorplan, so that
-the chip can swap it in unchanged and the next change can be made in the
-metal layers alone. Against release 1.2 it changes:
+a clone of main holds no tags). Its RTL has the three faults that
+`61089c3` mends. It is a respin of the base layers from `rtl/` on release
+1.2's floorplan, so that the chip can swap it in unchanged and the next
+change can be made in the metal layers alone. Against release 1.2 it changes:
 
 - release 1.2's function in the RTL: the settle wait of 1,093 cycles after
   the `pwr_good` rise, and the `revision` field at ring bits 47:45, which
@@ -61,16 +103,17 @@ build=build/demosaic --release` on the same build then gave
 
     SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Open for release 2.0 (Closed and open): Metal2 and Metal3 stay below the
-kit's density minimum after the kit's fill (row `own.density` in
-`signoff/pending`), the steps of a change that uses a spare clamp, clock
-gate or third ring bit are written down but not built, the spares take
-about 5% of the logic's area against the 1 to 3% planned, and a build
-repeats V15's layout only from V15's command line in paths of its lengths
-(Repeatability).
+Open for release 2.0 (Closed and open): the three RTL faults above, Metal2
+and Metal3 below the kit's density minimum after the kit's fill (row
+`own.density` in `signoff/pending`), the steps of a change that uses a
+spare clamp, clock gate or third ring bit written down but not built, the
+spares at about 5% of the logic's area against the 1 to 3% planned, and a
+build that repeats V15's layout only from V15's command line in paths of
+its lengths (Repeatability).
 
-The figures below are V15's (`runs/release20.rst`). Record run V14 at
-`57e7123` wrote `runs/signoff.csv` (`8ab3783`). The three record runs before
+Release 2.0's figures are V15's (`runs/release20.rst`). Record run V14 at
+`57e7123` wrote the record that V15 was held to (`runs/signoff.csv` at
+`8ab3783`). The three record runs before
 V14, the trials between them and what each fixed are in
 `runs/release20.rst`:
 
@@ -160,7 +203,9 @@ setup +0.294 ns, hold +0.036 ns, clock slew 133 ps, 35,409 cells, 75.3 mW,
 ## Targets and results
 
 Release 1.2's figures come from run V10 at `2665bbf`. Release 2.0's come
-from its release run V15 at `16f9823` (`runs/release20.rst`).
+from its release run V15 at `16f9823` (`runs/release20.rst`). Record run V16's
+figures for the mended RTL, which is not signed off, are in
+`runs/rtl_mends.rst`.
 
 | Target | Limit | Release 1.2 (run V10) | Release 2.0 (release run V15) | Source |
 |---|---|---|---|---|
@@ -191,7 +236,7 @@ Closed:
 - specification, interface, integration notes and review table (`doc/`),
   and the bit-exact reference model (`model/`)
 - RTL of every unit, frozen at `fa06943` with one later change at `b53c3cb`
-  (below); testbench of ten runs, coverage and mutants; a proof by
+  (below); testbench of twelve runs, coverage and mutants; a proof by
   induction of the level-0 strobes (`tests/formal`); a standby testbench in
   which the sensor stops in mid-frame (`tests/standby`)
 - constraints for `func`, `pyroff` and `shift`, and the UPF
@@ -272,8 +317,16 @@ Closed:
   0 markers under `make antenna-strict` on the GDS of trial T1, record runs
   V13 and V14 and release run V15 (release 1.2's open row on antennas is
   closed for release 2.0)
+- three faults of release 2.0's RTL mended at their cause (`0a9d1eb`,
+  `61089c3`), each with a check that fails on release 2.0's RTL and passes
+  on the mended one, and the interface, the specification and the
+  integration notes stating the mended behaviour (`runs/rtl_mends.rst`)
 
 Open:
+- the mended RTL's sign-off: record run V16 at `61089c3` laid it out, and
+  `make views` found one Metal1 shape of a kit cell 5 nm inside the
+  keep-out (above); placement must keep cells a site clear of the
+  keep-out's edge, and the design needs a new run
 - release 1.1's flow, as `41a2981` and `2665bbf` build it, still judges
   antennas without the cell input's own Metal1 (run V9's build: 8 markers);
   only release 2.0's flow counts it
@@ -431,6 +484,20 @@ the scan shift passed on all eight chains and the four-state `reset`,
 `offon` and `offon_settle` runs passed, with the domain clock starting
 8.013 us after each `pwr_good` rise.
 
+A third change mends three faults of release 2.0's RTL on input that the
+interface allows (`runs/rtl_mends.rst`). `raw_input` raises `short_line`
+when a `raw_sof` ends a line that still waits for its `raw_eol`
+(`0a9d1eb`). `line_scheduler` starts a timed line no less than `width` + 32
+cycles after the line before, since the period measured in a narrower
+frame let the zero lines of an early `raw_sof` start back to back
+(`0a9d1eb`). `config_sync` accepts a completed transfer only when `ready`
+is still seen in the next cycle, since the ring reset's falls of `request`
+and `ready` can reach `pclk` one edge apart (`61089c3`). At `61089c3`,
+`signoff run --only lock,design,bench,coverage,mutants` passed 16 of 16
+bench items, with 98.6% of lines and 96.5% of branches covered and 26 of 30
+and 18 of 20 mutants caught (`--seed 2`: 26 of 30 and 17 of 20;
+`runs/mutants.rst`).
+
 ## Build and test
 
 The project needs Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout,
@@ -443,7 +510,8 @@ The test command, which CI runs, is:
 
     make ci-check
 
-It runs the model's tests, the unit benches, the proof of the level-0
+It runs the model's tests, the unit benches (among them the configuration
+crossing under a ring reset, with its fault), the proof of the level-0
 strobes with its faults, the four-state checks with their faults (the
 settle run among them, and its expected failure on a copy of `rtl/`
 without the settle wait), the stalled-frame standby runs with their
@@ -461,7 +529,7 @@ each with its faults.
 | `make views` | hand-off views and their checks in `build/demosaic/views` (`doc/integration.rst`); `make views-faults` shows each check failing on a bad view |
 | `make -j2 signoff` | every stage from an empty build folder, then the whole sign-off and the project's own scripts side by side; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make spare-report`, `make views-as-release` | spare cells by type and domain, their reach, ties and area, and the decap cells per rail with their leakage; the abstract's PIN sections and the pin order against release 1.2's; `make spare-report-faults` and `make views-as-release-fault` show each failing on a bad input |
-| `make layout-picture` | the final layout (`runs/layout.png` is release run V15's) |
+| `make layout-picture` | the final layout (`runs/layout.png` is record run V16's, `runs/layout_r20.png` release run V15's) |
 | `make ir`, `make clock-report`, `make worst-paths`, `make hold-classes`, `make antenna-strict` | static drop per rail, clock arrival per tree, ten worst paths per mode, hold buffers by endpoint class, the stricter antenna deck; `make ir-faults` and `make antenna-strict-faults` show those two checks failing on a bad input |
 | `make antenna-compare`, `make fill-density` | OpenROAD's antenna ratio of every SRAM input against the kit deck's on the final GDS; the kit's fill over a copy of the final GDS and the kit's density deck before and after; `make antenna-compare-fault` and `make fill-density-faults` show each failing on a bad input |
 
