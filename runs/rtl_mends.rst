@@ -169,6 +169,14 @@ Of the other own scripts, ``make views-as-release`` (85 PIN sections and
 the pin order equal to release 1.2's) and its fault, the scan shift on all
 eight chains (862, 863, 863, 863, 863, 834, 834 and 148 flip-flops) with
 its faults, the four-state runs on the netlist view, the floorplan check,
-the clock report and the register-hold check had passed when this was
-written; ``make ir``, ``make antenna-strict`` and ``make spare-report``
-had not yet ended.
+the clock report, the register-hold check, and ``make ir`` with its
+faults had passed when this was written; ``make antenna-strict`` and
+``make spare-report`` had not yet ended. ``make ir`` at the workload power
+(74.26 mW) and at 1.25 times it (92.83 mW)::
+
+    VDD         1.00x      74.26    30.40     8.57    0.71     1.60  met
+    VDD_PYR     1.00x      74.26    43.80     6.17    0.51     1.60  met
+    VSS         1.00x      74.26    74.20    10.50    0.88     1.60  met
+    VDD         1.25x      92.83    38.00    10.70    0.89     2.00  met
+    VDD_PYR     1.25x      92.83    54.75     7.71    0.64     2.00  met
+    VSS         1.25x      92.83    92.75    13.20    1.10     2.00  met
