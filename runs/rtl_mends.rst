@@ -126,8 +126,17 @@ buffers and 5 diodes, routed 31 nets again, and its antenna passes cleared
 that pin (4,278 s). The final stage named 3,469 cells of the fence under
 ``u_pyramid``.
 
-When this was written, ``signoff`` had passed every check that had
-ended, and ``drc`` was still running::
+Sign-off::
+
+    SIGNOFF PASS demosaic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` wrote V16's figures into ``runs/signoff.csv``. Its figures:
+setup +0.440 ns, hold +0.051 ns, 36,954 placed cells, 716,802 um2 of cells,
+74.70 mW with 0.0748 mW of leakage, worst static drop 0.88%, clock slew
+123.6 ps, clock skew 0.769 ns, 2,503,421 um of wire and 268,551 vias. Some
+of its lines::
+
+    PASS  drc          3 of 3 items passed, 3293 s
 
     PASS  slack        57 of 57 items passed, 551 s
     PASS  electrical   28 of 28 items passed, 546 s

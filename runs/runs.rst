@@ -1176,15 +1176,15 @@ parasitics (placement estimate before routing, extraction after it).
        SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in a fresh clone, empty build
        folder
      - 61089c3
-     - sign-off: every check that had ended passed, ``drc`` still
-       running when recorded; own script ``make views`` fails: one
+     - sign-off: ``SIGNOFF PASS``, 29 passed, ``record`` written; own
+       script ``make views`` fails: one
        Metal1 shape of an ``sg13g2_nor3_2`` 5 nm inside the keep-out
-     - +0.440 (repair stage)
+     - +0.440
      - 0.000
-     - +0.051 (repair stage)
+     - +0.051
      - n/a
-     - 0 router violations
-     - n/a
+     - 0 (sign-off ``drc``), 0 router violations
+     - 716,802
      - :doc:`rtl_mends`
 
 Run C was built with twelve threads, the earlier runs with eight. Its

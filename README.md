@@ -35,8 +35,13 @@ with its fault. The `revision` field still reads 2.
 THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record` in a fresh clone at
 `61089c3` from an empty build folder, laid it out again on release 2.0's
 floorplan (setup +0.440 ns and hold +0.051 ns after the repair stage, the
-layout above). Its `signoff` run had passed every check that had ended,
-with `drc` still running, when this was written. One own check fails:
+layout above), and its `signoff` run gave
+
+    SIGNOFF PASS demosaic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.440 ns, hold +0.051 ns, 36,954 placed cells, 716,802 um2,
+74.70 mW and worst drop 0.88%; its record is `runs/signoff.csv`. One own
+check fails:
 `make views` stops at the abstract's check against the layout, which finds one Metal1 shape 5 nm
 inside the keep-out. The kit's `sg13g2_nor3_2` draws its lower Metal1
 shape to x = 4.325 um in a cell 4.32 um wide, and placement put one such
