@@ -189,3 +189,12 @@ faults had passed when this was written; ``make antenna-strict`` and
     VDD         1.25x      92.83    38.00    10.70    0.89     2.00  met
     VDD_PYR     1.25x      92.83    54.75     7.71    0.64     2.00  met
     VSS         1.25x      92.83    92.75    13.20    1.10     2.00  met
+
+Fill density on V16's GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/fill_density.sh`` (3 threads, at low priority beside V16's
+sign-off) gave Metal2 30.18% and Metal3 32.03% after the kit's fill,
+below their 35% minimum as on V15's GDS (row ``own.density``). Its Activ
+and GatPoly fill steps stopped at their 1,800 s time-out, so the script
+failed and gives no figure for those layers (Activ 37.83% before fill).

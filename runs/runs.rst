@@ -1186,6 +1186,18 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 (sign-off ``drc``), 0 router violations
      - 716,802
      - :doc:`rtl_mends`
+   * - FD16, ``scripts/fill_density.sh`` (3 threads, low priority) on
+       record run V16's GDS
+     - 61089c3
+     - failed: Activ and GatPoly fill steps stopped at the 1,800 s
+       time-out; Metal2 30.18% and Metal3 32.03% after fill, against 35%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`rtl_mends`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
