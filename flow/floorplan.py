@@ -203,7 +203,12 @@ halo_y = um(float(env["MACRO_HALO_Y"]))
 # which reaches 0.225 um below its outline, so the rows keep further off
 # there (NW.b1, 1.8 um).
 halo_below = um(float(env["MACRO_HALO_BELOW"]))
-blocked = [keepout_box]
+# Rows stop KEEPOUT_CELL_GAP short of the keep-out's west and east edges,
+# since some kit cells draw Metal1 a few nm past their outline. The rows that
+# the keep-out's south and north edges cross are cut; the rows below and above
+# it lie 0.39 and 0.81 um away.
+cell_gap = um(float(env["KEEPOUT_CELL_GAP"]))
+blocked = [(keepout_box[0] - cell_gap, keepout_box[1], keepout_box[2] + cell_gap, keepout_box[3])]
 for inst in macros:
     box = inst.getBBox()
     blocked.append((box.xMin() - halo_x, box.yMin() - halo_below, box.xMax() + halo_x, box.yMax() + halo_y))

@@ -109,6 +109,12 @@ for net in block.getNets():
                 shapes += 1
 rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), keepout)]
 report("keepout shapes", shapes == 0 and not rows, f"{shapes} shapes below Metal5 and {len(rows)} rows in the keep-out")
+# rows keep KEEPOUT_CELL_GAP off the keep-out's west and east edges, since
+# some kit cells draw Metal1 a few nm past their outline
+gap = int(round(float(env["KEEPOUT_CELL_GAP"]) * dbu))
+margin = (keepout[0] - gap, keepout[1], keepout[2] + gap, keepout[3])
+near = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), margin)]
+report("keepout gap", not near, f"{len(near)} rows within {um(gap):.2f} um of the keep-out's west or east edge {' '.join(near[:3])}")
 
 # Utilization has one basis throughout: the area of the cells with a signal
 # pin (fill and taps count as free) and of the SRAMs, over the core less the
