@@ -162,6 +162,12 @@ export ECO_MACRO_OUTPUT_BUFFER := sg13g2_buf_4
 export ECO_BUFFER_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # buffer put at the output of a driver that cannot be sized up
 export ECO_SLEW_SPLIT_BUFFER := sg13g2_buf_8
+# clock sink slew on the repaired design (flow/clock_sinks.tcl): sign-off's
+# limit at the typical corner in ns, the margin below it in percent, and the
+# buffer that a sink over it gets beside its pin
+export CLOCK_SINK_SLEW := 0.150
+export CLOCK_SINK_SLEW_MARGIN := 10
+export CLOCK_SINK_BUFFER := sg13g2_buf_4
 # passes of diodes and new routes for the nets that a round's routes put over
 # the antenna ratio
 export ECO_ANTENNA_PASSES := 3
@@ -208,7 +214,7 @@ IR_CONFIG ?= signoff/$(DESIGN).toml
 IR_DESIGN ?= design.json
 export FLOORPLAN_REPORT CHAIN_LOG IR_CONFIG IR_DESIGN
 
-.PHONY: all synth floorplan pdn scan global spares place spare-report spare-report-faults cts route eco final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global spares place spare-report spare-report-faults cts route eco clock-sinks final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -326,13 +332,10 @@ $(BUILD)/8_eco/inputs.hash: $(BUILD)/7_route/$(DESIGN).odb FORCE
 # when a round finds nothing to repair, when a round gains nothing (its
 # design is then not taken), or after ECO_ROUNDS; a round that fails stops
 # the stage with its input kept, and the report says so.
-$(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.hash
-	@rm -rf $(BUILD)/8_eco/eco.rpt $(BUILD)/8_eco/round*
-	@echo "eco"
-	@mkdir -p $(BUILD)/8_eco
-	@design=$(BUILD)/7_route/$(DESIGN).odb; report=""; \
+define eco_rounds
+	@design=$(1); report=""; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  dir=$(BUILD)/8_eco/round$$round; mkdir -p $$dir; \
+	  dir=$(2)/round$$round; mkdir -p $$dir; \
 	  if ! env INPUT=$$design OUTPUT=$$dir/$(DESIGN).odb STAGE_DIR=$$dir RCX_RULES=$(RCX_RULES) DPL_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
 	    $(TIME) -o $$dir/demosaic.time $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $$dir/demosaic.log 2>&1; then \
 	    tail -5 $$dir/demosaic.log; \
@@ -350,13 +353,35 @@ $(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.hash
 	  if [ $$gained -ne 0 ]; then exit 1; fi; \
 	  design=$$dir/$(DESIGN).odb; \
 	done; \
-	echo "repaired design: $$design$$report" > $(BUILD)/8_eco/eco.rpt; \
-	cat $(BUILD)/8_eco/eco.rpt; \
-	cp $$design $@
+	echo "repaired design: $$design$$report" > $(2)/eco.rpt; \
+	cat $(2)/eco.rpt; \
+	cp $$design $(3)
+endef
+
+$(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.hash
+	@rm -rf $(BUILD)/8_eco/eco.rpt $(BUILD)/8_eco/round*
+	@echo "eco"
+	@mkdir -p $(BUILD)/8_eco
+	$(call eco_rounds,$(BUILD)/7_route/$(DESIGN).odb,$(BUILD)/8_eco,$@)
+
+# clock sink slew at the typical corner on the repaired design: sinks over
+# the limit get a buffer beside them, then the repair rounds of the stage
+# before judge the result (a round that finds nothing to repair ends them)
+clock-sinks: $(BUILD)/9_clock/$(DESIGN).odb
+$(BUILD)/9_clock/inputs.hash: $(BUILD)/8_eco/$(DESIGN).odb FORCE
+	$(call stamp,flow/clock_sinks.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_gain.py flow/spef_opens.py flow/decap.tcl $(PLACE_HELPERS) $(SDC) $(BUILD)/8_eco/$(DESIGN).odb $(KIT_FILES),$(CLOCK_SINK_SLEW) $(CLOCK_SINK_SLEW_MARGIN) $(CLOCK_SINK_BUFFER) $(STAGE_SETTINGS_route) $(ECO_MAX_DISPLACEMENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_PASSES) $(WEAK_BUFFERS) $(REBUFFER_CHAIN) $(ECO_WEAK_BUFFERS) $(ECO_MACRO_OUTPUT_FRACTION) $(ECO_MACRO_OUTPUT_BUFFER) $(ECO_BUFFER_SIZES) $(ECO_SLEW_SPLIT_BUFFER))
+
+$(BUILD)/9_clock/$(DESIGN).odb: $(BUILD)/9_clock/inputs.hash
+	@rm -rf $(BUILD)/9_clock/sinks $(BUILD)/9_clock/eco.rpt $(BUILD)/9_clock/round*
+	@mkdir -p $(BUILD)/9_clock/sinks
+	$(call run,clock sinks,env INPUT=$(BUILD)/8_eco/$(DESIGN).odb OUTPUT=$(BUILD)/9_clock/sinks/$(DESIGN).odb STAGE_DIR=$(BUILD)/9_clock/sinks \
+	  RCX_RULES=$(RCX_RULES) DPL_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clock_sinks.tcl,$(BUILD)/9_clock/sinks/demosaic)
+	@grep "^clock sinks:" $(BUILD)/9_clock/sinks/demosaic.log
+	$(call eco_rounds,$(BUILD)/9_clock/sinks/$(DESIGN).odb,$(BUILD)/9_clock,$@)
 
 # final database, netlists and GDS
 final: $(BUILD)/final/$(DESIGN).gds
-FINAL_INPUT ?= $(BUILD)/8_eco/$(DESIGN).odb
+FINAL_INPUT ?= $(BUILD)/9_clock/$(DESIGN).odb
 $(BUILD)/final/$(DESIGN).gds: $(FINAL_INPUT) flow/final.tcl flow/stream.py
 	$(call run,final views,env INPUT=$< STAGE_DIR=$(BUILD)/final $(OPENROAD) -exit -no_init flow/final.tcl,$(BUILD)/final/final)
 	$(call run,gds,klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/final/$(DESIGN).def \
