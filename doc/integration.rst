@@ -195,7 +195,13 @@ The chip's standard-cell supply-droop monitor goes into the keep-out, a
 150 um square from (733.92, 531.69) to (883.92, 681.69), centred a third of
 the die width from the west edge on the mid-height line. It holds no cell
 of the block and no block shape on Metal1 to Metal4 or on the vias up to
-Via4. The layers from Metal5 up carry block wiring across it:
+Via4. Since commit ``e6b4529`` the block's rows stop 0.48 um (one site)
+short of its west and east edges, because some of the kit's cells draw
+Metal1 up to 5 nm past their outline (record run V16 at ``61089c3`` had an
+``sg13g2_nor3_2`` against the west edge whose Metal1 reached 5 nm into the
+square). The nearest rows below and above the square end 0.39 and 0.81 um
+from its south and north edges. The layers from Metal5 up carry block
+wiring across it:
 
 .. list-table::
    :header-rows: 1
@@ -1222,12 +1228,17 @@ Commit ``61089c3`` is release 2.0 with three mends of its RTL: a
 always discarded (interface, Video input, Framing errors and Configuration
 transfer). Its ports, pin order, LEF PIN sections and UPF are release 2.0's,
 and ``revision`` still reads 2. Its netlist, timing models, SPEF and LEF
-obstructions come from its own build on the same floorplan. That build
-(record run V16) is not signed off: one ``sg13g2_nor3_2`` against the
-keep-out's west edge reaches 5 nm into the keep-out with its Metal1, which
-the abstract leaves open, so a monitor placed there could break the Metal1
-spacing rule. Until a new layout keeps every cell clear of that edge, the
-views and figures above are release 2.0's, of the unmended RTL.
+obstructions come from its own build on release 2.0's floorplan, with the
+rows one site off the keep-out's west and east edges (Keep-out). Record
+run V16 at ``61089c3`` was not signed off: one ``sg13g2_nor3_2`` against the
+keep-out's west edge reached 5 nm into it with its Metal1. Record run V17
+(``e6b4529``, with the clock sink stage of ``041970f`` after the repair
+stage, which gave one flip-flop whose tree net runs round an SRAM a buffer
+of its own) is signed off: setup slack over all modes and corners
++0.388 ns, hold slack +0.039 ns, 36,880 placed cells, 74.89 mW at the
+workload and worst static drop 0.89% (``runs/rtl_mends.rst``). The
+views that the chip takes for the mended RTL are V17's; the figures above
+are release 2.0's (release run V15).
 
 Decap and fill
 ~~~~~~~~~~~~~~

@@ -1198,6 +1198,59 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - :doc:`rtl_mends`
+   * - V17, record run of the mended RTL: ``make -j2 signoff THREADS=12
+       SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` in a fresh clone, empty build
+       folder, rows one site off the keep-out's edges
+     - e6b4529
+     - sign-off: ``SIGNOFF FAIL``, 28 passed, ``clocks`` failed on one
+       flip-flop clock pin at 168.3 ps at the typical corner (limit 150);
+       every own script passed (``make views`` finds no shape in the
+       keep-out, antenna-strict 0 markers)
+     - +0.382
+     - 0.000
+     - +0.039
+     - n/a
+     - 0 (sign-off ``drc``), 0 router violations
+     - 717,543
+     - :doc:`rtl_mends`
+   * - CS1, ``flow/clock_sinks.tcl`` on V17's repaired database (12
+       threads, outside make)
+     - 041970f
+     - 1 sink buffered, 2 nets routed again; worst sink slew 168.3 ps
+       before, 125.1 ps after, at the typical corner
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations
+     - n/a
+     - :doc:`rtl_mends`
+   * - FD17, ``scripts/fill_density.sh`` (4 threads) on the GDS of V17's
+       first pass
+     - e6b4529
+     - passed as a script; Metal2 30.11% and Metal3 31.99% after fill,
+       against 35%; every other layer within its limits
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`rtl_mends`
+   * - V17 at 041970f: the same command in the same clone, stages 1 to 8
+       kept by their stamps, then the clock sink stage and everything after
+     - 041970f
+     - sign-off: ``SIGNOFF PASS``, 29 passed, ``record`` written (clock
+       slew 125.1 ps); ``make views`` failed in the pass on the first
+       pass's SDC and timing models left in the views folder, and passed
+       from an empty views folder; the other own scripts: views-as-release, scan shift, four-state, floorplan check, clock report, register-hold and ir passed; spare report and antenna-strict (0 markers) passed when run by hand on the same build
+     - +0.388
+     - 0.000
+     - +0.039
+     - n/a
+     - 0 (sign-off ``drc``), 0 router violations
+     - 717,557
+     - :doc:`rtl_mends`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave
