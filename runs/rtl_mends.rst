@@ -400,5 +400,6 @@ clusters, farthest logic cells 141.6 and 138.0 um from their clusters,
 spares 9.37% and 3.74% of each domain's logic, and 4 of 4 faults caught.
 ``scripts/antenna_strict.sh``, run by hand on the same final GDS as ``make
 antenna-strict`` runs it, found 0 markers (about 18 minutes). The pass's
-own ``make antenna-strict``, ``make spare-report`` and ``make
-spare-report-faults`` had not ended when this was written.
+own ``make antenna-strict`` (0 markers), ``make spare-report`` and ``make
+spare-report-faults`` (4 of 4 caught) then passed as well; the make command
+ended with status 2, for ``make views`` in the pass.

@@ -53,9 +53,8 @@ build, `make views` failed in the pass itself, on the first pass's timing
 models and mode SDCs that it left in the views folder (Open), and passed
 from an empty views folder; `make views-as-release`, the scan shift, the
 four-state runs and `make ir`, each with its faults, and the floorplan
-check, the clock report and the register-hold check passed, and the spare report
-with its faults passed when run by hand on the same database;
-`scripts/antenna_strict.sh`, run by hand on the same GDS as `make antenna-strict` runs it, found 0 markers (the pass's own `make antenna-strict` and `make spare-report` had not ended when these figures were written). The block's ports, pin order, LEF PIN sections and
+check, the clock report, the register-hold check, `make antenna-strict`
+(0 markers) and `make spare-report` with its faults passed. The block's ports, pin order, LEF PIN sections and
 UPF are release 2.0's; its netlist, timing models, SPEF, LEF obstructions
 and GDS are V17's.
 
