@@ -1198,6 +1198,19 @@ parasitics (placement estimate before routing, extraction after it).
      - n/a
      - n/a
      - :doc:`rtl_mends`
+   * - floorplan check ``keepout gap`` on V16's final database, on the
+       floorplan database of e6b4529, and on the fault
+       ``tests/faults/row_at_keepout.py``
+     - e6b4529
+     - fails on V16 (82 rows against the keep-out's edges), passes on
+       e6b4529's floorplan (0 rows), fails on the fault (1 row)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`rtl_mends`
    * - V17, record run of the mended RTL: ``make -j2 signoff THREADS=12
        SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` in a fresh clone, empty build
        folder, rows one site off the keep-out's edges
