@@ -70,7 +70,10 @@ export MACRO_HALO_X := 2
 export MACRO_HALO_Y := 2
 export MACRO_HALO_BELOW := 2.5
 export FENCE_RAIL_OVERLAP := 0.7
-export FENCE_ROW_GAP := 1.44
+# Rows of the two domains stop this far apart at the fence's west and east
+# edges. NWells of different supplies need 1.8 um of p-well between them
+# (NW.b1), and the kit's cells draw NWell up to 0.30 um past their outline.
+export FENCE_ROW_GAP := 2.40
 export ROW_MIN_WIDTH := 10
 export PIN_LAYER_HORIZONTAL := Metal3
 export PIN_LAYER_VERTICAL := Metal2

@@ -598,9 +598,14 @@ of the east edge and from 100 um above the south edge to the north edge of
 the core. Its four level-1 SRAMs stand as two facing pairs along the north
 edge and its two level-2 SRAMs side by side along the region's south edge with
 pins north. The south corridor below the region and the 80 um east strip are
-always-on. The keep-out of 150 x 150 um, centred a third of the die width
-from the west edge on the mid-height line, is a placement blockage and a
-routing obstruction on Metal1 to Metal4 and their vias.
+always-on. The always-on rows west and east of the region end 2.40 um short
+of its edges. The two domains' NWells are different nets, which need 1.8 um
+of p-well between them (NW.b1), and the kit's cells draw NWell up to 0.30 um
+past their outline. At the region's south edge the two domains' rows share a
+VSS rail, so their NWells lie at least 3.19 um apart. The keep-out of
+150 x 150 um, centred a third of the die width from the west edge on the
+mid-height line, is a placement blockage and a routing obstruction on Metal1
+to Metal4 and their vias.
 
 Raw input pins enter on the west edge at the mouth of the third channel, RGB
 pins leave on the east edge, ring, power and clock pins are on the south edge
