@@ -217,7 +217,7 @@ IR_CONFIG ?= signoff/$(DESIGN).toml
 IR_DESIGN ?= design.json
 export FLOORPLAN_REPORT CHAIN_LOG IR_CONFIG IR_DESIGN
 
-.PHONY: all synth floorplan pdn scan global spares place spare-report spare-report-faults cts route eco clock-sinks final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
+.PHONY: all synth floorplan pdn scan global spares place spare-report spare-report-faults cts route eco clock-sinks final views views-faults signoff check-final clock-report hold-classes worst-paths ir ir-faults antenna-strict antenna-strict-faults antenna-compare antenna-compare-inputs antenna-compare-fault fill-density fill-density-faults domain-drc domain-drc-fault placed-netlist layout-picture groute congestion picture ci ci-check check faults clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -596,6 +596,8 @@ signoff-scripts: final $(VIEW_FILES)
 	-$(MAKE) antenna-strict; echo "antenna_strict $$?" >> $(SIGNOFF_STATUS)/scripts.txt
 	-$(MAKE) spare-report; echo "spare_report $$?" >> $(SIGNOFF_STATUS)/scripts.txt
 	-$(MAKE) spare-report-faults; echo "spare_report_faults $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) domain-drc; echo "domain_drc $$?" >> $(SIGNOFF_STATUS)/scripts.txt
+	-$(MAKE) domain-drc-fault; echo "domain_drc_fault $$?" >> $(SIGNOFF_STATUS)/scripts.txt
 
 # hold slack of the sequencer's state and count registers at the fast
 # corner in func, on the netlist view
@@ -665,6 +667,19 @@ antenna-compare: antenna-compare-inputs
 	$(PYTHON_EXE) scripts/antenna_sram_compare.py $(ANTENNA_COMPARE)/antenna_openroad.rpt $(ANTENNA_COMPARE)/macros.txt $(ANTENNA_COMPARE)/antenna_limit.lyrdb $(MACRO_LEFS)
 antenna-compare-fault: antenna-compare-inputs
 	! $(PYTHON_EXE) scripts/antenna_sram_compare.py --fault $(ANTENNA_COMPARE)/antenna_openroad.rpt $(ANTENNA_COMPARE)/macros.txt $(ANTENNA_COMPARE)/antenna_limit.lyrdb $(MACRO_LEFS)
+
+# The two supplies' wells over the whole die, and the kit's main and extra
+# rules on windows where the supplies meet. The fault puts a fill cell at an
+# always-on row's end 1.44 um short of the fence, which must fail NW.b1.
+DOMAIN_DRC_JOBS ?= 4
+domain-drc: $(BUILD)/final/$(DESIGN).gds
+	$(PYTHON_EXE) scripts/domain_drc.py --jobs $(DOMAIN_DRC_JOBS) $< $(BUILD)/final/$(DESIGN).def $(BUILD)/domain_drc
+domain-drc-fault: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(BUILD)/domain_drc_fault
+	$(PYTHON_EXE) scripts/domain_drc.py --fault --jobs $(DOMAIN_DRC_JOBS) $< $(BUILD)/final/$(DESIGN).def $(BUILD)/domain_drc_fault \
+	  > $(BUILD)/domain_drc_fault/result.log 2>&1; test $$? -eq 1
+	@cat $(BUILD)/domain_drc_fault/result.log
+	@grep -q "^FAIL wells by supply: .*NW.b1" $(BUILD)/domain_drc_fault/result.log
 
 # the kit's fill over the final GDS as the chip's fill would place it, with
 # the kit's density deck before and after

@@ -219,6 +219,31 @@ report("fence members", group is not None and not missing and not outside,
 report("fence exclusive", region is not None and region.getRegionType() == "EXCLUSIVE" and not intruders,
        f"{len(intruders)} other cells in the fence {' '.join(intruders[:5])}")
 
+# Rows of the two domains on one row line keep 2.40 um apart. Their NWells
+# are different nets, which need 1.8 um of p-well between them (NW.b1), and
+# the kit's cells draw NWell up to 0.30 um past their outline.
+domain_gap = int(round((1.80 + 2 * 0.30) * dbu))
+inside_rows = []
+outside_rows = []
+for row in block.getRows():
+    box = row.getBBox()
+    within = any(box.xMin() >= area.xMin() and box.xMax() <= area.xMax() and box.yMin() >= area.yMin()
+                 and box.yMax() <= area.yMax() for area in boxes)
+    (inside_rows if within else outside_rows).append(row)
+close = []
+for row in outside_rows:
+    box = row.getBBox()
+    for other in inside_rows:
+        other_box = other.getBBox()
+        if other_box.yMin() != box.yMin():
+            continue
+        distance = max(other_box.xMin() - box.xMax(), box.xMin() - other_box.xMax())
+        if distance < domain_gap:
+            close.append(f"{row.getName()} {um(distance):.2f} um from {other.getName()}")
+report("domain row gap", boxes and inside_rows and not close,
+       f"{len(inside_rows)} rows in the fence, {len(close)} other rows within {um(domain_gap):.2f} um of one "
+       f"on the same line {'; '.join(close[:3])}")
+
 # pins by interface
 sides = {}
 for bterm in block.getBTerms():
