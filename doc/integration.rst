@@ -225,6 +225,27 @@ The straps that cross the square carry VDD and VSS, so the monitor can be
 fed from them through via stacks placed clear of the block's Metal5 wires.
 Their exact positions are in the final DEF.
 
+Wells of the two supplies
+-------------------------
+
+The NWells of the switched rows are on VDD_PYR and those of the always-on
+rows on VDD. Inside the block they meet only at the fence's west and east
+edges, where rows of both domains lie on the same row lines, and at its
+south edge, where the two domains' rows share a VSS rail and their NWells
+lie at least 3.19 um apart. Since commit ``32173a9`` the always-on rows end
+2.40 um short of the fence's west and east edges, so the two supplies'
+NWells keep the kit's 1.8 um of p-well between NWells of different nets
+(NW.b1), and the buried layer that the kit deck derives under two rows
+that share a VDD rail keeps NBL.c and NBL.d. ``make domain-drc`` checks the
+final GDS for it.
+
+Releases 1.0 to 2.0 and record run V17 were built with these rows 1.44 um
+apart, so in their GDS the NWells of VDD and VDD_PYR come within 0.84 to
+0.96 um of each other on every row line at both edges. The kit deck on the
+whole die does not show it, because its connectivity joins both supplies'
+wells into one net through the transistors, but it does on a window cut
+from the layout (``runs/domain_wells.rst``).
+
 Fill
 ----
 
@@ -1229,15 +1250,19 @@ always discarded (interface, Video input, Framing errors and Configuration
 transfer). Its ports, pin order, LEF PIN sections and UPF are release 2.0's,
 and ``revision`` still reads 2. Its netlist, timing models, SPEF and LEF
 obstructions come from its own build on release 2.0's floorplan, with the
-rows one site off the keep-out's west and east edges (Keep-out). Record
+rows one site off the keep-out's west and east edges (Keep-out) and the
+always-on rows 2.40 um off the fence's west and east edges (Wells of the two
+supplies). Record
 run V16 at ``61089c3`` was not signed off: one ``sg13g2_nor3_2`` against the
 keep-out's west edge reached 5 nm into it with its Metal1. Record run V17
 (``e6b4529``, with the clock sink stage of ``041970f`` after the repair
 stage, which gave one flip-flop whose tree net runs round an SRAM a buffer
-of its own) is signed off: setup slack over all modes and corners
-+0.388 ns, hold slack +0.039 ns, 36,880 placed cells, 74.89 mW at the
-workload and worst static drop 0.89% (``runs/rtl_mends.rst``). The
-views that the chip takes for the mended RTL are V17's; the figures above
+of its own) passed sign-off, but its layout had the always-on rows 1.44 um
+off the fence, which breaks the kit's rules between the two supplies' wells.
+Record run V18 at ``32173a9`` is signed off: setup slack over all modes and
+corners +0.370 ns, hold slack +0.053 ns, 37,001 placed cells, 74.65 mW at
+the workload and worst static drop 0.93% (``runs/domain_wells.rst``). The
+views that the chip takes for the mended RTL are V18's; the figures above
 are release 2.0's (release run V15).
 
 Decap and fill

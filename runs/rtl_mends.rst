@@ -7,7 +7,11 @@ release 2.0's RTL and passes on the mended one. Record run V16 built the
 mended design from the RTL at ``61089c3``; its own view check found kit
 Metal1 inside the keep-out, so it was not signed off. Record run V17 built
 it again with rows kept off the keep-out's edges (``e6b4529``) and a clock
-sink stage added after its first sign-off (``041970f``), and is signed off.
+sink stage added after its first sign-off (``041970f``), and passed
+sign-off, but its layout broke the kit's rules between the two supplies'
+wells at the fence's edges, which sign-off does not see. Record run V18 at
+``32173a9``, with the always-on rows 2.40 um off the fence, is signed off
+(``runs/domain_wells.rst``).
 
 Raw_sof inside a line
 ---------------------

@@ -1264,6 +1264,50 @@ parasitics (placement estimate before routing, extraction after it).
      - 0 (sign-off ``drc``), 0 router violations
      - 717,557
      - :doc:`rtl_mends`
+   * - DW0, ``scripts/domain_drc.py`` (``a164073``) on the placed layout
+       of ``fbea249``'s floorplan, rows 1.44 um apart at the fence, every
+       empty site filled; the kit's ``nwell`` and ``nbulay`` tables on the
+       whole of that layout
+     - a164073
+     - failed as a check: NW.b1 290, NBL.c 288 and NBL.d 576 between the
+       two supplies' wells; the kit deck found 54 markers in the windows
+       ``west_south``, ``east_south`` and ``east_third`` (NW.b1, NBL.c,
+       NBL.d 6 each), and none on the whole layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`domain_wells`
+   * - DW1, the same script on the placed layout of ``32173a9``'s
+       floorplan, rows 2.40 um apart; its fault
+     - a164073
+     - passed as a check: no marker between the supplies' wells, 0 deck
+       markers in the 15 windows (5,630 at the cut lines, not counted); the
+       fault failed NW.b1 (1) and NBL.d (1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`domain_wells`
+   * - V18, record run: ``make -j2 signoff THREADS=12 SIGNOFF_JOBS=8
+       SIGNOFF_ARGS=--record`` in a fresh clone, empty build folder, rows
+       2.40 um off the fence
+     - 32173a9
+     - sign-off: ``SIGNOFF PASS``, 29 passed, ``record`` written (clock
+       slew 96.4 ps, one spare flip-flop buffered by the clock sink stage
+       at 151.8 ps); own scripts: every one passed (views, views-as-release, scan shift, four-state, floorplan check, clock report, register-hold, ir, antenna-strict 0 markers, spare report, each with its faults where it has them); ``make domain-drc`` of
+       ``a164073`` by hand on its GDS passed, and its fault failed as it must
+     - +0.370
+     - 0.000
+     - +0.053
+     - n/a
+     - 0 (sign-off ``drc``), 0 router violations
+     - 717,116
+     - :doc:`domain_wells`
 
 Run C was built with twelve threads, the earlier runs with eight. Its
 placement gave a setup WNS of -0.242 ns and TNS of -1.719 ns. Run E gave

@@ -7,9 +7,9 @@ in IHP SG13G2 with 14 SRAMs. The pyramid (downsampling, level-2 chroma, two
 edge-directed corrections and fusion) sits on the switched supply VDD_PYR,
 and a bilinear fallback on VDD keeps video flowing while VDD_PYR is removed.
 
-<img src="runs/layout.png" alt="Layout of the mended RTL, record run V17 at 041970f" width="600">
+<img src="runs/layout.png" alt="Layout of the mended RTL, record run V18 at 32173a9" width="600">
 
-(Commit `041970f`, record run V17, signed off. Release 2.0's layout,
+(Commit `32173a9`, record run V18, signed off. Release 2.0's layout,
 release run V15, is `runs/layout_r20.png`, and release 1.2's, run V10,
 `runs/layout_r12.png`.)
 
@@ -31,44 +31,60 @@ Each mend has a check that fails on release 2.0's RTL: the bench's
 `framing` run, its new `zero_lines` run, and `tests/unit/run_ring_reset.sh`
 with its fault. The `revision` field still reads 2.
 
-**The mended design is signed off at `041970f`** (record run V17,
-`runs/rtl_mends.rst`). V17 ran `make -j2 signoff THREADS=12 SIGNOFF_JOBS=8
-SIGNOFF_ARGS=--record` in a fresh clone at `e6b4529` from an empty build
-folder, with the rows kept one site off the keep-out's west and east edges
-(record run V16 at `61089c3` had put one kit cell's Metal1 5 nm into the
-keep-out, which `make views` failed). Its first sign-off failed `clocks` on
-one flip-flop clock pin at 168.3 ps (limit 150 ps at the typical corner),
-whose tree net the router had taken round an SRAM. The clock sink stage
-(`flow/clock_sinks.tcl`, `041970f`) buffers such a pin after the repair
-stage; the same command in the same clone at `041970f` kept stages 1 to 8
-by their content stamps, ran the new stage and everything after it, and
-gave
+**The mended design is signed off at `32173a9`** (record run V18,
+`runs/domain_wells.rst`). Record run V17 at `041970f` had passed sign-off,
+but its layout broke the kit's rules between the wells of the two supplies,
+which sign-off did not show: the always-on rows ended 1.44 um short of the
+fence's west and east edges, and the kit's cells draw NWell up to 0.30 um
+past their outline, so the NWells of VDD and VDD_PYR came within 0.84 to
+0.96 um of each other on every row line at both edges, against 1.8 um of
+p-well between NWells of different nets (NW.b1), and the buried layer that
+the kit deck derives under them broke NBL.c and NBL.d. Releases 1.0 to 2.0
+were built with the same 1.44 um. The kit deck on the whole placed layout
+found none of this (run DW0), because its connectivity joins both supplies'
+wells into one net through the transistors, and sign-off's `drc`, which
+runs the deck on the whole GDS, passed V17; on 60 um windows cut from the
+layout the deck does find them. From `32173a9` those rows end 2.40 um
+short of the fence, and `make domain-drc` (`scripts/domain_drc.py`, from
+`a164073`) measures the three rules between the two supplies' wells over the
+whole die and runs the kit's main and extra rules on 15 windows where the
+supplies meet; on the placed layout of the old floorplan it finds NW.b1 290,
+NBL.c 288 and NBL.d 576 (run DW0), on the new one none (DW1). V18 ran `make
+-j2 signoff THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a fresh
+clone at `32173a9` from an empty build folder and gave
 
     SIGNOFF PASS demosaic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-with setup +0.388 ns, hold +0.039 ns, 36,880 placed cells,
-717,557 um2, 74.89 mW and worst drop 0.89%; its record is
-`runs/signoff.csv`. Of the own scripts of `make -j2 signoff` on that
-build, `make views` failed in the pass itself, on the first pass's timing
-models and mode SDCs that it left in the views folder (Open), and passed
-from an empty views folder; `make views-as-release`, the scan shift, the
-four-state runs and `make ir`, each with its faults, and the floorplan
-check, the clock report, the register-hold check, `make antenna-strict`
-(0 markers) and `make spare-report` with its faults passed. The block's ports, pin order, LEF PIN sections and
-UPF are release 2.0's; its netlist, timing models, SPEF, LEF obstructions
-and GDS are V17's.
+with setup +0.370 ns, hold +0.053 ns, 37,001 placed cells, 717,116 um2,
+74.65 mW and worst drop 0.93%; its record is `runs/signoff.csv`. Its
+clock sink stage buffered one spare flip-flop's clock pin (151.8 ps before,
+worst 96.4 ps at any sink after). Every own script of `make -j2 signoff`
+at `32173a9` passed in the same pass: the view checks, `make
+views-as-release`, the scan shift, the four-state runs and `make ir`, each
+with its faults, the floorplan check, the clock report, the register-hold
+check, `make antenna-strict` (0 markers) and `make spare-report` with its
+faults. `make domain-drc` on V18's
+final GDS, run by hand at `a164073` (the run's own scripts are those of
+`32173a9`), passed: no marker between the supplies' wells, and none of the
+kit deck's in the 15 windows away from their cut lines; its fault failed as
+it must. The block's ports, pin order, LEF PIN sections and UPF are release
+2.0's; its netlist, timing models, SPEF, LEF obstructions and GDS are V18's.
 
 Open for main (Closed and open): Metal2 and Metal3 below the kit's density
-minimum after the kit's fill (row `own.density`), the steps of a change
+minimum after the kit's fill (row `own.density`), the kit deck run on the
+fence's edges only in 15 windows, no release with the fence's row gap
+(releases 1.0 to 2.0 have the well fault), the steps of a change
 that uses a spare clamp, clock gate or third ring bit written down but not
 built, the spares at about 5% of the logic's area against the 1 to 3%
 planned, and a build that repeats a layout only from its run's command line
 in paths of its lengths (Repeatability). Main is not a release: no release
-run was made at `041970f` and no tag marks it.
+run was made at `32173a9` and no tag marks it.
 
 **Release 2.0** is commit `16f9823` (tagged `v2.0` where the tag was made;
 a clone of main holds no tags). Its RTL has the three faults that
-`61089c3` mends. It is a respin of the base layers from `rtl/` on release
+`61089c3` mends, and its layout, like those of releases 1.0 to 1.2, has
+the two supplies' NWells 0.84 to 0.96 um apart at the fence's west and
+east edges, which `32173a9` mends. It is a respin of the base layers from `rtl/` on release
 1.2's floorplan, so that the chip can swap it in unchanged and the next
 change can be made in the metal layers alone. Against release 1.2 it changes:
 
@@ -216,31 +232,31 @@ setup +0.294 ns, hold +0.036 ns, clock slew 133 ps, 35,409 cells, 75.3 mW,
 
 Release 1.2's figures come from run V10 at `2665bbf`. Release 2.0's come
 from its release run V15 at `16f9823` (`runs/release20.rst`). Main's, for
-the mended RTL, come from record run V17 at `041970f`
-(`runs/rtl_mends.rst`).
+the mended RTL, come from record run V18 at `32173a9`
+(`runs/domain_wells.rst`).
 
-| Target | Limit | Release 1.2 (run V10) | Release 2.0 (release run V15) | Main (record run V17) | Source |
+| Target | Limit | Release 1.2 (run V10) | Release 2.0 (release run V15) | Main (record run V18) | Source |
 |---|---|---|---|---|---|
 | throughput | 1 pixel per cycle | 1.000 | 1.000 | 1.000 | sign-off `bench`, `test=workload` |
 | latency | at most 8,064 cycles (4 line times + 64) | 4,053 cycles | 4,053 cycles | 4,053 cycles | sign-off `bench` |
 | function | bench against the reference model | 15 of 15 bench items, 22 of 22 gate-level items | 15 of 15 bench items, 22 of 22 gate-level items | 16 of 16 bench items, 24 of 24 gate-level items | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | 98.6% lines, 96.5% branches | 98.6% lines, 96.5% branches | sign-off `coverage` |
 | mutants | 85% and 70% caught | 90% and 90%, 5 survivors | 90% and 90%, the same 5 survivors (`runs/mutants.rst`) | 87% and 90% (26 of 30, 18 of 20; `runs/mutants.rst`) | sign-off `mutants` |
-| size | about 31,000 instances, ceiling 62,000 | 26,494 logic cells at synthesis, 34,333 placed cells without fill | 26,493 logic cells at synthesis, 36,793 placed cells without fill and decap, of them 1,998 spare cells and ties | 26,653 logic cells at synthesis, 36,880 placed cells without fill and decap | sign-off `size`, `placement` |
+| size | about 31,000 instances, ceiling 62,000 | 26,494 logic cells at synthesis, 34,333 placed cells without fill | 26,493 logic cells at synthesis, 36,793 placed cells without fill and decap, of them 1,998 spare cells and ties | 26,653 logic cells at synthesis, 37,001 placed cells without fill and decap | sign-off `size`, `placement` |
 | die area | at most 2,945,000 um2 (goal) | 2,944,582 um2 (2,426.76 x 1,213.38 um) | the same, fixed | the same, fixed | sign-off `goals`, floorplan check |
-| utilization | 53% at the floorplan | 56.71% over the whole core | 53.03% at the floorplan without spares; 58.08% over the whole core | 53.10% at the floorplan without spares; 58.17% over the whole core | floorplan report, sign-off `placement` |
-| setup, all modes and corners | not negative | +0.293 ns | +0.519 ns | +0.388 ns | sign-off `slack` |
-| hold, all modes and corners | not negative | +0.052 ns | +0.050 ns | +0.039 ns | sign-off `slack` |
+| utilization | 53% at the floorplan | 56.71% over the whole core | 53.03% at the floorplan without spares; 58.08% over the whole core | 53.10% at the floorplan without spares; 58.16% over the whole core | floorplan report, sign-off `placement` |
+| setup, all modes and corners | not negative | +0.293 ns | +0.519 ns | +0.370 ns | sign-off `slack` |
+| hold, all modes and corners | not negative | +0.052 ns | +0.050 ns | +0.053 ns | sign-off `slack` |
 | slew, capacitance, fanout | Liberty's limits and the constraints' 1 ns | met | met | met | sign-off `electrical` |
-| clock slew at typical | at most 150 ps | 131.0 ps | 108.9 ps | 125.1 ps (168.3 ps before the clock sink stage) | sign-off `clocks` |
-| routing | no router marker, no open or short | 0 markers, 2,357,330 um, 254,928 vias | 0 markers, 2,490,840 um, 267,337 vias | 0 markers, 2,498,358 um, 268,226 vias | sign-off `routing` |
+| clock slew at typical | at most 150 ps | 131.0 ps | 108.9 ps | 96.4 ps (151.8 ps on one spare flip-flop before the clock sink stage) | sign-off `clocks` |
+| routing | no router marker, no open or short | 0 markers, 2,357,330 um, 254,928 vias | 0 markers, 2,490,840 um, 267,337 vias | 0 markers, 2,508,640 um, 268,279 vias | sign-off `routing` |
 | antennas | none over the ratio | none over; stricter deck 0 markers | none over; stricter deck 0 markers (V13, V14, V15) | none over; stricter deck 0 markers | sign-off `antenna`, `make antenna-strict` |
-| static IR drop, workload | 1.6% per rail | worst 1.141% at 72.7 mW | worst 0.89% at 74.5 mW | worst 0.89% at 74.9 mW | sign-off `ir` |
-| DRC and LVS | no marker, every pin on its net | pass | pass, with the decap cells placed before routing | pass | sign-off `drc`, `lvs` |
-| scan chains | each chain shifts | 839 x 4, 840, 769, 777, 146 flops, no mismatch | 861, 862, 861, 862, 862, 830, 830, 148 flops, no mismatch | 863, 863, 863, 863, 864, 835, 835, 148 flops, no mismatch | `tests/scan/run.sh` |
-| static IR drop, 1.25 x workload | 2% per rail | VDD 0.67%, VDD_PYR 0.65% (VSS 1.42%) | VDD 0.80%, VDD_PYR 0.61% (VSS 1.11%) at 92.6 mW | VDD 0.64%, VDD_PYR 0.62% (VSS 1.11%) at 93.1 mW | `make ir` |
+| static IR drop, workload | 1.6% per rail | worst 1.141% at 72.7 mW | worst 0.89% at 74.5 mW | worst 0.93% at 74.6 mW | sign-off `ir` |
+| DRC and LVS | no marker, every pin on its net | sign-off passes; the two supplies' NWells 0.84 to 0.96 um apart at the fence (NW.b1, NBL.c, NBL.d), which it does not see | sign-off passes, with the decap cells placed before routing; the same well fault at the fence | pass; `make domain-drc` finds no marker between the two supplies' wells | sign-off `drc`, `lvs`, `make domain-drc` |
+| scan chains | each chain shifts | 839 x 4, 840, 769, 777, 146 flops, no mismatch | 861, 862, 861, 862, 862, 830, 830, 148 flops, no mismatch | 861, 862, 861, 862, 862, 834, 834, 148 flops, no mismatch | `tests/scan/run.sh` |
+| static IR drop, 1.25 x workload | 2% per rail | VDD 0.67%, VDD_PYR 0.65% (VSS 1.42%) | VDD 0.80%, VDD_PYR 0.61% (VSS 1.11%) at 92.6 mW | VDD 0.65%, VDD_PYR 0.59% (VSS 1.16%) at 92.8 mW | `make ir` |
 | four-state reset, off-on, settle | no unknown control output, clamps hold | pass; domain clock 8.013 us after each rise | pass on the netlist view; domain clock 8.013 us after each rise | pass on the netlist view; domain clock 8.013 us after each rise | `tests/fourstate/run.sh --netlist` |
-| density after the kit's fill | the kit's density rules | Activ and Metal1 to Metal3 short at 0.6 um metal fill | Metal2 30.40% and Metal3 32.07% short of 35%, the rest met | Metal2 30.11% and Metal3 31.99% short of 35%, the rest met (FD17) | `make fill-density` |
+| density after the kit's fill | the kit's density rules | Activ and Metal1 to Metal3 short at 0.6 um metal fill | Metal2 30.40% and Metal3 32.07% short of 35%, the rest met | not run on V18; V17's GDS (FD17): Metal2 30.11% and Metal3 31.99% short of 35%, the rest met | `make fill-density` |
 
 ## Closed and open
 
@@ -334,13 +350,26 @@ Closed:
   on the mended one, and the interface, the specification and the
   integration notes stating the mended behaviour (`runs/rtl_mends.rst`)
 
-- the mended RTL's sign-off: record run V17 at `041970f` (above), with
+- the mended RTL's sign-off: record run V18 at `32173a9` (above), with
   the rows one site off the keep-out's west and east edges (`e6b4529`; the
   floorplan check's `keepout gap` item fails on V16's layout and on the
-  fault `tests/faults/row_at_keepout.py`) and the clock sink stage after
-  the repair stage (`041970f`)
+  fault `tests/faults/row_at_keepout.py`), the clock sink stage after the
+  repair stage (`041970f`), and the always-on rows 2.40 um off the fence's
+  west and east edges (`32173a9`)
+- the rules between the two supplies' wells (NW.b1, NBL.c, NBL.d): the
+  floorplan check's `domain row gap` item and its fault
+  `tests/faults/row_at_fence.py`, and `make domain-drc` with its fault,
+  which fails on the placed layout of `fbea249`'s floorplan and passes on
+  `32173a9`'s and on V18's final GDS (`runs/domain_wells.rst`)
 
 Open:
+- the kit deck on the fence's edges runs only in the 15 windows of `make
+  domain-drc`; elsewhere along the edges the rules between the two supplies'
+  wells rest on the script's own measure, and sign-off's `drc`, which runs
+  the kit deck on the whole die, cannot see them (`runs/domain_wells.rst`)
+- releases 1.0 to 2.0 were built with the always-on rows 1.44 um off the
+  fence, so their GDS break NW.b1, NBL.c and NBL.d at its west and east
+  edges; no release has the fix
 - the clock sink stage mends a sink whose tree net the router takes round
   an SRAM after the fact, with a buffer of its own (V17: one flip-flop of
   the level-1 register tree, 168.3 ps before, at most 125.1 ps at any sink
@@ -472,9 +501,9 @@ database byte for byte, and the same with `SIGNOFF_ARGS=--record` added
 (as V14 was started) gave V14's byte for byte. To repeat a release's
 layout, run its command line as the release table gives it, in a checkout
 and build folder whose paths have the same lengths as the release run's
-(V15, and record runs V16 and V17 of the mended RTL: a checkout path of 11
-characters, with `build` linked to a folder whose path has 36; V17 ran
-with `THREADS=12 SIGNOFF_JOBS=8`, V15 and V16 with `THREADS=7
+(V15, and record runs V16, V17 and V18 of the mended RTL: a checkout path
+of 11 characters, with `build` linked to a folder whose path has 36; V17
+and V18 ran with `THREADS=12 SIGNOFF_JOBS=8`, V15 and V16 with `THREADS=7
 SIGNOFF_JOBS=7`);
 any other build is a rebuild with figures within the spread above.
 
@@ -556,7 +585,8 @@ each with its faults.
 | `make -j2 signoff` | every stage from an empty build folder, then the whole sign-off and the project's own scripts side by side; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make spare-report`, `make views-as-release` | spare cells by type and domain, their reach, ties and area, and the decap cells per rail with their leakage; the abstract's PIN sections and the pin order against release 1.2's; `make spare-report-faults` and `make views-as-release-fault` show each failing on a bad input |
 | `make clock-sinks` | the clock sink stage on the repaired design (`flow/clock_sinks.tcl`), which `make final` runs |
-| `make layout-picture` | the final layout (`runs/layout.png` is record run V17's, `runs/layout_r20.png` release run V15's) |
+| `make domain-drc` | the rules between the two supplies' wells over the whole final GDS, and the kit's main and extra rules on 15 windows where the supplies meet; `make domain-drc-fault` shows it failing on a bad input |
+| `make layout-picture` | the final layout (`runs/layout.png` is record run V18's, `runs/layout_r20.png` release run V15's) |
 | `make ir`, `make clock-report`, `make worst-paths`, `make hold-classes`, `make antenna-strict` | static drop per rail, clock arrival per tree, ten worst paths per mode, hold buffers by endpoint class, the stricter antenna deck; `make ir-faults` and `make antenna-strict-faults` show those two checks failing on a bad input |
 | `make antenna-compare`, `make fill-density` | OpenROAD's antenna ratio of every SRAM input against the kit deck's on the final GDS; the kit's fill over a copy of the final GDS and the kit's density deck before and after; `make antenna-compare-fault` and `make fill-density-faults` show each failing on a bad input |
 
